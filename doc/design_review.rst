@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was read against the requirements before design work started, with concrete
+cases worked through it: the arithmetic of the update, the schedule, the crossings and
+resets, the formats at full scale, and the timing budgets at the slow corner. Each row
+below is a case that broke the plan, the fix now in the specification, and the test or
+run that covers it. Findings DR-13 to DR-16 came from a second reading of the plan after
+the first fixes. Bench runs are named by their ``+test`` argument, model tests by their
+pytest name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - With ``u(n) = [3, -1]``, ``u(n-1) = [1, 2]``, ``e = [1, 0]`` and ``mu = 1``, solving
+       with ``csgn(U)^H U`` leaves a-posteriori errors of ``[6/14, 9/14]`` instead of 0.
+     - high
+     - Solve with ``A = U^T conj(csgn(U))`` and update ``w += mu conj(csgn(U)) h``.
+     - model test of the exact solve; every bench run compares with the model
+   * - DR-02
+     - The last slot's solution is never applied, and a stalled stream mixes the taps of
+       two windows.
+     - high
+     - Update-only pass after the last slot, then the stream; the next window waits for
+       the 24th beat.
+     - ``backpressure``, ``workload``
+   * - DR-03
+     - A reset of one domain clears its toggle, so the other side replays or invents a
+       transfer.
+     - high
+     - Active flags through synchronizers, no request issued or taken while either side
+       is inactive, toggles copied on leaving reset, held words without reset, full
+       configuration sent again.
+     - ``handshake``, ``core_reset``, ``fabric_reset``
+   * - DR-04
+     - The first AHB transfer after ``hresetn`` is lost behind a reset synchronizer.
+     - high
+     - The AHB slave uses ``hresetn`` directly, with recovery and removal timed.
+     - ``registers``, ``fabric_reset``
+   * - DR-05
+     - Per-stream skid registers leave the streams shifted by one sample for good after a
+       core reset in mid-traffic.
+     - high
+     - Capture takes whole pairs only; ``tready`` is the registered room flag and both
+       ``tvalid``.
+     - ``skew``; sign-off timing of the ``tvalid`` to ``tready`` path
+   * - DR-06
+     - Regularization from the current error is ready 10 cycles after the solver starts,
+       which costs 39,240 cycles a window.
+     - high
+     - ``delta(n) = max(floor, kappa P(n-1))``, with ``P`` updated during the solver
+       cycles.
+     - model and bench share the definition; ``FIGURE window_cycles`` of ``workload``
+   * - DR-07
+     - ``A_0j`` needs terms of samples up to ``n-6``, but only four samples were kept.
+     - medium
+     - ``A`` is built from stored products ``G`` of sample pairs (section 4.3 of the
+       specification), with a four-sample history.
+     - model test of ``A`` against the direct 24-term sum; bench against the model
+   * - DR-08
+     - A new window's first regressors and errors mix samples of the previous window.
+     - medium
+     - Seven priming slots without update, histories cleared at the window start.
+     - ``unrelated``; model priming test
+   * - DR-09
+     - ``0x8000_8000`` gives ``|z|`` of 46,341 codes, beyond a signed 16-bit operand, and a
+       tap of ``0x7FFF80`` rounds to ``0x8000``.
+     - medium
+     - Formats with headroom (``rho = |z|/2``, terms below 0.59) and symmetric saturation
+       at every rounding point.
+     - ``fullscale``; model full-scale test
+   * - DR-10
+     - A flop at the SRAM pin misses the 0.95 ns address hold at slow by about 0.6 ns.
+     - medium
+     - Hold delay cells in front of each macro from hold repair; ``A_BM`` tied high.
+     - sign-off hold at slow and fast after routing (not yet run)
+   * - DR-11
+     - A tree built to 0.3 ns clock slew at slow gives about 0.195 ns at typical, above the
+       150 ps that sign-off holds.
+     - medium
+     - Build the tree to 0.22 ns at slow; a clock gate drives a leaf buffer or at most
+       six flops.
+     - sign-off clocks check and the project's clock slew script (not yet run)
+   * - DR-12
+     - The compare that decides halving at a pass boundary happens in the cycle that must
+       already prepare the next column.
+     - medium
+     - Prepare the column for both amplitudes and select with the pass flag.
+     - ``halving``; model solver test
+   * - DR-13
+     - Every term ``z |z|^(k-1)`` has the sign of ``z``, so the six taps of a delay always
+       get the same increment. Starting from the identity, a target with
+       ``w(3,0) = 0.1`` also drives ``w(1,0)`` to 1.1 and the other orders to 0.1.
+     - high
+     - Radial polynomials ``|z|^(k-1)/2^(k-1) - 2^-(k+1)`` that change sign at different
+       envelopes, term signs ``s_k csgn(z)``, ``A`` and increments from each term's own
+       sign, and conversion to plain powers in the stream.
+     - model convergence test (fails with plain powers); ``workload``
+   * - DR-14
+     - Sixteen visits in a fixed order make two passes, so one solve reaches at most two
+       amplitudes. With ``R_pp + delta = 1``, a first amplitude of 1/2 and residuals of
+       0.1, nothing is ever updated.
+     - high
+     - The first amplitude of each slot follows the leading ones of ``P`` and ``R_00``,
+       clamped to the 12 amplitude bits.
+     - model convergence tests from large and small errors; ``smallsig`` case in the
+       bench runs
+   * - DR-15
+     - The toggle and the reset state cross in separate synchronizers, which can resolve
+       a cycle apart, so a reset's toggle change can be taken as a request. After a core
+       reset a cleared acknowledge can complete a pending read with stale data.
+     - high
+     - Toggles cross through one more stage than the active flags, receivers arm two
+       cycles after the sender is seen active, and a sender sets ``active`` only after its
+       toggles are restored. A pending read ends with ERROR when the core goes inactive.
+     - ``handshake``, ``core_reset``
+   * - DR-16
+     - A tap needs two AHB reads, so I and Q can come from different updates, and a set of
+       24 taps read during estimation mixes about 14 updates.
+     - medium
+     - ``TAP_I`` captures the whole 48-bit tap in one core cycle and ``TAP_Q`` returns the
+       other half of that word. A full set is consistent while ``STOPPED`` is 1.
+     - ``halving`` (readback when stopped), ``commands``

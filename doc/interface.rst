@@ -1,0 +1,314 @@
+dpd_est interface
+=================
+
+This is what you see at the ports of ``dpd_est`` and in its registers. The arithmetic
+behind the taps is in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 118 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - ``s_fwd_tdata``
+     - in
+     - 32
+     - ``clk``
+     - forward reference ``d``, I in [15:0], Q in [31:16]
+   * - ``s_fwd_tvalid``, ``s_fwd_tready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - handshake of the forward stream
+   * - ``s_fb_tdata``
+     - in
+     - 32
+     - ``clk``
+     - gain-normalized feedback ``z``, same format
+   * - ``s_fb_tvalid``, ``s_fb_tready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - handshake of the feedback stream
+   * - ``m_tap_tdata``
+     - out
+     - 48
+     - ``clk``
+     - one tap a beat, I in [23:0], Q in [47:24]
+   * - ``m_tap_tvalid``, ``m_tap_tlast``, ``m_tap_tready``
+     - out, out, in
+     - 1, 1, 1
+     - ``clk``
+     - tap stream handshake, ``tlast`` on the 24th beat
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 75 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     -
+     - fabric reset, active low, asserted asynchronously, released on ``hclk``
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - in
+     - 1, 8, 2, 1, 3, 32, 1
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - out
+     - 32, 1, 1
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional mode; 1 bypasses the core reset synchronizer for test
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6, 6
+     -
+     - six scan chains, stitched in layout; ``scan_out`` is 0 in the RTL
+
+Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``. After reset every
+output is 0 except ``hreadyout``, which is 1.
+
+Capture streams
+---------------
+
+The block takes a pair only when ``s_fwd_tvalid`` and ``s_fb_tvalid`` are both high in
+the same cycle. Both ``tready`` outputs equal ``ready and s_fwd_tvalid and s_fb_tvalid``,
+where ``ready`` is a registered flag that is high whenever the core is out of reset. A
+transfer therefore always moves one forward and one feedback sample together, and a
+stream whose partner is not valid waits. ``ready`` is low during a core reset and in the
+first cycle after the core reset synchronizer releases it.
+
+While estimation runs, pairs are written to the fill window, pair ``i`` of a window to
+address ``i``. When the 1,024th pair of a window has been written, the window is full and
+is handed to the estimator, and the next pair starts the other window if it is free.
+While no window is free, pairs are taken and discarded, and each discarded pair
+increments the ``DROPS`` count. While estimation is stopped, pairs are taken and
+discarded without counting. The first pair taken after a START command takes effect
+starts a new window at address 0.
+
+Tap stream
+----------
+
+After the last update of a window, the tap unit converts the taps to plain powers and
+sends 24 beats, tap 0 first. The tap index is ``l = 4(k-1) + m`` for order ``k`` (1 to 6)
+and delay ``m`` (0 to 3). ``m_tap_tdata``, ``m_tap_tlast`` and ``m_tap_tvalid`` are held
+until the beat is accepted. A beat for order ``k`` carries its value in units of
+2^-(19+k) for ``k >= 2`` and 2^-20 for ``k = 1``.
+
+.. list-table:: Stream format
+   :header-rows: 1
+
+   * - Beat
+     - Tap
+     - LSB weight
+   * - 0 to 3
+     - order 1, delays 0 to 3
+     - 2^-20
+   * - 4 to 7
+     - order 2
+     - 2^-21
+   * - 8 to 11
+     - order 3
+     - 2^-22
+   * - 12 to 15
+     - order 4
+     - 2^-23
+   * - 16 to 19
+     - order 5
+     - 2^-24
+   * - 20 to 23
+     - order 6
+     - 2^-25
+
+The next window's first slot does not start before the 24th beat has been accepted, so
+``m_tap_tready`` held low stalls the estimator after the current window.
+
+AHB-Lite slave
+--------------
+
+The slave takes word accesses only (``hsize`` = 2, ``haddr[1:0]`` = 0). A transfer is
+taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. An access of another size, an
+unaligned address or an address outside the map ends with a two-cycle ERROR response.
+A write to a read-only register is ignored and ends OKAY. A read that needs the core
+waits, with ``hreadyout`` low, until the core answers, which takes about six ``hclk``
+cycles. A write to ``CTRL``, ``FLOOR`` or ``CMD`` waits while an earlier message to the
+core is still in flight. While ``CORE_RESET`` is 1, a write to ``CTRL`` or ``FLOOR`` only
+updates the register, whose value reaches the core when it is back, and a write to
+``CMD`` ends with ERROR and is lost. Other accesses complete with no wait state. ``hresetn`` is used
+directly, so an access in the first cycle after it rises is taken.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4450_4401
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0x0000_0004
+     - [3:0] ``MU_SHIFT``, step size ``mu = 2**-MU_SHIFT``; other bits read 0
+   * - 0x08
+     - ``FLOOR``
+     - RW
+     - 0x0000_0400
+     - [19:0] regularization floor in units of 2^-15; other bits read 0
+   * - 0x0C
+     - ``CMD``
+     - WO
+     - 0
+     - write 1 to bit 0 ``START``, bit 1 ``STOP``, bit 2 ``TAP_INIT``; reads 0
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - see below
+     - [0] ``RUNNING``, [1] ``STOPPED``, [2] ``CORE_RESET``, [3] ``BUSY``
+   * - 0x14
+     - ``WINDOWS``
+     - RO, core
+     - 0
+     - number of windows whose taps were streamed, wraps at 2^32
+   * - 0x18
+     - ``DROPS``
+     - RO, core
+     - 0
+     - number of pairs discarded while running, wraps at 2^32
+   * - 0x1C
+     - ``ERRPOW``
+     - RO, core
+     - 0
+     - tracked error power ``P`` in units of 2^-30
+   * - 0x20
+     - ``TAP_SEL``
+     - RW
+     - 0
+     - [4:0] tap index for readback
+   * - 0x24
+     - ``TAP_I``
+     - RO, core
+     - 0
+     - captures tap ``TAP_SEL`` (48 bits) in the core and returns its I part,
+       sign-extended; 0 for an index above 23
+   * - 0x28
+     - ``TAP_Q``
+     - RO
+     - 0
+     - Q part of the word captured by the last ``TAP_I`` read, sign-extended
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``RUNNING``
+     - the core is running (after START, until the window in progress at STOP is
+       streamed)
+   * - 1
+     - ``STOPPED``
+     - the core is stopped, the last window's taps have been streamed, and the taps do
+       not change
+   * - 2
+     - ``CORE_RESET``
+     - the core is in reset as seen from the fabric; reads marked "core" end with ERROR
+   * - 3
+     - ``BUSY``
+     - a message to the core is in flight
+
+``RUNNING`` and ``STOPPED`` come from the core through synchronizers, so they follow a
+command by a few cycles. After reset ``STATUS`` reads 0x2 once the core is seen out of
+reset and 0x4 while it is not.
+
+Commands
+--------
+
+``START`` makes the core capture and estimate. ``STOP`` makes it discard new pairs, finish
+the window in progress, including its update-only pass and its stream, and then stop.
+``TAP_INIT`` returns the taps to the identity predistorter. Each command is one message to
+the core, and commands written together in one word take effect in the order
+``TAP_INIT``, ``STOP``, ``START``.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``CTRL`` or ``FLOOR`` written during a window
+     - the core receives the value at once but samples its configuration only when a
+       window starts, so the window in progress keeps the old values
+   * - ``START`` while running
+     - ignored
+   * - ``STOP`` while stopped
+     - ignored
+   * - ``TAP_INIT`` while running
+     - ignored; the taps change only while the core is stopped
+   * - ``TAP_I`` read during a tap update
+     - returns the tap as it stands in the cycle the core takes the request; I and Q
+       always come from one 48-bit word that the block held
+   * - ``TAP_I`` reads of all 24 taps while running
+     - each word is consistent, but the set mixes updates; a set is consistent only
+       while ``STOPPED`` is 1
+   * - ``TAP_I`` read during the tap stream
+     - returns the unconverted tap; the stream is not disturbed
+   * - capture filling one window while the estimator reads the other
+     - never collide: a window is owned by the capture until it is full and by the
+       estimator until its last sample has been read
+   * - both windows busy when a pair arrives
+     - the pair is discarded and counted in ``DROPS``
+   * - ``rst_n`` during a message or read
+     - the message is lost and the full configuration is sent again after the core is
+       back; a pending read ends with ERROR
+   * - ``hresetn`` during a message or read
+     - the core discards a half-received message; nothing is replayed; the core keeps
+       its last configuration until the fabric sends its defaults
+   * - two masters' accesses
+     - not applicable; the slave serves one AHB-Lite master
+
+Figures
+-------
+
+The throughput is ``T = 24/LANES + 16`` core cycles a sample. The window time, from the
+acceptance of the window's 1,024th pair to its first tap beat with the estimator idle,
+is at most ``1024 T + 328`` cycles (29,000 at two lanes).

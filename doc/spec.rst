@@ -1,0 +1,454 @@
+dpd_est specification
+=====================
+
+``dpd_est`` estimates the 24 complex taps of a memory-polynomial predistorter. It
+captures windows of 1,024 sample pairs of the forward reference ``d`` and the
+gain-normalized amplifier feedback ``z``, adapts the taps with a sign-data affine
+projection update of order 4, and streams the taps to the actuator after every window.
+Each sample's projection is solved by dichotomous coordinate descent (DCD) in 16 cycles.
+
+The block is one flat level on IHP SG13G2 with eight 512x32 single-port SRAMs. The core
+clock ``clk`` runs at 118 MHz at the slow corner (1.08 V, 125 C) under the long-life
+grade, and the AHB-Lite control port runs on the fabric clock ``hclk`` at 75 MHz,
+asynchronous to ``clk``. Ports, registers and the behaviour seen at them are in the
+interface description (``doc/interface.rst``). This document gives the function
+bit-exactly, the schedule, the resets and crossings, and the physical plan.
+
+The Python model in ``model/`` is the executable form of sections 2 to 4. Where this text
+and the model disagree, the disagreement is a fault in one of them.
+
+1. Data flow
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Capture
+     - ``dpd_capture``
+     - takes a pair only when both streams are valid, writes pair ``i`` of the fill
+       window to address ``i``, hands full windows to the estimator, discards and counts
+       pairs while no window is free
+   * - Sample stores
+     - ``dpd_sample_store``, ``dpd_sram_bank``
+     - one store per stream, each with four banks; window 0 is banks 0 and 1, window 1
+       is banks 2 and 3 (low and high 512 samples)
+   * - Sequencer
+     - ``dpd_seq``
+     - window and slot schedule, error power, start and stop, status
+   * - Basis generator
+     - ``dpd_basis``
+     - envelope, radial polynomials, the 24 regressor terms and their signs
+   * - Lanes
+     - ``dpd_mac_lane`` x ``LANES``
+     - model output ``y``, error ``e0``, error power products
+   * - Projection unit
+     - ``dpd_gram``
+     - the 4x4 complex sign-data matrix ``A``
+   * - Solver
+     - ``dpd_dcd``
+     - cyclic DCD on the 8x8 real form of ``(A + delta I) h = e``
+   * - Tap unit
+     - ``dpd_taps``
+     - 24 taps in flops, update on read, conversion and streaming
+   * - Fabric side
+     - ``dpd_ahb``, ``dpd_cdc_*``
+     - registers, crossings, tap readback
+   * - Wrappers
+     - ``dpd_sram_bank``, ``dpd_clkgate``, ``dpd_sync``, ``dpd_rst_sync``
+     - SRAM, clock gate, two-flop synchronizer, core reset synchronizer
+
+``LANES`` is 1, 2 or 3 and sets the sample period ``T = 24/LANES + 16`` core cycles.
+
+2. Number formats
+-----------------
+
+All arithmetic is on two's-complement integers. A value is written as its integer code;
+its real value is the code times the weight of one LSB. The following operators are used
+throughout and are the only sources of rounding.
+
+``shift(x, s)``
+   ``x * 2**s`` for ``s >= 0``. For ``s < 0`` it is ``floor((x + 2**(-s-1)) / 2**(-s))``,
+   round half up, done in hardware as an add and an arithmetic right shift.
+
+``sat(x, N)``
+   clamps ``x`` to ``[-(2**(N-1) - 1), 2**(N-1) - 1]``. The negative limit is one above
+   the two's-complement minimum so that every saturation is symmetric.
+
+``sgn(x)``
+   ``+1`` for ``x >= 0``, ``-1`` otherwise. ``sgn(0) = +1``.
+
+``csgn(z)``
+   ``sgn(Re z) + j sgn(Im z)``.
+
+Complex values are pairs of equal-width components (I real, Q imaginary).
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - LSB weight
+     - Range or note
+   * - Input sample ``z``, ``d`` (each component)
+     - 16
+     - 2^-15
+     - I in ``tdata[15:0]``, Q in ``tdata[31:16]``
+   * - Envelope ``rc = |z|``
+     - 16 unsigned
+     - 2^-15
+     - at most 46,340 (``0x8000_8000``)
+   * - Radial variable ``rho = |z|/2`` and its powers
+     - 16 (non-negative)
+     - 2^-15
+     - below 0.71
+   * - Radial polynomial ``p_k``
+     - 16
+     - 2^-15
+     -
+   * - Regressor term ``phi_k`` (each component)
+     - 16
+     - 2^-15
+     - below 0.59 in magnitude for ``k >= 2``
+   * - Tap ``w`` (each component)
+     - 24
+     - 2^-20
+     - range +-8
+   * - Tap operand of the lane multiplier
+     - 16
+     - 2^-12
+     - ``sat(shift(w, -8), 16)``
+   * - Model output ``y`` (each component)
+     - 40
+     - 2^-27
+     - exact sum, no rounding
+   * - Error ``e0`` and residuals ``r``
+     - 24
+     - 2^-19
+     - range +-16
+   * - Matrix ``A`` (each component)
+     - 21
+     - 2^-15
+     - exact
+   * - Real-form column of ``A + delta I``
+     - 22
+     - 2^-15
+     - exact
+   * - Regularization ``delta``, floor
+     - 20 unsigned
+     - 2^-15
+     -
+   * - Error power ``P``
+     - 32 unsigned
+     - 2^-30
+     -
+   * - Solution ``h`` (each component)
+     - 14
+     - 2^-9
+     - at most 2 x 2^11 codes in magnitude
+   * - Streamed tap of order ``k``
+     - 24
+     - 2^-(19+k)
+     - see section 4.4
+
+3. Regressor
+------------
+
+3.1 Envelope and radial polynomials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each feedback sample ``z = zi + j zq``:
+
+.. code-block:: text
+
+   P2   = zi*zi + zq*zq                      (32 bits unsigned, at most 2**31)
+   rc   = floor(sqrt(P2))                    (16 bits, integer square root)
+   rho1 = rc >> 1
+   rho2 = P2 >> 17
+   rho3 = (rho2 * rho1) >> 15
+   rho4 = (rho2 * rho2) >> 15
+   rho5 = (rho4 * rho1) >> 15
+
+   p_1 = 32768 (exactly 1, never stored)
+   p_2 = rho1 - 4096      p_3 = rho2 - 2048      p_4 = rho3 - 1024
+   p_5 = rho4 - 512       p_6 = rho5 - 256
+
+The offsets are ``c_k = 2**-(k+1)``. Each ``p_k`` for ``k >= 2`` is a polynomial in
+``|z|`` of degree ``k - 1`` that changes sign at its own envelope (``|z|`` = 0.25, 0.50,
+0.63, 0.71 and 0.76 of full scale for ``k`` = 2 to 6). The six polynomials span the same
+space as the plain powers ``|z|**(k-1)``, so the model is still a memory polynomial. The
+offsets exist because the update of a sign-data algorithm moves every term in the
+direction of that term's sign. With plain powers all six terms of a sample share the
+sign of ``z``, the six taps of one delay then always receive the same increment, and only
+four of the 24 degrees of freedom can adapt. With the offsets the signs of the six terms
+differ whenever ``|z|`` lies between the crossing points.
+
+3.2 Terms and signs
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   phi_1 = z
+   phi_k = (shift(zi * p_k, -15), shift(zq * p_k, -15))      k = 2..6
+
+   s_1 = +1,  s_k = sgn(p_k)                                 k = 2..6
+   c   = conj(csgn(z)) = sgn(zi) - j sgn(zq)
+
+The sign taken for term ``k`` of a sample is ``s_k * csgn(z)``. It equals the sign of
+``phi_k`` whenever both components of ``phi_k`` are non-zero, and it is defined from
+``p_k`` and ``z`` so that it does not depend on rounding. No saturation is needed:
+``|zi * p_k| < 2**15 * 19075``.
+
+The regressor of sample ``n`` is the vector ``u(n)`` of 24 terms ``phi_k(z(n-m))`` with
+tap index ``l = 4(k-1) + m`` for ``k = 1..6`` and delay ``m = 0..3``.
+
+4. Adaptation
+-------------
+
+A window holds samples ``n = 0..1023``. Each sample is handled in one slot of ``T``
+cycles. Samples 0 to 6 only fill the histories (priming slots). Samples 7 to 1023 are
+update slots. After slot 1023 one update-only pass applies the last solution, then the
+taps are streamed. A window starts with every history cleared: regressor terms, signs,
+``G`` values, errors and the pending solution. The taps and the error power ``P`` carry
+over from window to window.
+
+The configuration used by a window (``MU_SHIFT`` and ``FLOOR``, see the interface
+description) is sampled when the window starts and held until it ends. The step size is
+``mu = 2**-M`` with ``M = MU_SHIFT`` in 0..15.
+
+4.1 Model output and error
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every slot, with the taps ``w`` after the update of that slot (section 4.4):
+
+.. code-block:: text
+
+   v_l   = (sat(shift(Re w_l, -8), 16), sat(shift(Im w_l, -8), 16))
+   y     = sum over l of  phi_l * v_l                         (exact complex products)
+   e0    = (sat(16 * Re d - shift(Re y, -8), 24),  sat(16 * Im d - shift(Im y, -8), 24))
+
+Each complex product is formed from four 16x16 signed products. The sum over the 24
+products is exact in any order, so the split over lanes does not change the result.
+
+4.2 Error vector, error power and regularization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error vector of update slot ``n`` is ``e(n) = [e0(n), e1(n), e2(n), e3(n)]`` with
+
+.. code-block:: text
+
+   decay(x) = x - (x >>> M)  for M >= 1,   0 for M = 0      (each component, arithmetic shift)
+   e_j(n)   = decay(e_(j-1)(n-1))                            j = 1..3
+
+and ``e_j(n-1) = 0`` for the first update slot of a window (``n = 7``).
+
+The error power is updated once in every update slot, after ``e0(n)`` is known:
+
+.. code-block:: text
+
+   q   = (sat(shift(Re e0, -4), 16),  sat(shift(Im e0, -4), 16))
+   E2  = Re(q)**2 + Im(q)**2
+   P   = P + ((E2 - P) >>> 5)                                 (arithmetic shift, floor)
+
+``P`` is 0 after a core reset. The solver of slot ``n`` uses ``P`` as it stood at the end
+of the previous update slot, so neither ``delta`` nor the first amplitude waits for
+``e0(n)``:
+
+.. code-block:: text
+
+   delta = max(FLOOR, P >> 12)                                (kappa = 8)
+
+4.3 Projection matrix
+~~~~~~~~~~~~~~~~~~~~~
+
+For two samples ``t1`` and ``t2`` of the window:
+
+.. code-block:: text
+
+   S(t1, t2) = sum over k of  s_k(t2) * phi_k(t1)             (exact)
+   G(t1, t2) = c(t2) * S(t1, t2)                              c = a - j b, a, b = +-1
+             = (a Re S + b Im S) + j (a Im S - b Re S)
+   A_ij(n)   = sum over m = 0..3 of  G(n-i-m, n-j-m)          i, j = 0..3
+
+``A(n) = U(n)^T conj(csgn(U(n)))`` with the term signs of section 3.2, and its diagonal
+has a non-negative real part. Each slot needs seven new ``G`` values, ``G(n, n-j)`` for
+``j = 0..3`` and ``G(n-i, n)`` for ``i = 1..3``. The new row and column of ``A`` are sums of
+four stored ``G`` values, and ``A_ij(n) = A_(i-1)(j-1)(n-1)`` for the rest. ``G`` values
+that would reach before sample 0 of the window are 0.
+
+4.4 Solver
+~~~~~~~~~~
+
+The solver works on the real form of ``M = A(n) + delta I``. The unknown vector is
+``x = [Re h_0..3, Im h_0..3]`` in codes of 2^-9, the residual vector is
+``r = [Re e_0..3, Im e_0..3]``, and column ``p`` of the real form is
+
+.. code-block:: text
+
+   p = 0..3 (q = p):      rows 0..3: Re M(., q)      rows 4..7: Im M(., q)
+   p = 4..7 (q = p - 4):  rows 0..3: -Im M(., q)     rows 4..7: Re M(., q)
+
+``delta`` is added to ``Re M(q, q)`` only. The diagonal of the real form is
+``R_pp = Re A_qq(n) + delta``.
+
+The first amplitude ``alpha = 2**(2 - a)`` comes from the leading-one positions of ``P``
+and of ``R_00``, which scale the expected solution ``sqrt(P) / R_00``. Starting one step
+above that estimate lets the two passes resolve the solution to the nearest bit and
+keeps the solver working at every error level:
+
+.. code-block:: text
+
+   LP = floor(log2(P))        (P > 0)
+   LR = floor(log2(R_00))     (0 when R_00 = 0)
+   a0 = 11                               when P = 0
+   a0 = clamp(LR + ((31 - LP) >> 1) - 14, 0, 11)   otherwise
+
+Iteration ``i = 0..15`` visits index ``p = ORDER[i mod 8]`` with
+``ORDER = 1, 2, 3, 5, 6, 7, 0, 4``:
+
+.. code-block:: text
+
+   a = a0                                      i = 0..7
+   a = a0 if any update in i = 0..7, else min(a0 + 1, 11)     i = 8..15
+
+   threshold = shift(R_pp, 5 - a)
+   if |r_p| > threshold:
+       g     = sgn(r_p)
+       x_p   = x_p + g * 2**(11 - a)
+       r_j   = sat(r_j - g * shift(col_p[j], 6 - a), 24)      j = 0..7
+
+Rows 0 and 4 hold ``e0(n)``, which the lanes deliver during the first six iterations.
+Those iterations never visit index 0 or 4. Their updates to rows 0 and 4 are summed
+exactly and added once, ``r_0 = sat(Re e0 + c_0, 24)`` and ``r_4 = sat(Im e0 + c_4, 24)``,
+before iteration 6. ``x`` starts at 0. The solution is ``h_q = x_q + j x_(q+4)``. The
+twelve amplitude bits are ``a = 0..11``, that is ``alpha`` from 4 down to 2^-9.
+
+4.5 Tap update and streaming
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taps start at reset, and on the TAP_INIT command, as the identity predistorter:
+``w(1,0) = 2**20`` (1.0), every other tap 0. In slot ``n`` the taps take the solution
+``h(n-1)`` of the previous update slot, if there is one, as the lanes read them:
+
+.. code-block:: text
+
+   for tap (k, m), with t_p = n - 1 - m - p:
+       D     = sum over p = 0..3 of  s_k(t_p) * c(t_p) * h_p(n-1)       (exact)
+       w     = (sat(Re w + shift(Re D, 11 - M), 24),  sat(Im w + shift(Im D, 11 - M), 24))
+
+where ``c(t) * h = (a Re h + b Im h) + j (a Im h - b Re h)``. This is
+``w(n) = w(n-1) + mu conj(csgn(U(n-1))) h(n-1)``. The update-only pass after slot 1023
+applies ``h(1023)`` in the same way with ``n = 1024``.
+
+The stream carries each tap converted to plain powers, ``sum over k of v_k z |z|**(k-1)``.
+Because ``phi_k = z (|z|**(k-1) 2**-(k-1) - c_k)``:
+
+.. code-block:: text
+
+   order 1:      v(1, m) = sat(w(1, m) - sum over k = 2..6 of shift(w(k, m), -(k+1)), 24)
+                 LSB 2^-20
+   order k >= 2: v(k, m) = w(k, m)          LSB 2^-(19+k)
+
+Beat ``b = 0..23`` carries tap ``l = b`` (``l = 4(k-1) + m``), I in ``tdata[23:0]`` and Q
+in ``tdata[47:24]``. The AHB readback returns the unconverted ``w``.
+
+5. Schedule
+-----------
+
+.. list-table:: One slot at ``LANES = 2`` (``T = 28``)
+   :header-rows: 1
+
+   * - Cycles
+     - Work
+   * - 0 to 11
+     - lane ``j`` reads tap ``l = 2c + j`` in cycle ``c``, the tap unit applies ``h(n-1)``
+       on that read, the lanes multiply with ``phi_l(n)``
+   * - 12 to 27
+     - 16 solver iterations on ``A(n)``, ``delta`` and ``e(n)``; ``e0(n)`` is ready before
+       iteration 6; the lanes square ``e0(n)`` for ``P``
+   * - whole slot
+     - the basis generator and projection unit form the terms and ``A`` of the next
+       samples, the sample stores read ahead
+
+The lane pipeline is two multiply stages, one accumulate and one error stage, so
+``e0(n)`` is registered four cycles after the last read. The solver visits the six
+residuals of ``e1..e3`` first for that reason. The regressor and ``A`` of sample ``n+1``
+are complete before slot ``n`` ends, because the basis generator and the projection unit
+need nothing from the adaptation loop.
+
+A window takes 1,024 slots, the update-only pass of ``24/LANES`` cycles and the pipeline
+fill, so the window time is ``1024 T`` plus a fixed overhead. The specification allows
+at most 328 cycles of overhead, measured from the acceptance of the window's last pair
+to the first tap beat of that window when the estimator is idle. The next window's first
+slot starts only after the 24th beat has been accepted.
+
+6. Resets and crossings
+-----------------------
+
+Both resets are asserted asynchronously. ``rst_n`` is released through a two-flop
+synchronizer in the core domain, which ``test_mode`` bypasses. ``hresetn`` is released
+synchronously to ``hclk`` by the fabric, as AHB requires, so the AHB slave uses it
+directly and an access in the first cycle after it rises is taken.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - capture, the stores' control, the estimator and the taps return to reset;
+       ``s_fwd_tready``, ``s_fb_tready`` and ``m_tap_tvalid`` are low; the fabric
+       registers keep their values; a read that needs the core ends with an ERROR
+       response while the core is in reset; once the core is back, the fabric sends its
+       whole configuration again
+   * - ``hresetn`` alone
+     - registers return to their defaults and the fabric sends them to the core once
+       it is out of reset; the core keeps running with its last copy until that message
+       arrives, so a window in progress finishes with the old values
+   * - both
+     - everything returns to reset; the core starts with the register defaults
+
+Each reset must stay asserted for at least 8 ``hclk`` cycles (106.7 ns), which is also
+more than 12 ``clk`` cycles. That covers the two synchronizer stages of each side and a
+handshake in flight in either direction.
+
+6.1 Crossing protocol
+~~~~~~~~~~~~~~~~~~~~~
+
+Two channels cross between the domains, each a toggle request and a toggle
+acknowledge over a held word:
+
+* the message channel from ``hclk`` to ``clk`` carries configuration and commands;
+* the read channel from ``hclk`` to ``clk`` carries a read request, and its
+  acknowledge from ``clk`` to ``hclk`` comes with a held 48-bit response word.
+
+Each domain publishes an ``active`` flag, a flop that its own reset clears. Leaving
+reset, a domain waits four cycles so that its synchronizers hold valid copies of the
+other side's toggles, copies each remote toggle into its own toggle without acting on
+it, and sets ``active`` one cycle later. The other side sees ``active`` through a
+two-flop synchronizer and every toggle through a three-flop synchronizer. The extra
+stage on the toggles means that the toggle change caused by a reset is never seen before
+the reset itself, whatever the synchronizers resolve. A receiver is armed only after it
+has seen the sender's ``active`` high for two cycles. While it is not armed it copies
+the synchronized toggle into its last-seen register without acting. A sender issues a
+request only while the receiver is seen active and armed. A side that sees the other
+side leave ``active`` drops what it was waiting for: a pending read ends with an ERROR
+response, and a pending message is replaced by the full configuration once the core is
+back. The held words have no reset and change only when a request is issued.
+
+Every crossing data path is bounded by ``set_max_delay -ignore_clock_latency`` of 8.0 ns
+and is not checked for hold, because the held word is stable for at least two receiver
+cycles before the synchronized toggle reaches the receiver.
+
+7. Physical plan
+----------------
+
+See the integration notes for the outline, pins and power grid as built. The plan is:
+forward banks in a row along the north core edge in R0 with their pins facing south,
+feedback banks along the south edge mirrored (MX), split into two pairs by a gateway of
+at least 120 um, capture at the west end next to the stream pins, basis generator and
+projection unit west of the lanes, the solver east of them, and the tap unit at the east
+edge next to the tap port. Clocks, resets, AHB-Lite and scan enter in the south gateway.
+The outline is a 1.6:1 rectangle sized for 52% utilization at the floorplan.
