@@ -2,7 +2,7 @@ dpd_est interface
 =================
 
 This is what you see at the ports of ``dpd_est`` and in its registers. The arithmetic
-behind the taps is in the specification (``doc/spec.rst``).
+behind the taps is in the specification.
 
 Ports
 -----

@@ -11,11 +11,11 @@ The block is one flat level on IHP SG13G2 with eight 512x32 single-port SRAMs. T
 clock ``clk`` runs at 118 MHz at the slow corner (1.08 V, 125 C) under the long-life
 grade, and the AHB-Lite control port runs on the fabric clock ``hclk`` at 75 MHz,
 asynchronous to ``clk``. Ports, registers and the behaviour seen at them are in the
-interface description (``doc/interface.rst``). This document gives the function
+interface description. This document gives the function
 bit-exactly, the schedule, the resets and crossings, and the physical plan.
 
-The Python model in ``model/`` is the executable form of sections 2 to 4. Where this text
-and the model disagree, the disagreement is a fault in one of them.
+The reference model, written in Python, is the executable form of sections 2 to 4. Where
+this text and the model disagree, the disagreement is a fault in one of them.
 
 1. Data flow
 ------------
@@ -146,7 +146,7 @@ Complex values are pairs of equal-width components (I real, Q imaginary).
      -
    * - Solution ``h`` (each component)
      - 14
-     - 2^-9
+     - 2^-13
      - at most 2 x 2^11 codes in magnitude
    * - Streamed tap of order ``k``
      - 24
@@ -183,7 +183,9 @@ offsets exist because the update of a sign-data algorithm moves every term in th
 direction of that term's sign. With plain powers all six terms of a sample share the
 sign of ``z``, the six taps of one delay then always receive the same increment, and only
 four of the 24 degrees of freedom can adapt. With the offsets the signs of the six terms
-differ whenever ``|z|`` lies between the crossing points.
+differ whenever ``|z|`` lies between the crossing points. Below 0.25 of full scale every
+``p_k`` with ``k >= 2`` is negative, so samples that small still move the taps of orders 2
+to 6 of one delay together, and the higher orders are learned from the larger samples.
 
 3.2 Terms and signs
 ~~~~~~~~~~~~~~~~~~~
@@ -210,9 +212,11 @@ tap index ``l = 4(k-1) + m`` for ``k = 1..6`` and delay ``m = 0..3``.
 A window holds samples ``n = 0..1023``. Each sample is handled in one slot of ``T``
 cycles. Samples 0 to 6 only fill the histories (priming slots). Samples 7 to 1023 are
 update slots. After slot 1023 one update-only pass applies the last solution, then the
-taps are streamed. A window starts with every history cleared: regressor terms, signs,
-``G`` values, errors and the pending solution. The taps and the error power ``P`` carry
-over from window to window.
+taps are streamed. A window starts with the error history and the pending solution
+cleared. The regressor terms, signs and ``G`` values are not cleared, because the priming
+slots replace every value that an update slot reads: ``A(n)`` for ``n >= 6`` and the
+regressor of slot ``n >= 7`` use samples of the window only. The taps and the error power
+``P`` carry over from window to window.
 
 The configuration used by a window (``MU_SHIFT`` and ``FLOOR``, see the interface
 description) is sampled when the window starts and held until it ends. The step size is
@@ -252,7 +256,10 @@ The error power is updated once in every update slot, after ``e0(n)`` is known:
    E2  = Re(q)**2 + Im(q)**2
    P   = P + ((E2 - P) >>> 5)                                 (arithmetic shift, floor)
 
-``P`` is 0 after a core reset. The solver of slot ``n`` uses ``P`` as it stood at the end
+``P`` is 0 after a core reset. Because of the floor in the update, ``P`` does not rise
+from 0 while the error power stays below about 2^-25, so for such small errors ``delta``
+stays at ``FLOOR`` and the first amplitude stays at its smallest value. The solver of
+slot ``n`` uses ``P`` as it stood at the end
 of the previous update slot, so neither ``delta`` nor the first amplitude waits for
 ``e0(n)``:
 
@@ -275,14 +282,14 @@ For two samples ``t1`` and ``t2`` of the window:
 ``A(n) = U(n)^T conj(csgn(U(n)))`` with the term signs of section 3.2, and its diagonal
 has a non-negative real part. Each slot needs seven new ``G`` values, ``G(n, n-j)`` for
 ``j = 0..3`` and ``G(n-i, n)`` for ``i = 1..3``. The new row and column of ``A`` are sums of
-four stored ``G`` values, and ``A_ij(n) = A_(i-1)(j-1)(n-1)`` for the rest. ``G`` values
-that would reach before sample 0 of the window are 0.
+four stored ``G`` values, and ``A_ij(n) = A_(i-1)(j-1)(n-1)`` for the rest. ``A(n)`` for
+``n < 6`` holds values from before the window and is never used.
 
 4.4 Solver
 ~~~~~~~~~~
 
 The solver works on the real form of ``M = A(n) + delta I``. The unknown vector is
-``x = [Re h_0..3, Im h_0..3]`` in codes of 2^-9, the residual vector is
+``x = [Re h_0..3, Im h_0..3]`` in codes of 2^-13, the residual vector is
 ``r = [Re e_0..3, Im e_0..3]``, and column ``p`` of the real form is
 
 .. code-block:: text
@@ -293,17 +300,17 @@ The solver works on the real form of ``M = A(n) + delta I``. The unknown vector 
 ``delta`` is added to ``Re M(q, q)`` only. The diagonal of the real form is
 ``R_pp = Re A_qq(n) + delta``.
 
-The first amplitude ``alpha = 2**(2 - a)`` comes from the leading-one positions of ``P``
-and of ``R_00``, which scale the expected solution ``sqrt(P) / R_00``. Starting one step
-above that estimate lets the two passes resolve the solution to the nearest bit and
-keeps the solver working at every error level:
+The amplitude is ``alpha = 2**(-2 - a)``. The first amplitude of a slot comes from the
+leading-one positions of ``P`` and of ``R_00``, which scale the expected solution
+``sqrt(P) / R_00``. Starting one step above that estimate lets the two passes resolve
+the solution to the nearest bit and keeps the solver working at every error level:
 
 .. code-block:: text
 
    LP = floor(log2(P))        (P > 0)
    LR = floor(log2(R_00))     (0 when R_00 = 0)
    a0 = 11                               when P = 0
-   a0 = clamp(LR + ((31 - LP) >> 1) - 14, 0, 11)   otherwise
+   a0 = clamp(LR + ((31 - LP) >> 1) - 18, 0, 11)   otherwise
 
 Iteration ``i = 0..15`` visits index ``p = ORDER[i mod 8]`` with
 ``ORDER = 1, 2, 3, 5, 6, 7, 0, 4``:
@@ -313,17 +320,20 @@ Iteration ``i = 0..15`` visits index ``p = ORDER[i mod 8]`` with
    a = a0                                      i = 0..7
    a = a0 if any update in i = 0..7, else min(a0 + 1, 11)     i = 8..15
 
-   threshold = shift(R_pp, 5 - a)
+   threshold = shift(R_pp, 1 - a)
    if |r_p| > threshold:
        g     = sgn(r_p)
        x_p   = x_p + g * 2**(11 - a)
-       r_j   = sat(r_j - g * shift(col_p[j], 6 - a), 24)      j = 0..7
+       r_j   = sat(r_j - g * shift(col_p[j], 2 - a), 24)      j = 0..7
 
 Rows 0 and 4 hold ``e0(n)``, which the lanes deliver during the first six iterations.
 Those iterations never visit index 0 or 4. Their updates to rows 0 and 4 are summed
-exactly and added once, ``r_0 = sat(Re e0 + c_0, 24)`` and ``r_4 = sat(Im e0 + c_4, 24)``,
-before iteration 6. ``x`` starts at 0. The solution is ``h_q = x_q + j x_(q+4)``. The
-twelve amplitude bits are ``a = 0..11``, that is ``alpha`` from 4 down to 2^-9.
+exactly in 27 bits and added once, ``r_0 = sat(Re e0 + c_0, 24)`` and
+``r_4 = sat(Im e0 + c_4, 24)``, before iteration 6. ``x`` starts at 0. The solution is
+``h_q = x_q + j x_(q+4)``. The twelve amplitude bits are ``a = 0..11``, that is ``alpha``
+from 2^-2 down to 2^-13. The range sits low because the solution of a slot is a small
+correction: with the top at 4, the first amplitude was clamped to the smallest value in
+nine slots of ten and errors below about ``R_00 / 1024`` were never corrected.
 
 4.5 Tap update and streaming
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +346,7 @@ The taps start at reset, and on the TAP_INIT command, as the identity predistort
 
    for tap (k, m), with t_p = n - 1 - m - p:
        D     = sum over p = 0..3 of  s_k(t_p) * c(t_p) * h_p(n-1)       (exact)
-       w     = (sat(Re w + shift(Re D, 11 - M), 24),  sat(Im w + shift(Im D, 11 - M), 24))
+       w     = (sat(Re w + shift(Re D, 7 - M), 24),  sat(Im w + shift(Im D, 7 - M), 24))
 
 where ``c(t) * h = (a Re h + b Im h) + j (a Im h - b Re h)``. This is
 ``w(n) = w(n-1) + mu conj(csgn(U(n-1))) h(n-1)``. The update-only pass after slot 1023
