@@ -109,8 +109,10 @@ address ``i``. When the 1,024th pair of a window has been written, the window is
 is handed to the estimator, and the next pair starts the other window if it is free.
 While no window is free, pairs are taken and discarded, and each discarded pair
 increments the ``DROPS`` count. While estimation is stopped, pairs are taken and
-discarded without counting. The first pair taken after a START command takes effect
-starts a new window at address 0.
+discarded without counting. A START command abandons a partly filled window and frees
+full windows that the estimator has not taken yet, so every window processed after a
+START holds pairs taken after it. The first pair taken in or after the cycle in which
+START takes effect in the core starts a new window at address 0.
 
 Tap stream
 ----------
@@ -254,18 +256,24 @@ Registers
      - ``BUSY``
      - a message to the core is in flight
 
-``RUNNING`` and ``STOPPED`` come from the core through synchronizers, so they follow a
-command by a few cycles. After reset ``STATUS`` reads 0x2 once the core is seen out of
-reset and 0x4 while it is not.
+``RUNNING`` and ``STOPPED`` come from the core as one coded pair through synchronizers, so
+they follow a command by a few cycles and never read 1 together. ``CORE_RESET`` stays 1
+from a reset of either domain until the core is seen active and the whole configuration
+has been delivered to it, about 14 ``hclk`` cycles after ``hresetn`` rises. While it is 1,
+``BUSY``, ``RUNNING`` and ``STOPPED`` read 0, so after reset ``STATUS`` reads 0x4 and then
+0x2. A core read or a ``CMD`` write in that time ends with ERROR, while every other
+access, including one in the first cycle after ``hresetn`` rises, is taken.
 
 Commands
 --------
 
 ``START`` makes the core capture and estimate. ``STOP`` makes it discard new pairs, finish
 the window in progress, including its update-only pass and its stream, and then stop.
-``TAP_INIT`` returns the taps to the identity predistorter. Each command is one message to
-the core, and commands written together in one word take effect in the order
-``TAP_INIT``, ``STOP``, ``START``.
+``TAP_INIT`` returns the taps to the identity predistorter. One write to ``CMD`` is one
+message to the core. Commands written together in one word take effect on consecutive
+core cycles in the order ``TAP_INIT``, ``STOP``, ``START``. With ``STOP`` and ``START``
+together, an idle core starts again, and a core in a window finishes the window and
+stops, because ``START`` arrives while it is still running and is ignored.
 
 Concurrent requests
 -------------------

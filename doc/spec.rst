@@ -372,9 +372,10 @@ in ``tdata[47:24]``. The AHB readback returns the unconverted ``w``.
 
    * - Cycles
      - Work
-   * - 0 to 11
-     - lane ``j`` reads tap ``l = 2c + j`` in cycle ``c``, the tap unit applies ``h(n-1)``
-       on that read, the lanes multiply with ``phi_l(n)``
+   * - 0 to 12
+     - the tap unit forms the increment of group ``c`` in cycle ``c`` and updates taps
+       ``l = 2c`` and ``2c + 1`` with ``h(n-1)`` in cycle ``c + 1``, which also loads them
+       as lane operands; the lanes multiply with ``phi_l(n)``
    * - 12 to 27
      - 16 solver iterations on ``A(n)``, ``delta`` and ``e(n)``; ``e0(n)`` is ready before
        iteration 6; the lanes square ``e0(n)`` for ``P``
@@ -383,7 +384,8 @@ in ``tdata[47:24]``. The AHB readback returns the unconverted ``w``.
        samples, the sample stores read ahead
 
 The lane pipeline is two multiply stages, one accumulate and one error stage, so
-``e0(n)`` is registered four cycles after the last read. The solver visits the six
+``e0(n)`` is registered four cycles after the last operand load (cycle 16 at two lanes)
+and joins rows 0 and 4 of the residual in iteration 5. The solver visits the six
 residuals of ``e1..e3`` first for that reason. The regressor and ``A`` of sample ``n+1``
 are complete before slot ``n`` ends, because the basis generator and the projection unit
 need nothing from the adaptation loop.
@@ -443,7 +445,11 @@ stage on the toggles means that the toggle change caused by a reset is never see
 the reset itself, whatever the synchronizers resolve. A receiver is armed only after it
 has seen the sender's ``active`` high for two cycles. While it is not armed it copies
 the synchronized toggle into its last-seen register without acting. A sender issues a
-request only while the receiver is seen active and armed. A side that sees the other
+request only while the receiver is seen active and armed, and the fabric issues its first
+request no earlier than three ``hclk`` cycles after setting its own ``active``, so that a
+core synchronizer that resolves a cycle late has armed before the request arrives.
+``RUNNING`` and ``STOPPED`` cross as one two-bit code from a core flop pair, so the
+fabric never sees both or neither. A side that sees the other
 side leave ``active`` drops what it was waiting for: a pending read ends with an ERROR
 response, and a pending message is replaced by the full configuration once the core is
 back. The held words have no reset and change only when a request is issued.
