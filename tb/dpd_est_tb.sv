@@ -1,0 +1,1295 @@
+// dpd_est top-level testbench
+
+module dpd_est_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import dpd_est_tb_pkg::*;
+
+  localparam real HCLK_HIGH = 6.666;
+  localparam real HCLK_LOW = 6.667;
+  localparam real HCLK_PERIOD = HCLK_HIGH + HCLK_LOW;
+  localparam real RESET_LENGTH = 8 * HCLK_PERIOD;
+  localparam int STATUS_POLLS = 200;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  real clk_period = 8.474;
+  real last_clk_edge = 0.0;
+  real fabric_reset_time = 0.0;
+
+  // Capture streams
+  logic [31:0] s_fwd_tdata;
+  logic s_fwd_tvalid;
+  logic s_fwd_tready;
+  logic [31:0] s_fb_tdata;
+  logic s_fb_tvalid;
+  logic s_fb_tready;
+
+  // Tap stream
+  logic [47:0] m_tap_tdata;
+  logic m_tap_tvalid;
+  logic m_tap_tlast;
+  logic m_tap_tready;
+
+  // AHB-Lite
+  logic hsel;
+  logic [7:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+
+  // Test and scan
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [5:0] scan_in = 6'h0;
+  logic [5:0] scan_out;
+
+  dpd_est dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_fwd_tdata(s_fwd_tdata),
+    .s_fwd_tvalid(s_fwd_tvalid),
+    .s_fwd_tready(s_fwd_tready),
+    .s_fb_tdata(s_fb_tdata),
+    .s_fb_tvalid(s_fb_tvalid),
+    .s_fb_tready(s_fb_tready),
+    .m_tap_tdata(m_tap_tdata),
+    .m_tap_tvalid(m_tap_tvalid),
+    .m_tap_tlast(m_tap_tlast),
+    .m_tap_tready(m_tap_tready),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ahb_master u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp)
+  );
+
+  pair_source u_source (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fwd_tdata(s_fwd_tdata),
+    .fwd_tvalid(s_fwd_tvalid),
+    .fwd_tready(s_fwd_tready),
+    .fb_tdata(s_fb_tdata),
+    .fb_tvalid(s_fb_tvalid),
+    .fb_tready(s_fb_tready)
+  );
+
+  tap_sink u_sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tdata(m_tap_tdata),
+    .tvalid(m_tap_tvalid),
+    .tlast(m_tap_tlast),
+    .tready(m_tap_tready)
+  );
+
+  // Run settings
+  string test_name = "";
+  string cases_dir = "tests/cases";
+  int lanes = 2;
+  int unsigned seed = 1;
+  string stage = "start";
+  bit finishing = 0;
+  real watchdog_deadline = 0.0;
+  int windows_streamed = 0;
+  int windows_checked = 0;
+  int sweep_points = 16;
+  bit traffic_stop = 0;
+
+  // Register patterns
+  logic [31:0] rw_patterns [4] = '{32'hFFFF_FFFF, 32'h5555_5555, 32'hAAAA_AAAA, 32'h0000_0000};
+  logic [7:0] read_only [7] = '{ADDR_ID, ADDR_STATUS, ADDR_WINDOWS, ADDR_DROPS, ADDR_ERRPOW,
+                                ADDR_TAP_I, ADDR_TAP_Q};
+  logic [2:0] bad_sizes [4] = '{3'd0, 3'd1, 3'd3, 3'd7};
+  int readback_high [2] = '{24, 31};
+
+  always @(posedge clk) begin
+    core_cycle++;
+    last_clk_edge = $realtime;
+  end
+
+  // Run ending
+  task automatic finish_run();
+    if (finishing)
+      return;
+    finishing = 1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("stopped in stage '%s' after %0d errors", stage, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Stop at the first error unless +max_errors asks for more
+  int max_errors = 1;
+
+  always @(posedge clk)
+    if (error_count >= max_errors && !finishing)
+      finish_run();
+
+  // Watchdog on simulated time
+  initial begin
+    forever begin
+      #10000;
+      if (watchdog_deadline > 0.0 && $realtime > watchdog_deadline) begin
+        report_error($sformatf("watchdog: time limit reached in stage '%s'", stage));
+        finish_run();
+      end
+    end
+  end
+
+  task automatic set_watchdog(input real microseconds);
+    watchdog_deadline = $realtime + microseconds * 1000.0;
+  endtask
+
+  task automatic set_stage(input string name);
+    stage = name;
+    note(name);
+  endtask
+
+  //==========================================================================
+  // Resets
+  //==========================================================================
+
+  // Release rst_n at least 1 ns away from a rising clk edge
+  task automatic release_core_reset();
+    real since;
+    since = $realtime - last_clk_edge;
+    if (since < 1.0 || clk_period - since < 1.0)
+      #2;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    u_sink.clear();
+    note("core reset asserted");
+    #2;
+    if (m_tap_tvalid !== 1'b0 || m_tap_tlast !== 1'b0 || s_fwd_tready !== 1'b0 || s_fb_tready !== 1'b0)
+      report_error($sformatf("in the core reset: tap tvalid %b tlast %b, capture tready %b %b", m_tap_tvalid,
+                             m_tap_tlast, s_fwd_tready, s_fb_tready));
+    #(RESET_LENGTH - 2.0);
+    release_core_reset();
+    note("core reset released");
+    #0.5;
+    check_core_outputs_reset("after the core reset");
+  endtask
+
+  task automatic assert_fabric_reset();
+    hresetn = 1'b0;
+    fabric_reset_time = $realtime;
+    note("fabric reset asserted");
+  endtask
+
+  // Release hresetn just after the first hclk edge that ends the minimum length
+  task automatic release_fabric_reset();
+    real target;
+    target = fabric_reset_time + RESET_LENGTH - 1.0;
+    if ($realtime < target)
+      #(target - $realtime);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    note("fabric reset released");
+  endtask
+
+  task automatic fabric_reset_pulse();
+    assert_fabric_reset();
+    release_fabric_reset();
+  endtask
+
+  // Release hresetn with a transfer in the very first cycle after it rises
+  task automatic release_fabric_reset_with(input logic [7:0] addr, input logic write,
+                                           input logic [31:0] wdata, output logic [31:0] rdata,
+                                           output int resp);
+    int waits;
+    real target;
+    target = fabric_reset_time + RESET_LENGTH - 1.0;
+    if ($realtime < target)
+      #(target - $realtime);
+    fork
+      release_fabric_reset();
+      u_ahb.transfer(addr, write, wdata, 3'd2, 1'b1, rdata, resp, waits);
+    join
+  endtask
+
+  task automatic check_core_outputs_reset(input string when);
+    if (m_tap_tvalid !== 1'b0 || m_tap_tlast !== 1'b0 || m_tap_tdata !== 48'h0)
+      report_error($sformatf("%s: tap outputs tvalid %b tlast %b tdata 0x%h, want all 0", when,
+                             m_tap_tvalid, m_tap_tlast, m_tap_tdata));
+    if (s_fwd_tready !== 1'b0 || s_fb_tready !== 1'b0)
+      report_error($sformatf("%s: capture tready %b %b, want 0", when, s_fwd_tready, s_fb_tready));
+  endtask
+
+  task automatic check_fabric_outputs_reset(input string when);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+      report_error($sformatf("%s: hreadyout %b hresp %b hrdata 0x%h, want 1, 0, 0", when, hreadyout,
+                             hresp, hrdata));
+  endtask
+
+  // Both resets at the minimum length, from whatever state the design is in
+  task automatic both_resets_pulse();
+    @(posedge hclk);
+    #0.5;
+    rst_n = 1'b0;
+    u_sink.clear();
+    assert_fabric_reset();
+    #2;
+    check_core_outputs_reset("in both resets");
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      report_error($sformatf("in both resets: hreadyout %b hresp %b", hreadyout, hresp));
+    #(RESET_LENGTH - 2.0);
+    release_core_reset();
+    release_fabric_reset();
+    #1;
+    check_core_outputs_reset("after both resets");
+    check_fabric_outputs_reset("after both resets");
+    windows_streamed = 0;
+  endtask
+
+  //==========================================================================
+  // Register access
+  //==========================================================================
+
+  task automatic read_reg(input logic [7:0] addr, output logic [31:0] data, output int resp);
+    int waits;
+    u_ahb.read(addr, data, resp, waits);
+    if (resp == RESP_OKAY && !is_core_register(addr) && waits != 0)
+      report_error($sformatf("read of 0x%h took %0d wait states, want none", addr, waits));
+    if (resp == RESP_OKAY && is_core_register(addr) && (waits < 1 || waits > 40))
+      report_error($sformatf("core read of 0x%h took %0d wait states, want 1 to 40", addr, waits));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    int resp;
+    read_reg(addr, data, resp);
+    if (resp != RESP_OKAY)
+      report_error($sformatf("%s: read of 0x%h ended %0s", what, addr, resp_name(resp)));
+    else if (data !== want)
+      report_error($sformatf("%s: register 0x%h reads 0x%h, want 0x%h", what, addr, data, want));
+  endtask
+
+  task automatic write_reg(input logic [7:0] addr, input logic [31:0] data);
+    int resp;
+    int waits;
+    u_ahb.write(addr, data, resp, waits);
+    if (resp != RESP_OKAY)
+      report_error($sformatf("write of 0x%h to 0x%h ended %0s", data, addr, resp_name(resp)));
+    if (addr != ADDR_CTRL && addr != ADDR_FLOOR && addr != ADDR_CMD && waits != 0)
+      report_error($sformatf("write to 0x%h took %0d wait states, want none", addr, waits));
+  endtask
+
+  function automatic string resp_name(int resp);
+    case (resp)
+      RESP_OKAY: return "OKAY";
+      RESP_ERROR: return "ERROR";
+      default: return "aborted";
+    endcase
+  endfunction
+
+  // Poll STATUS until the masked bits read want
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] want, input string what,
+                             output logic [31:0] status);
+    int resp;
+    for (int i = 0; i < STATUS_POLLS; i++) begin
+      read_reg(ADDR_STATUS, status, resp);
+      if (resp != RESP_OKAY) begin
+        report_error($sformatf("%s: STATUS read ended %0s", what, resp_name(resp)));
+        return;
+      end
+      if (status[31:4] != 0) begin
+        report_error($sformatf("%s: STATUS 0x%h has bits above 3", what, status));
+        return;
+      end
+      if ((status & mask) == want)
+        return;
+    end
+    report_error($sformatf("%s: STATUS stayed 0x%h, waiting for 0x%h under mask 0x%h", what, status,
+                           want, mask));
+  endtask
+
+  task automatic wait_idle_stopped(input string what);
+    logic [31:0] status;
+    wait_status(32'hF, STATUS_STOPPED, what, status);
+  endtask
+
+  task automatic wait_not_busy(input string what);
+    logic [31:0] status;
+    wait_status(STATUS_BUSY | STATUS_CORE_RESET, 32'h0, what, status);
+  endtask
+
+  task automatic configure(input logic [31:0] mu_shift, input logic [31:0] floor);
+    write_reg(ADDR_CTRL, mu_shift);
+    write_reg(ADDR_FLOOR, floor);
+    wait_not_busy("configuration sent");
+  endtask
+
+  task automatic command(input logic [31:0] bits);
+    write_reg(ADDR_CMD, bits);
+    wait_not_busy($sformatf("command 0x%0h sent", bits));
+  endtask
+
+  task automatic start_core();
+    logic [31:0] status;
+    write_reg(ADDR_CMD, CMD_START);
+    wait_status(STATUS_RUNNING | STATUS_STOPPED, STATUS_RUNNING, "START", status);
+  endtask
+
+  task automatic stop_core();
+    logic [31:0] status;
+    write_reg(ADDR_CMD, CMD_STOP);
+    wait_status(STATUS_RUNNING | STATUS_STOPPED | STATUS_BUSY, STATUS_STOPPED, "STOP", status);
+  endtask
+
+  // Configure for the loaded case and start the core
+  task automatic start_case();
+    configure(case_mu_shift, case_floor);
+    if (case_flags[0])
+      command(CMD_TAP_INIT);
+    start_core();
+  endtask
+
+  task automatic load(input string name);
+    if (!load_case(cases_dir, name))
+      finish_run();
+  endtask
+
+  //==========================================================================
+  // Windows
+  //==========================================================================
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_source_idle();
+    while (!u_source.idle())
+      @(posedge clk);
+  endtask
+
+  // Check the registers that follow a streamed window
+  task automatic check_window_registers(input int window);
+    expect_reg(ADDR_ERRPOW, expected_errpow(window), $sformatf("ERRPOW after window %0d", window));
+    windows_streamed++;
+    expect_reg(ADDR_WINDOWS, windows_streamed, $sformatf("WINDOWS after window %0d", window));
+    windows_checked++;
+  endtask
+
+  // Feed and check windows first to first + count - 1 of the loaded case. The first two
+  // go back to back, and every later one waits for the first beat of the window two
+  // before it, so that no pair is dropped.
+  task automatic run_windows(input int first, input int count);
+    int base;
+    base = u_sink.streams_done;
+    for (int k = 0; k < count; k++)
+      u_sink.expect_window(first + k);
+    fork
+      begin
+        for (int k = 0; k < count; k++) begin
+          if (k >= 2)
+            wait (u_sink.streams_started >= base + k - 1);
+          u_source.feed_case((first + k) * PAIRS, PAIRS);
+          note($sformatf("feeding window %0d", first + k));
+        end
+      end
+      begin
+        for (int k = 0; k < count; k++) begin
+          wait (u_sink.streams_done >= base + k + 1);
+          check_window_registers(first + k);
+        end
+      end
+    join
+  endtask
+
+  // Core cycles from the last pair of a window to its first beat
+  function automatic longint window_cycles(input int window, input int stream);
+    return longint'(u_sink.first_beat_cycle[stream]) - longint'(u_source.last_pair_cycle[window]);
+  endfunction
+
+  // Read every tap back and compare with the model's unconverted taps
+  task automatic check_readback(input int window, input bit identity);
+    logic [47:0] want;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      want = identity ? (tap == 0 ? IDENTITY_TAP0 : 48'h0) : expected_wtap(window, tap);
+      write_reg(ADDR_TAP_SEL, tap);
+      expect_reg(ADDR_TAP_I, sign_extend24(want[23:0]), $sformatf("TAP_I of tap %0d", tap));
+      expect_reg(ADDR_TAP_Q, sign_extend24(want[47:24]), $sformatf("TAP_Q of tap %0d", tap));
+    end
+    foreach (readback_high[i]) begin
+      write_reg(ADDR_TAP_SEL, readback_high[i]);
+      expect_reg(ADDR_TAP_I, 32'h0, $sformatf("TAP_I of index %0d", readback_high[i]));
+      expect_reg(ADDR_TAP_Q, 32'h0, $sformatf("TAP_Q of index %0d", readback_high[i]));
+    end
+    note(identity ? "readback: identity taps" : $sformatf("readback: taps after window %0d match", window));
+  endtask
+
+  // Run a whole case from the current state and check the readback after STOP
+  task automatic run_case(input string name, input bit readback);
+    load(name);
+    set_watchdog((case_windows + 2) * 1024.0 * 48.0 * clk_period / 1000.0 + 200.0);
+    set_stage($sformatf("case %s: configure and start", name));
+    start_case();
+    set_stage($sformatf("case %s: windows", name));
+    run_windows(0, case_windows);
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after the case");
+    if (readback) begin
+      set_stage($sformatf("case %s: stop and read the taps back", name));
+      stop_core();
+      check_readback(case_windows - 1, 0);
+    end
+  endtask
+
+  //==========================================================================
+  // Tests
+  //==========================================================================
+
+  task automatic test_workload();
+    longint cycles;
+    longint worst;
+    int base;
+    int bound;
+    load("workload");
+    set_watchdog((case_windows + 2) * 1024.0 * 48.0 * clk_period / 1000.0 + 200.0);
+    set_stage("workload: configure and start");
+    start_case();
+    set_stage("workload: windows");
+    base = u_sink.streams_done;
+    run_windows(0, case_windows);
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after the workload");
+
+    // Window time of every window that found the estimator idle
+    worst = -1;
+    for (int w = 0; w < case_windows; w++) begin
+      if (w == 0 || u_source.last_pair_cycle[w] > u_sink.last_beat_cycle[base + w - 1]) begin
+        cycles = window_cycles(w, base + w);
+        note($sformatf("window %0d: %0d core cycles from its last pair to its first beat", w, cycles));
+        if (cycles > worst)
+          worst = cycles;
+      end
+    end
+    bound = window_bound(lanes);
+    $display("FIGURE window_cycles %0d", worst);
+    $display("FIGURE lanes %0d", lanes);
+    if (worst < 0 || worst > bound)
+      report_error($sformatf("window time %0d cycles, bound 1024*(24/%0d+16)+328 = %0d", worst, lanes,
+                             bound));
+    else
+      note($sformatf("window time %0d cycles within %0d", worst, bound));
+  endtask
+
+  // Every register, its access type, errors and wait states
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] status;
+    int resp;
+    int waits;
+    logic [7:0] addr;
+    set_watchdog(400.0);
+
+    set_stage("registers: reset values");
+    wait_idle_stopped("STATUS after reset");
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL reset value");
+    expect_reg(ADDR_FLOOR, FLOOR_DEFAULT, "FLOOR reset value");
+    expect_reg(ADDR_CMD, 32'h0, "CMD reads 0");
+    expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS reset value");
+    expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS reset value");
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS reset value");
+    expect_reg(ADDR_ERRPOW, 32'h0, "ERRPOW reset value");
+    expect_reg(ADDR_TAP_SEL, 32'h0, "TAP_SEL reset value");
+    expect_reg(ADDR_TAP_Q, 32'h0, "TAP_Q before any TAP_I read");
+    expect_reg(ADDR_TAP_I, sign_extend24(IDENTITY_TAP0[23:0]), "TAP_I of tap 0 after reset");
+    expect_reg(ADDR_TAP_Q, 32'h0, "TAP_Q of tap 0 after reset");
+
+    set_stage("registers: read-write fields");
+    foreach (rw_patterns[i]) begin
+      write_reg(ADDR_CTRL, rw_patterns[i]);
+      expect_reg(ADDR_CTRL, rw_patterns[i] & CTRL_MASK, "CTRL read-back");
+      write_reg(ADDR_FLOOR, rw_patterns[i]);
+      expect_reg(ADDR_FLOOR, rw_patterns[i] & FLOOR_MASK, "FLOOR read-back");
+      write_reg(ADDR_TAP_SEL, rw_patterns[i]);
+      expect_reg(ADDR_TAP_SEL, rw_patterns[i] & TAP_SEL_MASK, "TAP_SEL read-back");
+    end
+    wait_not_busy("after read-back");
+
+    // A message in flight holds the next one
+    set_stage("registers: message wait states");
+    u_ahb.burst_request[0] = '{addr: ADDR_CTRL, write: 1'b1, size: 3'd2, wdata: 32'h3, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.burst_request[1] = '{addr: ADDR_FLOOR, write: 1'b1, size: 3'd2, wdata: 32'h123, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.burst_request[2] = '{addr: ADDR_STATUS, write: 1'b0, size: 3'd2, wdata: 32'h0, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.run_burst(3);
+    if (u_ahb.burst_result[0].resp != RESP_OKAY || u_ahb.burst_result[0].waits != 0)
+      report_error($sformatf("CTRL write with no message in flight: %0s after %0d wait states",
+                             resp_name(u_ahb.burst_result[0].resp), u_ahb.burst_result[0].waits));
+    if (u_ahb.burst_result[1].resp != RESP_OKAY || u_ahb.burst_result[1].waits == 0)
+      report_error($sformatf("FLOOR write right behind a CTRL write: %0s after %0d wait states, want some",
+                             resp_name(u_ahb.burst_result[1].resp), u_ahb.burst_result[1].waits));
+    if ((u_ahb.burst_result[2].rdata & STATUS_BUSY) == 0)
+      report_error($sformatf("STATUS 0x%h right behind a FLOOR write, want BUSY", u_ahb.burst_result[2].rdata));
+    wait_not_busy("after two messages");
+    u_ahb.write(ADDR_CTRL, 32'h5, resp, waits);
+    if (resp != RESP_OKAY || waits != 0)
+      report_error($sformatf("CTRL write with no message in flight: %0s after %0d wait states",
+                             resp_name(resp), waits));
+    wait_not_busy("after CTRL");
+    expect_reg(ADDR_CTRL, 32'h5, "CTRL after waits");
+    expect_reg(ADDR_FLOOR, 32'h123, "FLOOR after waits");
+
+    set_stage("registers: read-only registers ignore writes");
+    foreach (read_only[i]) begin
+      u_ahb.write(read_only[i], 32'hFFFF_FFFF, resp, waits);
+      if (resp != RESP_OKAY || waits != 0)
+        report_error($sformatf("write to read-only 0x%h: %0s after %0d wait states, want OKAY at once",
+                               read_only[i], resp_name(resp), waits));
+    end
+    write_reg(ADDR_CMD, 32'h0);
+    wait_not_busy("after a CMD write of 0");
+    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS after a write");
+    expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS after a write");
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after a write");
+    expect_reg(ADDR_ERRPOW, 32'h0, "ERRPOW after a write");
+    expect_reg(ADDR_CMD, 32'h0, "CMD after a write");
+    write_reg(ADDR_TAP_SEL, 32'h0);
+    expect_reg(ADDR_TAP_Q, 32'h0, "TAP_Q after a write");
+    expect_reg(ADDR_TAP_I, sign_extend24(IDENTITY_TAP0[23:0]), "TAP_I after a write");
+
+    // Two-cycle ERROR for every unmapped word, both directions
+    set_stage("registers: unmapped addresses");
+    write_reg(ADDR_TAP_SEL, 32'h7);
+    for (int offset = ADDR_LAST + 4; offset < 256; offset += 4) begin
+      addr = offset;
+      u_ahb.read(addr, data, resp, waits);
+      if (resp != RESP_ERROR)
+        report_error($sformatf("read of unmapped 0x%h ended %0s", addr, resp_name(resp)));
+      u_ahb.write(addr, 32'hFFFF_FFFF, resp, waits);
+      if (resp != RESP_ERROR)
+        report_error($sformatf("write to unmapped 0x%h ended %0s", addr, resp_name(resp)));
+    end
+    expect_reg(ADDR_CTRL, 32'h5, "CTRL after unmapped writes");
+    expect_reg(ADDR_FLOOR, 32'h123, "FLOOR after unmapped writes");
+    expect_reg(ADDR_TAP_SEL, 32'h7, "TAP_SEL after unmapped writes");
+    wait_idle_stopped("STATUS after unmapped writes");
+
+    set_stage("registers: sizes and alignment");
+    foreach (bad_sizes[i]) begin
+      u_ahb.transfer(ADDR_CTRL, 1'b1, 32'hFFFF_FFFF, bad_sizes[i], 1'b1, data, resp, waits);
+      if (resp != RESP_ERROR)
+        report_error($sformatf("write of size %0d to CTRL ended %0s", bad_sizes[i], resp_name(resp)));
+      u_ahb.transfer(ADDR_TAP_SEL, 1'b0, 32'h0, bad_sizes[i], 1'b1, data, resp, waits);
+      if (resp != RESP_ERROR)
+        report_error($sformatf("read of size %0d from TAP_SEL ended %0s", bad_sizes[i], resp_name(resp)));
+    end
+    for (int low = 1; low < 4; low++) begin
+      u_ahb.transfer(ADDR_TAP_SEL | low, 1'b1, 32'h1F, 3'd2, 1'b1, data, resp, waits);
+      if (resp != RESP_ERROR)
+        report_error($sformatf("unaligned write to 0x%h ended %0s", ADDR_TAP_SEL | low, resp_name(resp)));
+      u_ahb.transfer(ADDR_ID | low, 1'b0, 32'h0, 3'd2, 1'b1, data, resp, waits);
+      if (resp != RESP_ERROR)
+        report_error($sformatf("unaligned read of 0x%h ended %0s", ADDR_ID | low, resp_name(resp)));
+    end
+    expect_reg(ADDR_CTRL, 32'h5, "CTRL after bad sizes");
+    expect_reg(ADDR_TAP_SEL, 32'h7, "TAP_SEL after unaligned writes");
+    wait_idle_stopped("STATUS after bad sizes");
+
+    // Transfers that are not for this slave, or not yet taken, leave it alone
+    set_stage("registers: other slaves and pipelining");
+    u_ahb.transfer(ADDR_TAP_SEL, 1'b1, 32'h1E, 3'd2, 1'b0, data, resp, waits);
+    expect_reg(ADDR_TAP_SEL, 32'h7, "TAP_SEL after a write to another slave");
+    u_ahb.burst_request[0] = '{addr: ADDR_TAP_SEL, write: 1'b1, size: 3'd2, wdata: 32'h1C, sel: 1'b0,
+                               other_waits: 3};
+    u_ahb.burst_request[1] = '{addr: ADDR_TAP_SEL, write: 1'b1, size: 3'd2, wdata: 32'h3, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.burst_request[2] = '{addr: ADDR_TAP_SEL, write: 1'b0, size: 3'd2, wdata: 32'h0, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.burst_request[3] = '{addr: ADDR_ID, write: 1'b0, size: 3'd2, wdata: 32'h0, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.run_burst(4);
+    if (u_ahb.burst_result[1].resp != RESP_OKAY || u_ahb.burst_result[2].resp != RESP_OKAY
+        || u_ahb.burst_result[2].rdata !== 32'h3 || u_ahb.burst_result[3].rdata !== ID_VALUE)
+      report_error($sformatf("pipelined TAP_SEL write and reads behind a waiting slave: read 0x%h and 0x%h",
+                             u_ahb.burst_result[2].rdata, u_ahb.burst_result[3].rdata));
+    u_ahb.burst_request[0] = '{addr: 8'h40, write: 1'b0, size: 3'd2, wdata: 32'h0, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.burst_request[1] = '{addr: ADDR_CTRL, write: 1'b1, size: 3'd2, wdata: 32'h9, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.burst_request[2] = '{addr: ADDR_CTRL, write: 1'b0, size: 3'd2, wdata: 32'h0, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.burst_request[3] = '{addr: ADDR_TAP_SEL, write: 1'b0, size: 3'd0, wdata: 32'h0, sel: 1'b1,
+                               other_waits: 0};
+    u_ahb.run_burst(4);
+    if (u_ahb.burst_result[0].resp != RESP_ERROR || u_ahb.burst_result[1].resp != RESP_OKAY
+        || u_ahb.burst_result[2].resp != RESP_OKAY || u_ahb.burst_result[2].rdata !== 32'h9
+        || u_ahb.burst_result[3].resp != RESP_ERROR)
+      report_error($sformatf("pipelined ERROR, CTRL write, CTRL read, byte read: %0s %0s %0s (0x%h) %0s",
+                             resp_name(u_ahb.burst_result[0].resp), resp_name(u_ahb.burst_result[1].resp),
+                             resp_name(u_ahb.burst_result[2].resp), u_ahb.burst_result[2].rdata,
+                             resp_name(u_ahb.burst_result[3].resp)));
+    wait_not_busy("after pipelined transfers");
+
+    // DR-04: accesses in the very first cycle after hresetn rises
+    set_stage("registers: first cycle after the fabric reset");
+    write_reg(ADDR_FLOOR, 32'h777);
+    wait_not_busy("FLOOR before the fabric reset");
+    @(posedge hclk);
+    #0.5;
+    assert_fabric_reset();
+    u_ahb.idle_cycles(2);
+    check_fabric_outputs_reset("in the fabric reset");
+    release_fabric_reset_with(ADDR_TAP_SEL, 1'b1, 32'h11, data, resp);
+    if (resp != RESP_OKAY)
+      report_error($sformatf("TAP_SEL write in the first cycle after hresetn ended %0s", resp_name(resp)));
+    expect_reg(ADDR_TAP_SEL, 32'h11, "TAP_SEL written in the first cycle after hresetn");
+    expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL after the fabric reset");
+    expect_reg(ADDR_FLOOR, FLOOR_DEFAULT, "FLOOR after the fabric reset");
+    wait_idle_stopped("STATUS after the fabric reset");
+
+    @(posedge hclk);
+    #0.5;
+    assert_fabric_reset();
+    release_fabric_reset_with(ADDR_ID, 1'b0, 32'h0, data, resp);
+    if (resp != RESP_OKAY || data !== ID_VALUE)
+      report_error($sformatf("ID read in the first cycle after hresetn: %0s 0x%h", resp_name(resp), data));
+
+    @(posedge hclk);
+    #0.5;
+    assert_fabric_reset();
+    release_fabric_reset_with(ADDR_CTRL, 1'b1, 32'h6, data, resp);
+    if (resp != RESP_OKAY)
+      report_error($sformatf("CTRL write in the first cycle after hresetn ended %0s", resp_name(resp)));
+    wait_not_busy("after CTRL in the first cycle");
+    expect_reg(ADDR_CTRL, 32'h6, "CTRL written in the first cycle after hresetn");
+    expect_reg(ADDR_TAP_SEL, 32'h0, "TAP_SEL after the fabric reset");
+    wait_idle_stopped("STATUS at the end");
+  endtask
+
+  // A core reset at the minimum length with reads around it. A core read issued as the
+  // reset starts must end with ERROR. The reads in the first cycle after rst_n rises may
+  // find the core still in reset, and STATUS must show CORE_RESET until it is back.
+  task automatic core_reset_with_reads(input logic [31:0] ctrl);
+    logic [31:0] data;
+    logic [31:0] status;
+    int resp;
+    int waits;
+    bit seen;
+    fork
+      core_reset_pulse();
+      begin
+        read_reg(ADDR_WINDOWS, data, resp);
+        if (resp != RESP_ERROR)
+          report_error($sformatf("WINDOWS read as the core reset starts ended %0s (0x%h), want ERROR",
+                                 resp_name(resp), data));
+        if (rst_n)
+          report_error("the WINDOWS read outlasted the core reset");
+        wait (rst_n);
+        u_ahb.read(ADDR_WINDOWS, data, resp, waits);
+        if (resp == RESP_OKAY && data !== 32'h0)
+          report_error($sformatf("WINDOWS read in the first cycle after rst_n: 0x%h, want 0 or ERROR", data));
+        note($sformatf("WINDOWS read in the first cycle after rst_n ended %0s", resp_name(resp)));
+        expect_reg(ADDR_CTRL, ctrl, "CTRL kept through the core reset");
+        seen = 0;
+        for (int i = 0; i < STATUS_POLLS; i++) begin
+          read_reg(ADDR_STATUS, status, resp);
+          if (status & STATUS_RUNNING)
+            report_error($sformatf("STATUS 0x%h shows RUNNING after the core reset", status));
+          if (status & STATUS_CORE_RESET)
+            seen = 1;
+          else
+            break;
+        end
+        if (!seen)
+          report_error("STATUS did not show CORE_RESET right after the core reset");
+      end
+    join
+  endtask
+
+  // rst_n alone with capture and the tap stream running
+  task automatic test_core_reset();
+    logic [31:0] data;
+    int resp;
+    int waits;
+    load("workload");
+    set_watchdog(4 * 1024.0 * 48.0 * clk_period / 1000.0 + 200.0);
+    if (case_mu_shift == CTRL_DEFAULT && case_floor == FLOOR_DEFAULT)
+      note("warning: the case uses the default configuration, so a lost resend goes unseen");
+
+    set_stage("core_reset: window 0, then hold its stream at beat 5");
+    start_case();
+    write_reg(ADDR_TAP_SEL, 32'h5);
+    u_sink.hold_stream = u_sink.streams_done;
+    u_sink.hold_beat = 5;
+    u_sink.hold_cycles = 100000;
+    u_sink.expect_window(0);
+    u_source.feed_case(0, PAIRS);
+    u_source.feed_case(PAIRS, PAIRS);
+    u_source.feed_filler(100000);
+    while (!(m_tap_tvalid && u_sink.beat == 5 && !m_tap_tready))
+      @(negedge clk);
+    wait_clk(40);
+    @(negedge clk);
+    #1;
+
+    set_stage("core_reset: rst_n alone in mid-traffic");
+    if (!(s_fwd_tready && m_tap_tvalid))
+      report_error("capture or tap stream not running when the core reset starts");
+    core_reset_with_reads(case_mu_shift);
+    u_sink.hold_stream = -1;
+    expect_reg(ADDR_FLOOR, case_floor, "FLOOR kept through the core reset");
+    expect_reg(ADDR_TAP_SEL, 32'h5, "TAP_SEL kept through the core reset");
+    wait_idle_stopped("STATUS after the core reset");
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after the core reset");
+    expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS after the core reset");
+    expect_reg(ADDR_ERRPOW, 32'h0, "ERRPOW after the core reset");
+    windows_streamed = 0;
+
+    // The configuration must have been sent again: run window 0 without rewriting it
+    set_stage("core_reset: window 0 on the resent configuration");
+    u_source.flush();
+    wait_source_idle();
+    if (u_sink.streams_started != 0)
+      report_error("tap stream continued after the core reset");
+    start_core();
+    run_windows(0, 1);
+  endtask
+
+  // hresetn alone while the core captures, estimates and streams
+  task automatic test_fabric_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    int resp;
+    int waits;
+    load("workload");
+    set_watchdog(4 * 1024.0 * 48.0 * clk_period / 1000.0 + 200.0);
+
+    set_stage("fabric_reset: start windows 0 and 1");
+    start_case();
+    write_reg(ADDR_TAP_SEL, 32'h9);
+    u_sink.stall_percent = 20;
+    u_sink.hold_stream = 0;
+    u_sink.hold_beat = 10;
+    u_sink.hold_cycles = 400;
+    fork
+      run_windows(0, 2);
+      begin
+        // Mid-capture of window 1, with a core read in flight
+        while (u_source.accepted < PAIRS + 300)
+          @(posedge clk);
+        set_stage("fabric_reset: hresetn alone in mid-capture");
+        fork
+          begin
+            u_ahb.read(ADDR_DROPS, data, resp, waits);
+            if (resp == RESP_OKAY && data !== 32'h0)
+              report_error($sformatf("DROPS read cut by the fabric reset: 0x%h", data));
+          end
+          begin
+            @(posedge hclk);
+            #3.1;
+            fabric_reset_pulse();
+          end
+        join
+        check_fabric_outputs_reset("after the fabric reset");
+        expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL after the fabric reset");
+        expect_reg(ADDR_FLOOR, FLOOR_DEFAULT, "FLOOR after the fabric reset");
+        expect_reg(ADDR_TAP_SEL, 32'h0, "TAP_SEL after the fabric reset");
+        expect_reg(ADDR_TAP_Q, 32'h0, "TAP_Q after the fabric reset");
+        wait_status(STATUS_RUNNING | STATUS_STOPPED | STATUS_CORE_RESET, STATUS_RUNNING,
+                    "core still running after the fabric reset", status);
+        expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS during window 0");
+
+        // Window 1 must start on the case configuration again
+        configure(case_mu_shift, case_floor);
+        wait (u_sink.streams_started >= 1);
+
+        // A second fabric reset in the middle of the held stream
+        while (!(u_sink.beat == 10 && m_tap_tvalid && !m_tap_tready))
+          @(posedge clk);
+        set_stage("fabric_reset: hresetn alone during the tap stream");
+        assert_fabric_reset();
+        release_fabric_reset_with(ADDR_ID, 1'b0, 32'h0, data, resp);
+        if (resp != RESP_OKAY || data !== ID_VALUE)
+          report_error($sformatf("ID read in the first cycle after hresetn: %0s 0x%h", resp_name(resp),
+                                 data));
+        configure(case_mu_shift, case_floor);
+      end
+    join
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS at the end");
+  endtask
+
+  // Register traffic of every kind, until traffic_stop is set
+  task automatic random_traffic();
+    logic [31:0] data;
+    int resp;
+    int waits;
+    logic [7:0] addr;
+    while (!traffic_stop) begin
+      addr = 8'(random_below(16) * 4);
+      case (random_below(6))
+        0: u_ahb.write(ADDR_CTRL, random_word(), resp, waits);
+        1: u_ahb.write(ADDR_FLOOR, random_word(), resp, waits);
+        2: u_ahb.write(ADDR_CMD, random_below(8), resp, waits);
+        3: u_ahb.write(ADDR_TAP_SEL, random_word(), resp, waits);
+        4: u_ahb.read(addr, data, resp, waits);
+        default: u_ahb.idle_cycles(random_below(20));
+      endcase
+    end
+  endtask
+
+  // Both resets together at the minimum length after random traffic
+  task automatic test_both_resets();
+    load("smallsig");
+    set_watchdog(3 * 1024.0 * 48.0 * clk_period / 1000.0 + 300.0);
+
+    set_stage("both_resets: random traffic");
+    u_sink.stall_percent = 30;
+    u_source.skew_max = 2;
+    u_source.feed_filler(2500 + random_below(1000));
+    traffic_stop = 0;
+    fork
+      random_traffic();
+      begin
+        #(5000.0 + random_below(20000));
+        u_source.flush();
+        set_stage("both_resets: assert both resets");
+        rst_n = 1'b0;
+        u_sink.clear();
+        assert_fabric_reset();
+        traffic_stop = 1;
+        #2;
+        check_core_outputs_reset("in both resets");
+        #(RESET_LENGTH - 2.0);
+        release_core_reset();
+        release_fabric_reset();
+        #1;
+        check_core_outputs_reset("after both resets");
+        check_fabric_outputs_reset("after both resets");
+      end
+    join
+    windows_streamed = 0;
+    u_source.skew_max = 0;
+    u_sink.stall_percent = 0;
+
+    set_stage("both_resets: registers at their defaults");
+    wait_idle_stopped("STATUS after both resets");
+    expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL after both resets");
+    expect_reg(ADDR_FLOOR, FLOOR_DEFAULT, "FLOOR after both resets");
+    expect_reg(ADDR_TAP_SEL, 32'h0, "TAP_SEL after both resets");
+    expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS after both resets");
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after both resets");
+    expect_reg(ADDR_ERRPOW, 32'h0, "ERRPOW after both resets");
+    expect_reg(ADDR_TAP_I, sign_extend24(IDENTITY_TAP0[23:0]), "TAP_I of tap 0 after both resets");
+    wait_source_idle();
+    if (u_sink.streams_started != 0)
+      report_error("tap stream after both resets");
+
+    set_stage("both_resets: window 0");
+    start_case();
+    run_windows(0, 1);
+  endtask
+
+  // Sweep point j asserts a reset j clk periods after the transfer's address phase
+  function automatic real sweep_delay(input int j);
+    return 0.5 + j * clk_period;
+  endfunction
+
+  // DR-03: resets in every cycle of a message and of a core read
+  task automatic test_handshake();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] value;
+    int resp;
+    int waits;
+    int drops;
+    bit running;
+    load("workload");
+    set_watchdog(4 * 1024.0 * 48.0 * clk_period / 1000.0 + 2000.0);
+    sweep_points = 16;
+    void'($value$plusargs("sweep=%d", sweep_points));
+    configure(case_mu_shift, case_floor);
+
+    // Core reset during a core read
+    for (int j = 0; j < sweep_points; j++) begin
+      set_stage($sformatf("handshake: core reset %0.1f ns into a DROPS read", sweep_delay(j)));
+      drops = 3 + j;
+      start_core();
+      u_source.feed_filler(2 * PAIRS + drops);
+      wait_source_idle();
+      expect_reg(ADDR_DROPS, drops, "DROPS before the sweep point");
+      fork
+        begin
+          read_reg(ADDR_DROPS, data, resp);
+          if (resp == RESP_OKAY && data !== drops)
+            report_error($sformatf("DROPS read cut by the core reset: 0x%h, want %0d or ERROR", data, drops));
+        end
+        begin
+          @(posedge hclk);
+          #(sweep_delay(j));
+          core_reset_pulse();
+        end
+      join
+      wait_idle_stopped("STATUS after the core reset");
+      expect_reg(ADDR_DROPS, 32'h0, "DROPS after the core reset");
+      expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS after the core reset");
+    end
+
+    // Core reset during a configuration message and during START
+    for (int j = 0; j < sweep_points; j++) begin
+      set_stage($sformatf("handshake: core reset %0.1f ns into a CTRL write", sweep_delay(j)));
+      value = j == sweep_points - 1 ? case_mu_shift : (j * 7 + 1) % 16;
+      if (j != sweep_points - 1 && value == case_mu_shift)
+        value = (value + 1) % 16;
+      fork
+        write_reg(ADDR_CTRL, value);
+        begin
+          @(posedge hclk);
+          #(sweep_delay(j));
+          core_reset_pulse();
+        end
+      join
+      wait_idle_stopped("STATUS after the core reset");
+      expect_reg(ADDR_CTRL, value, "CTRL written as the core reset came");
+
+      set_stage($sformatf("handshake: core reset %0.1f ns into START", sweep_delay(j)));
+      fork
+        begin
+          u_ahb.write(ADDR_CMD, CMD_START, resp, waits);
+          if (resp == RESP_ABORTED)
+            report_error("START write aborted by the core reset");
+        end
+        begin
+          @(posedge hclk);
+          #(sweep_delay(j));
+          core_reset_pulse();
+        end
+      join
+      wait_idle_stopped("STATUS after the core reset");
+      for (int i = 0; i < 30; i++) begin
+        read_reg(ADDR_STATUS, status, resp);
+        if (status !== STATUS_STOPPED)
+          report_error($sformatf("STATUS 0x%h after the core reset cut START, want 0x2 (replayed START?)",
+                                 status));
+      end
+      start_core();
+      stop_core();
+    end
+    expect_reg(ADDR_FLOOR, case_floor, "FLOOR after the core reset sweep");
+
+    // The core copy must now equal the registers
+    set_stage("handshake: windows 0 and 1 with fabric resets during window 0");
+    windows_streamed = 0;
+    start_core();
+    fork
+      run_windows(0, 2);
+      begin
+        wait (u_source.last_pair_seen[1]);
+        drops = 29;
+        u_source.feed_filler(drops);
+        wait_source_idle();
+
+        // Fabric reset during a configuration message
+        for (int j = 0; j < sweep_points; j++) begin
+          set_stage($sformatf("handshake: fabric reset %0.1f ns into a CTRL write", sweep_delay(j)));
+          value = 32'h8 + j % 7;
+          fork
+            u_ahb.write(ADDR_CTRL, value, resp, waits);
+            begin
+              @(posedge hclk);
+              #(sweep_delay(j));
+              fabric_reset_pulse();
+            end
+          join
+          expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL after the fabric reset");
+          expect_reg(ADDR_FLOOR, FLOOR_DEFAULT, "FLOOR after the fabric reset");
+          wait_status(STATUS_RUNNING | STATUS_STOPPED | STATUS_CORE_RESET | STATUS_BUSY, STATUS_RUNNING,
+                      "core running after the fabric reset", status);
+          write_reg(ADDR_FLOOR, 32'h100 + j);
+          wait_not_busy("FLOOR after the fabric reset");
+          expect_reg(ADDR_FLOOR, 32'h100 + j, "FLOOR after the fabric reset");
+        end
+
+        // Fabric reset during a core read
+        for (int j = 0; j < sweep_points; j++) begin
+          set_stage($sformatf("handshake: fabric reset %0.1f ns into a DROPS read", sweep_delay(j)));
+          fork
+            begin
+              u_ahb.read(ADDR_DROPS, data, resp, waits);
+              if (resp == RESP_OKAY && data !== drops)
+                report_error($sformatf("DROPS read cut by the fabric reset: 0x%h", data));
+            end
+            begin
+              @(posedge hclk);
+              #(sweep_delay(j));
+              fabric_reset_pulse();
+            end
+          join
+          wait_not_busy("core seen again after the fabric reset");
+          expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS, first core read after the fabric reset");
+          expect_reg(ADDR_DROPS, drops, "DROPS after the fabric reset");
+        end
+        if (u_sink.streams_started != 0)
+          report_error("the fabric reset sweep outlasted window 0");
+        configure(case_mu_shift, case_floor);
+      end
+    join
+  endtask
+
+  // DR-02: tap stream stalls on back-to-back windows and on a single one
+  task automatic test_backpressure();
+    longint gap;
+    longint least;
+    load("unrelated");
+    set_watchdog((case_windows + 3) * 1024.0 * 48.0 * clk_period / 1000.0 + 300.0);
+    set_stage("backpressure: windows 0 and 1 back to back, with stalls");
+    start_case();
+    u_sink.stall_percent = 40;
+    u_sink.hold_stream = 0;
+    u_sink.hold_beat = TAPS - 1;
+    u_sink.hold_cycles = 3000;
+    fork
+      run_windows(0, 2);
+      begin
+        wait (u_sink.streams_done >= 1);
+        u_sink.hold_stream = 1;
+        u_sink.hold_beat = 0;
+        u_sink.hold_cycles = 2000;
+        wait (u_sink.streams_started >= 2);
+        u_sink.hold_beat = 12;
+        u_sink.hold_cycles = 1500;
+      end
+    join
+    least = longint'(PAIRS) * slot_cycles(lanes);
+    gap = longint'(u_sink.first_beat_cycle[1]) - longint'(u_sink.last_beat_cycle[0]);
+    note($sformatf("window 1 streamed %0d cycles after the 24th beat of window 0", gap));
+    if (gap < least)
+      report_error($sformatf("window 1 began %0d cycles after the 24th beat of window 0, under 1024*T = %0d",
+                             gap, least));
+    stop_core();
+    check_readback(1, 0);
+  endtask
+
+  // DR-05: skewed capture streams and a core reset with one stream waiting
+  task automatic test_skew();
+    load("smallsig");
+    set_watchdog((case_windows + 3) * 1024.0 * 48.0 * clk_period / 1000.0 + 300.0);
+    set_stage("skew: skewed capture, core reset in mid-window");
+    start_case();
+    u_source.skew_max = 4;
+    u_source.gap_percent = 3;
+    u_source.gap_cycles = 12;
+    u_source.feed_case(0, PAIRS);
+    u_source.feed_case(PAIRS, PAIRS / 2);
+    while (u_source.accepted < PAIRS + 200 || !(s_fwd_tvalid && !s_fb_tvalid))
+      @(negedge clk);
+    #1;
+    u_source.flush();
+    core_reset_pulse();
+    wait_idle_stopped("STATUS after the core reset");
+    wait_source_idle();
+    windows_streamed = 0;
+    u_source.clear_records();
+
+    set_stage("skew: windows 0 and 1 with skewed streams");
+    start_core();
+    run_windows(0, case_windows);
+  endtask
+
+  // TAP_INIT, START, STOP in every state, CMD in a core reset, DROPS
+  task automatic test_commands();
+    logic [31:0] data;
+    logic [31:0] status;
+    int resp;
+    int waits;
+    int drops;
+    logic [47:0] tap;
+    load("smallsig");
+    set_watchdog(4 * 1024.0 * 48.0 * clk_period / 1000.0 + 300.0);
+
+    set_stage("commands: STOP while stopped, pairs while stopped");
+    command(CMD_STOP);
+    expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS after STOP while stopped");
+    u_source.feed_filler(3 * PAIRS);
+    wait_source_idle();
+    wait_clk(200);
+    if (u_sink.streams_started != 0)
+      report_error("taps streamed while stopped");
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after pairs while stopped");
+
+    set_stage("commands: windows 0 and 1, dropped pairs, START and TAP_INIT while running");
+    start_case();
+    drops = 37;
+    fork
+      run_windows(0, 2);
+      begin
+        wait (u_source.last_pair_seen[1]);
+        u_source.feed_filler(drops);
+        wait_source_idle();
+        expect_reg(ADDR_DROPS, drops, "DROPS with both windows busy");
+        command(CMD_START);
+        command(CMD_TAP_INIT);
+        expect_reg(ADDR_STATUS, STATUS_RUNNING, "STATUS after START and TAP_INIT while running");
+        wait (windows_checked >= 1);
+
+        // STOP during window 1 lets it finish and stream
+        command(CMD_STOP);
+        expect_reg(ADDR_STATUS, STATUS_RUNNING, "STATUS after STOP in a window");
+      end
+    join
+    wait_status(32'hF, STATUS_STOPPED, "stopped after window 1", status);
+    u_source.feed_filler(3 * PAIRS);
+    wait_source_idle();
+    wait_clk(200);
+    if (u_sink.streams_started != 2)
+      report_error($sformatf("%0d streams after STOP, want 2", u_sink.streams_started));
+    expect_reg(ADDR_WINDOWS, 32'h2, "WINDOWS after STOP");
+    expect_reg(ADDR_DROPS, drops, "DROPS after STOP");
+    check_readback(1, 0);
+
+    set_stage("commands: STOP while stopped, TAP_INIT while stopped");
+    command(CMD_STOP);
+    expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS after STOP while stopped");
+    tap = expected_wtap(1, 1);
+    write_reg(ADDR_TAP_SEL, 32'h1);
+    expect_reg(ADDR_TAP_I, sign_extend24(tap[23:0]), "TAP_I of tap 1 after STOP while stopped");
+    command(CMD_TAP_INIT);
+    check_readback(0, 1);
+
+    // Commands in one word take effect as TAP_INIT, STOP, START
+    set_stage("commands: STOP and START in one word");
+    write_reg(ADDR_CMD, CMD_STOP | CMD_START);
+    wait_status(STATUS_RUNNING | STATUS_STOPPED | STATUS_BUSY, STATUS_RUNNING, "STOP with START", status);
+    stop_core();
+
+    // CMD while the core is held in reset
+    set_stage("commands: CMD in a core reset");
+    rst_n = 1'b0;
+    u_sink.clear();
+    wait_status(STATUS_CORE_RESET, STATUS_CORE_RESET, "CORE_RESET shown", status);
+    u_ahb.write(ADDR_CMD, CMD_START, resp, waits);
+    if (resp != RESP_ERROR)
+      report_error($sformatf("CMD write in a core reset ended %0s, want ERROR", resp_name(resp)));
+    u_ahb.read(ADDR_ERRPOW, data, resp, waits);
+    if (resp != RESP_ERROR)
+      report_error($sformatf("ERRPOW read in a core reset ended %0s, want ERROR", resp_name(resp)));
+    write_reg(ADDR_CTRL, 32'h7);
+    release_core_reset();
+    wait_idle_stopped("STATUS after the core reset");
+    for (int i = 0; i < 20; i++)
+      expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS after START was refused");
+    expect_reg(ADDR_CTRL, 32'h7, "CTRL written in the core reset");
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after the core reset");
+  endtask
+
+  //==========================================================================
+  // Main
+  //==========================================================================
+
+  initial begin
+    real hclk_offset;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    seed_random(seed);
+    hclk_offset = 1.0 + random_below(12000) / 1000.0;
+
+    fork
+      forever begin
+        #(clk_period / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(hclk_offset);
+        forever begin
+          hclk = 1'b1;
+          #(HCLK_HIGH);
+          hclk = 1'b0;
+          #(HCLK_LOW);
+        end
+      end
+    join_none
+
+    note($sformatf("test %s, clk %0.3f ns, hclk %0.3f ns, LANES %0d, seed %0d", test_name, clk_period,
+                   HCLK_PERIOD, lanes, seed));
+    if (clk_period < 4.0 || clk_period > 100.0) begin
+      report_error($sformatf("clk period %0.3f ns outside 4 to 100 ns", clk_period));
+      finish_run();
+    end
+    if (lanes < 1 || lanes > 3) begin
+      report_error($sformatf("+lanes=%0d, want 1 to 3", lanes));
+      finish_run();
+    end
+    set_watchdog(2000.0);
+
+    // Power-on reset, both domains at the minimum length
+    set_stage("power-on reset");
+    #1;
+    both_resets_pulse();
+    wait_idle_stopped("STATUS after the power-on reset");
+
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "both_resets": test_both_resets();
+      "handshake": test_handshake();
+      "backpressure": test_backpressure();
+      "skew": test_skew();
+      "unrelated": begin
+        run_case("unrelated", 1);
+      end
+      "fullscale": begin
+        run_case("fullscale", 1);
+      end
+      "halving": begin
+        run_case("halving", 1);
+      end
+      "commands": test_commands();
+      default: report_error($sformatf("unknown test '%s'", test_name));
+    endcase
+    wait_clk(20);
+    finish_run();
+  end
+endmodule
