@@ -67,7 +67,9 @@ pytest name.
    * - DR-08
      - A new window's first regressors and errors mix samples of the previous window.
      - medium
-     - Seven priming slots without update, histories cleared at the window start.
+     - Seven priming slots without update, and the error history and pending solution
+       cleared at the window start. The priming slots replace every regressor, sign and
+       ``G`` value that an update slot reads.
      - ``unrelated``; model priming test
    * - DR-09
      - ``0x8000_8000`` gives ``|z|`` of 46,341 codes, beyond a signed 16-bit operand, and a

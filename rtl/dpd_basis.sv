@@ -11,8 +11,7 @@ module dpd_basis (
     output logic               stage_valid,
     input  logic               advance,
     output logic [5*6*32-1:0]  line_phi,
-    output logic [5*7-1:0]     line_sign,
-    output logic [4:0]         line_valid
+    output logic [5*7-1:0]     line_sign
 );
 
     // Multiplier operation tags, bit 3 marks a term product
@@ -293,33 +292,16 @@ module dpd_basis (
 
     assign stage_valid = stage_valid_q;
 
-    // Flush the line data after clear
-    // The valid bits drop at once. The data are shifted out over five cycles,
-    // long before the first sample of the window can be staged.
-    logic [2:0] flush_count_q;
-    logic       flushing;
-
-    assign flushing = flush_count_q != 3'd0;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            flush_count_q <= 3'd0;
-        end else if (clear) begin
-            flush_count_q <= 3'd5;
-        end else if (flushing) begin
-            flush_count_q <= flush_count_q - 3'd1;
-        end
-    end
-
     // Shift the line on advance
+    // Clear leaves the line alone. The priming slots of a window replace every
+    // position before an update slot reads it.
     logic         line_clk;
     logic [191:0] line_terms_q [5];
     logic [6:0]   line_sign_q [5];
-    logic [4:0]   line_valid_q;
 
     dpd_clkgate u_gate_line (
         .clk         (clk),
-        .enable      (advance || flushing),
+        .enable      (advance),
         .test_enable (scan_en),
         .gated_clk   (line_clk)
     );
@@ -331,22 +313,12 @@ module dpd_basis (
                 line_sign_q[q] <= 7'd0;
             end
         end else begin
-            line_terms_q[0] <= flushing ? 192'd0 : staged_terms;
-            line_sign_q[0] <= flushing ? 7'd0 : stage_sign_q;
+            line_terms_q[0] <= staged_terms;
+            line_sign_q[0] <= stage_sign_q;
             for (int q = 1; q < 5; q++) begin
                 line_terms_q[q] <= line_terms_q[q-1];
                 line_sign_q[q] <= line_sign_q[q-1];
             end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            line_valid_q <= 5'd0;
-        end else if (clear) begin
-            line_valid_q <= 5'd0;
-        end else if (advance) begin
-            line_valid_q <= {line_valid_q[3:0], 1'b1};
         end
     end
 
@@ -356,8 +328,6 @@ module dpd_basis (
             line_sign[q*7 +: 7] = line_sign_q[q];
         end
     end
-
-    assign line_valid = line_valid_q;
 
     // Check that advance only takes a staged sample
     assert property (@(posedge clk) !advance || stage_valid_q);

@@ -74,7 +74,6 @@ module dpd_estimator #(
     // Basis line, matrix, solution and tap operands
     logic [5*6*32-1:0]      line_phi;
     logic [5*7-1:0]         line_sign;
-    logic [4:0]             line_valid;
     logic [16*21-1:0]       a_re;
     logic [16*21-1:0]       a_im;
     logic [8*14-1:0]        h;
@@ -148,19 +147,16 @@ module dpd_estimator #(
         .stage_valid (stage_valid),
         .advance     (advance),
         .line_phi    (line_phi),
-        .line_sign   (line_sign),
-        .line_valid  (line_valid)
+        .line_sign   (line_sign)
     );
 
     dpd_gram u_gram (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
-        .clear      (clear),
         .advance    (advance),
         .line_phi   (line_phi),
         .line_sign  (line_sign),
-        .line_valid (line_valid),
         .a_re       (a_re),
         .a_im       (a_im)
     );

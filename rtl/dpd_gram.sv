@@ -4,82 +4,101 @@ module dpd_gram (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               scan_en,
-    input  logic               clear,
     input  logic               advance,
     input  logic [5*6*32-1:0]  line_phi,
     input  logic [5*7-1:0]     line_sign,
-    input  logic [4:0]         line_valid,
     output logic [16*21-1:0]   a_re,
     output logic [16*21-1:0]   a_im
 );
 
-    // Streams 0 to 3 are G(n, n-j) for j = 0..3 and streams 4 to 6 are G(n-i, n)
-    // for i = 1..3, with sample n at line position 0.
+    // Streams 0 to 3 give A_0j for j = 0..3 and streams 4 to 6 give A_i0 for i = 1..3.
+    // All four G values of streams 0, 1 and 4 lie within the five line positions, so
+    // they are formed anew in every pass and need no history. Streams 2, 3, 5 and 6
+    // form only their newest G and keep the three older ones.
     localparam int STREAMS = 7;
+    localparam int JOBS = 16;
+    localparam int HISTORY_STREAMS = 4;
 
-    // Run one pass of the seven streams after advance or clear
-    // Reset starts the same pass and matrix flush as clear, so that no output
-    // depends on the registers without reset.
-    logic       pass_active_q;
-    logic [2:0] stream_q;
-    logic       ring_active_q;
-    logic [3:0] flush_count_q;
-    logic       flush_promote;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            pass_active_q <= 1'b1;
-            stream_q <= 3'd0;
-        end else if (advance || clear) begin
-            pass_active_q <= 1'b1;
-            stream_q <= 3'd0;
-        end else if (pass_active_q) begin
-            pass_active_q <= stream_q != 3'(STREAMS - 1);
-            stream_q <= stream_q + 3'd1;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring_active_q <= 1'b0;
+    // Look up the line positions of t1 and t2, one-hot, for each job
+    function automatic logic [9:0] job_select(input logic [3:0] job);
+        logic [2:0] first;
+        logic [2:0] second;
+        if (job < 4'd4) begin
+            first = 3'(job);
+            second = 3'(job);
+        end else if (job < 4'd8) begin
+            first = 3'(job - 4'd4);
+            second = 3'(job - 4'd3);
+        end else if (job < 4'd10) begin
+            first = 3'd0;
+            second = 3'(job - 4'd6);
+        end else if (job < 4'd14) begin
+            first = 3'(job - 4'd9);
+            second = 3'(job - 4'd10);
         end else begin
-            ring_active_q <= pass_active_q;
+            first = 3'(job - 4'd12);
+            second = 3'd0;
         end
-    end
+        job_select = {5'b00001 << second, 5'b00001 << first};
+    endfunction
 
-    // Zero the matrix after clear
-    // The pass after clear leaves zeros in the staging register because every
-    // line position is invalid. Four promotions of it then clear the whole matrix.
+    // Mark the first job of each stream
+    function automatic logic job_starts_stream(input logic [3:0] job);
+        job_starts_stream = job == 4'd0 || job == 4'd4 || job == 4'd8 || job == 4'd9
+                            || job == 4'd10 || job == 4'd14 || job == 4'd15;
+    endfunction
+
+    // Mark the jobs of the streams with a history
+    function automatic logic job_uses_history(input logic [3:0] job);
+        job_uses_history = job == 4'd8 || job == 4'd9 || job == 4'd14 || job == 4'd15;
+    endfunction
+
+    // Run the sixteen jobs of a pass after each advance
+    logic       job_active_q;
+    logic [3:0] job_q;
+    logic [3:0] job_next;
+    logic [4:0] first_select_q;
+    logic [4:0] second_select_q;
+    logic       job_first_q;
+    logic       job_history_q;
+
+    assign job_next = advance ? 4'd0 : job_q + 4'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            flush_count_q <= 4'd12;
-        end else if (clear) begin
-            flush_count_q <= 4'd12;
-        end else if (flush_count_q != 4'd0) begin
-            flush_count_q <= flush_count_q - 4'd1;
+            job_active_q <= 1'b0;
+            job_q <= 4'd0;
+            first_select_q <= 5'd0;
+            second_select_q <= 5'd0;
+            job_first_q <= 1'b0;
+            job_history_q <= 1'b0;
+        end else if (advance || job_active_q) begin
+            job_active_q <= advance || job_q != 4'(JOBS - 1);
+            job_q <= job_next;
+            {second_select_q, first_select_q} <= job_select(job_next);
+            job_first_q <= job_starts_stream(job_next);
+            job_history_q <= job_uses_history(job_next);
         end
     end
 
-    assign flush_promote = flush_count_q != 4'd0 && flush_count_q <= 4'd4;
-
-    // Select the sample pair of the stream
-    logic        row_stream;
-    logic [1:0]  partner;
-    logic [1:0]  term_position;
-    logic [1:0]  sign_position;
+    // Pick the terms of t1 and the signs of t2
     logic [191:0] terms;
-    logic [6:0]  signs;
-    logic        pair_valid;
+    logic [6:0]   signs;
 
-    assign row_stream = stream_q < 3'd4;
-    assign partner = row_stream ? stream_q[1:0] : 2'(stream_q - 3'd3);
-    assign term_position = row_stream ? 2'd0 : partner;
-    assign sign_position = row_stream ? partner : 2'd0;
-    assign terms = line_phi[term_position * 192 +: 192];
-    assign signs = line_sign[sign_position * 7 +: 7];
-    assign pair_valid = line_valid[0] && line_valid[3'(partner)];
+    always_comb begin
+        terms = '0;
+        signs = '0;
+        for (int q = 0; q < 5; q++) begin
+            if (first_select_q[q]) begin
+                terms = terms | line_phi[q*192 +: 192];
+            end
+            if (second_select_q[q]) begin
+                signs = signs | line_sign[q*7 +: 7];
+            end
+        end
+    end
 
-    // Sum the six terms with the signs of the partner
+    // Sum the six terms with the signs of t2
     logic signed [17:0] sum_re;
     logic signed [17:0] sum_im;
     logic signed [17:0] term_re;
@@ -101,35 +120,35 @@ module dpd_gram (
         end
     end
 
-    // Register S, zero for a pair with an invalid sample
+    // Register S with the signs a and b of t2
     logic signed [17:0] s_re_q;
     logic signed [17:0] s_im_q;
     logic               negate_re_q;
     logic               negate_im_q;
 
     always_ff @(posedge clk) begin
-        s_re_q <= pair_valid ? sum_re : 18'sd0;
-        s_im_q <= pair_valid ? sum_im : 18'sd0;
+        s_re_q <= sum_re;
+        s_im_q <= sum_im;
         negate_re_q <= signs[5];
         negate_im_q <= signs[6];
     end
 
-    // Rotate the G history, one stream a cycle
-    // Each entry holds the stream's G of the last three slots, newest first. The G
-    // of m slots ago is added only while line position m is valid, so values from
-    // before clear never reach A and clear leaves the history alone.
-    logic                ring_clk;
-    logic signed [18:0]  history_re_q [STREAMS][3];
-    logic signed [18:0]  history_im_q [STREAMS][3];
-    logic signed [20:0]  stage_re_q [STREAMS];
-    logic signed [20:0]  stage_im_q [STREAMS];
+    // Follow each job into the accumulate cycle
+    logic g_active_q;
+    logic g_shift_q;
+    logic g_history_q;
 
-    dpd_clkgate u_gate_ring (
-        .clk         (clk),
-        .enable      (ring_active_q),
-        .test_enable (scan_en),
-        .gated_clk   (ring_clk)
-    );
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            g_active_q <= 1'b0;
+            g_shift_q <= 1'b0;
+            g_history_q <= 1'b0;
+        end else begin
+            g_active_q <= job_active_q;
+            g_shift_q <= job_active_q && job_first_q;
+            g_history_q <= job_active_q && job_history_q;
+        end
+    end
 
     // Form G = c S with c = a - j b
     logic signed [18:0] a_s_re;
@@ -146,36 +165,102 @@ module dpd_gram (
     assign g_re = a_s_re + b_s_im;
     assign g_im = a_s_im - b_s_re;
 
-    // Add the three older G values of the stream
+    // Add G to the history sum or to the open entry
+    // Each history entry holds the stream's G of the last three slots, newest first.
+    // The entries rotate once per history job, so entry 0 always belongs to the
+    // current stream.
+    logic signed [18:0] history_re_q [HISTORY_STREAMS][3];
+    logic signed [18:0] history_im_q [HISTORY_STREAMS][3];
+    logic signed [20:0] closed_re_q [STREAMS-1];
+    logic signed [20:0] closed_im_q [STREAMS-1];
+    logic signed [20:0] open_re_q;
+    logic signed [20:0] open_im_q;
+    logic signed [20:0] carry_re;
+    logic signed [20:0] carry_im;
     logic signed [20:0] entry_re;
     logic signed [20:0] entry_im;
 
     always_comb begin
-        entry_re = 21'(g_re);
-        entry_im = 21'(g_im);
-        for (int m = 0; m < 3; m++) begin
-            if (line_valid[m+1]) begin
-                entry_re = entry_re + 21'(history_re_q[0][m]);
-                entry_im = entry_im + 21'(history_im_q[0][m]);
-            end
+        if (g_history_q) begin
+            carry_re = 21'(history_re_q[0][0]) + 21'(history_re_q[0][1]) + 21'(history_re_q[0][2]);
+            carry_im = 21'(history_im_q[0][0]) + 21'(history_im_q[0][1]) + 21'(history_im_q[0][2]);
+        end else if (g_shift_q) begin
+            carry_re = 21'sd0;
+            carry_im = 21'sd0;
+        end else begin
+            carry_re = open_re_q;
+            carry_im = open_im_q;
         end
+        entry_re = carry_re + 21'(g_re);
+        entry_im = carry_im + 21'(g_im);
     end
 
-    always_ff @(posedge ring_clk) begin
-        for (int r = 0; r < STREAMS - 1; r++) begin
+    // Rotate the history on history jobs
+    logic history_clk;
+
+    dpd_clkgate u_gate_history (
+        .clk         (clk),
+        .enable      (g_history_q),
+        .test_enable (scan_en),
+        .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+        for (int r = 0; r < HISTORY_STREAMS - 1; r++) begin
             history_re_q[r] <= history_re_q[r+1];
             history_im_q[r] <= history_im_q[r+1];
-            stage_re_q[r] <= stage_re_q[r+1];
-            stage_im_q[r] <= stage_im_q[r+1];
         end
-        history_re_q[STREAMS-1][0] <= g_re;
-        history_im_q[STREAMS-1][0] <= g_im;
-        history_re_q[STREAMS-1][1] <= history_re_q[0][0];
-        history_im_q[STREAMS-1][1] <= history_im_q[0][0];
-        history_re_q[STREAMS-1][2] <= history_re_q[0][1];
-        history_im_q[STREAMS-1][2] <= history_im_q[0][1];
-        stage_re_q[STREAMS-1] <= entry_re;
-        stage_im_q[STREAMS-1] <= entry_im;
+        history_re_q[HISTORY_STREAMS-1][0] <= g_re;
+        history_im_q[HISTORY_STREAMS-1][0] <= g_im;
+        history_re_q[HISTORY_STREAMS-1][1] <= history_re_q[0][0];
+        history_im_q[HISTORY_STREAMS-1][1] <= history_im_q[0][0];
+        history_re_q[HISTORY_STREAMS-1][2] <= history_re_q[0][1];
+        history_im_q[HISTORY_STREAMS-1][2] <= history_im_q[0][1];
+    end
+
+    // Open a new entry at the start of each stream, shifting the closed ones down
+    logic shift_clk;
+    logic entry_clk;
+
+    dpd_clkgate u_gate_shift (
+        .clk         (clk),
+        .enable      (g_shift_q),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    dpd_clkgate u_gate_entry (
+        .clk         (clk),
+        .enable      (g_active_q),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+        for (int r = 0; r < STREAMS - 2; r++) begin
+            closed_re_q[r] <= closed_re_q[r+1];
+            closed_im_q[r] <= closed_im_q[r+1];
+        end
+        closed_re_q[STREAMS-2] <= open_re_q;
+        closed_im_q[STREAMS-2] <= open_im_q;
+    end
+
+    always_ff @(posedge entry_clk) begin
+        open_re_q <= entry_re;
+        open_im_q <= entry_im;
+    end
+
+    // List the staged entries by stream
+    logic signed [20:0] staged_re [STREAMS];
+    logic signed [20:0] staged_im [STREAMS];
+
+    always_comb begin
+        for (int r = 0; r < STREAMS - 1; r++) begin
+            staged_re[r] = closed_re_q[r];
+            staged_im[r] = closed_im_q[r];
+        end
+        staged_re[STREAMS-1] = open_re_q;
+        staged_im[STREAMS-1] = open_im_q;
     end
 
     // Promote the staged row and column, shift the rest down the diagonal
@@ -185,7 +270,7 @@ module dpd_gram (
 
     dpd_clkgate u_gate_matrix (
         .clk         (clk),
-        .enable      (advance || flush_promote),
+        .enable      (advance),
         .test_enable (scan_en),
         .gated_clk   (matrix_clk)
     );
@@ -200,12 +285,12 @@ module dpd_gram (
             end
         end else begin
             for (int j = 0; j < 4; j++) begin
-                matrix_re_q[0][j] <= stage_re_q[j];
-                matrix_im_q[0][j] <= stage_im_q[j];
+                matrix_re_q[0][j] <= staged_re[j];
+                matrix_im_q[0][j] <= staged_im[j];
             end
             for (int i = 1; i < 4; i++) begin
-                matrix_re_q[i][0] <= stage_re_q[i+3];
-                matrix_im_q[i][0] <= stage_im_q[i+3];
+                matrix_re_q[i][0] <= staged_re[i+3];
+                matrix_im_q[i][0] <= staged_im[i+3];
                 for (int j = 1; j < 4; j++) begin
                     matrix_re_q[i][j] <= matrix_re_q[i-1][j-1];
                     matrix_im_q[i][j] <= matrix_im_q[i-1][j-1];
@@ -224,7 +309,6 @@ module dpd_gram (
     end
 
     // Check that advances leave room for a whole pass
-    assert property (@(posedge clk)
-                     !advance || (!pass_active_q && !ring_active_q && flush_count_q == 4'd0));
+    assert property (@(posedge clk) !advance || (!job_active_q && !g_active_q));
 
 endmodule
