@@ -119,7 +119,7 @@ module dpd_dcd (
     assign scale_main = 4'd11 - amp_first;
     assign scale_half = (amp_first == 4'd11) ? 4'd0 : 4'd10 - amp_first;
 
-    // Iteration control: half-column preparation, init, then 16 iterations
+    // Iteration control: threshold preparation, init, then 16 iterations
     logic       half_cycle;
     logic       init_cycle;
     logic       iter_on;
@@ -130,7 +130,10 @@ module dpd_dcd (
     logic       any_update;
     logic       hit_pos;
     logic       hit_neg;
+    logic       hit;
     logic [3:0] prep_scale;
+
+    assign hit = hit_pos || hit_neg;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -154,29 +157,30 @@ module dpd_dcd (
             end
             exact_phase <= init_cycle || (iter_on && iter < 4'd4);
             merge_cycle <= iter_on && (iter == 4'd4);
-            use_half <= iter_on && (iter == 4'd7) && !(any_update || hit_pos || hit_neg);
+            use_half <= iter_on && (iter == 4'd7) && !(any_update || hit) && (amp_first != 4'd11);
             if (init_cycle) begin
                 any_update <= 1'b0;
-            end else if (iter_on && !iter[3] && (hit_pos || hit_neg)) begin
+            end else if (iter_on && !iter[3] && hit) begin
                 any_update <= 1'b1;
             end
         end
     end
 
-    // Scale of the column prepared in each cycle, pass 2's amplitude from iteration 9 on
+    // Scale of the value prepared in each cycle, pass 2's amplitude from iteration 9 on
     always_ff @(posedge clk) begin
         if (solve_start) begin
             prep_scale <= scale_half;
         end else if (half_cycle) begin
             prep_scale <= scale_main;
         end else if (iter_on && iter == 4'd7) begin
-            prep_scale <= (any_update || hit_pos || hit_neg) ? scale_main : scale_half;
+            prep_scale <= (any_update || hit) ? scale_main : scale_half;
         end
     end
 
-    // Column preparation for the next iteration
+    // Prepare the next column with one extra bit below the step, truncated
+    // Each step rounds for itself: the full amplitude from bit 0, the halved one from bit 1.
     logic [2:0]         prep_index;
-    logic signed [23:0] prep_column [8];
+    logic signed [24:0] prep_column [8];
     logic signed [23:0] prep_threshold;
 
     assign prep_index = (half_cycle || init_cycle) ? order_index(3'd0) : order_index(iter[2:0] + 3'd1);
@@ -185,83 +189,68 @@ module dpd_dcd (
         localparam int SUB = row % 4;
         logic [1:0]         col_sub;
         logic signed [21:0] entry;
-        logic               negate;
-        logic signed [21:0] operand;
 
         always_comb begin
             col_sub = prep_index[1:0];
-            if ((row < 4) == !prep_index[2]) begin
-                if (32'(col_sub) == SUB) begin
-                    entry = diag[col_sub];
-                end else begin
-                    entry = 22'(signed'(a_re[(SUB*4 + 32'(col_sub))*21 +: 21]));
-                end
+            if (3'(row) == prep_index) begin
+                entry = diag[SUB];
+            end else if ((row < 4) == !prep_index[2]) begin
+                entry = 22'(signed'(a_re[(SUB*4 + 32'(col_sub))*21 +: 21]));
+            end else if (row < 4) begin
+                entry = -22'(signed'(a_im[(SUB*4 + 32'(col_sub))*21 +: 21]));
             end else begin
                 entry = 22'(signed'(a_im[(SUB*4 + 32'(col_sub))*21 +: 21]));
             end
-            negate = prep_index[2] && (row < 4);
-            operand = negate ? ~entry : entry;
-            prep_column[row] = 24'(((34'(operand) <<< prep_scale) + (34'(negate) << prep_scale) + 34'sd256) >>> 9);
+            prep_column[row] = 25'((34'(entry) <<< prep_scale) >>> 8);
         end
     end
 
     // The threshold stays below 2^22, so it needs no clamp
     assign prep_threshold = 24'((({12'd0, diag[prep_index[1:0]]} << prep_scale) + 34'd512) >> 10);
 
-    // Prepared operands: current index and the halved pass-1 column 1
+    // Prepared operands of the current index, and the halved threshold of index 1
     logic [7:0]         select;
     logic [3:0]         step_scale;
-    logic signed [23:0] column [8];
+    logic signed [24:0] column [8];
     logic signed [23:0] threshold;
-    logic signed [23:0] column_half [8];
     logic signed [23:0] threshold_half;
 
+    // Load every cycle, because nothing reads these outside the iterations
     always_ff @(posedge clk) begin
         if (half_cycle) begin
-            column_half <= prep_column;
             threshold_half <= prep_threshold;
         end
-        if (init_cycle || iter_on) begin
-            column <= prep_column;
-            threshold <= prep_threshold;
-            select <= 8'(1) << prep_index;
-            step_scale <= prep_scale;
-        end
+        column <= prep_column;
+        threshold <= prep_threshold;
+        select <= 8'(1) << prep_index;
+        step_scale <= prep_scale;
     end
 
     // Iteration 8 uses the halved amplitude unless pass 1 updated
     logic signed [23:0] threshold_now;
     logic [3:0]         scale_now;
-    logic signed [23:0] column_now [8];
 
     assign threshold_now = use_half ? threshold_half : threshold;
     assign scale_now = use_half ? scale_half : step_scale;
 
-    for (genvar row = 0; row < 8; row++) begin : g_column_now
-        assign column_now[row] = use_half ? column_half[row] : column[row];
-    end
-
-    // Error history e1..e3 for the next slot
+    // Error history e1..e3 for the next slot, one component per cycle
+    // The solver writes e3 from e2, then e2 from e1, then e1 from e0 from iteration 5
+    // on, when e0 is held.
     logic signed [23:0] hist_re [1:3];
     logic signed [23:0] hist_im [1:3];
-    logic signed [23:0] decay_in_re;
-    logic signed [23:0] decay_in_im;
-    logic signed [23:0] decay_re;
-    logic signed [23:0] decay_im;
+    logic signed [23:0] decay_in;
+    logic signed [23:0] decay_out;
 
     always_comb begin
-        if (iter == 4'd0) begin
-            decay_in_re = hist_re[2];
-            decay_in_im = hist_im[2];
-        end else if (iter == 4'd1) begin
-            decay_in_re = hist_re[1];
-            decay_in_im = hist_im[1];
-        end else begin
-            decay_in_re = e0_re;
-            decay_in_im = e0_im;
-        end
-        decay_re = decay(decay_in_re, mu_shift);
-        decay_im = decay(decay_in_im, mu_shift);
+        case (iter)
+            4'd0:    decay_in = hist_re[2];
+            4'd1:    decay_in = hist_im[2];
+            4'd2:    decay_in = hist_re[1];
+            4'd3:    decay_in = hist_im[1];
+            4'd5:    decay_in = e0_re;
+            default: decay_in = e0_im;
+        endcase
+        decay_out = decay(decay_in, mu_shift);
     end
 
     always_ff @(posedge clk) begin
@@ -271,18 +260,15 @@ module dpd_dcd (
                 hist_im[j] <= '0;
             end
         end else if (iter_on) begin
-            if (iter == 4'd0) begin
-                hist_re[3] <= decay_re;
-                hist_im[3] <= decay_im;
-            end
-            if (iter == 4'd1) begin
-                hist_re[2] <= decay_re;
-                hist_im[2] <= decay_im;
-            end
-            if (iter == 4'd5) begin
-                hist_re[1] <= decay_re;
-                hist_im[1] <= decay_im;
-            end
+            case (iter)
+                4'd0:    hist_re[3] <= decay_out;
+                4'd1:    hist_im[3] <= decay_out;
+                4'd2:    hist_re[2] <= decay_out;
+                4'd3:    hist_im[2] <= decay_out;
+                4'd5:    hist_re[1] <= decay_out;
+                4'd6:    hist_im[1] <= decay_out;
+                default: ;
+            endcase
         end
     end
 
@@ -303,25 +289,40 @@ module dpd_dcd (
     assign hit_pos = iter_on && (res_pick > threshold_now);
     assign hit_neg = iter_on && (~res_pick >= threshold_now);
 
+    // Step direction from the sign of r_p, which settles before the compare
+    // A hit with r_p >= 0 subtracts the rounded column, one with r_p < 0 adds it. The
+    // adder inverts the operand and its rounding bit to subtract.
+    logic               subtract;
+    logic signed [24:0] step_term [8];
+    logic               step_carry [8];
+
+    assign subtract = !res_pick[23];
+
+    for (genvar row = 0; row < 8; row++) begin : g_step
+        logic signed [23:0] magnitude;
+        logic               round_bit;
+
+        assign magnitude = use_half ? 24'(column[row] >>> 2) : 24'(column[row] >>> 1);
+        assign round_bit = use_half ? column[row][1] : column[row][0];
+        assign step_term[row] = 25'(magnitude) ^ {25{subtract}};
+        assign step_carry[row] = round_bit ^ subtract;
+    end
+
     for (genvar row = 0; row < 8; row++) begin : g_res
         if (row % 4 != 0) begin : g_narrow
             localparam int LAG = row % 4;
             logic signed [23:0] res_q;
-            logic signed [23:0] res_minus;
-            logic signed [23:0] res_plus;
+            logic signed [24:0] sum;
             logic signed [23:0] res_init;
 
             assign res_init = (row < 4) ? hist_re[LAG] : hist_im[LAG];
-            assign res_minus = sat24(32'(res_q) - 32'(column_now[row]));
-            assign res_plus = sat24(32'(res_q) + 32'(column_now[row]));
+            assign sum = 25'(res_q) + step_term[row] + 25'(step_carry[row]);
 
             always_ff @(posedge clk) begin
                 if (init_cycle) begin
                     res_q <= res_init;
-                end else if (hit_pos) begin
-                    res_q <= res_minus;
-                end else if (hit_neg) begin
-                    res_q <= res_plus;
+                end else if (hit) begin
+                    res_q <= sat24(32'(sum));
                 end
             end
 
@@ -330,39 +331,24 @@ module dpd_dcd (
             logic signed [26:0] res_q;
             logic signed [23:0] error_in;
             logic signed [27:0] base;
-            logic signed [27:0] sum_minus;
-            logic signed [27:0] sum_plus;
-            logic signed [26:0] next_minus;
-            logic signed [26:0] next_plus;
-            logic signed [26:0] next_hold;
+            logic signed [27:0] step_wide;
+            logic signed [27:0] sum;
+            logic signed [26:0] next_step;
 
             assign error_in = (row == 0) ? e0_re : e0_im;
             assign base = 28'(res_q) + (merge_cycle ? 28'(error_in) : 28'sd0);
-            assign sum_minus = 28'(res_q) + (merge_cycle ? 28'(error_in) : 28'sd0) - 28'(column_now[row]);
-            assign sum_plus = 28'(res_q) + (merge_cycle ? 28'(error_in) : 28'sd0) + 28'(column_now[row]);
+            assign step_wide = 28'(step_term[row]);
+            assign sum = base + step_wide + 28'(step_carry[row]);
+            assign next_step = exact_phase ? sum[26:0] : 27'(sat24(32'(sum)));
 
             // Exact sums before the merge, saturated residuals from iteration 5 on
-            always_comb begin
-                if (exact_phase) begin
-                    next_minus = sum_minus[26:0];
-                    next_plus = sum_plus[26:0];
-                    next_hold = res_q;
-                end else begin
-                    next_minus = 27'(sat24(32'(sum_minus)));
-                    next_plus = 27'(sat24(32'(sum_plus)));
-                    next_hold = 27'(sat24(32'(base)));
-                end
-            end
-
             always_ff @(posedge clk) begin
                 if (init_cycle) begin
                     res_q <= '0;
-                end else if (hit_pos) begin
-                    res_q <= next_minus;
-                end else if (hit_neg) begin
-                    res_q <= next_plus;
-                end else if (iter_on) begin
-                    res_q <= next_hold;
+                end else if (hit) begin
+                    res_q <= next_step;
+                end else if (merge_cycle) begin
+                    res_q <= 27'(sat24(32'(base)));
                 end
             end
 
@@ -374,8 +360,7 @@ module dpd_dcd (
     logic signed [13:0] x [8];
     logic signed [13:0] x_pick;
     logic signed [13:0] x_step;
-    logic signed [13:0] x_minus;
-    logic signed [13:0] x_plus;
+    logic signed [13:0] x_next;
 
     always_comb begin
         x_pick = '0;
@@ -387,17 +372,14 @@ module dpd_dcd (
     end
 
     assign x_step = 14'(1) << scale_now;
-    assign x_plus = x_pick + x_step;
-    assign x_minus = x_pick - x_step;
+    assign x_next = x_pick + (x_step ^ {14{!subtract}}) + 14'(!subtract);
 
     always_ff @(posedge clk) begin
         for (int row = 0; row < 8; row++) begin
             if (init_cycle) begin
                 x[row] <= '0;
-            end else if (select[row] && hit_pos) begin
-                x[row] <= x_plus;
-            end else if (select[row] && hit_neg) begin
-                x[row] <= x_minus;
+            end else if (select[row] && hit) begin
+                x[row] <= x_next;
             end
         end
     end

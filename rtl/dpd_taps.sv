@@ -123,16 +123,41 @@ module dpd_taps #(
         end
     end
 
+    // Sums and differences of the solution's components, shared by the lanes
+    logic signed [14:0] h_sum [4];
+    logic signed [14:0] h_diff [4];
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            h_sum[p] = 15'(signed'(h[p*14 +: 14])) + 15'(signed'(h[(p+4)*14 +: 14]));
+            h_diff[p] = 15'(signed'(h[p*14 +: 14])) - 15'(signed'(h[(p+4)*14 +: 14]));
+        end
+    end
+
+    // Stream read-ahead: the lane registers hold the group of the next beats
+    logic               stream_on;
+    logic [4:0]         beat;
+    logic [1:0]         stream_lane;
+    logic [4:0]         fetch_group;
+    logic               beat_load;
+    logic               fetch_step;
+    logic               lanes_load;
+    logic [4:0]         read_group;
+
+    assign fetch_step = beat_load && ((beat == 5'd3) || (beat[4:2] != 3'd0 && stream_lane == 2'(LANES - 1)));
+    assign lanes_load = !stream_on || (beat[4:2] == 3'd0) || fetch_step;
+    assign read_group = stream_on ? fetch_group : sign_group_q;
+
     // Per lane: signs, increment D and the updated tap
-    logic signed [23:0] new_re [LANES];
-    logic signed [23:0] new_im [LANES];
+    logic signed [23:0] load_re [LANES];
+    logic signed [23:0] load_im [LANES];
+    logic signed [23:0] w_re_q [LANES];
+    logic signed [23:0] w_im_q [LANES];
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         // Sign stage: s_k*a and s_k*b of samples n-1-m-p, p = 0..3
         logic [3:0] neg_a;
         logic [3:0] neg_b;
-        logic [3:0] neg_a_q;
-        logic [3:0] neg_b_q;
 
         always_comb begin
             neg_a = '0;
@@ -147,65 +172,85 @@ module dpd_taps #(
             end
         end
 
+        // Term p is +-(Re h + Im h) in I and +-(Im h - Re h) in Q where the signs on a and b
+        // are equal, otherwise the two swap. Pick and negation count are set in this stage.
+        logic [3:0] swap_q;
+        logic [3:0] neg_re_q;
+        logic [3:0] neg_im_q;
+        logic [2:0] count_re_q;
+        logic [2:0] count_im_q;
+
         always_ff @(posedge clk) begin
-            neg_a_q <= neg_a;
-            neg_b_q <= neg_b;
+            swap_q <= neg_a ^ neg_b;
+            neg_re_q <= neg_a;
+            neg_im_q <= ~neg_b;
+            count_re_q <= 3'(neg_a[0]) + 3'(neg_a[1]) + 3'(neg_a[2]) + 3'(neg_a[3]);
+            count_im_q <= 3'(!neg_b[0]) + 3'(!neg_b[1]) + 3'(!neg_b[2]) + 3'(!neg_b[3]);
         end
 
-        // D stage: D = sum over p of s*c(t_p)*h_p, scaled by 2^(15-M)
+        // D stage: D = sum over p of s*c(t_p)*h_p, negated terms inverted and the count added
         logic signed [16:0] d_re;
         logic signed [16:0] d_im;
-        logic signed [32:0] d_re_q;
-        logic signed [32:0] d_im_q;
-        logic signed [23:0] w_re_q;
-        logic signed [23:0] w_im_q;
-
-        // Negate by inverting each term and adding the count of negations
-        logic signed [16:0] h_re [4];
-        logic signed [16:0] h_im [4];
-        logic [3:0]         neg_count_re;
-        logic [3:0]         neg_count_im;
+        logic signed [16:0] d_re_q;
+        logic signed [16:0] d_im_q;
+        logic signed [23:0] w_re_pick;
+        logic signed [23:0] w_im_pick;
 
         always_comb begin
+            d_re = 17'(count_re_q);
+            d_im = 17'(count_im_q);
             for (int p = 0; p < 4; p++) begin
-                h_re[p] = 17'(signed'(h[p*14 +: 14]));
-                h_im[p] = 17'(signed'(h[(p+4)*14 +: 14]));
+                d_re = d_re + (17'(swap_q[p] ? h_diff[p] : h_sum[p]) ^ {17{neg_re_q[p]}});
+                d_im = d_im + (17'(swap_q[p] ? h_sum[p] : h_diff[p]) ^ {17{neg_im_q[p]}});
             end
-            d_re = '0;
-            d_im = '0;
-            neg_count_re = '0;
-            neg_count_im = '0;
-            for (int p = 0; p < 4; p++) begin
-                d_re = d_re + (h_re[p] ^ {17{neg_a_q[p]}}) + (h_im[p] ^ {17{neg_b_q[p]}});
-                d_im = d_im + (h_im[p] ^ {17{neg_a_q[p]}}) + (h_re[p] ^ {17{!neg_b_q[p]}});
-                neg_count_re = neg_count_re + 4'(neg_a_q[p]) + 4'(neg_b_q[p]);
-                neg_count_im = neg_count_im + 4'(neg_a_q[p]) + 4'(!neg_b_q[p]);
-            end
-            d_re = d_re + 17'(neg_count_re);
-            d_im = d_im + 17'(neg_count_im);
         end
 
-        always_ff @(posedge clk) begin
-            d_re_q <= sign_apply ? (33'(d_re) <<< (4'd15 - mu_shift)) : '0;
-            d_im_q <= sign_apply ? (33'(d_im) <<< (4'd15 - mu_shift)) : '0;
+        always_comb begin
+            w_re_pick = '0;
+            w_im_pick = '0;
             for (int g = 0; g < GROUPS; g++) begin
-                if (sign_group_q == 5'(g)) begin
-                    w_re_q <= tap_re[g*LANES + lane];
-                    w_im_q <= tap_im[g*LANES + lane];
+                if (read_group == 5'(g)) begin
+                    w_re_pick = tap_re[g*LANES + lane];
+                    w_im_pick = tap_im[g*LANES + lane];
                 end
             end
         end
 
-        // Update stage: S = 256 w + D 2^(15-M) + 128 [M > 7]; w = S / 2^8, operand = S / 2^16
-        logic signed [32:0] w_re_scaled;
-        logic signed [32:0] w_im_scaled;
+        always_ff @(posedge clk) begin
+            d_re_q <= sign_apply ? d_re : '0;
+            d_im_q <= sign_apply ? d_im : '0;
+            if (lanes_load) begin
+                w_re_q[lane] <= w_re_pick;
+                w_im_q[lane] <= w_im_pick;
+            end
+        end
 
-        assign w_re_scaled = {w_re_q[23], w_re_q, mu_shift > 4'd7, 7'd0};
-        assign w_im_scaled = {w_im_q[23], w_im_q, mu_shift > 4'd7, 7'd0};
-        assign new_re[lane] = sat24(26'((w_re_scaled + d_re_q) >>> 8));
-        assign new_im[lane] = sat24(26'((w_im_scaled + d_im_q) >>> 8));
-        assign op_re[lane*16 +: 16] = sat16(17'((w_re_scaled + d_re_q + 33'sd32768) >>> 16));
-        assign op_im[lane*16 +: 16] = sat16(17'((w_im_scaled + d_im_q + 33'sd32768) >>> 16));
+        // Update stage: w + shift(D, 7 - M), with D shifted one bit further and truncated
+        // The add rounds with the bit below as its carry. The operand is shift(w, -8) of the
+        // unsaturated sum, which saturates to the same value.
+        logic signed [24:0] step_re;
+        logic signed [24:0] step_im;
+        logic signed [23:0] half_re;
+        logic signed [23:0] half_im;
+        logic signed [24:0] sum_re;
+        logic signed [24:0] sum_im;
+        logic signed [23:0] new_re;
+        logic signed [23:0] new_im;
+
+        assign step_re = 25'((33'(d_re_q) <<< 8) >>> mu_shift);
+        assign step_im = 25'((33'(d_im_q) <<< 8) >>> mu_shift);
+        assign half_re = 24'(step_re >>> 1);
+        assign half_im = 24'(step_im >>> 1);
+        assign sum_re = 25'(w_re_q[lane]) + 25'(half_re) + 25'({1'b0, step_re[0]});
+        assign sum_im = 25'(w_im_q[lane]) + 25'(half_im) + 25'({1'b0, step_im[0]});
+        assign new_re = sat24(26'(sum_re));
+        assign new_im = sat24(26'(sum_im));
+        assign op_re[lane*16 +: 16] = sat16(17'((sum_re + 25'sd128) >>> 8));
+        assign op_im[lane*16 +: 16] = sat16(17'((sum_im + 25'sd128) >>> 8));
+
+        // One identity load per lane, shared by its groups
+        assign load_re[lane] = init_q ? '0 : new_re;
+        assign load_im[lane] = init_q ? '0 : new_im;
     end
 
     // Tap bank, one clock gate per read group
@@ -230,12 +275,9 @@ module dpd_taps #(
                 if (!rst_n) begin
                     re_q <= IDENTITY;
                     im_q <= '0;
-                end else if (init_q) begin
-                    re_q <= IDENTITY;
-                    im_q <= '0;
                 end else begin
-                    re_q <= new_re[lane];
-                    im_q <= new_im[lane];
+                    re_q <= load_re[lane] | (init_q ? IDENTITY : '0);
+                    im_q <= load_im[lane];
                 end
             end
 
@@ -256,10 +298,7 @@ module dpd_taps #(
     end
 
     // Order-1 conversion to plain powers, one delay at a time
-    logic               stream_on;
-    logic [4:0]         beat;
     logic               conv_ready;
-    logic               beat_load;
     logic signed [25:0] conv_re;
     logic signed [25:0] conv_im;
     logic signed [25:0] conv_sum_re;
@@ -280,12 +319,30 @@ module dpd_taps #(
     end
 
     // Stream of 24 beats, order-1 beats wait one cycle for their conversion
+    // Beats 4 on come from the lane registers. They load the first such group during the
+    // order-1 beats and the next one as the last lane of a group leaves.
+    logic signed [23:0] stream_re;
+    logic signed [23:0] stream_im;
+
     assign beat_load = stream_on && (!m_tap_tvalid || m_tap_tready) && (beat[4:2] != 3'd0 || conv_ready);
+
+    always_comb begin
+        stream_re = '0;
+        stream_im = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (stream_lane == 2'(lane)) begin
+                stream_re = w_re_q[lane];
+                stream_im = w_im_q[lane];
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stream_on <= 1'b0;
             beat <= '0;
+            stream_lane <= '0;
+            fetch_group <= '0;
             conv_ready <= 1'b0;
             stream_done <= 1'b0;
             m_tap_tdata <= '0;
@@ -297,15 +354,21 @@ module dpd_taps #(
             if (stream_start) begin
                 stream_on <= 1'b1;
                 beat <= '0;
+                stream_lane <= '0;
+                fetch_group <= 5'(4 / LANES);
             end else if (beat_load) begin
                 stream_on <= (beat != 5'd23);
                 beat <= beat + 5'd1;
+                stream_lane <= (stream_lane == 2'(LANES - 1)) ? 2'd0 : stream_lane + 2'd1;
+                if (fetch_step) begin
+                    fetch_group <= fetch_group + 5'd1;
+                end
             end
             if (beat_load) begin
                 if (beat[4:2] == 3'd0) begin
                     m_tap_tdata <= {sat24(conv_im), sat24(conv_re)};
                 end else begin
-                    m_tap_tdata <= {tap_im[beat], tap_re[beat]};
+                    m_tap_tdata <= {stream_im, stream_re};
                 end
                 m_tap_tvalid <= 1'b1;
                 m_tap_tlast <= (beat == 5'd23);
