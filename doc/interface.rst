@@ -224,9 +224,9 @@ Registers
    * - 0x24
      - ``TAP_I``
      - RO, core
-     - 0
+     - none
      - captures tap ``TAP_SEL`` (48 bits) in the core and returns its I part,
-       sign-extended; 0 for an index above 23
+       sign-extended; 0 for an index above 23; after reset tap 0 reads 0x0010_0000
    * - 0x28
      - ``TAP_Q``
      - RO
@@ -267,8 +267,11 @@ access, including one in the first cycle after ``hresetn`` rises, is taken.
 Commands
 --------
 
-``START`` makes the core capture and estimate. ``STOP`` makes it discard new pairs, finish
-the window in progress, including its update-only pass and its stream, and then stop.
+``START`` makes the core capture and estimate. ``STOP`` makes it discard new pairs without
+counting them, finish the window in progress, including its update-only pass and its
+stream, and then stop. A partly filled window and a full window that the estimator has
+not taken yet are not processed. A write of 0 to ``CMD`` still sends a message, which
+carries the configuration only.
 ``TAP_INIT`` returns the taps to the identity predistorter. One write to ``CMD`` is one
 message to the core. Commands written together in one word take effect on consecutive
 core cycles in the order ``TAP_INIT``, ``STOP``, ``START``. With ``STOP`` and ``START``

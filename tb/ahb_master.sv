@@ -39,7 +39,7 @@ module ahb_master
   request_t burst_request [MAX_BURST];
   result_t burst_result [MAX_BURST];
 
-  // Another slave owns the data phase while other_phase is set
+  // Let another slave own the data phase while other_phase is set
   logic other_phase = 1'b0;
   logic other_ready = 1'b1;
   assign hready = other_phase ? other_ready : hreadyout;
@@ -57,7 +57,7 @@ module ahb_master
     hwdata = 32'h0;
   end
 
-  // Idle cycles carry noise on every field that the slave must ignore
+  // Put noise on every field that the slave must ignore
   task automatic drive_idle();
     logic [31:0] noise;
     noise = random_word();
@@ -83,7 +83,7 @@ module ahb_master
                              hreadyout, hresp, hrdata));
   endtask
 
-  // Run count transfers back to back, each address phase in the data phase of the one before
+  // Run count transfers back to back, each address phase in the data phase before it
   task automatic serve_burst(input int count);
     int unsigned epoch;
     int next_address;
@@ -171,7 +171,8 @@ module ahb_master
     drive_idle();
   endtask
 
-  // Serve posted bursts from one process, so that the engine exists once
+  // Serve every burst from one process. Verilator copies a task into each of its callers,
+  // and the engine is large.
   int unsigned posted = 0;
   int unsigned served = 0;
   int burst_length = 0;

@@ -48,8 +48,7 @@ package dpd_est_tb_pkg;
   localparam logic [47:0] IDENTITY_TAP0 = 48'h000000_100000;
 
   // Loaded case
-  // Bit 32 (or 48) marks an entry that the file did not fill.
-  string case_name = "";
+  // Bit 32, or bit 48 for taps, marks an entry that the file did not fill.
   int case_windows = 0;
   logic [31:0] case_mu_shift = 0;
   logic [31:0] case_floor = 0;
@@ -211,7 +210,6 @@ package dpd_est_tb_pkg;
         return 0;
       end
     end
-    case_name = name;
     note($sformatf("case %s: %0d windows, MU_SHIFT %0d, FLOOR 0x%0h, flags 0x%0h", name, case_windows,
                    case_mu_shift, case_floor, case_flags));
     return 1;

@@ -39,20 +39,23 @@ module pair_source
   // Core reset bookkeeping for the ready checks
   int unsigned reset_count = 0;
   int edges_since_release = 0;
+  int edges_in_reset = 0;
   bit reset_seen = 0;
-  real reset_time = -1.0;
 
   always @(negedge rst_n) begin
     reset_count++;
     reset_seen = 1;
-    reset_time = $realtime;
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       edges_since_release = 0;
-    else if (edges_since_release < 1000)
-      edges_since_release++;
+      edges_in_reset++;
+    end else begin
+      edges_in_reset = 0;
+      if (edges_since_release < 1000)
+        edges_since_release++;
+    end
   end
 
   initial begin
@@ -90,7 +93,7 @@ module pair_source
     end
   endtask
 
-  // Drop what is queued but not yet presented; a presented item stays until taken
+  // Drop the queued items that are not presented yet. A presented item stays until taken.
   task automatic flush();
     int keep;
     keep = fwd_position > fb_position ? fwd_position : fb_position;
@@ -203,7 +206,7 @@ module pair_source
       if (ready_seen && !(fwd_tvalid && fb_tvalid))
         report_error($sformatf("capture tready high with tvalid forward %b feedback %b",
                                fwd_tvalid, fb_tvalid));
-      if (!rst_n && ready_seen && $realtime != reset_time)
+      if (!rst_n && edges_in_reset > 0 && ready_seen)
         report_error("capture tready high in core reset");
       if (rst_n && edges_since_release <= 2 && ready_seen)
         report_error($sformatf("capture tready high %0d edges after the core reset ended",

@@ -24,11 +24,12 @@ module tap_sink
   int hold_stream = -1;
   int hold_beat = -1;
   int hold_cycles = 0;
+  int held_stream = -1;
+  int held_beat = -1;
 
   // Records per stream since the last clear
   int streams_started = 0;
   int streams_done = 0;
-  int stream_window [0:MAX_STREAMS-1];
   longint unsigned first_beat_cycle [0:MAX_STREAMS-1];
   longint unsigned last_beat_cycle [0:MAX_STREAMS-1];
   int beat = 0;
@@ -36,18 +37,19 @@ module tap_sink
 
   int unsigned reset_count = 0;
   bit reset_seen = 0;
-  real reset_time = -1.0;
+  int edges_in_reset = 0;
 
   always @(negedge rst_n) begin
     reset_count++;
     reset_seen = 1;
-    reset_time = $realtime;
   end
+
+  always @(posedge clk)
+    edges_in_reset = rst_n ? 0 : edges_in_reset + 1;
 
   initial begin
     tready = 1'b0;
-    foreach (stream_window[i]) begin
-      stream_window[i] = -1;
+    foreach (first_beat_cycle[i]) begin
       first_beat_cycle[i] = 0;
       last_beat_cycle[i] = 0;
     end
@@ -60,8 +62,9 @@ module tap_sink
     mismatches = 0;
     streams_started = 0;
     streams_done = 0;
-    foreach (stream_window[i]) begin
-      stream_window[i] = -1;
+    held_stream = -1;
+    held_beat = -1;
+    foreach (first_beat_cycle[i]) begin
       first_beat_cycle[i] = 0;
       last_beat_cycle[i] = 0;
     end
@@ -83,10 +86,8 @@ module tap_sink
     window = expected[0];
     want = expected_beat(window, beat);
     if (beat == 0) begin
-      if (stream < MAX_STREAMS) begin
-        stream_window[stream] = window;
-        first_beat_cycle[stream] = core_cycle + 1;
-      end
+      if (stream < MAX_STREAMS)
+        first_beat_cycle[stream] = core_cycle;
       streams_started++;
     end
     if (compare && data !== want) begin
@@ -100,7 +101,7 @@ module tap_sink
     beat++;
     if (beat == TAPS) begin
       if (stream < MAX_STREAMS)
-        last_beat_cycle[stream] = core_cycle + 1;
+        last_beat_cycle[stream] = core_cycle;
       if (mismatches != 0)
         report_error($sformatf("window %0d: %0d of 24 taps differ from the model", window, mismatches));
       else if (compare)
@@ -150,7 +151,7 @@ module tap_sink
 
       if ($isunknown({tvalid, tlast}))
         report_error($sformatf("tap tvalid %b tlast %b unknown", tvalid, tlast));
-      if (!rst_n && $realtime != reset_time && (tvalid !== 1'b0 || tlast !== 1'b0))
+      if (!rst_n && edges_in_reset > 0 && (tvalid !== 1'b0 || tlast !== 1'b0))
         report_error("tap tvalid or tlast high in core reset");
 
       // A beat that was not taken must stay as it was
@@ -161,8 +162,12 @@ module tap_sink
       end
 
       // Choose tready for this cycle
-      if (tvalid === 1'b1 && !waiting && streams_done == hold_stream && beat == hold_beat)
+      if (tvalid === 1'b1 && streams_done == hold_stream && beat == hold_beat
+          && !(held_stream == hold_stream && held_beat == hold_beat)) begin
         hold_left = hold_cycles;
+        held_stream = hold_stream;
+        held_beat = hold_beat;
+      end
       if (hold_left > 0) begin
         tready = 1'b0;
         hold_left--;

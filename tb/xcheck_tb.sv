@@ -225,7 +225,7 @@ module xcheck_tb;
     write(ADDR_CMD, CMD_START);
     wait_status(STATUS_RUNNING, STATUS_RUNNING);
 
-    note($sformatf("xcheck: %0d windows of filler pairs", windows));
+    note($sformatf("xcheck: filler pairs for %0d window%s", windows, windows == 1 ? "" : "s"));
     u_sink.stall_percent = 20;
     u_source.feed_filler(windows * PAIRS + 50);
     for (int w = 0; w < windows; w++)
