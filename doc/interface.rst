@@ -180,7 +180,7 @@ Registers
      - ``ID``
      - RO
      - 0x4450_4401
-     - block identifier
+     - [31:8] block identifier 0x445044, [7:0] the number of lanes (1 in this build)
    * - 0x04
      - ``CTRL``
      - RW
@@ -320,6 +320,7 @@ Concurrent requests
 Figures
 -------
 
-The throughput is ``T = 24/LANES + 16`` core cycles a sample. The window time, from the
-acceptance of the window's 1,024th pair to its first tap beat with the estimator idle,
-is at most ``1024 T + 328`` cycles (29,000 at two lanes).
+The throughput is ``T = 24/LANES + 16`` core cycles a sample, 40 in this build of one
+lane. The window time, from the acceptance of the window's 1,024th pair to its first tap
+beat with the estimator idle, is at most ``1024 T + 328`` cycles (41,288 at one lane,
+29,000 at two).

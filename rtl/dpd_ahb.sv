@@ -1,6 +1,8 @@
 // AHB-Lite register slave
 
-module dpd_ahb (
+module dpd_ahb #(
+    parameter int LANES = 1
+) (
     input  logic        hclk,
     input  logic        hresetn,
     input  logic        hsel,
@@ -32,7 +34,7 @@ module dpd_ahb (
     input  logic [47:0] read_response
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h4450_4401;
+    localparam logic [31:0] ID_VALUE = {24'h445044, 8'(LANES)};
 
     localparam logic [5:0] REG_ID = 6'd0;
     localparam logic [5:0] REG_CTRL = 6'd1;

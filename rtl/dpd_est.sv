@@ -1,7 +1,7 @@
 // DPD feedback path estimator
 
 module dpd_est #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -276,7 +276,9 @@ module dpd_est #(
     );
 
     // AHB-Lite slave
-    dpd_ahb u_ahb (
+    dpd_ahb #(
+        .LANES(LANES)
+    ) u_ahb (
         .hclk(hclk),
         .hresetn(hresetn),
         .hsel(hsel),

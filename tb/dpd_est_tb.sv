@@ -121,7 +121,8 @@ module dpd_est_tb;
   // Run settings
   string test_name = "";
   string cases_dir = "tests/cases";
-  int lanes = 2;
+  int lanes = 0;
+  logic [31:0] id_value;
   int unsigned seed = 1;
   string stage = "start";
   bit finishing = 0;
@@ -521,7 +522,7 @@ module dpd_est_tb;
 
     set_stage("registers: reset values");
     wait_idle_stopped("STATUS after reset");
-    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    expect_reg(ADDR_ID, id_value, "ID");
     expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL reset value");
     expect_reg(ADDR_FLOOR, FLOOR_DEFAULT, "FLOOR reset value");
     expect_reg(ADDR_CMD, 32'h0, "CMD reads 0");
@@ -580,7 +581,7 @@ module dpd_est_tb;
     end
     write_reg(ADDR_CMD, 32'h0);
     wait_not_busy("after a CMD write of 0");
-    expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_reg(ADDR_ID, id_value, "ID after a write");
     expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS after a write");
     expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS after a write");
     expect_reg(ADDR_DROPS, 32'h0, "DROPS after a write");
@@ -642,7 +643,7 @@ module dpd_est_tb;
                                other_waits: 0};
     u_ahb.run_burst(4);
     if (u_ahb.burst_result[1].resp != RESP_OKAY || u_ahb.burst_result[2].resp != RESP_OKAY
-        || u_ahb.burst_result[2].rdata !== 32'h3 || u_ahb.burst_result[3].rdata !== ID_VALUE)
+        || u_ahb.burst_result[2].rdata !== 32'h3 || u_ahb.burst_result[3].rdata !== id_value)
       report_error($sformatf("pipelined TAP_SEL write and reads behind a waiting slave: read 0x%h and 0x%h",
                              u_ahb.burst_result[2].rdata, u_ahb.burst_result[3].rdata));
     u_ahb.burst_request[0] = '{addr: 8'h40, write: 1'b0, size: 3'd2, wdata: 32'h0, sel: 1'b1,
@@ -684,7 +685,7 @@ module dpd_est_tb;
     #0.5;
     assert_fabric_reset();
     release_fabric_reset_with(ADDR_ID, 1'b0, 32'h0, data, resp);
-    if (resp != RESP_OKAY || data !== ID_VALUE)
+    if (resp != RESP_OKAY || data !== id_value)
       report_error($sformatf("ID read in the first cycle after hresetn: %0s 0x%h", resp_name(resp), data));
 
     @(posedge hclk);
@@ -833,7 +834,7 @@ module dpd_est_tb;
         set_stage("fabric_reset: hresetn alone during the tap stream");
         assert_fabric_reset();
         release_fabric_reset_with(ADDR_ID, 1'b0, 32'h0, data, resp);
-        if (resp != RESP_OKAY || data !== ID_VALUE)
+        if (resp != RESP_OKAY || data !== id_value)
           report_error($sformatf("ID read in the first cycle after hresetn: %0s 0x%h", resp_name(resp),
                                  data));
         configure(case_mu_shift, case_floor);
@@ -1222,7 +1223,6 @@ module dpd_est_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
-    void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     seed_random(seed);
@@ -1244,14 +1244,10 @@ module dpd_est_tb;
       end
     join_none
 
-    note($sformatf("test %s, clk %0.3f ns, hclk %0.3f ns, LANES %0d, seed %0d", test_name, clk_period,
-                   HCLK_PERIOD, lanes, seed));
+    note($sformatf("test %s, clk %0.3f ns, hclk %0.3f ns, seed %0d", test_name, clk_period,
+                   HCLK_PERIOD, seed));
     if (clk_period < 4.0 || clk_period > 100.0) begin
       report_error($sformatf("clk period %0.3f ns outside 4 to 100 ns", clk_period));
-      finish_run();
-    end
-    if (lanes < 1 || lanes > 3) begin
-      report_error($sformatf("+lanes=%0d, want 1 to 3", lanes));
       finish_run();
     end
     set_watchdog(2000.0);
@@ -1261,6 +1257,18 @@ module dpd_est_tb;
     #1;
     both_resets_pulse();
     wait_idle_stopped("STATUS after the power-on reset");
+
+    // Take the lane count from the ID register
+    begin
+      int resp;
+      read_reg(ADDR_ID, id_value, resp);
+      lanes = int'(id_value[7:0]);
+      note($sformatf("ID 0x%h, LANES %0d", id_value, lanes));
+      if (id_value[31:8] != ID_PREFIX || lanes < 1 || lanes > 3) begin
+        report_error($sformatf("ID 0x%h, want 0x%h with a lane count of 1 to 3", id_value, ID_PREFIX));
+        finish_run();
+      end
+    end
 
     case (test_name)
       "workload": test_workload();

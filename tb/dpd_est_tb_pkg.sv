@@ -18,7 +18,7 @@ package dpd_est_tb_pkg;
   localparam logic [7:0] ADDR_TAP_Q = 8'h28;
   localparam logic [7:0] ADDR_LAST = 8'h28;
 
-  localparam logic [31:0] ID_VALUE = 32'h4450_4401;
+  localparam logic [23:0] ID_PREFIX = 24'h445044;
   localparam logic [31:0] CTRL_DEFAULT = 32'h0000_0004;
   localparam logic [31:0] FLOOR_DEFAULT = 32'h0000_0400;
   localparam logic [31:0] CTRL_MASK = 32'h0000_000F;
