@@ -1,0 +1,129 @@
+# Layout settings
+
+# Paths
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set design dpd_est
+set layout_dir [setting LAYOUT_DIR build/layout]
+set synth_netlist [setting SYNTH_NETLIST build/synth/dpd_est.v]
+set func_sdc [setting FUNC_SDC constraints/dpd_est_func.sdc]
+set hook_dir [setting FLOW_HOOKS ""]
+file mkdir $layout_dir
+
+# Kit, with the graded technology LEF and slow Liberty
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set graded_dir [setting KIT_DIR build/kit]
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_1P_512x32_c2_bm_bist
+set tech_lef $graded_dir/sg13g2_tech.lef
+set cell_lefs [list \
+    $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit_dir/sg13g2_sram/lef/$sram_master.lef]
+set slow_libs [list \
+    $graded_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $graded_dir/${sram_master}_slow_1p08V_125C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Timing corner that the SDC reads
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) slow_1p08V_125C
+set ::env(SIGNOFF_ROLE) slow
+set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
+set ::SIGNOFF_CORNER $::env(SIGNOFF_CORNER)
+set ::SIGNOFF_ROLE $::env(SIGNOFF_ROLE)
+
+# Floorplan
+set target_utilization 0.52
+set aspect_ratio 1.6
+set core_margin {10.08 11.34}
+set macro_halo 20.0
+set gateway_width 120.0
+set bank_register_depth 30.24
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+set pin_min_distance 0.96
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# Scan
+set scan_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_1
+}
+set scan_flop_patterns {sg13g2_sdfrbpq_* sg13g2_sdfrbp_*}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+set scan_enable_port scan_en
+set scan_chain_count 6
+set scan_balance 0.05
+set scan_domain_order {hclk clk}
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set scan_buffer_master sg13g2_buf_1
+set sync_first_stage {(u_sync_\w+|u_rst_sync)[./]stage_q(_reg)?\\?\[0\\?\]}
+
+# Power grid
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 98.28
+set m5_strap_offset 21.68
+set tm1_strap_width 2.2
+set tm1_strap_pitch 60.0
+set tm1_strap_offset 15.0
+set supply_pin_layer TopMetal1
+set sram_strap_width 2.0
+set sram_strap_pitch 24.0
+set sram_strap_offset 6.0
+
+# Placement
+set place_density 0.62
+set setup_margin 0.05
+
+# Libraries and a stage checkpoint
+proc load_stage {checkpoint} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+    if {$checkpoint ne ""} {
+        read_db $::layout_dir/$checkpoint.odb
+    }
+}
+
+proc read_timing {} {
+    read_sdc $::func_sdc
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+proc save_stage {name} {
+    write_db $::layout_dir/$name.odb
+    write_def $::layout_dir/$name.def
+}
+
+proc is_scan_flop {master_name} {
+    foreach pattern $::scan_flop_patterns {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Tool-specific additions kept outside the flow
+proc run_hook {name} {
+    if {$::hook_dir ne "" && [file exists $::hook_dir/$name.tcl]} {
+        puts "hook $name"
+        source $::hook_dir/$name.tcl
+    }
+}
