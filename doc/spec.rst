@@ -468,3 +468,71 @@ at least 120 um, capture at the west end next to the stream pins, basis generato
 projection unit west of the lanes, the solver east of them, and the tap unit at the east
 edge next to the tap port. Clocks, resets, AHB-Lite and scan enter in the south gateway.
 The outline is a 1.6:1 rectangle sized for 52% utilization at the floorplan.
+
+8. Size and lane count
+----------------------
+
+The lane count was set after the first synthesis. The table gives the synthesized cells
+by unit at the slow corner with the graded library, before scan, clock tree and repair.
+The design at two lanes came to 47,705 cells and at three to 56,033, both well above the
+32,000 placed cells of the plan, so ``LANES = 1`` comes nearest and is the value built.
+A sample then takes ``T = 40`` core cycles and a window about 41,000.
+
+.. list-table:: Synthesized cells at ``LANES = 1``
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Built
+     - Flops
+   * - Solver (``dpd_dcd``)
+     - 3,500
+     - 9,589
+     - 848
+   * - Tap unit (``dpd_taps``)
+     - 3,500
+     - 7,666
+     - 1,497
+   * - Lane (``dpd_mac_lane``), one
+     - 6,000
+     - 7,128
+     - 474
+   * - Projection unit (``dpd_gram``)
+     - 2,000
+     - 4,652
+     - 1,480
+   * - Basis generator (``dpd_basis``)
+     - 4,500
+     - 3,815
+     - 1,431
+   * - Sequencer (``dpd_seq``) and estimator glue
+     - 800
+     - 2,382
+     - 301
+   * - Sample stores and bank wrappers
+     - 1,000
+     - 1,954
+     - 698
+   * - Capture
+     - 1,000
+     - 490
+     - 127
+   * - Fabric side and crossings
+     - 800
+     - 986
+     - 261
+   * - Top level (port buffers, ties)
+     -
+     - 244
+     - 0
+   * - Total
+     -
+     - 38,916
+     - 7,117
+
+The solver and the tap unit are the main overruns. The solver prepares a full 22-bit
+column with a 12-position shift for each of its eight rows every cycle and saturates all
+eight residuals in the same cycle, which the one-cycle iteration requires. The tap unit
+holds 1,152 tap flops and forms a four-term increment for every tap it updates. The
+projection unit keeps ``A`` (672 flops) stable for the whole slot, because the solver
+reads it in every iteration, and a three-sample history of four ``G`` streams.
