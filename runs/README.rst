@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with the 1.10 late
+derate, in ns; placement figures use ideal clocks. Area is the standard-cell area in
+um2 (macros add 637,759 um2). The record of each run gives the paths and the reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk / hclk
+     - TNS clk / hclk
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells / area
+   * - `R01 <r01-first-synthesis.rst>`_
+     - 0ad0215
+     - synthesis, LANES = 2
+     - -0.02 (estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 52,787 / 1,467,768
+   * - `R02 <r02-solver-range.rst>`_
+     - 03fc9f4
+     - reference model, 8 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `R03 <r03-area-and-lanes.rst>`_
+     - 8886053
+     - synthesis, LANES = 1, 2, 3
+     - +0.10, +0.01, +0.21 (estimate)
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 39,444 / 47,705 / 56,033 cells
+   * - `R04 <r04-first-placement.rst>`_
+     - c13a24d
+     - detailed placement, LANES = 1
+     - +0.630 / -4.114
+     - 0.000 / -8.227
+     - not run
+     - not run
+     - not run
+     - 45,543 placed
