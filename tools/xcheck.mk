@@ -1,0 +1,57 @@
+# Four-state check after reset
+
+SIM ?= poppy
+THREADS ?= 4
+XCHECK_DIR := build/xcheck
+XCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+XCHECK_BENCH := tb/dpd_est_tb_pkg.sv tb/ahb_master.sv tb/pair_source.sv tb/tap_sink.sv tb/xcheck_tb.sv
+XCHECK_MODELS := $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+    $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    -v $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    -v $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+XCHECK_FLAGS := sim --top xcheck_tb --threads $(THREADS) --seed 1 -nospecify
+
+.PHONY: xcheck xcheck-selftest
+
+# Check a stand-in whose read bus stays unknown, which must fail
+xcheck-selftest:
+	@echo "xcheck: stand-in with an unknown read bus, expected to fail"
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM) $(XCHECK_FLAGS) $(XCHECK_BENCH) tests/cases/xcheck_undriven.sv \
+	    > $(XCHECK_DIR)/selftest.log 2>&1; status=$$?; \
+	    grep -E "unknown|XCHECK" $(XCHECK_DIR)/selftest.log | head -5; \
+	    if [ $$status -ne 0 ] && grep -qx "XCHECK FAIL" $(XCHECK_DIR)/selftest.log; then \
+	        echo "xcheck: the stand-in failed as it must"; \
+	    else \
+	        echo "xcheck: the check passed an unknown read bus"; exit 1; \
+	    fi
+
+# Check the RTL from unknown registers through both resets, a window and each reset alone
+xcheck: xcheck-selftest
+	$(if $(RTL_FILES),,$(error xcheck: no RTL files))
+	@echo "xcheck: four-state run of the RTL"
+	$(SIM) $(XCHECK_FLAGS) $(XCHECK_BENCH) $(RTL_FILES) $(XCHECK_MODELS) \
+	    > $(XCHECK_DIR)/rtl.log 2>&1; status=$$?; \
+	    grep -E "unknown|XCHECK|xcheck:|FAIL" $(XCHECK_DIR)/rtl.log | head -20; \
+	    [ $$status -eq 0 ] && [ "$$(tail -n 1 $(XCHECK_DIR)/rtl.log)" = "XCHECK PASS" ]
+
+# Run the twelve bench runs in four states, one after another
+BENCH_RUNS := workload registers core_reset fabric_reset both_resets handshake backpressure skew \
+    unrelated fullscale halving commands
+BENCH_FILES := tb/dpd_est_tb_pkg.sv tb/ahb_master.sv tb/pair_source.sv tb/tap_sink.sv tb/dpd_est_tb.sv
+
+.PHONY: bench-four-state
+bench-four-state:
+	$(if $(RTL_FILES),,$(error bench-four-state: no RTL files))
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed 1 -nospecify $(BENCH_FILES) \
+	        $(RTL_FILES) $(XCHECK_MODELS) +test=$$run +period_ns=8.474 > $(XCHECK_DIR)/bench_$$run.log 2>&1; \
+	    status=$$?; last=$$(tail -n 1 $(XCHECK_DIR)/bench_$$run.log); \
+	    echo "bench-four-state: $$run: $$last"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	        grep -E "^FAIL" $(XCHECK_DIR)/bench_$$run.log | head -5; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
