@@ -1,0 +1,120 @@
+# dpd_est build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+THREADS ?= 4
+LANES ?= 1
+SIGNOFF_CONFIG := signoff/dpd_est.toml
+
+# Read the design sources from design.json once it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json names no RTL files)
+endif
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL_INCLUDE :=
+endif
+
+# Name the build folders and inputs
+KIT_DIR := build/kit
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/dpd_est.v
+STAMPS := build/stamps
+FUNC_SDC := constraints/dpd_est_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+KIT_SOURCES := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+    sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    sg13g2_stdcell/lef/sg13g2_tech.lef)
+
+# Include the layout stages
+-include flow/layout.mk
+
+# Choose the last stage that CI runs, with its netlist and layout
+LAST_STAGE ?= $(if $(wildcard flow/layout.mk),place,synth)
+EQ_NETLIST ?= $(if $(wildcard flow/layout.mk),build/layout/6_place.v,$(SYNTH_NETLIST))
+EARLY_INPUT ?= $(if $(wildcard flow/layout.mk),build/layout/6_place.def,$(SYNTH_NETLIST))
+LAYOUT_FINAL ?= final
+
+include tools/tools.mk
+include tools/xcheck.mk
+
+# Stamp stage inputs by content
+# A stamp file is rewritten only when the hash of its inputs changes, so stages
+# rerun on content and not on file dates.
+define content_stamp
+$(STAMPS)/$(1).stamp: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new || { rm -f $$@.new; echo "stamp: an input of $(1) is missing"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,kit,scripts/grade.tcl $(KIT_SOURCES),grade))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(wildcard design.json) $(SDC_FILES) tools/synth.tcl $(STAMPS)/kit.stamp,LANES=$(LANES) RTL_INCLUDE=$(RTL_INCLUDE)))
+$(eval $(call content_stamp,equiv,$(EQ_NETLIST) $(RTL_FILES) $(EQ_SCRIPTS) $(STAMPS)/synth.stamp,LANES=$(LANES)))
+$(eval $(call content_stamp,derate,$(SYNTH_NETLIST) $(SDC_FILES) tests/derate_probe.tcl tests/derate_test.tcl $(STAMPS)/kit.stamp,derate))
+
+# Make the graded kit copies
+$(STAMPS)/kit.done: $(STAMPS)/kit.stamp
+	tclsh scripts/grade.tcl $(KIT_DIR)
+	touch $@
+
+$(STAMPS)/synth.stamp: $(STAMPS)/kit.done
+$(STAMPS)/equiv.stamp: $(LAST_STAGE) $(SYNTH_NETLIST)
+$(STAMPS)/derate.stamp: $(SYNTH_NETLIST)
+
+
+.PHONY: FORCE kit synth eqcheck derate-test model-test bench early ci signoff clean
+
+FORCE:
+
+.DELETE_ON_ERROR:
+
+kit: $(STAMPS)/kit.done
+
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(STAMPS)/equiv.pass
+
+# Test the late cell derate at the slow corner
+$(STAMPS)/derate.pass: $(STAMPS)/derate.stamp
+	tclsh tests/derate_test.tcl $(SYNTH_NETLIST) $(KIT_DIR)
+	touch $@
+
+derate-test: $(STAMPS)/derate.pass
+
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(LAST_STAGE)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# Run the CI steps in order, stopping at the first failure
+ci:
+	$(MAKE) bench
+	$(MAKE) model-test
+	$(MAKE) xcheck
+	$(MAKE) synth
+	$(MAKE) derate-test
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) eqcheck
+	$(MAKE) floorplan-check
+
+signoff:
+	$(MAKE) $(LAYOUT_FINAL)
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(STAMPS) build/equiv build/derate_test build/layout build/signoff
