@@ -95,7 +95,7 @@ model-test:
 	python3 -m pytest -q model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
 
 early: $(LAST_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
