@@ -1166,12 +1166,27 @@ module dpd_est_tb;
         expect_reg(ADDR_STATUS, STATUS_RUNNING, "STATUS after START and TAP_INIT while running");
         wait (windows_checked >= 1);
 
-        // Stop during window 1, which still streams
-        command(CMD_STOP);
-        expect_reg(ADDR_STATUS, STATUS_RUNNING, "STATUS after STOP in a window");
+        // Change CTRL during window 1, which keeps the value it started with
+        write_reg(ADDR_CTRL, case_mu_shift ^ 32'h1);
+        wait_not_busy("CTRL during window 1");
+
+        // Stop during window 1, which still streams, and send START in the same word
+        command(CMD_STOP | CMD_START);
+        expect_reg(ADDR_STATUS, STATUS_RUNNING, "STATUS after STOP and START in a window");
       end
     join
     wait_status(32'hF, STATUS_STOPPED, "stopped after window 1", status);
+
+    // Reset the fabric alone with the core stopped
+    // STOP and START is the ninth message since the power-on reset, so the request
+    // toggle is 1 when hresetn clears it. The core must not take that change for a new
+    // message, because a replayed START would restart it.
+    set_stage("commands: fabric reset after STOP and START in a window");
+    fabric_reset_pulse();
+    wait_status(32'hF, STATUS_STOPPED, "STATUS after the fabric reset", status);
+    for (int i = 0; i < 20; i++)
+      expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS after the fabric reset with the core stopped");
+    expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL after the fabric reset");
     u_source.feed_filler(3 * PAIRS);
     wait_source_idle();
     wait_clk(200);
