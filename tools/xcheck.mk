@@ -55,3 +55,39 @@ bench-four-state:
 	    fi; \
 	done; \
 	exit $$failed
+
+# Run the reset and handshake runs with synchronizers that resolve late at random
+LATE_RUNS := handshake core_reset fabric_reset both_resets commands
+LATE_SEEDS := 1 2 3
+LATE_RTL = $(filter-out rtl/dpd_sync.sv,$(RTL_FILES)) tb/dpd_sync_late.sv
+
+.PHONY: cdc-late cdc-late-selftest
+cdc-late: cdc-late-selftest
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; \
+	for run in $(LATE_RUNS); do for seed in $(LATE_SEEDS); do \
+	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
+	        $(LATE_RTL) $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=8.474 \
+	        > $(XCHECK_DIR)/late_$${run}_$$seed.log 2>&1; \
+	    status=$$?; last=$$(tail -n 1 $(XCHECK_DIR)/late_$${run}_$$seed.log); \
+	    echo "cdc-late: $$run seed $$seed: $$last"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; done; \
+	exit $$failed
+
+# Check that a core that arms without seeing the fabric active fails with late resolution
+cdc-late-selftest:
+	@mkdir -p $(XCHECK_DIR)/late_bad
+	sed 's/assign armed = remote_armed_q & remote_active_sync & /assign armed = /' \
+	    rtl/dpd_cdc_start.sv > $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv
+	! cmp -s rtl/dpd_cdc_start.sv $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv
+	@failed=0; \
+	for seed in $(LATE_SEEDS); do \
+	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
+	        $(filter-out rtl/dpd_cdc_start.sv,$(LATE_RTL)) $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv $(XCHECK_MODELS) \
+	        +test=commands +seed=$$seed +period_ns=8.474 > $(XCHECK_DIR)/late_bad_$$seed.log 2>&1; \
+	    status=$$?; last=$$(tail -n 1 $(XCHECK_DIR)/late_bad_$$seed.log); \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq $(words $(LATE_SEEDS)) ]; then echo "cdc-late: a core armed without the fabric failed every seed, as it must"; \
+	else echo "cdc-late: a core armed without the fabric passed $$(( $(words $(LATE_SEEDS)) - failed )) seeds"; exit 1; fi
