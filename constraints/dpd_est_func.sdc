@@ -53,9 +53,13 @@ set other_inputs [get_ports {rst_n test_mode scan_en scan_in*}]
 set other_outputs [get_ports scan_out*]
 set_input_delay {*}$core_clock -max 3.4 $other_inputs
 set_input_delay {*}$core_clock -min 0.0 $other_inputs
-# Cut scan_in into hclk flops, whose scan data pins scan_en = 0 deselects here.
-# Those chain heads are timed in shift mode, where both clocks are one 40 ns clock.
-set_false_path -from [get_ports scan_in*] -to [all_registers -clock hclk]
+# Bound scan_in into hclk flops like a crossing. Their scan data pins are deselected
+# by scan_en = 0 here, and the chain heads are timed in shift mode, where both clocks
+# are one 40 ns clock.
+set scan_heads [all_registers -clock hclk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*] -to $scan_heads
+# Skip hold on the same paths because scan_en = 0 holds their data pins unused.
+set_false_path -hold -from [get_ports scan_in*] -to $scan_heads
 set_output_delay {*}$core_clock -max 3.4 $other_outputs
 set_output_delay {*}$core_clock -min 0.0 $other_outputs
 

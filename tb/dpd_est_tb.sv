@@ -1269,6 +1269,10 @@ module dpd_est_tb;
 
     // Reset both domains at the minimum length
     set_stage("power-on reset");
+
+    // Assert both resets at power-on, before the first clock edge
+    rst_n = 1'b0;
+    hresetn = 1'b0;
     #1;
     both_resets_pulse();
     wait_idle_stopped("STATUS after the power-on reset");
