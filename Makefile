@@ -105,6 +105,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) model-test
 	$(MAKE) xcheck
+	$(MAKE) cdc-late
 	$(MAKE) synth
 	$(MAKE) derate-test
 	$(MAKE) place
