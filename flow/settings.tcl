@@ -27,6 +27,12 @@ set cell_lefs [list \
 set slow_libs [list \
     $graded_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
     $graded_dir/${sram_master}_slow_1p08V_125C.lib]
+set typ_libs [list \
+    $graded_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $graded_dir/${sram_master}_typ_1p20V_25C.lib]
+set fast_libs [list \
+    $graded_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $graded_dir/${sram_master}_fast_1p32V_m55C.lib]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Timing corner that the SDC reads
@@ -48,7 +54,9 @@ set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 set pin_min_distance 0.96
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+# The clock range binds only clock nets that reach no register or macro pin,
+# which are the trunk nets of the tree.
+set clock_layers Metal4-Metal5
 
 # Scan
 set scan_map {
@@ -86,14 +94,41 @@ set sram_strap_offset 6.0
 set place_density 0.62
 set setup_margin 0.05
 
-# Libraries and a stage checkpoint
-proc load_stage {checkpoint} {
+# Clock tree
+set trunk_rule clock_trunk
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set trunk_columns 8
+set taps_per_rib 2
+set trunk_repeater_distance 350.0
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_fanout 8
+set clock_slew_aim 0.2
+set clock_skew_aim 0.3
+set balance_buffer sg13g2_buf_2
+set balance_step 0.1
+set balance_rounds 8
+set sram_clock_advance 0.3
+set sram_clock_reach 0.4
+set hold_margin 0.05
+
+# Libraries and a stage checkpoint, at the slow corner or at several
+proc load_stage {checkpoint {corners slow}} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs {
         read_lef $lef
     }
-    foreach lib $::slow_libs {
-        read_liberty $lib
+    if {[llength $corners] == 1} {
+        foreach lib [set ::${corners}_libs] {
+            read_liberty $lib
+        }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [set ::${corner}_libs] {
+                read_liberty -corner $corner $lib
+            }
+        }
     }
     if {$checkpoint ne ""} {
         read_db $::layout_dir/$checkpoint.odb
