@@ -36,3 +36,19 @@ set_input_delay {*}$fabric_clock -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric_clock -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric_clock -min 0.0 $fabric_outputs
+
+# Cut hold on the functional data pins behind the crossings
+# scan_en = 1 selects the scan data pin of every flop while shifting, so the data
+# pins of the crossing receivers capture nothing in this mode. The scan data pins,
+# and the lockup latches between the two clocks' chains, stay timed.
+proc functional_data_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[string match */D [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set_false_path -hold -from [all_registers -clock hclk] -to [functional_data_pins clk]
+set_false_path -hold -from [all_registers -clock clk] -to [functional_data_pins hclk]

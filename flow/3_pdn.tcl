@@ -23,7 +23,10 @@ add_pdn_stripe -grid block -layer Metal5 -width $m5_strap_width \
     -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid block -layer TopMetal1 -width $tm1_strap_width \
     -pitch $tm1_strap_pitch -offset $tm1_strap_offset -extend_to_boundary
-add_pdn_connect -grid block -layers {Metal1 Metal5}
+# Limit the rail vias under each Metal5 strap
+# A strap lies on its rail, so an unlimited via array runs its whole length and
+# leaves a wall on Metal2 to Metal4 that no vertical track can cross.
+add_pdn_connect -grid block -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid block -layers {Metal1 TopMetal1}
 add_pdn_connect -grid block -layers {Metal5 TopMetal1}
 

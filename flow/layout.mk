@@ -3,7 +3,8 @@
 LAYOUT_DIR ?= build/layout
 FLOW_HOOKS ?= tools/hooks
 OPENROAD ?= openroad
-LAYOUT_STAGES := 1_floorplan 2_scan 3_pdn 4_gplace 5_stitch 6_place
+PYTHON_EXE ?= python3
+LAYOUT_STAGES := 1_floorplan 2_scan 3_pdn 4_gplace 5_stitch 6_place 7_cts 8_grt 9_route 10_finish
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
     KIT_DIR=$(KIT_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
 
@@ -29,11 +30,17 @@ $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_gplace,$(LAYOUT_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,5_stitch,$(LAYOUT_DIR)/4_gplace.odb))
 $(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_stitch.odb))
+$(eval $(call layout_stage,7_cts,$(LAYOUT_DIR)/6_place.odb))
+$(eval $(call layout_stage,8_grt,$(LAYOUT_DIR)/7_cts.odb))
+$(eval $(call layout_stage,9_route,$(LAYOUT_DIR)/8_grt.odb))
+$(eval $(call layout_stage,10_finish,$(LAYOUT_DIR)/9_route.odb scripts/gds_merge.py))
+$(eval $(call layout_stage,11_eco,$(LAYOUT_DIR)/10_finish.odb))
 
 $(addprefix $(LAYOUT_DIR)/,$(addsuffix .def,$(LAYOUT_STAGES))): $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/6_place.v: $(LAYOUT_DIR)/6_place.odb ;
 
-.PHONY: floorplan scan pdn gplace stitch place floorplan-check layout-picture
+.PHONY: floorplan scan pdn gplace stitch place cts grt route finish eco floorplan-check layout-picture \
+    clock-tree-check tm2-check ir-sources layout-checks
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan: $(LAYOUT_DIR)/2_scan.odb
@@ -41,6 +48,11 @@ pdn: $(LAYOUT_DIR)/3_pdn.odb
 gplace: $(LAYOUT_DIR)/4_gplace.odb
 stitch: $(LAYOUT_DIR)/5_stitch.odb
 place: $(LAYOUT_DIR)/6_place.odb
+cts: $(LAYOUT_DIR)/7_cts.odb
+grt: $(LAYOUT_DIR)/8_grt.odb
+route: $(LAYOUT_DIR)/9_route.odb
+finish: $(LAYOUT_DIR)/10_finish.odb
+eco: $(LAYOUT_DIR)/11_eco.odb
 
 # Floorplan and scan targets
 # The check runs on the grid stage and on the placed design, then on two
@@ -72,3 +84,39 @@ layout-picture: $(LAYOUT_DIR)/6_place.def
 	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_place.def PICTURE_PNG=$(LAYOUT_DIR)/placed.png \
 	    $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | grep -E "^picture|Error"
 	test -s $(LAYOUT_DIR)/placed.png
+
+# Clock tree targets on the routed layout
+# Insertion delay, skew and tree slew run in each mode and corner; latency only at
+# slow, where the targets stand. Two wrong layouts must fail.
+CLOCK_LOG = $(LAYOUT_DIR)/check_clock
+clock-tree-check: $(LAYOUT_DIR)/9_route.def
+	@failed=0; \
+	for mode in func shift; do for corner in slow typ fast; do \
+	    items="slew"; [ $$corner = slow ] && items="latency slew trunk"; \
+	    $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/9_route.def CHECK_STAGE=routed CHECK_MODE=$$mode \
+	        CHECK_CORNER=$$corner CHECK_ITEMS="$$items" $(PNR) scripts/check_clock_tree.tcl \
+	        > $(CLOCK_LOG).$$mode.$$corner.log 2>&1 || failed=1; \
+	    grep -E "^check_clock_tree: " $(CLOCK_LOG).$$mode.$$corner.log; \
+	done; done; exit $$failed
+	sed -f tests/cases/clock_tree_bad_route.sed $(LAYOUT_DIR)/9_route.def > $(LAYOUT_DIR)/check_clock_bad.def
+	! $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/check_clock_bad.def CHECK_STAGE=routed CHECK_ITEMS=trunk \
+	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).bad_route.log 2>&1
+	grep -E "FAIL" $(CLOCK_LOG).bad_route.log
+	! $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/6_place.def CHECK_STAGE=placed \
+	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).no_tree.log 2>&1
+	grep -cE "FAIL" $(CLOCK_LOG).no_tree.log
+	@echo "clock-tree-check: routed layout passes, both wrong inputs fail as expected"
+
+# TopMetal2 spacing on the GDS, and its failing case
+tm2-check: $(LAYOUT_DIR)/10_finish.odb
+	$(PYTHON_EXE) scripts/check_tm2.py $(LAYOUT_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_tm2.py --write-bad $(LAYOUT_DIR)/tm2_bad.gds
+	! $(PYTHON_EXE) scripts/check_tm2.py $(LAYOUT_DIR)/tm2_bad.gds > $(LAYOUT_DIR)/tm2_bad.log 2>&1
+	grep "FAIL TM2.bR" $(LAYOUT_DIR)/tm2_bad.log
+	@echo "tm2-check: the layout passes and the failing case fails"
+
+# Feed points of the supply nets, written into the sign-off configuration
+ir-sources: $(LAYOUT_DIR)/10_finish.odb
+	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est.toml
+
+layout-checks: floorplan-check clock-tree-check tm2-check

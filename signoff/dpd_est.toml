@@ -936,3 +936,31 @@ sources.VSS = [
     ["TopMetal1", 2065.080, 1275.000],
 ]
 # end IR feed points
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from hclk flops to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the widest register field is FLOOR with 20 bits, and the slave treats SEQ like NONSEQ, so these AHB-Lite inputs have no function"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_msg.ack_q", "u_cdc_msg.req_q", "u_cdc_read.ack_q", "u_cdc_read.req_q", "u_cdc_status.running_q", "u_cdc_status.up_q", "u_start_core.active_q", "u_start_fabric.active_q"]
+reason = "request and acknowledge toggles, the active flags and the coded run state each cross through a synchronizer of two stages, three for toggles"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_msg.hold_word_msg", "u_cdc_read.hold_word_read", "u_cdc_read.hold_word_resp"]
+reason = "held words without reset that change only when a request is issued; the receiver takes them on its synchronized toggle, two or more cycles after they settle"
