@@ -91,3 +91,42 @@ cdc-late-selftest:
 	done; \
 	if [ $$failed -eq $(words $(LATE_SEEDS)) ]; then echo "cdc-late: a core armed without the fabric failed every seed, as it must"; \
 	else echo "cdc-late: a core armed without the fabric passed $$(( $(words $(LATE_SEEDS)) - failed )) seeds"; exit 1; fi
+
+# Scan shift of the routed netlist
+# The rules take the finished layout as it stands and never rebuild it, since
+# a rebuild takes minutes and other checks may be reading the same folder.
+SCAN_LAYOUT := $(or $(LAYOUT_DIR),build/layout)
+SCAN_DIR := build/scan_flush
+SCAN_FLAGS := sim --top scan_flush_tb --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps \
+    tb/scan_flush_tb.sv
+SCAN_LENGTHS = $(shell sed -n 's/^stitch: chain \([0-9]*\) has \([0-9]*\) flops.*/+length_\1=\2/p' \
+    $(SCAN_LAYOUT)/5_stitch.log)
+
+.PHONY: scan-flush scan-flush-selftest
+
+# Check a netlist with one scan input tied low, which must fail
+scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log
+	@mkdir -p $(SCAN_DIR)
+	sed -f tests/cases/scan_flush_cut.sed $(SCAN_LAYOUT)/final.v > $(SCAN_DIR)/final_cut.v
+	[ "$$(diff $(SCAN_LAYOUT)/final.v $(SCAN_DIR)/final_cut.v | grep -c '^>')" -eq 1 ]
+	@echo "scan-flush: netlist with one scan input tied low, expected to fail"
+	@start=$$(date +%s); \
+	$(SIM) $(SCAN_FLAGS) $(SCAN_DIR)/final_cut.v $(XCHECK_MODELS) $(SCAN_LENGTHS) \
+	    > $(SCAN_DIR)/selftest.log 2>&1; status=$$?; \
+	grep -E "^(scan:|FAIL|SCAN)" $(SCAN_DIR)/selftest.log; \
+	echo "scan-flush: self-test took $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ] && grep -qx "SCAN FAIL" $(SCAN_DIR)/selftest.log; then \
+	    echo "scan-flush: the cut chain failed as it must"; \
+	else \
+	    echo "scan-flush: the check passed a cut chain"; exit 1; \
+	fi
+
+# Flush, measure and compare all six chains
+scan-flush: scan-flush-selftest
+	@echo "scan-flush: $(SCAN_LAYOUT)/final.v, lengths $(SCAN_LENGTHS)"
+	@start=$$(date +%s); \
+	$(SIM) $(SCAN_FLAGS) $(SCAN_LAYOUT)/final.v $(XCHECK_MODELS) $(SCAN_LENGTHS) \
+	    > $(SCAN_DIR)/flush.log 2>&1; status=$$?; \
+	grep -E "^(scan:|FAIL|SCAN)" $(SCAN_DIR)/flush.log; \
+	echo "scan-flush: took $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && grep -qx "SCAN PASS" $(SCAN_DIR)/flush.log
