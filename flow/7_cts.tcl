@@ -66,7 +66,9 @@ proc add_buffer {name master_name x y input} {
     $inst setLocation $snapped_x $row_y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    # Name the net apart from its driver, because the parasitics file maps both
+    # names to one entry and the timer then finds no parasitics on the net.
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     lappend ::trunk_insts $inst
@@ -330,7 +332,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             incr delay_buffers
             set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $name/A] \
                 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name ${name}_delay_$delay_buffers -net_name ${name}_delay_$delay_buffers]
+                -buffer_name ${name}_delay_$delay_buffers -net_name ${name}_delay_${delay_buffers}_net]
             lappend trunk_insts [$block findInst [get_full_name $buffer]]
         }
         $input setDoNotTouch 1
