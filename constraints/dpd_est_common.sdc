@@ -19,5 +19,9 @@ set_max_transition 0.3 -clock_path [all_clocks]
 set_max_fanout 8 [current_design]
 
 # Set port drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The view script sets ::timing_view to drop the driving cell. Left in, the timing
+# model would count that slow-corner buffer into every arc it writes.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]

@@ -120,3 +120,59 @@ ir-sources: $(LAYOUT_DIR)/10_finish.odb
 	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est.toml
 
 layout-checks: floorplan-check clock-tree-check tm2-check
+
+# Hand-off views
+# The views read the finished layout without a rule back to it, so that a change
+# to the constraints rewrites the views but never redoes the layout. Run the
+# finish stage first.
+VIEWS_DIR ?= build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FINISHED_LAYOUT := $(addprefix $(LAYOUT_DIR)/,final.odb final.v final_pg.v final.gds)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/dpd_est,.lef .v _pg.v .gds \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)) \
+    $(addprefix $(VIEWS_DIR)/,$(notdir $(SDC_FILES)))
+
+$(FINISHED_LAYOUT):
+	@echo "views: $@ is missing, run make finish first"; exit 1
+
+# One corner a session: the timing model and SPEF, and the abstract with the slow corner
+define view_corner
+$(VIEWS_DIR)/dpd_est_$(2).lib $(VIEWS_DIR)/dpd_est_$(2).spef $(3) &: $(LAYOUT_DIR)/final.odb \
+    flow/12_views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: $(2)"
+	@$$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) $$(PNR) flow/12_views.tcl \
+	    > $(VIEWS_DIR)/12_views.$(1).log 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/12_views.$(1).log; echo "views: $(2) failed"; exit 1; }
+	@grep -E "^views: |WARNING" $(VIEWS_DIR)/12_views.$(1).log | grep -v "^views: wrote"
+endef
+
+$(eval $(call view_corner,slow,slow_1p08V_125C,$(VIEWS_DIR)/dpd_est.lef))
+$(eval $(call view_corner,typ,typ_1p20V_25C,))
+$(eval $(call view_corner,fast,fast_1p32V_m40C,))
+
+$(VIEWS_DIR)/dpd_est.v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/dpd_est_pg.v: $(LAYOUT_DIR)/final_pg.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/dpd_est.gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+.PHONY: views views-check
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES) | awk '{printf "views: %12d %s\n", $$5, $$NF}'
+
+# Check the views, then a LEF with one pin removed, which must fail
+views-check: views
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR)
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --write-bad-lef $(VIEWS_DIR)/check_bad.lef
+	! $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --lef $(VIEWS_DIR)/check_bad.lef \
+	    > $(VIEWS_DIR)/check_bad.log 2>&1
+	grep "FAIL lef/pins" $(VIEWS_DIR)/check_bad.log
+	@echo "views-check: the views pass and the LEF without a pin fails"
