@@ -72,7 +72,7 @@ $(STAMPS)/equiv.stamp: $(LAST_STAGE) $(SYNTH_NETLIST)
 $(STAMPS)/derate.stamp: $(SYNTH_NETLIST)
 
 
-.PHONY: FORCE kit synth eqcheck derate-test model-test bench early ci signoff clean
+.PHONY: FORCE kit synth eqcheck derate-test model-test bench early ci own-checks signoff clean
 
 FORCE:
 
@@ -95,7 +95,7 @@ model-test:
 	python3 -m pytest -q model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 early: $(LAST_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -113,9 +113,16 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) floorplan-check
 
+# Rebuild to GDS, then run the project's own checks and the sign-off command
+# Both run even when the other fails, so that one run shows every miss.
+own-checks: layout-checks scan-flush xcheck cdc-late derate-test views-check
+
 signoff:
-	$(MAKE) $(LAYOUT_FINAL)
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) $(LAYOUT_FINAL) views
+	status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(STAMPS) build/equiv build/derate_test build/layout build/signoff

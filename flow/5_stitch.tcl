@@ -144,6 +144,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set previous [odb::dbNet_create $block "scan_in_$chain"]
         $port connect $previous
     }
+
+    # Buffer scan_in at its pin, as every other input is
+    set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$in_buffer findITerm X] connect $previous
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    place_beside $in_buffer [$pin_box xMin] [$pin_box yMax]
     set previous_flop ""
     foreach flop [lindex $chains $chain] {
         set inst [dict get $flop inst]

@@ -178,7 +178,7 @@ dict for {name pins} [nearest_site $register_sinks $tap_sites] {
     foreach iterm $pins {
         $iterm connect $tap_net
     }
-    lappend tap_nets $name
+    lappend tap_nets [$tap_net getName]
     lappend loads [llength $pins]
 }
 puts "cts: clk has [llength $register_sinks] register and gate sinks on [llength $tap_nets] of\
@@ -203,7 +203,7 @@ set tap_net [add_buffer hclk_tap $tap_buffer $centre_x $centre_y $net]
 foreach iterm $hclk_sinks {
     $iterm connect $tap_net
 }
-lappend tap_nets hclk_tap
+lappend tap_nets [$tap_net getName]
 puts [format "cts: hclk has %d sinks on one tap at (%.2f, %.2f)" [llength $hclk_sinks] $centre_x $centre_y]
 
 # Legalize the trunk and hold it
@@ -281,9 +281,9 @@ proc tree_sinks {net} {
 # its macro, which saves hold cells at its inputs, but no further ahead of the
 # latest tap than the skew budget allows.
 set tap_sinks {}
-foreach name [concat $tap_nets $sram_taps] {
+foreach name [concat [lmap net $tap_nets {regsub {_net$} $net ""}] $sram_taps] {
     if {[string match clk_* $name]} {
-        dict set tap_sinks $name [tree_sinks [$block findNet $name]]
+        dict set tap_sinks $name [tree_sinks [$block findNet ${name}_net]]
     }
 }
 set launchers {}
