@@ -152,6 +152,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [$in_buffer findITerm X] connect $previous
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     place_beside $in_buffer [$pin_box xMin] [$pin_box yMax]
+    # Keep it through repair, which otherwise folds it into the net
+    $in_buffer setDoNotTouch 1
     set previous_flop ""
     foreach flop [lindex $chains $chain] {
         set inst [dict get $flop inst]
