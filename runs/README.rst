@@ -53,3 +53,21 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - not run
      - not run
      - 45,543 placed
+   * - `R05 <r05-first-route.rst>`_
+     - 4a23df7 (stages)
+     - sign-off, plain clock tree
+     - +0.450 (sign-off)
+     - 0.000
+     - -0.719 (shift, slow)
+     - 0
+     - 0
+     - 846,150 um2 cell area
+   * - `R06 <r06-designed-tree.rst>`_
+     - 4a23df7
+     - sign-off, 20 checks
+     - +0.039 / +2.016 (route estimate)
+     - 0.000
+     - +0.080 (route estimate, fast)
+     - 0
+     - 0
+     - 49,124 cells
