@@ -81,15 +81,17 @@ pytest name.
    * - DR-10
      - A flop at the SRAM pin misses the 0.95 ns address hold at slow by about 0.6 ns.
      - medium
-     - Hold delay cells in front of each macro from hold repair; ``A_BM`` tied high.
-     - sign-off hold at slow and fast after routing (not yet run)
+     - Hold delay cells in front of each macro from hold repair; ``A_BM`` tied high. The
+       SRAM clock taps also run up to 0.3 ns early, which cut the hold cells from 1,867 to
+       about 550.
+     - sign-off hold at slow and fast after routing (run R07)
    * - DR-11
      - A tree built to 0.3 ns clock slew at slow gives about 0.195 ns at typical, above the
        150 ps that sign-off holds.
      - medium
      - Build the tree to 0.22 ns at slow; a clock gate drives a leaf buffer or at most
        six flops.
-     - sign-off clocks check and the project's clock slew script (not yet run)
+     - sign-off clocks check and the project's clock tree check (run R07)
    * - DR-12
      - The compare that decides halving at a pass boundary happens in the cycle that must
        already prepare the next column.
@@ -112,8 +114,8 @@ pytest name.
      - high
      - The first amplitude of each slot follows the leading ones of ``P`` and ``R_00``,
        clamped to the 12 amplitude bits.
-     - model convergence tests from large and small errors; ``smallsig`` case in the
-       bench runs
+     - model convergence tests from large and small errors; the ``smallsig`` case in the
+       ``both_resets``, ``skew`` and ``commands`` runs
    * - DR-15
      - The toggle and the reset state cross in separate synchronizers, which can resolve
        a cycle apart, so a reset's toggle change can be taken as a request. After a core
@@ -122,7 +124,8 @@ pytest name.
      - Toggles cross through one more stage than the active flags, receivers arm two
        cycles after the sender is seen active, and a sender sets ``active`` only after its
        toggles are restored. A pending read ends with ERROR when the core goes inactive.
-     - ``handshake``, ``core_reset``
+     - ``handshake``, ``core_reset``, and ``make cdc-late``, which reruns the reset runs
+       with synchronizers that resolve a cycle late at random
    * - DR-16
      - A tap needs two AHB reads, so I and Q can come from different updates, and a set of
        24 taps read during estimation mixes about 14 updates.

@@ -536,3 +536,29 @@ eight residuals in the same cycle, which the one-cycle iteration requires. The t
 holds 1,152 tap flops and forms a four-term increment for every tap it updates. The
 projection unit keeps ``A`` (672 flops) stable for the whole slot, because the solver
 reads it in every iteration, and a three-sample history of four ``G`` streams.
+
+9. RTL freeze
+-------------
+
+The RTL is frozen at commit c13a24d, with ``LANES = 1``. The first full sign-off runs
+found no fault in it, and every later change was to constraints, the layout flow and the
+testbench. The outline that 52% starting utilization gives at 1.6:1 is now fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 2088.48
+     - 1315.44
+     - 2,747,267
+   * - Core
+     - 2068.32
+     - 1292.76
+     - 2,673,843
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test,
+and the floorplan keeps this outline whatever the synthesized area.

@@ -48,7 +48,16 @@ set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_
 puts [format "floorplan: standard cells %.0f um2, %d flops add %.0f um2 for scan" $cell_area $flop_count $scan_growth]
 puts [format "floorplan: %d macros %.0f um2, filled %.0f um2 at %.0f%% gives core %.0f um2" \
     [llength $macros] $macro_area $filled_area [expr {100 * $target_utilization}] $core_area]
-puts [format "floorplan: core %.2f x %.2f um (%.3f:1)" $core_width $core_height [expr {$core_width / $core_height}]]
+
+# Hold the outline frozen with the RTL and report the utilization it now gives
+if {[llength $frozen_core]} {
+    if {abs($core_width - [lindex $frozen_core 0]) > 0.01 || abs($core_height - [lindex $frozen_core 1]) > 0.01} {
+        puts [format "floorplan: note computed core %.2f x %.2f um, kept the frozen outline" $core_width $core_height]
+    }
+    lassign $frozen_core core_width core_height
+}
+puts [format "floorplan: core %.2f x %.2f um (%.3f:1), %.1f%% filled" $core_width $core_height \
+    [expr {$core_width / $core_height}] [expr {100 * $filled_area / ($core_width * $core_height)}]]
 
 # Check that both macro strips fit
 set sram [$db findMaster $sram_master]

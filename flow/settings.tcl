@@ -46,6 +46,8 @@ set ::SIGNOFF_ROLE $::env(SIGNOFF_ROLE)
 # Floorplan
 set target_utilization 0.52
 set aspect_ratio 1.6
+# Keep the core outline that the frozen RTL gave at 52% and 1.6:1
+set frozen_core {2068.32 1292.76}
 set core_margin {10.08 11.34}
 set macro_halo 20.0
 set gateway_width 120.0
