@@ -26,6 +26,11 @@ set core_inputs [get_ports {s_fwd_tdata* s_fwd_tvalid s_fb_tdata* s_fb_tvalid m_
 set core_outputs [get_ports {s_fwd_tready s_fb_tready m_tap_tdata* m_tap_tvalid m_tap_tlast scan_out*}]
 set_input_delay {*}$core_clock -max 10.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
+
+# Skip hold on rst_n, which stays released while shifting. A reset in test mode
+# reaches the flops through the synchronizer bypass with the clocks stopped.
+set_false_path -hold -from [get_ports rst_n]
+
 set_output_delay {*}$core_clock -max 10.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 

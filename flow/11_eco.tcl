@@ -58,12 +58,21 @@ foreach inst [$block getInsts] {
         [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
-# Repair the last setup and hold misses
+# Repair the last slew, setup and hold misses
 # A hold margin just under zero repairs only the endpoints that miss. At zero
 # the repair also pads every endpoint that meets hold narrowly, which in a
 # clean round added over 600 buffers.
 remove_fillers
 global_route -start_incremental
+
+# Free the test ports while slew is repaired
+# Case analysis makes the scan enable and test nets constant, so the repair skips
+# them, while sign-off still holds their pins to the slew limit. The functional
+# values are set again before timing repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin -0.001
 detailed_placement

@@ -32,7 +32,7 @@ puts [format "grt: first route took %d s" [expr {[clock seconds] - $grt_start}]]
 # need about 0.1 ns of hold margin to stay clean once extracted.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 detailed_placement
