@@ -71,3 +71,12 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 49,124 cells
+   * - `R07 <r07-first-clean-route.rst>`_
+     - a63e14a
+     - full sign-off
+     - +0.420 (sign-off)
+     - 0.000
+     - -0.047 (shift removal, slow)
+     - 0
+     - 0
+     - 48,567 cells, 868,950 um2
