@@ -27,8 +27,10 @@ set core_outputs [get_ports {s_fwd_tready s_fb_tready m_tap_tdata* m_tap_tvalid 
 set_input_delay {*}$core_clock -max 10.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 
-# Skip hold on rst_n, which stays released while shifting. A reset in test mode
-# reaches the flops through the synchronizer bypass with the clocks stopped.
+# Bound rst_n instead of timing its hold, as in functional mode. It stays released
+# while shifting, and a reset in test mode reaches the flops through the
+# synchronizer bypass with the clocks stopped.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 set_output_delay {*}$core_clock -max 10.0 $core_outputs
