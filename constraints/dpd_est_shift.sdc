@@ -27,11 +27,10 @@ set core_outputs [get_ports {s_fwd_tready s_fb_tready m_tap_tdata* m_tap_tvalid 
 set_input_delay {*}$core_clock -max 10.0 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 
-# Bound rst_n instead of timing its hold, as in functional mode. It stays released
-# while shifting, and a reset in test mode reaches the flops through the
-# synchronizer bypass with the clocks stopped.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Skip hold on rst_n into the core reset synchronizer, whose two stages absorb the
+# release. The paths through the test mode bypass to every other flop stay timed
+# against clk for both recovery and removal.
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_rst_sync.stage_q*]
 
 set_output_delay {*}$core_clock -max 10.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
