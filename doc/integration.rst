@@ -5,9 +5,10 @@ dpd_est integration notes
 eight 512x32 single-port SRAMs, two asynchronous clocks and six scan chains. You place it
 as a macro, feed its supply straps from the chip's TopMetal2 grid and time it with the
 Liberty model of each corner. The figures in these notes come from the layout built from
-commit ``4a23df7`` and from the view sessions of ``make views`` on that layout. Slack
-figures are the router's own, with one nominal extraction at every corner, so they are
-estimates until sign-off has timed the layout with its own extraction.
+commit ``4d936e8`` (run R08) and from the view sessions of ``make views`` on that layout.
+The slack table in the section on aged margins is the view sessions' own, with one
+nominal extraction at every corner, so it is an estimate. Sign-off's figures for the same
+layout are in the README.
 
 Views
 -----
@@ -194,20 +195,20 @@ The clock latency inside the block is given by the ``min_clock_tree_path`` and
      - ``hclk`` min
      - ``hclk`` max
    * - slow
-     - 1.429 ns
-     - 1.928 ns
-     - 0.552 ns
-     - 0.592 ns
+     - 1.411 ns
+     - 1.897 ns
+     - 0.543 ns
+     - 0.570 ns
    * - typ
-     - 0.905 ns
-     - 1.222 ns
-     - 0.352 ns
-     - 0.377 ns
+     - 0.892 ns
+     - 1.210 ns
+     - 0.345 ns
+     - 0.363 ns
    * - fast
-     - 0.619 ns
-     - 0.830 ns
-     - 0.244 ns
-     - 0.261 ns
+     - 0.608 ns
+     - 0.822 ns
+     - 0.238 ns
+     - 0.251 ns
 
 Balance your clock tree against these values.
 
@@ -254,7 +255,9 @@ registered room flag ANDed with both ``tvalid`` inputs. That port-to-port path h
 8.474 - 3.4 - 3.4 - 0.25 = 1.42 ns. ``rst_n`` is bounded at 8.0 ns without a hold check,
 because the core reset synchronizer absorbs its release. ``scan_in`` is bounded at 8.0 ns
 into the ``hclk`` chain heads, also without a hold check. In shift mode every port has
-10 ns of input and output delay against the 40 ns clock.
+10 ns of input and output delay against the 40 ns clock, ``rst_n`` is timed through the
+synchronizer bypass to every flop, and only its hold into the two synchronizer stages is
+cut.
 
 The block was built with an ``sg13g2_buf_4`` driving each input, 0.010 pF on each output,
 a maximum transition of 0.6 ns on data and 0.3 ns on clock nets, and a maximum fanout
@@ -281,29 +284,29 @@ derated by 0.95 at every corner, because the grade gives no aging credit for hol
      - ``hclk`` setup
      - ``hclk`` hold
    * - slow, late derate 1.10
-     - +0.128 ns
-     - +0.121 ns
-     - +2.255 ns
-     - +0.364 ns
+     - +0.192 ns
+     - +0.199 ns
+     - +2.150 ns
+     - +0.318 ns
    * - typ, late derate 1.05
-     - +0.679 ns
-     - +0.131 ns
-     - +3.125 ns
-     - +0.215 ns
+     - +0.727 ns
+     - +0.163 ns
+     - +3.106 ns
+     - +0.193 ns
    * - fast, late derate 1.05
-     - +0.918 ns
-     - +0.070 ns
-     - +3.614 ns
-     - +0.126 ns
+     - +0.948 ns
+     - +0.100 ns
+     - +3.598 ns
+     - +0.115 ns
 
-The aged setup margin of the core clock is therefore about 0.13 ns, and the hold margin at
-the fast corner is 0.07 ns.
+The aged setup margin of the core clock is therefore about 0.19 ns by this estimate, and
+the hold margin at the fast corner 0.10 ns.
 
 In the timing models, the setup and hold constraints of the inputs include the block's
 derates. The clock-to-output arcs, the ``tvalid`` to ``tready`` arcs and the clock tree
-path arcs are written without them. For example, ``m_tap_tvalid`` arrives 2.853 ns after
-the ``clk`` edge at the slow corner with derates and 2.595 ns without, and the model
-gives the second value. To time the block's outputs with its aged delays, apply the
+path arcs are written without them. For example, in the view session of the run R06
+layout, ``m_tap_tvalid`` arrived 2.853 ns after the ``clk`` edge at the slow corner with
+derates and 2.595 ns without, and the model gave the second value. To time the block's outputs with its aged delays, apply the
 derates to the block instance itself (``u_dpd_est`` stands for your instance name):
 
 .. code-block:: tcl
@@ -336,8 +339,6 @@ the order of flops in each chain is given only by the netlist.
 Known limits
 ------------
 
-The clock trunk nets carry the names of the buffers that drive them (for example
-``clk_trunk_north_1``), 52 nets in all. A SPEF reader that resolves ``name:index`` as an
-instance pin before it tries an internal node of a net misreads these nets. The OpenSTA
-reader warns about them (STA-1652) and loses part of their parasitics. Check that your
-timer reads the SPEF without such warnings before you trust the trunk latencies.
+The timing models' delay arcs carry no derate, as the section on aged margins explains,
+and the models cover functional mode only. The three SPEF files carry one nominal
+extraction, since the platform's RC rules hold one model.

@@ -80,3 +80,12 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 48,567 cells, 868,950 um2
+   * - `R08 <r08-signoff-pass.rst>`_
+     - 4d936e8
+     - full sign-off, SIGNOFF PASS
+     - +0.460 (worst, sign-off)
+     - 0.000
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 51,394 placed, 891,759 um2

@@ -9,31 +9,44 @@ the step size and regularization floor and read back status and taps. The block 
 flat level on IHP SG13G2 with eight 512x32 SRAMs, closed for a 118 MHz core clock at the
 slow corner under a long-life grade (5% late derate beyond OCV).
 
-![Placed layout: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
+![Routed layout: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
-The picture shows the placed design of run R04 (commit c13a24d RTL).
+The picture shows the routed layout of run R08 (commit 4d936e8).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the reference model and the
-layout flow through detailed placement are in place, and CI holds them. Clock trees,
-routing, the GDS and the full sign-off run are the next work.
+The sign-off command gives **SIGNOFF PASS** for commit 4d936e8 (run R08), and the
+project's own checks pass on the same layout. Two items stay open in `signoff/pending`,
+because no sign-off check measures them: the timing models carry no late derate on their
+delay arcs (the integration notes give the derate to apply), and the block has 51,394
+placed cells against about 32,000 planned. The RTL is frozen at commit c13a24d with
+`LANES = 1`, and the outline is fixed.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, derated | 8.474 ns | WNS +0.630 ns at placement, ideal clocks | R04 |
-| Fabric clock | 13.333 ns | -4.114 ns at placement, from `scan_in` into scan data pins; constraint fixed after the run | R04 |
-| Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,058 | bench `workload`, commit c13a24d |
-| Placed cells | about 32,000 planned | 45,543 | R04 |
-| Synthesized cells | | 38,916 | R03 |
-| Utilization at floorplan | 52% | 52.1% | R04 |
-| Outline | 1.6:1 | 2068.32 x 1292.76 um core | R04 |
-| Mutants caught | 26 of 30, 14 of 20 control | passing | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | sign-off `coverage` |
-| Insertion delay, skew, clock slew, trunk layers | 2.7 ns, 0.6 ns, 0.3 ns, 100% | not built yet | |
-| Hold, IR drop, DRC, LVS | 50 ps, 3%, 0, 0 | not run yet | |
+All figures below come from run R08 unless the table names another.
 
-Open items are listed in `signoff/pending`. The run table and records are in `runs/`.
+| Target | Limit | Measured |
+|---|---|---|
+| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.460 ns, TNS 0 |
+| Setup at typical and fast | 8.474 ns | +0.852 ns, +1.040 ns |
+| Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.078 ns (fast) |
+| Shift mode (both clocks 40 ns) | 40 ns | setup +18.786 ns, hold +0.078 ns |
+| Core insertion delay at slow (own check) | 2.7 ns | 1.814 ns |
+| Core skew at slow (own check) | 0.6 ns | 0.474 ns |
+| Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.176 ns at slow |
+| Clock-pin slew at typical (sign-off) | 150 ps | 79 ps |
+| Data transition | 0.6 ns | passes in both modes |
+| Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 103,042 um |
+| Static IR drop | 3% | 2.04% (24.5 mV) |
+| DRC, LVS | 0 | 0 markers, LVS passes |
+| Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,058 |
+| Outline | 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um |
+| Utilization at floorplan | 52% | 52.1%, 57.2% after routing |
+| Placed cells | about 32,000 planned | 51,394 (open) |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.6% branches |
+| Power, workload at 118 MHz, typical | | 35.98 mW |
+
+The run table and the record of each run are in `runs/`.
 
 ## Using the repository
 
@@ -42,11 +55,14 @@ named in `tools/README.rst`, which says which tool runs each step. The test comm
 
     make ci
 
-which `.ci/run` calls. It runs the bench, the mutant check, the reference model's tests,
-the four-state simulation, synthesis, the layout through detailed placement, the early
-sign-off on the placed design, the equivalence check of the placed netlist against the
-RTL, and the floorplan check. `make signoff` rebuilds everything and runs the full
-sign-off.
+which `.ci/run` calls. It runs the bench with the coverage and mutant checks, the
+reference model's tests, the four-state simulation, the reset runs with late-resolving
+synchronizers, synthesis, the derate test, the layout through detailed placement, the
+early sign-off on the placed design, the equivalence check of the placed netlist against
+the RTL, and the floorplan check. `make signoff` rebuilds everything to GDS and the
+hand-off views, runs the project's own checks (floorplan, clock tree, TopMetal2 spacing,
+scan flush, four-state run, late-resolution resets, derate, views) and then the full
+sign-off. `make views` writes the hand-off views, which `doc/integration.rst` describes.
 
 | Folder | Contents |
 |---|---|
