@@ -263,7 +263,7 @@ The block was built with an ``sg13g2_buf_4`` driving each input, 0.010 pF on eac
 a maximum transition of 0.6 ns on data and 0.3 ns on clock nets, and a maximum fanout
 of 8. Keep your drivers and loads within these values.
 
-The constraints source the sign-off helper ``/opt/signoff/sdc.tcl`` for the mean clock
+The constraints source ``/opt/signoff/sdc.tcl``, the sign-off command's procedures, for the mean clock
 arrival. Where you do not have that file, give the budgets against the clock ports and
 subtract the mean latency yourself.
 
