@@ -92,3 +92,8 @@ load_ff = 10
 figure = "window_cycle_excess"
 value = "bench_window_cycles - 1024 * (16 + 24 / bench_lanes)"
 max = 328
+
+# outline fixed at RTL freeze: die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um (1.6:1, 52% at floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 2747300
