@@ -9,11 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Buffer every signal port
 buffer_ports -inputs -outputs
 
-# Give every tied pin a tie cell of its own
-# Flops without a reset in the RTL have their reset pin tied high, and a shared
-# tie cell then drives a long net whose slew no repair fixes.
-foreach tie_pin {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
-    repair_tie_fanout -separation 5 [get_lib_pins */$tie_pin]
+# Give every tied pin a tie cell for placement
+# Flops without a reset in the RTL have their reset pin tied high. The cells
+# are placed beside their pins and shared by location in detailed placement.
+foreach {tie_master tie_output} $tie_cells {
+    repair_tie_fanout -separation 5 [get_lib_pins */$tie_master/$tie_output]
 }
 
 run_hook 4_gplace_pre

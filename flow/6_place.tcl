@@ -10,6 +10,80 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 run_hook 6_place_pre
 repair_design
+
+# Split a list of tied pins until each group fits the fanout and span limits
+# Each split cuts the longer side of the bounding box near the median pin, at
+# a whole number of full groups.
+proc tie_groups {pins} {
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set ys [lmap pin $pins {lindex $pin 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $::tie_fanout && $width + $height <= $::tie_span * $::dbu} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $pins]
+    set count [llength $sorted]
+    set half [expr {$count > $::tie_fanout ? $::tie_fanout * (($count + $::tie_fanout) / (2 * $::tie_fanout)) : $count / 2}]
+    concat [tie_groups [lrange $sorted 0 $half-1]] [tie_groups [lrange $sorted $half end]]
+}
+
+# Share tie cells among nearby pins
+# One tie cell drives each group from the group's centre. A group keeps the
+# tie cell nearest that centre, and the others are removed with their nets.
+# Later repairs would give each macro pin a tie cell again, so the groups are
+# kept from them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {tie_master tie_output} $tie_cells {
+    set pins {}
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tie_master} continue
+        set net [[$inst findITerm $tie_output] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend pins [list $iterm $x $y $inst]
+        }
+        lappend ties $inst
+    }
+    set groups [tie_groups $pins]
+    set kept {}
+    foreach group $groups {
+        set count [llength $group]
+        set x [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / double($count))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / double($count))}]
+        set nearest [lindex [lsort -integer -index 0 [lmap pin $group {
+            expr {[list [expr {abs([lindex $pin 1] - $x) + abs([lindex $pin 2] - $y)}] [lindex $pin 3]]}
+        }]] 0 1]
+        $nearest setLocation $x $y
+        set net [[$nearest findITerm $tie_output] getNet]
+        foreach pin $group {
+            set iterm [lindex $pin 0]
+            if {[$iterm getNet] ne $net} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        set_dont_touch [get_cells [$nearest getName]]
+        set_dont_touch [get_nets [$net getName]]
+        dict set kept $nearest 1
+    }
+    foreach inst $ties {
+        if {[dict exists $kept $inst]} continue
+        set net [[$inst findITerm $tie_output] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    puts [format "place: %s drives %d pins from %d cells, was %d" \
+        $tie_master [llength $pins] [llength $groups] [llength $ties]]
+}
+
 detailed_placement
 
 # Repair setup at the slow corner

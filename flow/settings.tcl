@@ -94,6 +94,11 @@ set sram_strap_offset 6.0
 
 # Placement
 set place_density 0.62
+# A tie net holds at most the fanout limit, within a span (half the perimeter
+# of its pins' bounding box) short enough that its slew stays far under 0.6 ns
+set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_fanout 8
+set tie_span 100.0
 set setup_margin 0.05
 
 # Clock tree
