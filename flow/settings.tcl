@@ -115,8 +115,12 @@ set clock_skew_aim 0.3
 set balance_buffer sg13g2_buf_2
 set balance_step 0.1
 set balance_rounds 8
-set sram_clock_advance 0.3
-set sram_clock_reach 0.4
+# SRAM taps aim 0.5 ns ahead of the registers that launch into their macros,
+# which takes hold delay off the SRAM inputs at the fast corner. The macro clock
+# pins are then the earliest sinks, so the reach keeps the skew 0.08 ns under
+# the 0.6 ns limit.
+set sram_clock_advance 0.5
+set sram_clock_reach 0.52
 set hold_margin 0.05
 
 # Libraries and a stage checkpoint, at the slow corner or at several
