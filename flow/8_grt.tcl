@@ -28,13 +28,12 @@ global_route -critical_nets_percentage 10 \
 puts [format "grt: first route took %d s" [expr {[clock seconds] - $grt_start}]]
 
 # Repair timing on the global routes
-# Setup is repaired at the slow corner and hold at the fast one. SRAM inputs
-# need about 0.1 ns of hold margin to stay clean once extracted.
+# Setup is repaired at the slow corner and hold at the fast one.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

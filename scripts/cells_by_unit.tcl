@@ -12,15 +12,35 @@ close $channel
 
 # Count instances under the first two levels of their path
 set keywords {module input output inout wire reg assign endmodule supply0 supply1}
+
+# Name the cells that the layout adds outside the units
+proc layout_group {name} {
+    foreach {pattern group} {
+        {^(rebuffer|fanout|load_slew|split|wire)[0-9]} "repair buffers"
+        {^hold[0-9]} "hold cells"
+        {^(clk|hclk)_?} "clock tree"
+        {^(input|output)[0-9]|^scan_(in|out)_buffer} "port buffers"
+        {^scan_lockup} "scan lockups"
+        {^ANTENNA} "antenna diodes"
+    } {
+        if {[regexp $pattern $name]} {
+            return "(layout) $group"
+        }
+    }
+    return "(top level)"
+}
 set pattern {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(}
 foreach {- cell name} [regexp -all -line -inline $pattern $text] {
     if {$cell in $keywords} continue
     set levels [split [string trimleft $name \\] ./]
     set units [list total]
-    if {[llength $levels] > 1} {
+    if {[string match sg13g2_tie* $cell]} {
+        set levels [list "(layout) tie cells"]
+        lappend units [lindex $levels 0]
+    } elseif {[llength $levels] > 1} {
         lappend units [lindex $levels 0]
     } else {
-        lappend units "(top level)"
+        lappend units [layout_group $name]
     }
     if {[llength $levels] > 2} {
         lappend units "[lindex $levels 0].[lindex $levels 1]"

@@ -85,3 +85,33 @@ foreach group [lrange $groups 0 end-1] {
 puts [format "sram_paths: A_DOUT worst setup out %.3f ns" [tcl::mathfunc::min {*}[dict get $totals dout_setup]]]
 puts [format "sram_paths: clocks %.3f to %.3f ns ahead of the launch registers" \
     [tcl::mathfunc::min {*}[dict get $totals lead]] [tcl::mathfunc::max {*}[dict get $totals lead]]]
+
+# Count every hold cell by the pin at the end of its chain
+set ends {}
+foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set end "several pins"
+    while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        set load [lindex $loads 0]
+        if {[llength $loads] == 1 && [string match hold* [[$load getInst] getName]]} {
+            set net [[[$load getInst] findITerm X] getNet]
+            continue
+        }
+        if {[llength $loads] == 1 && [[[$load getInst] getMaster] isBlock]} {
+            set end "SRAM [regsub {\[.*} [[$load getMTerm] getName] {}]"
+        } elseif {[llength $loads] == 1 && [is_scan_flop [[[$load getInst] getMaster] getName]]} {
+            set end "flop [[$load getMTerm] getName]"
+        } elseif {[llength $loads] == 1} {
+            set end "other pin"
+        }
+        break
+    }
+    dict incr ends $end
+}
+set total 0
+dict for {end count} $ends {
+    incr total $count
+}
+puts "sram_paths: $total hold cells, by end: [join [lmap {end count} [lsort -stride 2 -index 0 $ends] {string cat $end { } $count}] {, }]"
