@@ -1231,6 +1231,232 @@ module dpd_est_tb;
     expect_reg(ADDR_DROPS, 32'h0, "DROPS after the core reset");
   endtask
 
+  // Aimed resets and both resets in a transfer
+
+  // Assert both resets at once, wherever the clocks stand
+  task automatic assert_both_resets();
+    rst_n = 1'b0;
+    u_sink.clear();
+    assert_fabric_reset();
+  endtask
+
+  // End both resets at the minimum length with an access in the first cycle after hresetn
+  task automatic release_both_resets_with(input logic [7:0] addr, input logic write,
+                                          input logic [31:0] wdata, output logic [31:0] rdata,
+                                          output int resp);
+    check_core_outputs_in_reset("in both resets");
+    wait_until(fabric_reset_time + RESET_LENGTH);
+    release_core_reset();
+    release_fabric_reset_with(addr, write, wdata, rdata, resp);
+    check_core_outputs_reset("after both resets");
+    windows_streamed = 0;
+  endtask
+
+  // Check that no START was replayed or invented
+  task automatic expect_stopped(input string what);
+    logic [31:0] status;
+    int resp;
+    wait_not_busy(what);
+    for (int i = 0; i < 20; i++) begin
+      read_reg(ADDR_STATUS, status, resp);
+      if (status !== STATUS_STOPPED) begin
+        report_error($sformatf("%s: STATUS 0x%h, want 0x2 (START replayed or invented?)", what, status));
+        return;
+      end
+    end
+  endtask
+
+  // Check every register after both resets but the one that the first access wrote
+  task automatic check_both_defaults(input logic [7:0] written, input logic [31:0] tap_index);
+    logic [31:0] tap0;
+    tap0 = sign_extend24(IDENTITY_TAP0[23:0]);
+    expect_stopped("after both resets");
+    if (written != ADDR_CTRL)
+      expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL after both resets");
+    expect_reg(ADDR_FLOOR, FLOOR_DEFAULT, "FLOOR after both resets");
+    if (written != ADDR_TAP_SEL)
+      expect_reg(ADDR_TAP_SEL, 32'h0, "TAP_SEL after both resets");
+    expect_reg(ADDR_TAP_Q, 32'h0, "TAP_Q after both resets");
+    expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS after both resets");
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after both resets");
+    expect_reg(ADDR_ERRPOW, 32'h0, "ERRPOW after both resets");
+    expect_reg(ADDR_TAP_I, tap_index == 0 ? tap0 : 32'h0, $sformatf("TAP_I of tap %0d after both resets",
+                                                                    tap_index));
+  endtask
+
+  // Reset both domains together in every clk period of a TAP_I read, a CTRL message and START
+  task automatic test_both_handshake();
+    string kinds [3] = '{"TAP_I read", "CTRL write", "START"};
+    int outcomes [3];
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic [31:0] first_value;
+    logic [31:0] tap_index;
+    logic [7:0] first_addr;
+    logic first_write;
+    int first_resp;
+    int resp;
+    int waits;
+    bit window;
+    load("workload");
+    if (case_floor != FLOOR_DEFAULT) begin
+      report_error("testbench: the workload case must use the default FLOOR");
+      finish_run();
+    end
+    sweep_points = 20;
+    void'($value$plusargs("sweep=%d", sweep_points));
+    set_watchdog(3 * sweep_points * 20.0 + (3 * sweep_points / 5 + 1) * 1024.0 * 48.0 * clk_period / 1000.0);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      outcomes = '{0, 0, 0};
+      for (int j = 0; j < sweep_points; j++) begin
+        set_stage($sformatf("both_handshake: both resets %0.1f ns into a %0s", sweep_delay(j), kinds[kind]));
+        window = kind != 0 && j % 5 == 4;
+
+        // Leave a configuration and a read response that differ from what the resets give
+        write_reg(ADDR_FLOOR, 32'h155 + j);
+        write_reg(ADDR_TAP_SEL, 32'h0);
+        wait_not_busy("FLOOR before the sweep point");
+        expect_reg(ADDR_WINDOWS, windows_streamed, "WINDOWS before the sweep point");
+
+        // Choose the access in the first cycle after hresetn
+        if (window) begin
+          first_addr = ADDR_CTRL;
+          first_write = 1'b1;
+          first_value = case_mu_shift;
+        end else begin
+          case (j % 3)
+            0: begin
+              first_addr = ADDR_ID;
+              first_write = 1'b0;
+              first_value = 32'h0;
+            end
+            1: begin
+              first_addr = ADDR_TAP_SEL;
+              first_write = 1'b1;
+              first_value = j % 25;
+            end
+            default: begin
+              first_addr = ADDR_CTRL;
+              first_write = 1'b1;
+              first_value = j % 2 ? 32'h6 : 32'h9;
+            end
+          endcase
+        end
+
+        fork
+          begin
+            case (kind)
+              0: u_ahb.read(ADDR_TAP_I, data, resp, waits);
+              1: u_ahb.write(ADDR_CTRL, 32'h8 + j % 7, resp, waits);
+              default: u_ahb.write(ADDR_CMD, CMD_START, resp, waits);
+            endcase
+            if (kind == 0 && resp == RESP_OKAY && data !== sign_extend24(IDENTITY_TAP0[23:0]))
+              report_error($sformatf("TAP_I read cut by both resets: 0x%h, want 0x%h or ERROR", data,
+                                     sign_extend24(IDENTITY_TAP0[23:0])));
+            outcomes[resp]++;
+            note($sformatf("%0s ended %0s", kinds[kind], resp_name(resp)));
+          end
+          begin
+            @(posedge hclk);
+            #(sweep_delay(j));
+            assert_both_resets();
+            release_both_resets_with(first_addr, first_write, first_value, first_data, first_resp);
+          end
+        join
+
+        // Check the access in the first cycle, then the defaults
+        if (first_resp != RESP_OKAY)
+          report_error($sformatf("access to 0x%h in the first cycle after hresetn ended %0s", first_addr,
+                                 resp_name(first_resp)));
+        else if (!first_write && first_data !== id_value)
+          report_error($sformatf("ID read in the first cycle after hresetn: 0x%h", first_data));
+        if (first_write)
+          expect_reg(first_addr, first_value, "register written in the first cycle after hresetn");
+        tap_index = first_addr == ADDR_TAP_SEL ? first_value : 32'h0;
+        check_both_defaults(first_write ? first_addr : ADDR_ID, tap_index);
+
+        // Run window 0 on the registers as they stand
+        if (window) begin
+          set_stage($sformatf("both_handshake: window 0 after both resets in a %0s", kinds[kind]));
+          start_core();
+          run_windows(0, 1);
+        end
+      end
+      note($sformatf("both_handshake: %0s ended OKAY %0d, ERROR %0d, cut %0d times", kinds[kind],
+                     outcomes[RESP_OKAY], outcomes[RESP_ERROR], outcomes[RESP_ABORTED]));
+    end
+  endtask
+
+  // Reset the fabric in every clk period of the core's return after a core reset, with START as
+  // the last message, and reset the core in every clk period of a TAP_I read. Each point runs with
+  // both parities of the request toggle, so that one of them clears a toggle that stands at 1.
+  task automatic test_reset_race();
+    logic [31:0] data;
+    logic [31:0] tap0;
+    real asserted;
+    int resp;
+    int waits;
+    int return_points;
+    tap0 = sign_extend24(IDENTITY_TAP0[23:0]);
+    sweep_points = 20;
+    void'($value$plusargs("sweep=%d", sweep_points));
+    return_points = sweep_points + 8;
+    set_watchdog((return_points + sweep_points) * 2 * 20.0 + 200.0);
+
+    for (int j = 0; j < return_points; j++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        set_stage($sformatf("reset_race: fabric reset %0.1f ns after the core reset ends, %0s", sweep_delay(j),
+                            parity ? "one more message" : "START alone"));
+        if (parity) begin
+          write_reg(ADDR_CTRL, CTRL_DEFAULT);
+          wait_not_busy("CTRL before START");
+        end
+        start_core();
+
+        // Reset the core, then the fabric while the core comes back
+        rst_n = 1'b0;
+        asserted = $realtime;
+        u_sink.clear();
+        check_core_outputs_in_reset("in the core reset");
+        wait_until(asserted + RESET_LENGTH);
+        release_core_reset();
+        #(sweep_delay(j));
+        fabric_reset_pulse();
+        expect_stopped("after the core and fabric resets");
+        expect_reg(ADDR_CTRL, CTRL_DEFAULT, "CTRL after the fabric reset");
+        expect_reg(ADDR_FLOOR, FLOOR_DEFAULT, "FLOOR after the fabric reset");
+      end
+    end
+
+    // Reset the core during a TAP_I read that follows a read with another answer
+    for (int j = 0; j < sweep_points; j++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        set_stage($sformatf("reset_race: core reset %0.1f ns into a TAP_I read, %0s", sweep_delay(j),
+                            parity ? "one more read" : "one read before"));
+        if (parity)
+          expect_reg(ADDR_ERRPOW, 32'h0, "ERRPOW before the sweep point");
+        expect_reg(ADDR_WINDOWS, 32'h0, "WINDOWS before the sweep point");
+        fork
+          begin
+            u_ahb.read(ADDR_TAP_I, data, resp, waits);
+            if (resp == RESP_OKAY && data !== tap0)
+              report_error($sformatf("TAP_I read cut by the core reset: 0x%h, want 0x%h or ERROR (stale answer?)",
+                                     data, tap0));
+            note($sformatf("TAP_I read ended %0s", resp_name(resp)));
+          end
+          begin
+            @(posedge hclk);
+            #(sweep_delay(j));
+            core_reset_pulse();
+          end
+        join
+        expect_stopped("after the core reset");
+        expect_reg(ADDR_TAP_I, tap0, "TAP_I, first core read after the core reset");
+      end
+    end
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1302,6 +1528,8 @@ module dpd_est_tb;
       "fullscale": run_case("fullscale", 1);
       "halving": run_case("halving", 1);
       "commands": test_commands();
+      "both_handshake": test_both_handshake();
+      "reset_race": test_reset_race();
       default: report_error($sformatf("unknown test '%s'", test_name));
     endcase
     wait_clk(20);
