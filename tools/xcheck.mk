@@ -57,7 +57,7 @@ bench-four-state:
 	exit $$failed
 
 # Run the reset and handshake runs with synchronizers that resolve late at random
-LATE_RUNS := handshake core_reset fabric_reset both_resets commands
+LATE_RUNS := handshake core_reset fabric_reset both_resets commands both_handshake reset_race
 LATE_SEEDS := 1 2 3
 LATE_RTL = $(filter-out rtl/dpd_sync.sv,$(RTL_FILES)) tb/dpd_sync_late.sv
 
@@ -91,6 +91,110 @@ cdc-late-selftest:
 	done; \
 	if [ $$failed -eq $(words $(LATE_SEEDS)) ]; then echo "cdc-late: a core armed without the fabric failed every seed, as it must"; \
 	else echo "cdc-late: a core armed without the fabric passed $$(( $(words $(LATE_SEEDS)) - failed )) seeds"; exit 1; fi
+
+# Aim reset edges at the toggles that they cause
+# Every change at the two active flag synchronizers resolves a cycle late and every
+# other change on time. That is the ordering in which a toggle synchronizer with too
+# few stages lets a toggle through before the reset that caused it.
+RACE_RUNS := reset_race handshake commands both_handshake
+RACE_SEEDS := 1 2 3
+RACE_STEER := +late_at=u_sync_remote_active
+RACE_BAD := $(XCHECK_DIR)/race_bad
+RACE_CUTS := dpd_cdc_msg:u_sync_msg_req dpd_cdc_read:u_sync_read_ack
+
+.PHONY: cdc-race cdc-race-selftest
+cdc-race: cdc-race-selftest
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; \
+	for run in $(RACE_RUNS); do for seed in $(RACE_SEEDS); do \
+	    log=$(XCHECK_DIR)/race_$${run}_$$seed.log; start=$$(date +%s); \
+	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
+	        $(LATE_RTL) $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=8.474 $(RACE_STEER) \
+	        > $$log 2>&1; \
+	    status=$$?; last=$$(tail -n 1 $$log); \
+	    echo "cdc-race: $$run seed $$seed: $$last ($$(( $$(date +%s) - start )) s)"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -m 1 "^FAIL" $$log; failed=1; fi; \
+	done; done; \
+	exit $$failed
+
+# Check that each toggle synchronizer cut to two stages fails the aimed run for every seed
+cdc-race-selftest:
+	$(if $(RTL_FILES),,$(error cdc-race: no RTL files))
+	@mkdir -p $(RACE_BAD)
+	@status=0; \
+	for cut in $(RACE_CUTS); do \
+	    module=$${cut%%:*}; instance=$${cut#*:}; \
+	    sed "/\.STAGES(3)/{N;s/\.STAGES(3)\(\n    ) $$instance (\)/.STAGES(2)\1/}" rtl/$$module.sv \
+	        > $(RACE_BAD)/$$module.sv; \
+	    if [ "$$(diff rtl/$$module.sv $(RACE_BAD)/$$module.sv | grep -c '^>')" -ne 1 ]; then \
+	        echo "cdc-race: the cut of $$instance does not change exactly one line"; exit 1; \
+	    fi; \
+	    rtl=$$(echo " $(LATE_RTL) " | sed "s# rtl/$$module.sv # $(RACE_BAD)/$$module.sv #"); \
+	    echo "cdc-race: $$instance cut to two stages, expected to fail"; \
+	    failed=0; \
+	    for seed in $(RACE_SEEDS); do \
+	        log=$(RACE_BAD)/$${instance}_$$seed.log; \
+	        $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
+	            $$rtl $(XCHECK_MODELS) +test=reset_race +seed=$$seed +period_ns=8.474 $(RACE_STEER) \
+	            > $$log 2>&1; \
+	        last=$$(tail -n 1 $$log); \
+	        echo "cdc-race: $$instance seed $$seed: $$last"; \
+	        grep -m 1 "^FAIL" $$log; \
+	        if [ "$$last" = "BENCH FAIL" ]; then failed=$$((failed + 1)); fi; \
+	    done; \
+	    if [ $$failed -eq $(words $(RACE_SEEDS)) ]; then \
+	        echo "cdc-race: the cut of $$instance failed every seed, as it must"; \
+	    else \
+	        echo "cdc-race: the cut of $$instance did not fail $$(( $(words $(RACE_SEEDS)) - failed )) seeds"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Run the reset runs from random register and SRAM contents
+RANDOM_RUNS := core_reset fabric_reset both_resets handshake both_handshake reset_race
+RANDOM_SEEDS := 1 2 3 4
+RANDOM_BAD := $(XCHECK_DIR)/random_bad
+
+.PHONY: reset-random reset-random-selftest
+reset-random: reset-random-selftest
+	@mkdir -p $(XCHECK_DIR)
+	@failed=0; total=$$(date +%s); \
+	for run in $(RANDOM_RUNS); do for seed in $(RANDOM_SEEDS); do \
+	    log=$(XCHECK_DIR)/random_$${run}_$$seed.log; start=$$(date +%s); \
+	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify \
+	        --two-state=random:$$seed --two-state-module dpd_est $(BENCH_FILES) $(RTL_FILES) \
+	        $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=8.474 > $$log 2>&1; \
+	    status=$$?; last=$$(tail -n 1 $$log); \
+	    echo "reset-random: $$run seed $$seed: $$last ($$(( $$(date +%s) - start )) s)"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -m 1 "^FAIL" $$log; failed=1; fi; \
+	done; done; \
+	echo "reset-random: took $$(( $$(date +%s) - total )) s"; \
+	exit $$failed
+
+# Check that TAP_Q without its reset fails from a random start for every seed
+# TAP_Q resets to 0 and loads only on a TAP_I read, so a start from zeros hides the
+# lost reset. The fabric_reset run reads TAP_Q before any TAP_I read.
+reset-random-selftest:
+	$(if $(RTL_FILES),,$(error reset-random: no RTL files))
+	@mkdir -p $(RANDOM_BAD)
+	sed "/tap_q_q <= 24'd0;/d" rtl/dpd_ahb.sv > $(RANDOM_BAD)/dpd_ahb.sv
+	[ "$$(diff rtl/dpd_ahb.sv $(RANDOM_BAD)/dpd_ahb.sv | grep -c '^<')" -eq 1 ]
+	@echo "reset-random: TAP_Q without its reset, expected to fail"
+	@failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	    log=$(RANDOM_BAD)/fabric_reset_$$seed.log; \
+	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify \
+	        --two-state=random:$$seed --two-state-module dpd_est $(BENCH_FILES) \
+	        $(filter-out rtl/dpd_ahb.sv,$(RTL_FILES)) $(RANDOM_BAD)/dpd_ahb.sv $(XCHECK_MODELS) \
+	        +test=fabric_reset +seed=$$seed +period_ns=8.474 > $$log 2>&1; \
+	    last=$$(tail -n 1 $$log); \
+	    echo "reset-random: lost TAP_Q reset, seed $$seed: $$last"; \
+	    grep -m 1 "^FAIL" $$log; \
+	    if [ "$$last" = "BENCH FAIL" ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$failed -eq $(words $(RANDOM_SEEDS)) ]; then echo "reset-random: the lost reset failed every seed, as it must"; \
+	else echo "reset-random: the lost reset did not fail $$(( $(words $(RANDOM_SEEDS)) - failed )) seeds"; exit 1; fi
 
 # Scan shift of the routed netlist
 # The rules take the finished layout as it stands and never rebuild it, since
