@@ -106,6 +106,8 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) xcheck
 	$(MAKE) cdc-late
+	$(MAKE) cdc-race
+	$(MAKE) reset-random
 	$(MAKE) synth
 	$(MAKE) derate-test
 	$(MAKE) place
@@ -115,7 +117,7 @@ ci:
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.
-own-checks: layout-checks scan-flush xcheck cdc-late derate-test views-check
+own-checks: layout-checks scan-flush xcheck cdc-late cdc-race reset-random derate-test views-check
 
 signoff:
 	$(MAKE) $(LAYOUT_FINAL) views
