@@ -22,6 +22,12 @@ WORKLOAD_TARGET = {(1, 0): 1.0, (3, 0): 0.1, (1, 1): 0.04 - 0.02j, (2, 0): 0.01j
 FULL_WORDS = (0x80008000, 0x7FFF7FFF, 0x80007FFF, 0x00000000)
 FLAG_TAP_INIT = 1
 
+# Taps whose values after every update slot the bench reads back during one window
+TRAJECTORY_CASE = "unrelated"
+TRAJECTORY_WINDOW = 0
+TRAJECTORY_TAPS = (0, 6, 13, 23)
+TRAJECTORY_STEPS = dm.WINDOW - dm.PRIMING + 1
+
 
 class VectorError(ValueError):
     pass
@@ -127,10 +133,19 @@ def simulate(pairs, mu_shift, floor, flags, trace=False):
                           trace=trace)
 
 
+def trajectory(results, window, taps):
+    # Slot 7 has no solution to apply yet, so its row holds the taps of the window start
+    rows = [row["taps"] for row in results[window].trace]
+    if len(rows) != TRAJECTORY_STEPS:
+        raise VectorError(f"window {window}: {len(rows)} trace rows, expected {TRAJECTORY_STEPS}")
+    words = [dm.join_tap(row[tap]) for row in rows for tap in taps]
+    return hex_lines([window, len(taps), *taps] + words, 12)
+
+
 def render(name):
     pairs, mu_shift, floor, flags = CASE_MAKERS[name]()
     windows = len(pairs) // dm.WINDOW
-    results = simulate(pairs, mu_shift, floor, flags)
+    results = simulate(pairs, mu_shift, floor, flags, trace=name == TRAJECTORY_CASE)
     files = {
         "config.hex": hex_lines([windows, mu_shift, floor, flags], 8),
         "fwd.hex": hex_lines([fwd for fwd, _ in pairs], 8),
@@ -141,6 +156,8 @@ def render(name):
     }
     if name == "halving":
         files["README.rst"] = halving_note(results)
+    if name == TRAJECTORY_CASE:
+        files["trajectory.hex"] = trajectory(results, TRAJECTORY_WINDOW, TRAJECTORY_TAPS)
     return files, results
 
 

@@ -1229,6 +1229,414 @@ module dpd_est_tb;
       expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS after START was refused");
     expect_reg(ADDR_CTRL, 32'h7, "CTRL written in the core reset");
     expect_reg(ADDR_DROPS, 32'h0, "DROPS after the core reset");
+    stop_partial_windows();
+  endtask
+
+  // STOP with a window partly captured
+
+  localparam int EDGE_RING = 256;
+  localparam int STOP_DELAY = 30000;
+  localparam int STOP_FILLER = 3000;
+  localparam int STOP_AFTER = 300;
+  localparam int STOP_POLLS = 1000;
+
+  // A pair taken in the first three core cycles after the hclk edge that ends the STOP
+  // write must count, because the request toggle needs three synchronizer edges. One taken
+  // up to the seventh may count: one edge more if the first stage resolves late, then the
+  // take and the TAP_INIT and STOP slots of the message.
+  localparam int STOP_MUST_COUNT = 3;
+  localparam int STOP_MAY_COUNT = 7;
+
+  longint unsigned edge_taken [EDGE_RING];
+
+  // Record the pairs taken up to each clk edge
+  always @(negedge clk)
+    edge_taken[core_cycle % EDGE_RING] = longint'(u_source.accepted);
+
+  function automatic int dropped_by(input longint unsigned cycle, input longint unsigned drop_from);
+    longint unsigned taken;
+    taken = edge_taken[cycle % EDGE_RING];
+    return taken > drop_from ? int'(taken - drop_from) : 0;
+  endfunction
+
+  // Stop the core late in a case window while pairs keep coming. The other window is then
+  // partly filled, or full with pairs being dropped where both_busy is set.
+  task automatic stop_in_window(input int window, input bit both_busy);
+    int stream;
+    int resp;
+    int waits;
+    int polls;
+    int low;
+    int high;
+    int held;
+    int counted [STOP_MAY_COUNT + 1];
+    longint unsigned last_taken;
+    longint unsigned drop_from;
+    longint unsigned stop_cycle;
+    longint unsigned start;
+    longint unsigned finish;
+    real stop_edge;
+    logic [31:0] drops_base;
+    logic [31:0] value;
+    logic [31:0] last_value;
+    logic [31:0] status;
+    bit stopped_seen;
+
+    stream = u_sink.streams_done;
+    read_reg(ADDR_DROPS, drops_base, resp);
+    u_sink.expect_window(window);
+    u_source.feed_case(window * PAIRS, PAIRS);
+    if (both_busy)
+      u_source.feed_filler(PAIRS);
+    wait (u_source.last_pair_seen[window]);
+    last_taken = longint'(u_source.accepted);
+    drop_from = last_taken + PAIRS;
+
+    // Send pairs without a break late in the window
+    wait_clk(STOP_DELAY);
+    u_source.feed_filler(STOP_FILLER);
+    while (longint'(u_source.accepted) < (both_busy ? drop_from : last_taken) + STOP_AFTER)
+      @(posedge clk);
+    if (u_sink.streams_started != stream)
+      report_error($sformatf("window %0d streamed before STOP was sent", window));
+    wait_not_busy("before STOP");
+
+    // Send STOP and find the clk edges after the hclk edge that ends its data phase
+    u_ahb.write(ADDR_CMD, CMD_STOP, resp, waits);
+    stop_edge = $realtime - 1.0;
+    stop_cycle = core_cycle;
+    if (last_clk_edge > stop_edge + 0.0005)
+      stop_cycle--;
+    if (resp != RESP_OKAY || waits != 0)
+      report_error($sformatf("STOP write ended %0s after %0d wait states, want OKAY at once",
+                             resp_name(resp), waits));
+    note($sformatf("STOP sent in window %0d with the other window %0s", window,
+                   both_busy ? "full and pairs dropped" : "partly filled"));
+
+    // Read DROPS until STATUS shows STOPPED
+    last_value = drops_base;
+    stopped_seen = 0;
+    for (polls = 0; polls < STOP_POLLS && !stopped_seen; polls++) begin
+      start = core_cycle;
+      read_reg(ADDR_DROPS, value, resp);
+      finish = core_cycle;
+      if (resp != RESP_OKAY) begin
+        report_error($sformatf("DROPS read after STOP ended %0s", resp_name(resp)));
+        return;
+      end
+
+      // Take the drop count of each edge around STOP before the record moves on
+      if (polls == 0) begin
+        while (core_cycle <= stop_cycle + STOP_MAY_COUNT)
+          @(posedge clk);
+        if (core_cycle - stop_cycle >= EDGE_RING - 1) begin
+          report_error("testbench fault: the pair record around STOP was overwritten");
+          return;
+        end
+        for (int k = 0; k <= STOP_MAY_COUNT; k++)
+          counted[k] = dropped_by(stop_cycle + k, drop_from);
+
+        // Check that STOP met the intended state
+        held = int'(edge_taken[stop_cycle % EDGE_RING] - last_taken);
+        if (!both_busy && (held < 1 || held + STOP_MAY_COUNT >= PAIRS))
+          report_error($sformatf("testbench fault: the other window held %0d pairs at STOP", held));
+        if (both_busy && counted[0] == 0)
+          report_error("testbench fault: no pair was dropped before STOP");
+      end
+
+      // Bound the count by the edges before the read started and before it ended
+      low = start - stop_cycle < STOP_MUST_COUNT ? counted[start - stop_cycle] : counted[STOP_MUST_COUNT];
+      high = finish - stop_cycle < STOP_MAY_COUNT ? counted[finish - stop_cycle] : counted[STOP_MAY_COUNT];
+      low += int'(drops_base);
+      high += int'(drops_base);
+      if (value < last_value)
+        report_error($sformatf("DROPS went back from %0d to %0d after STOP", last_value, value));
+      else if (int'(value) < low || int'(value) > high)
+        report_error($sformatf("DROPS read %0d in core cycles %0d to %0d after STOP, want %0d to %0d",
+                               value, start - stop_cycle, finish - stop_cycle, low, high));
+      last_value = value;
+
+      read_reg(ADDR_STATUS, status, resp);
+      if (status & STATUS_STOPPED)
+        stopped_seen = 1;
+      else if ((status & (STATUS_RUNNING | STATUS_CORE_RESET)) != STATUS_RUNNING)
+        report_error($sformatf("STATUS 0x%h between STOP and STOPPED, want RUNNING", status));
+      else
+        u_ahb.idle_cycles(16);
+    end
+    if (!stopped_seen) begin
+      report_error($sformatf("STATUS did not show STOPPED in %0d polls after STOP", STOP_POLLS));
+      return;
+    end
+    if (u_sink.streams_done != stream + 1)
+      report_error($sformatf("STOPPED with %0d streams after STOP, want window %0d streamed",
+                             u_sink.streams_done - stream, window));
+    low = int'(drops_base) + counted[STOP_MUST_COUNT];
+    high = int'(drops_base) + counted[STOP_MAY_COUNT];
+    if (int'(last_value) < low || int'(last_value) > high)
+      report_error($sformatf("DROPS stopped at %0d, want %0d to %0d", last_value, low, high));
+    note($sformatf("DROPS read %0d times to STOPPED, %0d drops before STOP and %0d after (%0d to %0d allowed)",
+                   polls, counted[0], last_value - drops_base - counted[0],
+                   counted[STOP_MUST_COUNT] - counted[0], counted[STOP_MAY_COUNT] - counted[0]));
+    check_window_registers(window);
+
+    // Keep pairs coming while stopped
+    u_source.feed_filler(2 * PAIRS);
+    wait_source_idle();
+    wait_clk(200);
+    if (u_sink.streams_started != stream + 1)
+      report_error($sformatf("%0d streams after STOP, want only window %0d",
+                             u_sink.streams_started - stream, window));
+    expect_reg(ADDR_STATUS, STATUS_STOPPED, "STATUS after STOP with pairs arriving");
+    expect_reg(ADDR_DROPS, last_value, "DROPS after STOP with pairs arriving");
+    expect_reg(ADDR_WINDOWS, windows_streamed, "WINDOWS after STOP with pairs arriving");
+  endtask
+
+  // STOP late in a window with the other window partly filled, then with it full, and
+  // a fresh window after each START
+  task automatic stop_partial_windows();
+    logic [31:0] drops;
+    int resp;
+    load("workload");
+    set_watchdog(5 * 1024.0 * 48.0 * clk_period / 1000.0 + 500.0);
+    wait_source_idle();
+    u_source.clear_records();
+    windows_streamed = 0;
+
+    set_stage("commands: STOP late in window 0 with window 1 partly filled");
+    start_case();
+    stop_in_window(0, 0);
+
+    set_stage("commands: START, then STOP late in window 1 with both windows busy");
+    start_core();
+    stop_in_window(1, 1);
+
+    set_stage("commands: START after STOP, window 2 in a fresh window");
+    read_reg(ADDR_DROPS, drops, resp);
+    start_core();
+    run_windows(2, 1);
+    expect_reg(ADDR_DROPS, drops, "DROPS after window 2");
+  endtask
+
+  // TAP_I and TAP_Q reads while the estimator runs
+
+  localparam int TAP_READS_MAX = 4000;
+  localparam int TAP_READS_LEAST = 20;
+
+  typedef struct {
+    int track;
+    longint unsigned start;
+    longint unsigned finish;
+    logic [31:0] i_word;
+    logic [31:0] q_word;
+  } tap_read_t;
+
+  tap_read_t tap_reads [$];
+  bit step_allowed [TRAJECTORY_MAX_TAPS][TRAJECTORY_STEPS];
+  bit step_next [TRAJECTORY_STEPS];
+
+  // Read TAP_I and TAP_Q of the tracked taps from the last pair of a window until its stream starts
+  task automatic read_taps_in_window(input int window, input int stream);
+    tap_read_t entry;
+    int resp;
+    tap_reads.delete();
+    wait (u_source.last_pair_seen[window]);
+    note($sformatf("reading TAP_I and TAP_Q during window %0d", window));
+    while (u_sink.streams_started <= stream && tap_reads.size() < TAP_READS_MAX) begin
+      entry.track = random_below(trajectory_taps);
+      write_reg(ADDR_TAP_SEL, trajectory_tap[entry.track]);
+      entry.start = core_cycle;
+      read_reg(ADDR_TAP_I, entry.i_word, resp);
+      entry.finish = core_cycle;
+      if (resp != RESP_OKAY) begin
+        report_error($sformatf("TAP_I read during window %0d ended %0s", window, resp_name(resp)));
+        return;
+      end
+
+      // Leave a gap before TAP_Q now and then, so that updates fall between the two reads
+      if (random_below(4) == 0)
+        u_ahb.idle_cycles(1 + random_below(24));
+      read_reg(ADDR_TAP_Q, entry.q_word, resp);
+      if (resp != RESP_OKAY) begin
+        report_error($sformatf("TAP_Q read during window %0d ended %0s", window, resp_name(resp)));
+        return;
+      end
+      tap_reads.push_back(entry);
+      u_ahb.idle_cycles(random_below(8));
+    end
+  endtask
+
+  // Give the steps at which the I half, the Q half or the whole word matches
+  function automatic string step_span(input int track, input logic [47:0] word, input logic [47:0] mask);
+    int first;
+    int last;
+    first = -1;
+    last = -1;
+    for (int j = 0; j < TRAJECTORY_STEPS; j++) begin
+      if ((trajectory_word(track, j) & mask) === (word & mask)) begin
+        if (first < 0)
+          first = j;
+        last = j;
+      end
+    end
+    return first < 0 ? "none" : $sformatf("%0d to %0d", first, last);
+  endfunction
+
+  // Check each read against the trajectory. A word must be the tap of one step, its step
+  // must not fall behind the read before on the same tap, and steps advance at most once
+  // per T cycles: from the last pair of the window, from the read before, and toward the
+  // first beat of the stream, where every update is done.
+  task automatic check_tap_reads(input int window, input int stream);
+    int period;
+    int low;
+    int high;
+    int step;
+    int last_step;
+    int first_allowed;
+    int last_allowed;
+    int reads [TRAJECTORY_MAX_TAPS];
+    int changes [TRAJECTORY_MAX_TAPS];
+    longint unsigned previous_start [TRAJECTORY_MAX_TAPS];
+    logic [47:0] previous_word [TRAJECTORY_MAX_TAPS];
+    longint unsigned window_end;
+    longint unsigned first_beat;
+    logic [47:0] word;
+    bit found;
+    bit on_path;
+    string where;
+    tap_read_t entry;
+
+    period = slot_cycles(lanes);
+    window_end = u_source.last_pair_cycle[window];
+    first_beat = u_sink.first_beat_cycle[stream];
+    for (int t = 0; t < trajectory_taps; t++) begin
+      reads[t] = 0;
+      changes[t] = 0;
+      for (int j = 0; j < TRAJECTORY_STEPS; j++)
+        step_allowed[t][j] = 1;
+    end
+
+    foreach (tap_reads[r]) begin
+      entry = tap_reads[r];
+      word = {entry.q_word[23:0], entry.i_word[23:0]};
+      if (entry.i_word !== sign_extend24(entry.i_word[23:0])
+          || entry.q_word !== sign_extend24(entry.q_word[23:0])) begin
+        report_error($sformatf("tap %0d: TAP_I 0x%h, TAP_Q 0x%h not sign-extended",
+                               trajectory_tap[entry.track], entry.i_word, entry.q_word));
+        return;
+      end
+
+      // Bound the step by the time since the last pair and the time left to the stream
+      high = int'((entry.finish - window_end) / period) - 6;
+      if (high < 0)
+        high = 0;
+      if (high > TRAJECTORY_STEPS - 1)
+        high = TRAJECTORY_STEPS - 1;
+      if (entry.start >= first_beat)
+        low = TRAJECTORY_STEPS - 3;
+      else
+        low = TRAJECTORY_STEPS - 3 - int'((first_beat - entry.start) / period);
+      step = reads[entry.track] == 0 ? TRAJECTORY_STEPS
+                                     : int'((entry.finish - previous_start[entry.track]) / period) + 1;
+
+      // Keep the steps that match, from a step allowed for the read before
+      found = 0;
+      on_path = 0;
+      last_step = -1;
+      first_allowed = -1;
+      last_allowed = -1;
+      for (int j = 0; j < TRAJECTORY_STEPS; j++) begin
+        if (step_allowed[entry.track][j])
+          last_step = j;
+        step_next[j] = 0;
+        if (last_step >= 0 && j - last_step <= step && j >= low && j <= high) begin
+          if (first_allowed < 0)
+            first_allowed = j;
+          last_allowed = j;
+          if (trajectory_word(entry.track, j) === word) begin
+            step_next[j] = 1;
+            found = 1;
+          end
+        end
+        if (trajectory_word(entry.track, j) === word)
+          on_path = 1;
+      end
+      where = $sformatf("tap %0d read in core cycles %0d to %0d after the last pair: I %0d Q %0d",
+                        trajectory_tap[entry.track], entry.start - window_end, entry.finish - window_end,
+                        $signed(word[23:0]), $signed(word[47:24]));
+      if (!on_path) begin
+        report_error($sformatf("%s is on no step of the model's trajectory (I matches steps %s, Q steps %s)",
+                               where, step_span(entry.track, word, 48'h000000_FFFFFF),
+                               step_span(entry.track, word, 48'hFFFFFF_000000)));
+        return;
+      end
+      if (!found) begin
+        report_error($sformatf("%s is at steps %s, outside the allowed steps %0d to %0d", where,
+                               step_span(entry.track, word, {48{1'b1}}), first_allowed, last_allowed));
+        return;
+      end
+      for (int j = 0; j < TRAJECTORY_STEPS; j++)
+        step_allowed[entry.track][j] = step_next[j];
+      if (reads[entry.track] > 0 && word !== previous_word[entry.track])
+        changes[entry.track]++;
+      reads[entry.track]++;
+      previous_start[entry.track] = entry.start;
+      previous_word[entry.track] = word;
+    end
+
+    // Make sure the reads saw the taps move
+    for (int t = 0; t < trajectory_taps; t++) begin
+      note($sformatf("tap %0d: %0d reads during window %0d, %0d changes, each on the model's trajectory",
+                     trajectory_tap[t], reads[t], window, changes[t]));
+      if (reads[t] < TAP_READS_LEAST || changes[t] < TAP_READS_LEAST)
+        report_error($sformatf("tap %0d: %0d reads and %0d changes during window %0d, want %0d of each",
+                               trajectory_tap[t], reads[t], changes[t], window, TAP_READS_LEAST));
+    end
+  endtask
+
+  // Feed and check windows as run_windows does, reading taps during the trajectory window
+  task automatic run_windows_reading_taps(input int first, input int count);
+    int base;
+    base = u_sink.streams_done;
+    for (int k = 0; k < count; k++)
+      u_sink.expect_window(first + k);
+    fork
+      begin
+        for (int k = 0; k < count; k++) begin
+          if (k >= 2)
+            wait (u_sink.streams_started >= base + k - 1);
+          u_source.feed_case((first + k) * PAIRS, PAIRS);
+          note($sformatf("feeding window %0d", first + k));
+        end
+      end
+      begin
+        for (int k = 0; k < count; k++) begin
+          if (first + k == trajectory_window)
+            read_taps_in_window(first + k, base + k);
+          wait (u_sink.streams_done >= base + k + 1);
+          check_window_registers(first + k);
+          if (first + k == trajectory_window)
+            check_tap_reads(first + k, base + k);
+        end
+      end
+    join
+  endtask
+
+  // Run the unrelated case with tap reads during a window and the readback after STOP
+  task automatic test_unrelated();
+    load("unrelated");
+    if (!load_trajectory(cases_dir, "unrelated"))
+      finish_run();
+    set_watchdog((case_windows + 2) * 1024.0 * 48.0 * clk_period / 1000.0 + 200.0);
+    set_stage("case unrelated: configure and start");
+    start_case();
+    set_stage($sformatf("case unrelated: windows, TAP_I and TAP_Q reads during window %0d",
+                        trajectory_window));
+    run_windows_reading_taps(0, case_windows);
+    expect_reg(ADDR_DROPS, 32'h0, "DROPS after the case");
+    set_stage("case unrelated: stop and read the taps back");
+    stop_core();
+    check_readback(case_windows - 1, 0);
   endtask
 
   // Aimed resets and both resets in a transfer
@@ -1524,7 +1932,7 @@ module dpd_est_tb;
       "handshake": test_handshake();
       "backpressure": test_backpressure();
       "skew": test_skew();
-      "unrelated": run_case("unrelated", 1);
+      "unrelated": test_unrelated();
       "fullscale": run_case("fullscale", 1);
       "halving": run_case("halving", 1);
       "commands": test_commands();

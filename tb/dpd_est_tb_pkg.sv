@@ -234,4 +234,85 @@ package dpd_est_tb_pkg;
   function automatic logic [31:0] case_fb(int index);
     return fb_mem[index][31:0];
   endfunction
+
+  // Tap trajectory of one window
+  // Step 0 holds the taps at the window start, steps 1 to 1016 the taps after each update
+  // slot and step 1017 the taps after the update-only pass.
+  localparam int PRIMING = 7;
+  localparam int TRAJECTORY_STEPS = PAIRS - PRIMING + 1;
+  localparam int TRAJECTORY_MAX_TAPS = 8;
+  localparam int TRAJECTORY_WORDS = 2 + TRAJECTORY_MAX_TAPS + TRAJECTORY_MAX_TAPS * TRAJECTORY_STEPS;
+
+  int trajectory_window = -1;
+  int trajectory_taps = 0;
+  int trajectory_tap [TRAJECTORY_MAX_TAPS];
+  logic [48:0] trajectory_mem [0:TRAJECTORY_WORDS];
+
+  function automatic logic [47:0] trajectory_word(int track, int step);
+    return trajectory_mem[2 + trajectory_taps + step * trajectory_taps + track][47:0];
+  endfunction
+
+  // Load trajectory.hex of the loaded case and check it against the case's own taps
+  function automatic bit load_trajectory(string dir, string name);
+    string path;
+    int words;
+    logic [47:0] first;
+    logic [47:0] want;
+    path = case_path(dir, name, "trajectory.hex");
+    if (!file_exists(path)) begin
+      report_error($sformatf("case %s: file %s is missing", name, path));
+      return 0;
+    end
+    foreach (trajectory_mem[i])
+      trajectory_mem[i] = {1'b1, 48'h0};
+    $readmemh(path, trajectory_mem);
+
+    // Check the header
+    if (trajectory_mem[0][48] !== 1'b0 || trajectory_mem[1][48] !== 1'b0) begin
+      report_error($sformatf("case %s: trajectory.hex has no header", name));
+      return 0;
+    end
+    trajectory_window = int'(trajectory_mem[0][47:0]);
+    trajectory_taps = int'(trajectory_mem[1][47:0]);
+    if (trajectory_window < 0 || trajectory_window >= case_windows || trajectory_taps < 1
+        || trajectory_taps > TRAJECTORY_MAX_TAPS) begin
+      report_error($sformatf("case %s: trajectory.hex names window %0d and %0d taps", name,
+                             trajectory_window, trajectory_taps));
+      return 0;
+    end
+    for (int t = 0; t < trajectory_taps; t++) begin
+      trajectory_tap[t] = int'(trajectory_mem[2 + t][47:0]);
+      if (trajectory_mem[2 + t][48] !== 1'b0 || trajectory_tap[t] < 0 || trajectory_tap[t] >= TAPS) begin
+        report_error($sformatf("case %s: trajectory.hex has a bad tap index in line %0d", name, 3 + t));
+        return 0;
+      end
+    end
+
+    // Check the length
+    words = 2 + trajectory_taps + trajectory_taps * TRAJECTORY_STEPS;
+    for (int i = 0; i <= words; i++) begin
+      if (trajectory_mem[i][48] !== (i == words)) begin
+        report_error($sformatf("case %s: trajectory.hex must hold exactly %0d words", name, words));
+        return 0;
+      end
+    end
+
+    // Check both ends against the taps before and after the window
+    for (int t = 0; t < trajectory_taps; t++) begin
+      if (trajectory_window > 0)
+        first = expected_wtap(trajectory_window - 1, trajectory_tap[t]);
+      else
+        first = trajectory_tap[t] == 0 ? IDENTITY_TAP0 : 48'h0;
+      want = expected_wtap(trajectory_window, trajectory_tap[t]);
+      if (trajectory_word(t, 0) !== first || trajectory_word(t, TRAJECTORY_STEPS - 1) !== want) begin
+        report_error($sformatf("case %s: trajectory of tap %0d runs from 0x%h to 0x%h, want 0x%h to 0x%h",
+                               name, trajectory_tap[t], trajectory_word(t, 0),
+                               trajectory_word(t, TRAJECTORY_STEPS - 1), first, want));
+        return 0;
+      end
+    end
+    note($sformatf("case %s: trajectory of %0d taps through window %0d", name, trajectory_taps,
+                   trajectory_window));
+    return 1;
+  endfunction
 endpackage
