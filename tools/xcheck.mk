@@ -56,6 +56,35 @@ bench-four-state:
 	done; \
 	exit $$failed
 
+# Check that the bench fails on stand-ins made by sed from one RTL file each
+# Each entry is SCRIPT:FILE:RUN, with the script in tests/cases and the file in rtl/.
+BENCH_BAD_DIR := $(XCHECK_DIR)/bench_bad
+BENCH_BAD := tap_q_live:dpd_cdc_read:unrelated tap_split_capture:dpd_cdc_read:unrelated \
+    drops_late:dpd_capture:commands stop_keeps_capture:dpd_seq:commands \
+    restart_keeps_window:dpd_capture:commands take_while_stopping:dpd_seq:commands
+
+.PHONY: bench-selftest
+bench-selftest:
+	$(if $(RTL_FILES),,$(error bench-selftest: no RTL files))
+	@failed=0; \
+	for entry in $(BENCH_BAD); do \
+	    script=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; run=$${rest#*:}; \
+	    dir=$(BENCH_BAD_DIR)/$$script; mkdir -p $$dir; \
+	    sed -f tests/cases/$$script.sed rtl/$$file.sv > $$dir/$$file.sv; \
+	    if cmp -s rtl/$$file.sv $$dir/$$file.sv; then \
+	        echo "bench-selftest: $$script changes nothing in $$file.sv"; failed=1; continue; \
+	    fi; \
+	    rtl=$$(echo " $(RTL_FILES) " | sed "s| rtl/$$file.sv | $$dir/$$file.sv |"); \
+	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed 1 -nospecify $(BENCH_FILES) $$rtl \
+	        $(XCHECK_MODELS) +test=$$run +seed=1 +period_ns=8.474 > $$dir/run.log 2>&1; \
+	    if grep -qx "BENCH FAIL" $$dir/run.log; then \
+	        echo "bench-selftest: $$script failed $$run as it must"; grep -m 1 "^FAIL" $$dir/run.log; \
+	    else \
+	        echo "bench-selftest: $$script passed $$run"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
 # Run the reset and handshake runs with synchronizers that resolve late at random
 LATE_RUNS := handshake core_reset fabric_reset both_resets commands both_handshake reset_race
 LATE_SEEDS := 1 2 3
