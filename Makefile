@@ -108,6 +108,7 @@ ci:
 	$(MAKE) cdc-late
 	$(MAKE) cdc-race
 	$(MAKE) reset-random
+	$(MAKE) bench-selftest
 	$(MAKE) synth
 	$(MAKE) derate-test
 	$(MAKE) place
@@ -117,7 +118,7 @@ ci:
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.
-own-checks: layout-checks scan-flush xcheck cdc-late cdc-race reset-random derate-test views-check
+own-checks: layout-checks scan-flush xcheck cdc-late cdc-race reset-random bench-selftest derate-test views-check
 
 signoff:
 	$(MAKE) $(LAYOUT_FINAL) views
