@@ -357,7 +357,11 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Free the test ports while slew is repaired, because case analysis makes their
+# nets constant to the repair while sign-off holds their pins to the slew limit
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement

@@ -31,7 +31,11 @@ puts [format "grt: first route took %d s" [expr {[clock seconds] - $grt_start}]]
 # Setup is repaired at the slow corner and hold at the fast one.
 estimate_parasitics -global_routing
 global_route -start_incremental
+# Free the test ports while slew is repaired, because case analysis makes their
+# nets constant to the repair while sign-off holds their pins to the slew limit
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
