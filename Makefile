@@ -120,11 +120,14 @@ ci:
 # Both run even when the other fails, so that one run shows every miss.
 own-checks: layout-checks scan-flush xcheck cdc-late cdc-race reset-random bench-selftest derate-test views-check
 
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) $(LAYOUT_FINAL) views
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
