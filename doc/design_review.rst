@@ -38,7 +38,9 @@ pytest name.
      - Active flags through synchronizers, no request issued or taken while either side
        is inactive, toggles copied on leaving reset, held words without reset, full
        configuration sent again.
-     - ``handshake``, ``core_reset``, ``fabric_reset``
+     - ``handshake``, ``core_reset``, ``fabric_reset``, ``both_handshake`` (both resets
+       in every ``clk`` period of a transfer), and ``make reset-random``, which reruns the
+       reset runs from random register and SRAM contents
    * - DR-04
      - The first AHB transfer after ``hresetn`` is lost behind a reset synchronizer.
      - high
@@ -82,9 +84,11 @@ pytest name.
      - A flop at the SRAM pin misses the 0.95 ns address hold at slow by about 0.6 ns.
      - medium
      - Hold delay cells in front of each macro from hold repair; ``A_BM`` tied high. The
-       SRAM clock taps also run up to 0.3 ns early, which cut the hold cells from 1,867 to
-       about 550.
-     - sign-off hold at slow and fast after routing (run R07)
+       SRAM clock taps run up to 0.5 ns ahead of the registers that launch into them, as
+       far as the 0.6 ns skew limit allows, which leaves 327 hold cells at the SRAM inputs
+       (run R10).
+     - sign-off hold at slow and fast after routing (runs R07, R10); the SRAM path report
+       of run R09
    * - DR-11
      - A tree built to 0.3 ns clock slew at slow gives about 0.195 ns at typical, above the
        150 ps that sign-off holds.
@@ -124,12 +128,15 @@ pytest name.
      - Toggles cross through one more stage than the active flags, receivers arm two
        cycles after the sender is seen active, and a sender sets ``active`` only after its
        toggles are restored. A pending read ends with ERROR when the core goes inactive.
-     - ``handshake``, ``core_reset``, and ``make cdc-late``, which reruns the reset runs
-       with synchronizers that resolve a cycle late at random
+     - ``handshake``, ``core_reset``, ``reset_race``, ``make cdc-late``, which reruns the
+       reset runs with synchronizers that resolve a cycle late at random, and ``make
+       cdc-race``, which resolves the active flags late and the toggles on time and fails
+       with ``u_sync_msg_req`` or ``u_sync_read_ack`` cut to two stages
    * - DR-16
      - A tap needs two AHB reads, so I and Q can come from different updates, and a set of
        24 taps read during estimation mixes about 14 updates.
      - medium
      - ``TAP_I`` captures the whole 48-bit tap in one core cycle and ``TAP_Q`` returns the
        other half of that word. A full set is consistent while ``STOPPED`` is 1.
-     - ``halving`` (readback when stopped), ``commands``
+     - ``halving`` (readback when stopped), ``commands``, ``unrelated`` (reads while the
+       estimator runs, against the model's tap trajectory)

@@ -5,7 +5,7 @@ dpd_est integration notes
 eight 512x32 single-port SRAMs, two asynchronous clocks and six scan chains. You place it
 as a macro, feed its supply straps from the chip's TopMetal2 grid and time it with the
 Liberty model of each corner. The figures in these notes come from the layout built from
-commit ``4d936e8`` (run R08) and from the view sessions of ``make views`` on that layout.
+commit ``caeac45`` (run R10) and from the view sessions of ``make views`` on that layout.
 The slack table in the section on aged margins is the view sessions' own, with one
 nominal extraction at every corner, so it is an estimate. Sign-off's figures for the same
 layout are in the README.
@@ -195,22 +195,24 @@ The clock latency inside the block is given by the ``min_clock_tree_path`` and
      - ``hclk`` min
      - ``hclk`` max
    * - slow
-     - 1.411 ns
-     - 1.897 ns
-     - 0.543 ns
-     - 0.570 ns
+     - 1.290 ns
+     - 1.887 ns
+     - 0.534 ns
+     - 0.559 ns
    * - typ
-     - 0.892 ns
-     - 1.210 ns
-     - 0.345 ns
-     - 0.363 ns
+     - 0.818 ns
+     - 1.203 ns
+     - 0.339 ns
+     - 0.357 ns
    * - fast
-     - 0.608 ns
-     - 0.822 ns
-     - 0.238 ns
-     - 0.251 ns
+     - 0.560 ns
+     - 0.817 ns
+     - 0.234 ns
+     - 0.247 ns
 
-Balance your clock tree against these values.
+The ``clk`` minimum is at the SRAM clock pins, which the tree clocks ahead of the
+registers that launch into them to save hold delay at the SRAM inputs. Balance your clock
+tree against these values.
 
 Port timing budgets
 -------------------
@@ -284,23 +286,23 @@ derated by 0.95 at every corner, because the grade gives no aging credit for hol
      - ``hclk`` setup
      - ``hclk`` hold
    * - slow, late derate 1.10
-     - +0.192 ns
-     - +0.199 ns
-     - +2.150 ns
-     - +0.318 ns
+     - +0.264 ns
+     - +0.194 ns
+     - +2.122 ns
+     - +0.307 ns
    * - typ, late derate 1.05
-     - +0.727 ns
-     - +0.163 ns
-     - +3.106 ns
-     - +0.193 ns
+     - +0.773 ns
+     - +0.132 ns
+     - +3.092 ns
+     - +0.182 ns
    * - fast, late derate 1.05
-     - +0.948 ns
-     - +0.100 ns
-     - +3.598 ns
-     - +0.115 ns
+     - +0.981 ns
+     - +0.060 ns
+     - +3.581 ns
+     - +0.104 ns
 
-The aged setup margin of the core clock is therefore about 0.19 ns by this estimate, and
-the hold margin at the fast corner 0.10 ns.
+The aged setup margin of the core clock is therefore about 0.26 ns by this estimate, and
+the hold margin at the fast corner 0.06 ns.
 
 In the timing models, the setup and hold constraints of the inputs include the block's
 derates. The clock-to-output arcs, the ``tvalid`` to ``tready`` arcs and the clock tree

@@ -278,6 +278,12 @@ core cycles in the order ``TAP_INIT``, ``STOP``, ``START``. With ``STOP`` and ``
 together, an idle core starts again, and a core in a window finishes the window and
 stops, because ``START`` arrives while it is still running and is ignored.
 
+A message reaches the core through three synchronizer stages, one of which can resolve a
+cycle late, and the command order adds up to two more cycles. Count ``clk`` rising edges
+from the ``hclk`` edge that ends the data phase of the ``CMD`` write. After a STOP, a
+pair that arrives while no window is free is still counted in ``DROPS`` if it is taken at
+edge 1 to 3, may be counted at edge 4 to 7, and is not counted later.
+
 Concurrent requests
 -------------------
 

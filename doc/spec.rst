@@ -472,70 +472,137 @@ The outline is a 1.6:1 rectangle sized for 52% utilization at the floorplan.
 8. Size and lane count
 ----------------------
 
-The lane count was set after the first synthesis. The table gives the synthesized cells
-by unit at the slow corner with the graded library, before scan, clock tree and repair.
-The design at two lanes came to 47,705 cells and at three to 56,033, both well above the
-32,000 placed cells of the plan, so ``LANES = 1`` comes nearest and is the value built.
-A sample then takes ``T = 40`` core cycles and a window about 41,000.
+The lane count was set after the first synthesis. The design at two lanes came to
+47,705 synthesized cells and at three to 56,033, both well above the 32,000 placed cells
+of the plan, so ``LANES = 1`` comes nearest and is the value built. A sample then takes
+``T = 40`` core cycles and a window about 41,000.
 
-.. list-table:: Synthesized cells at ``LANES = 1``
+The planned size is corrected here to what the frozen RTL gives: about 39,000
+synthesized and 47,400 placed cells at ``LANES = 1``. The table gives the plan, the
+synthesized cells at the slow corner with the graded library (before scan, clock tree and
+repair), and the cells of the finished layout of run R10, by unit. Scan adds no cells,
+because each flop is swapped for its scan version in place. The layout rows are the cells
+that placement, the clock tree and repair add outside the units.
+
+.. list-table:: Cells by unit at ``LANES = 1``
    :header-rows: 1
 
    * - Unit
      - Plan
-     - Built
+     - Synthesized
+     - Placed
      - Flops
+     - What sets the cost
    * - Solver (``dpd_dcd``)
      - 3,500
      - 9,589
+     - 8,863
      - 848
+     - one iteration a cycle: eight saturating 24-bit residual updates, and the next
+       column prepared for both amplitudes with a 12-position shift in each of eight rows
    * - Tap unit (``dpd_taps``)
      - 3,500
      - 7,666
+     - 7,167
      - 1,497
+     - 1,152 tap flops, a four-term increment for each tap it updates, and the
+       conversion to plain powers for the stream
    * - Lane (``dpd_mac_lane``), one
      - 6,000
      - 7,128
+     - 6,718
      - 474
+     - four 16x16 multipliers of two stages and the complex accumulator
    * - Projection unit (``dpd_gram``)
      - 2,000
      - 4,652
+     - 4,504
      - 1,480
+     - ``A`` held stable for the whole slot (672 flops), because the solver reads it in
+       every iteration, and a three-sample history of four ``G`` streams
    * - Basis generator (``dpd_basis``)
      - 4,500
      - 3,815
+     - 3,719
      - 1,431
+     - envelope, radial polynomials and the delay line of terms and signs
    * - Sequencer (``dpd_seq``) and estimator glue
      - 800
      - 2,382
+     - 2,255
      - 301
+     - slot schedule, error power and the lane and solver operand selects
    * - Sample stores and bank wrappers
      - 1,000
      - 1,954
+     - 1,679
      - 698
+     - registered address, data and control at each of eight macros
    * - Capture
      - 1,000
      - 490
+     - 469
      - 127
+     - window states and the 32-bit drop count
    * - Fabric side and crossings
      - 800
-     - 986
+     - 988
+     - 912
      - 261
-   * - Top level (port buffers, ties)
+     - registers, held crossing words and their synchronizers
+   * - Top level
      -
-     - 244
+     - 242
+     - 161
      - 0
-   * - Total
+     - glue between the units
+   * - Layout: repair buffers
      -
-     - 38,916
+     -
+     - 7,649
+     -
+     - the fanout limit of 8, which alone needs about 3,200 buffers on 104 nets (scan
+       enable, resets, operand selects), and the slew limit on wires across a 2 mm core
+   * - Layout: clock tree
+     -
+     -
+     - 1,495
+     -
+     - 6,970 core clock sinks at a leaf fanout of 8, the designed trunk and its balance
+       buffers
+   * - Layout: hold cells
+     -
+     -
+     - 892
+     -
+     - 327 at SRAM inputs, 321 on scan inputs and 137 on flop data inputs, the rest on
+       shared nets
+   * - Layout: tie cells
+     -
+     -
+     - 706
+     -
+     - 4,421 tied pins (reset pins of flops without a reset, SRAM test and mask pins) in
+       groups of at most 8 within 100 um
+   * - Layout: port buffers and others
+     -
+     -
+     - 211
+     -
+     - one buffer on each signal port, antenna diodes and a scan lockup latch
+   * - Total
+     - 32,000
+     - 38,908
+     - 47,400
      - 7,117
+     -
 
-The solver and the tap unit are the main overruns. The solver prepares a full 22-bit
-column with a 12-position shift for each of its eight rows every cycle and saturates all
-eight residuals in the same cycle, which the one-cycle iteration requires. The tap unit
-holds 1,152 tap flops and forms a four-term increment for every tap it updates. The
-projection unit keeps ``A`` (672 flops) stable for the whole slot, because the solver
-reads it in every iteration, and a three-sample history of four ``G`` streams.
+The eight SRAMs come on top of these counts. Against the plan the solver, tap unit and
+projection unit are two to three times their budgets, and the layout adds 23% to the
+synthesized count, which the plan did not budget beyond hold cells. The placed size is
+set by the function that the requirements fix (one solver iteration a cycle, 24 taps held
+in flops, the full-rate matrix) and by the layout limits of the grade, so no cell count
+closer to the plan is expected from the frozen RTL.
 
 9. RTL freeze
 -------------
