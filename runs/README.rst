@@ -89,3 +89,21 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 51,394 placed, 891,759 um2
+   * - `R09 <r09-ties-and-sram-clock.rst>`_
+     - e53039e
+     - full sign-off, two checks failed
+     - +0.411 (worst, sign-off)
+     - 0.000
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 863,470 um2 cell area
+   * - `R10 <r10-signoff-outline-goal.rst>`_
+     - caeac45
+     - full sign-off, SIGNOFF PASS, outline goal in
+     - +0.534 (worst, sign-off)
+     - 0.000
+     - +0.062 (fast)
+     - 0
+     - 0
+     - 47,400 placed, 863,183 um2

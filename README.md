@@ -11,40 +11,42 @@ slow corner under a long-life grade (5% late derate beyond OCV).
 
 ![Routed layout: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
-The picture shows the routed layout of run R08 (commit 4d936e8).
+The picture shows the routed layout of run R10 (commit caeac45).
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** for commit 4d936e8 (run R08), and the
-project's own checks pass on the same layout. Two items stay open in `signoff/pending`,
-because no sign-off check measures them: the timing models carry no late derate on their
-delay arcs (the integration notes give the derate to apply), and the block has 51,394
-placed cells against about 32,000 planned. The RTL is frozen at commit c13a24d with
-`LANES = 1`, and the outline is fixed.
+The sign-off command gives **SIGNOFF PASS** for commit caeac45 (run R10), with the frozen
+outline as a goal, and the project's own checks pass on the same layout. Two items stay
+open in `signoff/pending`, because no sign-off check measures them: the timing models
+carry no late derate on their delay arcs (the integration notes give the derate to
+apply), and the block has 47,400 placed cells against about 32,000 planned (the
+specification's size section gives the corrected plan by unit). The RTL is frozen at
+commit c13a24d with `LANES = 1`, and the outline is fixed.
 
-All figures below come from run R08 unless the table names another.
+All figures below come from run R10.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.460 ns, TNS 0 |
-| Setup at typical and fast | 8.474 ns | +0.852 ns, +1.040 ns |
-| Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.078 ns (fast) |
-| Shift mode (both clocks 40 ns) | 40 ns | setup +18.786 ns, hold +0.078 ns |
-| Core insertion delay at slow (own check) | 2.7 ns | 1.814 ns |
-| Core skew at slow (own check) | 0.6 ns | 0.474 ns |
-| Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.176 ns at slow |
-| Clock-pin slew at typical (sign-off) | 150 ps | 79 ps |
-| Data transition | 0.6 ns | passes in both modes |
-| Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 103,042 um |
-| Static IR drop | 3% | 2.04% (24.5 mV) |
+| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.534 ns, TNS 0 |
+| Setup at typical and fast | 8.474 ns | +0.901 ns, +1.076 ns |
+| Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.062 ns (fast) |
+| Shift mode (both clocks 40 ns) | 40 ns | setup +18.860 ns, hold +0.062 ns |
+| Core insertion delay at slow (own check) | 2.7 ns | 1.764 ns |
+| Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.531 ns |
+| Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.181 ns at slow |
+| Clock-pin slew at typical (sign-off) | 150 ps | 78 ps |
+| Data transition | 0.6 ns | 0.552 ns at slow |
+| Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 102,170 um |
+| Static IR drop | 3% | 2.47% on VDD (29.6 mV), 1.58% on VSS |
 | DRC, LVS | 0 | 0 markers, LVS passes |
 | Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,058 |
-| Outline | 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um |
-| Utilization at floorplan | 52% | 52.1%, 57.2% after routing |
-| Placed cells | about 32,000 planned | 51,394 (open) |
+| Outline (goal) | die at most 2,747,300 um2, 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um |
+| Utilization at floorplan | 52% | 52.1%, 56.1% after routing |
+| Placed cells | about 32,000 planned | 47,400 (open) |
+| Tie cells, hold cells | | 706, 892 (327 at SRAM inputs) |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.7% lines, 98.6% branches |
-| Power, workload at 118 MHz, typical | | 35.98 mW |
+| Power, workload at 118 MHz, typical | | 36.28 mW |
 
 The run table and the record of each run are in `runs/`.
 
@@ -57,12 +59,15 @@ named in `tools/README.rst`, which says which tool runs each step. The test comm
 
 which `.ci/run` calls. It runs the bench with the coverage and mutant checks, the
 reference model's tests, the four-state simulation, the reset runs with late-resolving
-synchronizers, synthesis, the derate test, the layout through detailed placement, the
-early sign-off on the placed design, the equivalence check of the placed netlist against
-the RTL, and the floorplan check. `make signoff` rebuilds everything to GDS and the
-hand-off views, runs the project's own checks (floorplan, clock tree, TopMetal2 spacing,
-scan flush, four-state run, late-resolution resets, derate, views) and then the full
-sign-off. `make views` writes the hand-off views, which `doc/integration.rst` describes.
+and with steered synchronizers, the reset runs from a random start state, the bench's
+self-test on faulty copies of the RTL, synthesis, the derate test, the layout through
+detailed placement, the early sign-off on the placed design, the equivalence check of
+the placed netlist against the RTL, and the floorplan check. `make signoff` rebuilds
+everything to GDS and the hand-off views, runs the project's own checks (floorplan,
+clock tree, TopMetal2 spacing, scan flush, four-state run, late-resolution, steered and
+random-start resets, bench self-test, derate, views) and then the full sign-off. `make
+signoff SIGNOFF_FLAGS=--record` also records the figures in `runs/signoff.csv`. `make
+views` writes the hand-off views, which `doc/integration.rst` describes.
 
 | Folder | Contents |
 |---|---|
