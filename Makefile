@@ -72,7 +72,7 @@ $(STAMPS)/equiv.stamp: $(LAST_STAGE) $(SYNTH_NETLIST)
 $(STAMPS)/derate.stamp: $(SYNTH_NETLIST)
 
 
-.PHONY: FORCE kit synth eqcheck derate-test model-test bench early ci own-checks signoff clean
+.PHONY: FORCE kit synth equiv derate-test model-test bench early ci own-checks signoff clean
 
 FORCE:
 
@@ -82,7 +82,7 @@ kit: $(STAMPS)/kit.done
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(STAMPS)/equiv.pass
+equiv: $(STAMPS)/equiv.pass
 
 # Test the late cell derate at the slow corner
 $(STAMPS)/derate.pass: $(STAMPS)/derate.stamp
@@ -113,7 +113,7 @@ ci:
 	$(MAKE) derate-test
 	$(MAKE) place
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) floorplan-check
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
