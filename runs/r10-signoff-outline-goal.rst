@@ -173,3 +173,8 @@ carry no derate on their delay arcs: models written with and without the SDC's d
 from the same session of this layout had equal arcs, so the integration notes keep the
 instance derate. The IR drop rose by 0.4 points, with the hot spot at a clock buffer, and
 was not studied further because it stays under the 3% limit.
+
+The clock tree stage reports its own skew on placement parasitics, and there it reads
+0.609 ns, over the 0.6 ns limit, where the check on the routed layout reads 0.531 ns.
+The stage figure is not a target, but it shows that the margin of the SRAM reach is
+thinner before routing than after.
