@@ -8,10 +8,13 @@ if {$corner_role ni {slow typical fast}} {
     error "dpd_est: SIGNOFF_ROLE must be slow, typical or fast (got '$corner_role')"
 }
 set late_cell_derate [expr {$corner_role eq "slow" ? 1.10 : 1.05}]
+set early_cell_derate 0.95
+set late_net_derate 1.05
+set early_net_derate 0.95
 set_timing_derate -late -cell_delay $late_cell_derate
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -net_delay 0.95
+set_timing_derate -early -cell_delay $early_cell_derate
+set_timing_derate -late -net_delay $late_net_derate
+set_timing_derate -early -net_delay $early_net_derate
 
 # Limit transition and fanout
 set_max_transition 0.6 [current_design]
