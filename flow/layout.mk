@@ -126,30 +126,63 @@ layout-checks: floorplan-check clock-tree-check tm2-check
 # to the constraints rewrites the views but never redoes the layout. Run the
 # finish stage first.
 VIEWS_DIR ?= build/views
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-FINISHED_LAYOUT := $(addprefix $(LAYOUT_DIR)/,final.odb final.v final_pg.v final.gds)
+VIEW_CORNERS := slow typ fast
+VIEW_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+view_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
+FINISHED_LAYOUT := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final_pg.v final.gds)
+VIEW_SDC := $(addprefix $(VIEWS_DIR)/,dpd_est_common.sdc dpd_est_func.sdc dpd_est_shift.sdc)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/dpd_est,.lef .v _pg.v .gds \
-    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)) \
-    $(addprefix $(VIEWS_DIR)/,$(notdir $(SDC_FILES)))
+    $(foreach name,$(VIEW_NAMES),_$(name)_setup.lib _$(name)_hold.lib _$(name).spef) _scan.txt) $(VIEW_SDC)
+VIEW_SCRIPT = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) PYTHON_EXE=$(PYTHON_EXE)
 
 $(FINISHED_LAYOUT):
 	@echo "views: $@ is missing, run make finish first"; exit 1
 
-# One corner a session: the timing model and SPEF, and the abstract with the slow corner
-define view_corner
-$(VIEWS_DIR)/dpd_est_$(2).lib $(VIEWS_DIR)/dpd_est_$(2).spef $(3) &: $(LAYOUT_DIR)/final.odb \
-    flow/12_views.tcl flow/settings.tcl $(SDC_FILES)
+# Extract the nominal parasitics as sign-off does, then scale them per corner
+$(VIEWS_DIR)/dpd_est_nominal.spef: $(LAYOUT_DIR)/final.def flow/12_extract.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS_DIR)
-	@echo "views: $(2)"
-	@$$(LAYOUT_ENV) VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) $$(PNR) flow/12_views.tcl \
-	    > $(VIEWS_DIR)/12_views.$(1).log 2>&1 \
-	    || { tail -30 $(VIEWS_DIR)/12_views.$(1).log; echo "views: $(2) failed"; exit 1; }
-	@grep -E "^views: |WARNING" $(VIEWS_DIR)/12_views.$(1).log | grep -v "^views: wrote"
+	@echo "views: extract"
+	@$(VIEW_SCRIPT) $(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl > $(VIEWS_DIR)/12_extract.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/12_extract.log; echo "views: extraction failed"; exit 1; }
+$(VIEWS_DIR)/dpd_est_slow_1p08V_125C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scripts/scale_spef.py
+	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
+$(VIEWS_DIR)/dpd_est_typ_1p20V_25C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scripts/scale_spef.py
+	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 1.0 --note "nominal extraction"
+$(VIEWS_DIR)/dpd_est_fast_1p32V_m40C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scripts/scale_spef.py
+	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
+
+# One session a corner and step
+# arrival measures the clock arrivals with the project's constraints, timing times
+# the block with the hand-off constraints, setup and hold write the two models.
+define view_step
+$(3) &: $(VIEWS_DIR)/dpd_est_$(2).spef $(LAYOUT_DIR)/final.odb flow/12_views.tcl flow/settings.tcl \
+    scripts/derate_liberty.py scripts/scale_spef.py $(4)
+	@mkdir -p $(VIEWS_DIR)/timing
+	@echo "views: $(1) $(5) $(6)"
+	@$$(VIEW_SCRIPT) VIEW_CORNER=$(1) VIEW_STEP=$(5) VIEW_MODE=$(6) $$(PNR) flow/12_views.tcl \
+	    > $(VIEWS_DIR)/12_views.$(1).$(5).$(6).log 2>&1 \
+	    || { tail -30 $(VIEWS_DIR)/12_views.$(1).$(5).$(6).log; echo "views: $(1) $(5) $(6) failed"; exit 1; }
+	@grep -E "^views: |WARNING" $(VIEWS_DIR)/12_views.$(1).$(5).$(6).log | grep -v "^views: wrote\|^views: read\|^views: $(5),"
 endef
 
-$(eval $(call view_corner,slow,slow_1p08V_125C,$(VIEWS_DIR)/dpd_est.lef))
-$(eval $(call view_corner,typ,typ_1p20V_25C,))
-$(eval $(call view_corner,fast,fast_1p32V_m40C,))
+$(eval $(call view_step,slow,slow_1p08V_125C,$(VIEWS_DIR)/timing/slow_1p08V_125C.arrival $(VIEWS_DIR)/dpd_est.lef,$(SDC_FILES),arrival,func))
+$(foreach corner,typ fast,$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).arrival,$(SDC_FILES),arrival,func)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).arcs,$(VIEW_SDC),timing,func)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).shift,$(VIEW_SDC),timing,shift)))
+$(foreach corner,$(VIEW_CORNERS),$(foreach kind,setup hold,$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/dpd_est_$(call view_name,$(corner))_$(kind).lib,$(VIEW_SDC),$(kind),func))))
+$(eval $(call view_step,slow,slow_1p08V_125C,$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib,$(VIEW_SDC),plain,func))
+
+# Write the hand-off constraints with the port budgets as numbers
+$(VIEW_SDC) &: $(SDC_FILES) scripts/handoff_sdc.tcl $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/timing/$(name).arrival)
+	tclsh scripts/handoff_sdc.tcl constraints $(VIEWS_DIR)
+
+# Trace the scan chains through the final netlist
+$(VIEWS_DIR)/dpd_est_scan.txt: $(LAYOUT_DIR)/final.v scripts/scan_chains.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: scan chains of $<"
+	@$(LAYOUT_ENV) SCAN_NETLIST=$< SCAN_LIST=$@ $(PNR) scripts/scan_chains.tcl > $(VIEWS_DIR)/scan_chains.log 2>&1 \
+	    || { grep "^scan_chains: " $(VIEWS_DIR)/scan_chains.log | cut -c 1-200; echo "views: scan chains failed"; exit 1; }
+	@grep "^scan_chains: " $(VIEWS_DIR)/scan_chains.log
 
 $(VIEWS_DIR)/dpd_est.v: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(VIEWS_DIR)
@@ -160,19 +193,49 @@ $(VIEWS_DIR)/dpd_est_pg.v: $(LAYOUT_DIR)/final_pg.v
 $(VIEWS_DIR)/dpd_est.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+
+VIEW_TIMING := $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/timing/$(name).arcs $(VIEWS_DIR)/timing/$(name).shift)
 
 .PHONY: views views-check
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_TIMING)
 	@ls -l $(VIEW_FILES) | awk '{printf "views: %12d %s\n", $$5, $$NF}'
 
-# Check the views, then a LEF with one pin removed, which must fail
-views-check: views
-	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR)
-	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --write-bad-lef $(VIEWS_DIR)/check_bad.lef
-	! $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --lef $(VIEWS_DIR)/check_bad.lef \
-	    > $(VIEWS_DIR)/check_bad.log 2>&1
+# Check the views, then wrong inputs, each of which must fail with its items
+# The wrong inputs are a LEF without a pin, four wrong abstracts, the project's
+# own constraints, which need the sign-off helper, and a model written without
+# the grade in its delay arcs. Each model is timed against the block's own arcs.
+VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --tech-lef $(KIT_DIR)/sg13g2_tech.lef
+
+define views_bad_lef
+@echo "views-check: wrong abstract $(1)"
+sed -f tests/cases/views_bad_$(1).sed $(VIEWS_DIR)/dpd_est.lef > $(VIEWS_DIR)/check_bad_$(1).lef
+! $(VIEWS_CHECK) --lef $(VIEWS_DIR)/check_bad_$(1).lef > $(VIEWS_DIR)/check_bad_$(1).log 2>&1
+@for item in $(2); do grep "FAIL $$item: " $(VIEWS_DIR)/check_bad_$(1).log \
+    || { echo "views-check: $(1) does not fail $$item"; exit 1; }; done
+endef
+
+MODEL_CHECK = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/check_models.tcl
+views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib
+	$(VIEWS_CHECK)
+	$(VIEWS_CHECK) --write-bad-lef $(VIEWS_DIR)/check_bad.lef
+	! $(VIEWS_CHECK) --lef $(VIEWS_DIR)/check_bad.lef > $(VIEWS_DIR)/check_bad.log 2>&1
 	grep "FAIL lef/pins" $(VIEWS_DIR)/check_bad.log
-	@echo "views-check: the views pass and the LEF without a pin fails"
+	$(call views_bad_lef,pin_edge,lef/pin_edges)
+	$(call views_bad_lef,pin_layer,lef/pin_layers lef/signal_top_metal)
+	$(call views_bad_lef,supply_layer,lef/supplies lef/top_metal2)
+	$(call views_bad_lef,obs_hole,lef/obs/Metal3)
+	grep -q "FAIL lef/obs/Metal3: 100.000 um2 open away" $(VIEWS_DIR)/check_bad_obs_hole.log
+	! $(VIEWS_CHECK) --sdc-dir constraints > $(VIEWS_DIR)/check_bad_sdc.log 2>&1
+	grep "FAIL sdc: dpd_est_func.sdc holds at_mean_arrival" $(VIEWS_DIR)/check_bad_sdc.log
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do for kind in setup hold; do \
+	    name=$$(echo $(VIEW_NAMES) | tr ' ' '\n' | grep "^$$corner"); \
+	    CHECK_CORNER=$$corner CHECK_KIND=$$kind CHECK_MODEL=$(VIEWS_DIR)/dpd_est_$${name}_$$kind.lib \
+	        CHECK_ARCS=$(VIEWS_DIR)/timing/$$name.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_$${name}_$$kind.log 2>&1 \
+	        || failed=1; \
+	    grep "^check_models: " $(VIEWS_DIR)/check/models_$${name}_$$kind.log; \
+	done; done; exit $$failed
+	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib \
+	    CHECK_ARCS=$(VIEWS_DIR)/timing/slow_1p08V_125C.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_plain.log 2>&1
+	grep "^check_models: FAIL" $(VIEWS_DIR)/check/models_plain.log
+	@echo "views-check: the views pass, and every wrong input fails as it must"

@@ -1,29 +1,39 @@
 """Hand-off views check"""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
+from collections import Counter
 
 import klayout.db as kdb
 
 DESIGN = "dpd_est"
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+MODEL_KINDS = ["setup", "hold"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
 SDC_FILES = ["dpd_est_func.sdc", "dpd_est_shift.sdc", "dpd_est_common.sdc"]
 BAD_LEF_PIN = "hresp"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OBS_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+TOP_LAYERS = ["TopMetal1", "TopMetal2"]
+ABSENT_LAYER = "TopMetal2"
+SIDES = {"left": "west", "right": "east", "bottom": "south", "top": "north"}
+GRID = 1000
+MACRO_KEYWORDS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PROPERTY", "SOURCE", "EEQ"}
 
 failures = []
 
 
-def report(item, problems):
+def report(item, problems, figure=""):
     if problems:
         for problem in problems:
             print(f"check_views: FAIL {item}: {problem}", flush=True)
         failures.append(item)
     else:
-        print(f"check_views: pass {item}", flush=True)
+        print(f"check_views: pass {item}" + (f": {figure}" if figure else ""), flush=True)
 
 
 def read_text(path):
@@ -67,7 +77,146 @@ def check_netlists(views, ports):
     report("netlist/power", problems)
 
 
-def check_lef(path, ports):
+def read_geometry(words, layer, shapes, unparsed, line):
+    """Take one LAYER or RECT line of a port or of the obstructions."""
+    if words[0] == "LAYER" and len(words) == 3 and words[2] == ";":
+        return words[1]
+    if words[0] == "RECT" and len(words) == 6 and words[5] == ";" and layer:
+        try:
+            left, bottom, right, top = (round(float(value) * GRID) for value in words[1:5])
+        except ValueError:
+            unparsed.append(line.strip())
+            return layer
+        shapes.append((layer, kdb.Box(left, bottom, right, top)))
+        return layer
+    unparsed.append(line.strip())
+    return layer
+
+
+def parse_macro(body):
+    """Return the pins, the obstruction shapes, the pin count by name and the lines not understood."""
+    pins = {}
+    counts = Counter()
+    obstructions = []
+    unparsed = []
+    pin = None
+    in_port = False
+    in_obs = False
+    layer = None
+    for line in body.splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if in_obs:
+            if words == ["END"]:
+                in_obs = False
+            else:
+                layer = read_geometry(words, layer, obstructions, unparsed, line)
+            continue
+        if pin is None:
+            if words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+                counts[pin] += 1
+                pins.setdefault(pin, {"use": "", "direction": "", "shapes": []})
+            elif words == ["OBS"]:
+                in_obs = True
+                layer = None
+            elif words[0] not in MACRO_KEYWORDS:
+                unparsed.append(line.strip())
+            continue
+        if words == ["END", pin]:
+            pin = None
+            in_port = False
+        elif in_port:
+            if words == ["END"]:
+                in_port = False
+            else:
+                layer = read_geometry(words, layer, pins[pin]["shapes"], unparsed, line)
+        elif words == ["PORT"]:
+            in_port = True
+            layer = None
+        elif words[0] in ("USE", "DIRECTION") and len(words) == 3:
+            pins[pin][words[0].lower()] = words[1]
+        elif words[0] in ("PIN", "OBS", "END"):
+            unparsed.append(line.strip())
+    if pin is not None or in_port or in_obs:
+        unparsed.append(f"PIN {pin} or OBS not closed")
+    return pins, obstructions, counts, unparsed
+
+
+def tcl_value(word, values, path):
+    if not word.startswith("$"):
+        return word
+    name = word[1:]
+    if name not in values:
+        raise ValueError(f"{path} sets no {name}")
+    return values[name]
+
+
+def pin_assignment(settings_path, floorplan_path):
+    """Read from the floorplan script which edge each port group takes, and the layer of each edge."""
+    values = dict(re.findall(r"^set (\w+) (\S+)\s*$", read_text(settings_path), re.M))
+    script = read_text(floorplan_path)
+    groups = re.findall(r"\[string match (\S+) \$name\]\}\s*\{\s*lappend (\w+) \$name", script)
+    rest = re.search(r"\}\s*else\s*\{\s*lappend (\w+) \$name", script)
+    regions = re.findall(r'^\s*set_io_pin_constraint -pin_names \$(\w+) -region \[format "(\w+):',
+                         script, re.M)
+    place = re.search(r"^\s*place_pins (.*)$", script, re.M)
+    if not groups or not rest or not regions or not place:
+        raise ValueError(f"{floorplan_path} has no pin groups, regions or place_pins "
+                         "that this check can read")
+
+    # Edge of each group
+    group_edges = {}
+    for group, side in regions:
+        if side not in SIDES:
+            raise ValueError(f"{floorplan_path} puts {group} on side '{side}'")
+        if group_edges.setdefault(group, SIDES[side]) != SIDES[side]:
+            raise ValueError(f"{floorplan_path} puts {group} on two edges")
+    rules = []
+    for pattern, group in groups + [("*", rest.group(1))]:
+        if group not in group_edges:
+            raise ValueError(f"{floorplan_path} gives {group} no region")
+        rules.append((pattern, group_edges[group]))
+
+    # Layer of each edge
+    options = dict(re.findall(r"-(hor_layers|ver_layers) (\S+)", place.group(1)))
+    if set(options) != {"hor_layers", "ver_layers"}:
+        raise ValueError(f"{floorplan_path} place_pins names no horizontal and vertical layer")
+    horizontal = tcl_value(options["hor_layers"], values, settings_path)
+    vertical = tcl_value(options["ver_layers"], values, settings_path)
+    layers = {"west": horizontal, "east": horizontal, "south": vertical, "north": vertical}
+    return rules, layers
+
+
+def assigned_edge(name, rules):
+    for pattern, edge in rules:
+        if fnmatch.fnmatchcase(name, pattern):
+            return edge
+    return None
+
+
+def layer_clearances(path):
+    """Return the minimum spacing of each obstructed layer in the technology LEF."""
+    text = read_text(path)
+    clearances = {}
+    for name, block in re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
+        if name not in OBS_LAYERS:
+            continue
+        values = [float(value) for value in re.findall(r"^\s*SPACING ([\d.]+) ;", block, re.M)]
+        table = re.search(r"SPACINGTABLE(.*?);", block, re.S)
+        if table:
+            for row in re.findall(r"WIDTH\s+[\d.]+((?:\s+[\d.]+)+)", table.group(1)):
+                values.extend(float(value) for value in row.split())
+        if values:
+            clearances[name] = min(values)
+    missing = [layer for layer in OBS_LAYERS if layer not in clearances]
+    if missing:
+        raise ValueError(f"{path} gives no spacing for {missing}")
+    return clearances
+
+
+def check_lef(path, ports, assignment, clearances):
     problems = []
     text = read_text(path)
     macro = re.search(rf"^MACRO {DESIGN}\s*$(.*?)^END {DESIGN}\s*$", text, re.S | re.M)
@@ -78,36 +227,152 @@ def check_lef(path, ports):
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
     if not re.search(r"^\s*CLASS BLOCK ;", body, re.M) or not size:
         problems.append("no CLASS BLOCK or SIZE")
+    pins, obstructions, counts, unparsed = parse_macro(body)
+    for line in unparsed[:8]:
+        problems.append(f"line not understood: '{line}'")
     report("lef/macro", problems)
 
     # Compare the pins with the netlist ports
-    pins = {}
-    for name, pin_body in re.findall(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body, re.S | re.M):
-        use = re.search(r"^\s*USE (\w+) ;", pin_body, re.M)
-        layers = set(re.findall(r"^\s*LAYER (\S+) ;", pin_body, re.M))
-        pins[name] = (use.group(1) if use else "", layers)
-    signal_pins = {name for name, (use, _) in pins.items() if use not in ("POWER", "GROUND")}
+    signal_pins = {name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     missing = sorted(set(ports) - signal_pins)
     extra = sorted(signal_pins - set(ports))
     problems = []
     if missing or extra:
         problems.append(f"{len(signal_pins)} signal pins for {len(ports)} ports, "
                         f"missing {missing[:8]}, extra {extra[:8]}")
+    repeated = sorted(name for name, count in counts.items() if count > 1)
+    if repeated:
+        problems.append(f"{len(repeated)} pins written more than once, first {repeated[:8]}")
+    turned = sorted(name for name in signal_pins & set(ports)
+                    if pins[name]["direction"] != ports[name].upper())
+    if turned:
+        problems.append(f"{len(turned)} pins differ in direction from the netlist, first {turned[:8]}")
     print(f"check_views: lef has {len(pins)} pins, {len(signal_pins)} of them signals, "
           f"for {len(ports)} ports", flush=True)
-    report("lef/pins", problems)
+    report("lef/pins", problems, f"{len(ports)} ports, one pin each")
 
     # Supply pins on TopMetal1 only
     problems = []
+    straps = []
     for net, use in SUPPLIES.items():
         if net not in pins:
             problems.append(f"no pin {net}")
             continue
-        pin_use, layers = pins[net]
-        if pin_use != use or layers != {SUPPLY_LAYER}:
-            problems.append(f"{net} is USE {pin_use} on {sorted(layers)}, expected {use} on {SUPPLY_LAYER}")
-    report("lef/supplies", problems)
-    return (float(size.group(1)), float(size.group(2))) if size else None
+        layers = {layer for layer, _ in pins[net]["shapes"]}
+        if pins[net]["use"] != use or layers != {SUPPLY_LAYER}:
+            problems.append(f"{net} is USE {pins[net]['use']} on {sorted(layers)}, "
+                            f"expected {use} on {SUPPLY_LAYER}")
+        if size:
+            height = round(float(size.group(2)) * GRID)
+            count = sum(1 for _, box in pins[net]["shapes"] if box.bottom <= 0 and box.top >= height)
+            straps.append(f"{net} {count}")
+    report("lef/supplies", problems, f"{', '.join(straps)} full-height straps on {SUPPLY_LAYER}")
+
+    # No signal pin on the top metals
+    problems = []
+    for name in sorted(signal_pins):
+        top = sorted({layer for layer, _ in pins[name]["shapes"]} & set(TOP_LAYERS))
+        if top:
+            problems.append(f"{name} is on {top}")
+    report("lef/signal_top_metal", problems[:8], f"no signal pin on {' or '.join(TOP_LAYERS)}")
+
+    # No TopMetal2 anywhere in the abstract
+    mentions = len(re.findall(rf"^.*\b{ABSENT_LAYER}\b", body, re.M))
+    report("lef/top_metal2", [f"{ABSENT_LAYER} on {mentions} line(s) of the macro"] if mentions else [],
+           f"no {ABSENT_LAYER} in the macro")
+
+    if not size:
+        return None
+    width = round(float(size.group(1)) * GRID)
+    height = round(float(size.group(2)) * GRID)
+    outline = kdb.Box(0, 0, width, height)
+    if assignment is None:
+        report("lef/pin_edges", ["no pin assignment to compare with"])
+        report("lef/pin_layers", ["no pin assignment to compare with"])
+    else:
+        check_pin_sides(pins, ports, signal_pins, assignment, outline)
+    check_obstructions(pins, obstructions, outline, clearances)
+    return (float(size.group(1)), float(size.group(2)))
+
+
+def touched_edges(box, outline):
+    touches = (("west", box.left == outline.left), ("east", box.right == outline.right),
+               ("south", box.bottom == outline.bottom), ("north", box.top == outline.top))
+    return [edge for edge, touch in touches if touch]
+
+
+def check_pin_sides(pins, ports, signal_pins, assignment, outline):
+    rules, edge_layers = assignment
+    edge_problems = []
+    layer_problems = []
+    edge_counts = Counter()
+    layer_counts = Counter()
+    for name in sorted(signal_pins & set(ports)):
+        expected = assigned_edge(name, rules)
+        shapes = pins[name]["shapes"]
+        if not shapes:
+            edge_problems.append(f"{name} has no shape")
+            continue
+
+        # Edge from the pin's shapes against the outline
+        box = kdb.Box()
+        for _, shape in shapes:
+            box += shape
+        edges = touched_edges(box, outline)
+        if not outline.contains(box.p1) or not outline.contains(box.p2):
+            edge_problems.append(f"{name} at {box.to_dtype(1.0 / GRID)} leaves the outline")
+        elif edges != [expected]:
+            edge_problems.append(f"{name} at {box.to_dtype(1.0 / GRID)} touches {edges or 'no edge'}, "
+                                 f"expected {expected}")
+        else:
+            edge_counts[expected] += 1
+
+        # Layer of the assigned edge
+        layers = sorted({layer for layer, _ in shapes})
+        if layers != [edge_layers[expected]]:
+            layer_problems.append(f"{name} is on {layers}, expected {edge_layers[expected]} "
+                                  f"for the {expected} edge")
+        else:
+            layer_counts[layers[0]] += 1
+    counts = ", ".join(f"{edge} {edge_counts[edge]}" for edge in ("west", "east", "south", "north"))
+    report("lef/pin_edges", edge_problems[:8], f"{counts} pins on their assigned edges")
+    layers = ", ".join(f"{layer} {count}" for layer, count in sorted(layer_counts.items()))
+    report("lef/pin_layers", layer_problems[:8], f"{layers} pins on the layers of their edges")
+
+
+def check_obstructions(pins, obstructions, outline, clearances):
+    """Compare the outline left open on each layer with the holes the pins of that layer need."""
+    shown = ", ".join(f"{layer} {clearances[layer]:.2f}" for layer in OBS_LAYERS) if clearances else "none"
+    print(f"check_views: pin clearance (minimum spacing of the technology LEF) {shown} um", flush=True)
+    for layer in OBS_LAYERS:
+        item = f"lef/obs/{layer}"
+        if not clearances:
+            report(item, ["no clearance from the technology LEF"])
+            continue
+        covered = kdb.Region([box for shape_layer, box in obstructions if shape_layer == layer])
+        if covered.is_empty():
+            report(item, [f"no obstruction on {layer}"])
+            continue
+        clearance = round(clearances[layer] * GRID)
+        needed = kdb.Region()
+        pin_count = 0
+        for pin in pins.values():
+            boxes = [box.enlarged(clearance, clearance)
+                     for shape_layer, box in pin["shapes"] if shape_layer == layer]
+            if boxes:
+                pin_count += 1
+                needed.insert(boxes)
+        needed &= kdb.Region(outline)
+        open_area = kdb.Region(outline) - covered
+        excess = open_area - needed
+        figure = (f"{open_area.area() / GRID ** 2:.3f} um2 open, "
+                  f"{needed.area() / GRID ** 2:.3f} um2 allowed around {pin_count} pins")
+        problems = []
+        if not excess.is_empty():
+            excess.merge()
+            problems.append(f"{excess.area() / GRID ** 2:.3f} um2 open away from the pins in "
+                            f"{excess.count()} hole(s) within {excess.bbox().to_dtype(1.0 / GRID)}, {figure}")
+        report(item, problems, figure)
 
 
 def check_gds(path, size):
@@ -198,6 +463,17 @@ def check_sdc(views):
             for clock in ("clk", "hclk"):
                 if not re.search(rf"create_clock -name {clock} ", text):
                     problems.append(f"{name} defines no clock {clock}")
+
+        # Refuse a file or helper from outside the views
+        for match in re.finditer(r"^\s*source\s+(.+)$", text, re.M):
+            if "[info script]" not in match.group(1):
+                problems.append(f"{name} sources {match.group(1).strip()}")
+        for word in ("at_mean_arrival", "/opt/", "SIGNOFF_", "-reference_pin"):
+            if word in text:
+                problems.append(f"{name} holds {word}")
+    if not problems:
+        print(f"check_views: the constraints source only each other and give the port budgets as numbers",
+              flush=True)
     report("sdc", problems)
 
 
@@ -219,7 +495,14 @@ def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views")
     parser.add_argument("views", help="views folder")
     parser.add_argument("--lef", help="LEF to check in place of the folder's")
+    parser.add_argument("--sdc-dir", help="folder of constraints to check in place of the folder's")
     parser.add_argument("--write-bad-lef", metavar="FILE", help="write the failing case and stop")
+    parser.add_argument("--tech-lef", default=os.path.join(ROOT, "build", "kit", "sg13g2_tech.lef"),
+                        help="technology LEF that gives the pin clearance")
+    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"),
+                        help="layout settings with the pin layers")
+    parser.add_argument("--floorplan", default=os.path.join(ROOT, "flow", "1_floorplan.tcl"),
+                        help="floorplan script that assigns the pin edges")
     args = parser.parse_args()
     lef = args.lef or os.path.join(args.views, f"{DESIGN}.lef")
 
@@ -237,21 +520,39 @@ def main():
     report("netlist", [])
     check_netlists(args.views, ports)
 
+    # Read the pin edges and layers from the floorplan, the clearance from the technology LEF
+    assignment = None
+    try:
+        assignment = pin_assignment(args.settings, args.floorplan)
+        rules, layers = assignment
+        groups = ", ".join(f"{'other ports' if pattern == '*' else pattern} {edge}"
+                           for pattern, edge in rules)
+        print(f"check_views: floorplan puts {groups}, "
+              f"{layers['west']} on west and east, {layers['south']} on south and north", flush=True)
+    except (OSError, ValueError) as error:
+        print(f"check_views: no pin assignment, {error}", flush=True)
+    clearances = {}
+    try:
+        clearances = layer_clearances(args.tech_lef)
+    except (OSError, ValueError) as error:
+        print(f"check_views: no pin clearance, {error}", flush=True)
+
     # Check each view against the ports
     size = None
     try:
-        size = check_lef(lef, ports)
+        size = check_lef(lef, ports, assignment, clearances)
     except OSError as error:
         report("lef/macro", [str(error)])
     check_gds(os.path.join(args.views, f"{DESIGN}.gds"), size)
     for corner in CORNERS:
-        liberty = os.path.join(args.views, f"{DESIGN}_{corner}.lib")
-        try:
-            check_liberty(liberty, ports)
-        except OSError as error:
-            report(f"liberty/{os.path.basename(liberty)}", [str(error)])
+        for kind in MODEL_KINDS:
+            liberty = os.path.join(args.views, f"{DESIGN}_{corner}_{kind}.lib")
+            try:
+                check_liberty(liberty, ports)
+            except OSError as error:
+                report(f"liberty/{os.path.basename(liberty)}", [str(error)])
         check_spef(os.path.join(args.views, f"{DESIGN}_{corner}.spef"), ports)
-    check_sdc(args.views)
+    check_sdc(args.sdc_dir or args.views)
 
     if failures:
         print(f"check_views: failed, {len(failures)} items: {' '.join(failures)}")
