@@ -124,11 +124,11 @@ module scan_flush_tb;
       end
       chain_good[chain] = 1'b0;
     end else if (measured_length[chain] != expected_length[chain]) begin
-      fail($sformatf("chain %0d: length %0d, the stitch log gives %0d",
+      fail($sformatf("chain %0d: length %0d, the chain list gives %0d",
                      chain, measured_length[chain], expected_length[chain]));
       chain_good[chain] = 1'b0;
     end
-    $display("scan: chain %0d length %0d (stitch log %0d)",
+    $display("scan: chain %0d length %0d (chain list %0d)",
              chain, measured_length[chain], expected_length[chain]);
   endtask
 
