@@ -232,19 +232,21 @@ SCAN_LAYOUT := $(or $(LAYOUT_DIR),build/layout)
 SCAN_DIR := build/scan_flush
 SCAN_FLAGS := sim --top scan_flush_tb --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps \
     tb/scan_flush_tb.sv
-SCAN_LENGTHS = $(shell sed -n 's/^stitch: chain \([0-9]*\) has \([0-9]*\) flops.*/+length_\1=\2/p' \
-    $(SCAN_LAYOUT)/5_stitch.log)
+SCAN_LIST = $(or $(VIEWS_DIR),build/views)/dpd_est_scan.txt
+SCAN_LENGTHS = awk '$$1 == "chain" && $$5 == "length" {print "+length_" $$2 "=" $$6}'
+SCAN_CHECK = tclsh scripts/scan_chains.tcl check
 
 .PHONY: scan-flush scan-flush-selftest
 
-# Check a netlist with one scan input tied low, which must fail
-scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log
+# Check a netlist with one scan input tied low and chain lists with a wrong length and a
+# misplaced lockup latch, each of which must fail
+scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log $(SCAN_LIST)
 	@mkdir -p $(SCAN_DIR)
 	sed -f tests/cases/scan_flush_cut.sed $(SCAN_LAYOUT)/final.v > $(SCAN_DIR)/final_cut.v
 	[ "$$(diff $(SCAN_LAYOUT)/final.v $(SCAN_DIR)/final_cut.v | grep -c '^>')" -eq 1 ]
 	@echo "scan-flush: netlist with one scan input tied low, expected to fail"
 	@start=$$(date +%s); \
-	$(SIM) $(SCAN_FLAGS) $(SCAN_DIR)/final_cut.v $(XCHECK_MODELS) $(SCAN_LENGTHS) \
+	$(SIM) $(SCAN_FLAGS) $(SCAN_DIR)/final_cut.v $(XCHECK_MODELS) $$($(SCAN_LENGTHS) $(SCAN_LIST)) \
 	    > $(SCAN_DIR)/selftest.log 2>&1; status=$$?; \
 	grep -E "^(scan:|FAIL|SCAN)" $(SCAN_DIR)/selftest.log; \
 	echo "scan-flush: self-test took $$(( $$(date +%s) - start )) s"; \
@@ -253,12 +255,48 @@ scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log
 	else \
 	    echo "scan-flush: the check passed a cut chain"; exit 1; \
 	fi
-
-# Flush, measure and compare all six chains
-scan-flush: scan-flush-selftest
-	@echo "scan-flush: $(SCAN_LAYOUT)/final.v, lengths $(SCAN_LENGTHS)"
+	@echo "scan-flush: tracing the chains of the cut netlist, expected to fail"
+	@rm -f $(SCAN_DIR)/cut_chains.txt
+	@! env LAYOUT_DIR=$(SCAN_LAYOUT) KIT_DIR=$(KIT_DIR) SCAN_NETLIST=$(SCAN_DIR)/final_cut.v \
+	    SCAN_LIST=$(SCAN_DIR)/cut_chains.txt $(PNR) scripts/scan_chains.tcl > $(SCAN_DIR)/cut_chains.log 2>&1
+	@grep "FAIL" $(SCAN_DIR)/cut_chains.log | cut -c 1-160
+	@grep -q "^scan_chains: FAIL chain [0-5]: .* reaches no scan data pin" $(SCAN_DIR)/cut_chains.log
+	@grep -q "^scan_chains: FAIL [0-9]* scan flops on no chain" $(SCAN_DIR)/cut_chains.log
+	@[ ! -e $(SCAN_DIR)/cut_chains.txt ]
+	@echo "scan-flush: the trace of the cut netlist failed as it must"
+	sed -f tests/cases/scan_chains_bad_length.sed $(SCAN_LIST) > $(SCAN_DIR)/bad_length.txt
+	[ "$$(diff $(SCAN_LIST) $(SCAN_DIR)/bad_length.txt | grep -c '^>')" -eq 1 ]
+	@echo "scan-flush: chain list with the length of chain 2 changed, expected to fail the check and the flush"
+	@! $(SCAN_CHECK) $(SCAN_DIR)/bad_length.txt $(SCAN_LAYOUT)/5_stitch.log > $(SCAN_DIR)/bad_length_check.log 2>&1
+	@grep "FAIL" $(SCAN_DIR)/bad_length_check.log
+	@grep -q "^scan_chains: FAIL chain 2: length [0-9]*, the stitch log gives" $(SCAN_DIR)/bad_length_check.log
 	@start=$$(date +%s); \
-	$(SIM) $(SCAN_FLAGS) $(SCAN_LAYOUT)/final.v $(XCHECK_MODELS) $(SCAN_LENGTHS) \
+	$(SIM) $(SCAN_FLAGS) $(SCAN_LAYOUT)/final.v $(XCHECK_MODELS) $$($(SCAN_LENGTHS) $(SCAN_DIR)/bad_length.txt) \
+	    > $(SCAN_DIR)/bad_length.log 2>&1; status=$$?; \
+	grep -E "^(scan: chain [0-9] length|FAIL|SCAN)" $(SCAN_DIR)/bad_length.log; \
+	echo "scan-flush: flush with the wrong length took $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ] && grep -qx "SCAN FAIL" $(SCAN_DIR)/bad_length.log \
+	    && grep -q "^FAIL chain 2: length [0-9]*, the chain list gives" $(SCAN_DIR)/bad_length.log; then \
+	    echo "scan-flush: the wrong length failed the check and the flush as it must"; \
+	else \
+	    echo "scan-flush: the flush passed a wrong length"; exit 1; \
+	fi
+	sed -f tests/cases/scan_chains_moved_lockup.sed $(SCAN_LIST) > $(SCAN_DIR)/moved_lockup.txt
+	[ "$$(diff $(SCAN_LIST) $(SCAN_DIR)/moved_lockup.txt | grep -c '^>')" -eq 1 ]
+	@echo "scan-flush: chain list with the lockup latch of chain 3 one flop late, expected to fail the check"
+	@! $(SCAN_CHECK) $(SCAN_DIR)/moved_lockup.txt $(SCAN_LAYOUT)/5_stitch.log > $(SCAN_DIR)/moved_lockup.log 2>&1
+	@grep "FAIL" $(SCAN_DIR)/moved_lockup.log
+	@grep -q "^scan_chains: FAIL chain 3: changes from hclk to clk after flop [0-9]* without a lockup" \
+	    $(SCAN_DIR)/moved_lockup.log
+	@echo "scan-flush: the misplaced lockup failed the check as it must"
+
+# Check the chain list against the stitch log, then flush, measure and compare all six chains
+# The flush takes each chain's length from the list, so a pass proves the list's lengths.
+scan-flush: scan-flush-selftest
+	$(SCAN_CHECK) $(SCAN_LIST) $(SCAN_LAYOUT)/5_stitch.log $(SCAN_LAYOUT)/final.v
+	@echo "scan-flush: $(SCAN_LAYOUT)/final.v, lengths from $(SCAN_LIST):" $$($(SCAN_LENGTHS) $(SCAN_LIST))
+	@start=$$(date +%s); \
+	$(SIM) $(SCAN_FLAGS) $(SCAN_LAYOUT)/final.v $(XCHECK_MODELS) $$($(SCAN_LENGTHS) $(SCAN_LIST)) \
 	    > $(SCAN_DIR)/flush.log 2>&1; status=$$?; \
 	grep -E "^(scan:|FAIL|SCAN)" $(SCAN_DIR)/flush.log; \
 	echo "scan-flush: took $$(( $$(date +%s) - start )) s"; \
