@@ -80,6 +80,10 @@ if {$step in {setup hold plain}} {
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Time on-chip variation with the common clock path credited, as sign-off does
+# Without it the late and early derates of a shared clock path both count.
+set_operating_conditions -analysis_type on_chip_variation
 foreach {name value} $derates {
     if {![info exists ::${name}_derate] || [set ::${name}_derate] != $value} {
         error "views: the constraints set no $name derate of $value"
