@@ -3,22 +3,14 @@ dpd_est integration notes
 
 ``dpd_est`` is delivered as a hardened block for IHP SG13G2. It is one flat level with
 eight 512x32 single-port SRAMs, two asynchronous clocks and six scan chains. You place it
-as a macro, feed its supply straps from the chip's TopMetal2 grid and time it with the
-Liberty model of each corner. The figures in these notes come from the layout built from
-commit ``caeac45`` (run R10) and from the view sessions of ``make views`` on that layout.
-The slack table in the section on aged margins is the view sessions' own, with one
-nominal extraction at every corner, so it is an estimate. Sign-off's figures for the same
-layout are in the README.
+as a macro, feed its supply straps from the chip's TopMetal2 grid, and time it with a
+setup model and a hold model at each corner. ``make views`` writes every view from the
+finished layout into ``build/views``, and ``make views-check`` checks them. The figures in
+these notes come from the layout of run R10 and the views that ``make views`` wrote from
+it in run R11 (the README names the commit).
 
 Views
 -----
-
-``make views`` writes the views into ``build/views`` from the finished layout, and
-``make views-check`` checks them. Each timing corner is written in a session of its own,
-because with several corners loaded the timing model takes the slow clock-to-output for
-every corner and hides hold misses at the top. The constraints are read without their
-input driving cell (the view script sets ``::timing_view``), since the timing model
-would otherwise count that cell into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -32,36 +24,40 @@ would otherwise count that cell into every arc.
      - the finished layout, merged with the PDK's cell and SRAM layouts
    * - Abstract
      - ``dpd_est.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` in the slow session
-   * - Timing models
-     - ``dpd_est_slow_1p08V_125C.lib``, ``dpd_est_typ_1p20V_25C.lib``,
-       ``dpd_est_fast_1p32V_m40C.lib``
-     - ``write_timing_model`` in the session of each corner, from the functional mode
-       constraints with extracted parasitics
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - Setup models
+     - ``dpd_est_slow_1p08V_125C_setup.lib`` and the same for ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+     - ``write_timing_model`` in a session of each corner, with late-derated delays
+   * - Hold models
+     - ``dpd_est_slow_1p08V_125C_hold.lib`` and the same for typ and fast
+     - ``write_timing_model`` in a session of each corner, with early-derated delays
    * - Parasitics
-     - ``dpd_est_slow_1p08V_125C.spef`` and the same for typ and fast
-     - ``extract_parasitics`` with the platform's RC rules in the session of each corner
+     - ``dpd_est_slow_1p08V_125C.spef``, ``dpd_est_typ_1p20V_25C.spef``,
+       ``dpd_est_fast_1p32V_m40C.spef``
+     - one extraction with the platform's nominal rules, as sign-off extracts, with the
+       capacitance scaled by 1.12 at slow (maximum RC) and 0.88 at fast (minimum RC)
    * - Netlists
      - ``dpd_est.v``, ``dpd_est_pg.v``
-     - copies of the final netlist, without and with supply connections, fill cells left
-       out
+     - the final netlist without and with supply connections, fill cells left out
    * - Constraints
      - ``dpd_est_func.sdc``, ``dpd_est_shift.sdc``, ``dpd_est_common.sdc``
-     - copies of the block's constraints as written
+     - the block's constraints with the port budgets given as numbers, reading no file
+       outside the folder
+   * - Scan chains
+     - ``dpd_est_scan.txt``
+     - traced through the final netlist
 
-The functional mode constraints hold ``test_mode`` and ``scan_en`` at 0, so the timing
-models describe functional operation only. At the fast corner the cells are characterized at
-1.32 V and -40 C, and the SRAM at 1.32 V and -55 C, the nearest fast view that the PDK
-gives. The RC rules
-of the platform hold a single model, so the three SPEF files carry the same nominal
-parasitics.
+Each corner's models are written in a session of their own, because with several
+corners loaded a timing model takes the slow clock-to-output for every corner and hides
+hold misses at the top. The models are written without the constraints' input driving
+cell, since the model would otherwise count that cell into every arc. The functional
+constraints hold ``test_mode`` and ``scan_en`` at 0, so the models describe functional
+operation only. At the fast corner the cells are characterized at 1.32 V and -40 C and
+the SRAM at 1.32 V and -55 C, the nearest fast view that the PDK gives.
 
-The abstract carries antenna gate and metal areas for every signal pin, so your antenna
-check covers the nets that cross the block edge. It obstructs Metal1 to TopMetal1 over the
-whole outline. Route nothing over the block below TopMetal2.
-
-Outline
--------
+Placement and routing blockage
+------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -73,14 +69,27 @@ Outline
    * - Core
      - 2068.32 x 1292.76 um, from (10.08, 11.34) to (2078.40, 1304.10) um
    * - Cells
-     - 49,124 placed cells and 92,097 fill cells
+     - 47,400 placed cells and 92,777 fill cells (run R10)
    * - SRAMs
      - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um each
 
-The four forward banks sit in a row along the north core edge in R0, with their pins
-facing south. The four feedback banks sit along the south core edge mirrored (MX), in two
-pairs on either side of a gateway from x = 903.36 to 1185.12 um. The logic fills the band
-between the two strips.
+.. figure:: img/dpd_est_layout_units.png
+   :width: 100%
+
+   The finished layout of run R10 with the standard cells coloured by unit, made by
+   ``scripts/layout_picture.tcl``. Grey cells were added by the layout (clock tree,
+   repair and hold buffers, tie and fill cells).
+
+Place the block in R0. The pin sides below hold only in that orientation, and the
+supply straps are vertical. The four forward banks sit in a row along the north core edge
+in R0, with their pins facing south. The four feedback banks sit along the south core edge
+mirrored (MX), in two pairs on either side of a gateway from x = 903.36 to 1185.12 um. The
+logic fills the band between the two strips.
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, the pin
+shapes included, so route nothing over the block below TopMetal2. It has no TopMetal2. It
+carries antenna gate and metal areas for every signal pin, so your antenna check covers
+the nets that cross the block edge.
 
 Pins
 ----
@@ -143,7 +152,8 @@ coordinates the ``VDD`` lines lie at y = 25 + 100k um and the ``VSS`` lines at
 y = 75 + 100k um. Each crossing of a line with a strap of its own net is a feed point,
 which gives 442 ``VDD`` and 455 ``VSS`` points.
 
-The block's drop limit is 3% per rail, and sign-off measures it with these points only. If your
+The block's drop limit is 3% per rail, and sign-off measures it with these points only:
+2.47% on ``VDD`` (29.6 mV) and 1.58% on ``VSS`` in run R10. If your
 grid has a larger pitch or another offset, the block's drop figure no longer holds and the
 block must be measured again with your feed points. The limit is shared out between the
 levels, so your own drop down to the straps adds to the block's. Note that TopMetal2 lines
@@ -183,44 +193,50 @@ the slave's registers. Each reset must stay asserted for at least 8 ``hclk`` cyc
 (106.7 ns). A reset of one domain alone is allowed, and the specification describes its
 effect (section 6, Resets and crossings).
 
-The clock latency inside the block is given by the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of each model. At zero input slew they read as follows.
+Clock latency
+-------------
 
-.. list-table::
+The block's own clock check measures an insertion delay of 1.764 ns for ``clk`` at the
+slow corner, with a skew of 0.531 ns that counts the SRAM clock pins (run R10). The SRAM
+clock pins are the earliest sinks, because the tree clocks them up to 0.5 ns ahead of the
+registers that launch into them to save hold delay at the SRAM inputs. Sign-off reads a
+mean arrival of 1.923 ns at the registers.
+
+Balance your clock tree against the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the models. They are given with the models' derates, so take the maximum from the
+setup model and the minimum from the hold model. At the smallest input slew of the tables
+they read as follows.
+
+.. list-table:: Clock tree arcs (ns)
    :header-rows: 1
 
    * - Corner
-     - ``clk`` min
-     - ``clk`` max
-     - ``hclk`` min
-     - ``hclk`` max
+     - ``clk`` min (hold model)
+     - ``clk`` max (setup model)
+     - ``hclk`` min (hold model)
+     - ``hclk`` max (setup model)
    * - slow
-     - 1.290 ns
-     - 1.887 ns
-     - 0.534 ns
-     - 0.559 ns
+     - 1.268
+     - 2.163
+     - 0.518
+     - 0.632
    * - typ
-     - 0.818 ns
-     - 1.203 ns
-     - 0.339 ns
-     - 0.357 ns
+     - 0.812
+     - 1.363
+     - 0.332
+     - 0.391
    * - fast
-     - 0.560 ns
-     - 0.817 ns
-     - 0.234 ns
-     - 0.247 ns
-
-The ``clk`` minimum is at the SRAM clock pins, which the tree clocks ahead of the
-registers that launch into them to save hold delay at the SRAM inputs. Balance your clock
-tree against these values.
+     - 0.561
+     - 0.959
+     - 0.233
+     - 0.277
 
 Port timing budgets
 -------------------
 
 The budgets below are those of the functional constraints. Every minimum delay is 0 ns.
-Input and output delays count from the mean clock arrival at the block's registers, not
-from the clock port, so your launching and capturing registers must be balanced against
-that mean arrival.
+They count from the mean clock arrival at the block's registers, so your launching and
+capturing registers must be balanced against that mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +268,28 @@ that mean arrival.
      - 3.4 ns
      - 3.4 ns
 
+The hand-off constraints give these budgets as numbers against the clock ports. An input
+delay is the budget plus the mean clock arrival of its clock, and an output delay the
+budget minus it, with the arrivals below. Before you read the constraints, set the Tcl
+variable ``dpd_est_corner`` to ``slow``, ``typical`` or ``fast``. It chooses the derates
+and the arrivals, and the constraints stop with an error when it is missing.
+
+.. list-table:: Mean clock arrival at the registers, late-derated (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``hclk``
+   * - slow
+     - 2.087
+     - 0.685
+   * - typical
+     - 1.291
+     - 0.421
+   * - fast
+     - 0.894
+     - 0.294
+
 Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``, which are the
 registered room flag ANDed with both ``tvalid`` inputs. That port-to-port path has
 8.474 - 3.4 - 3.4 - 0.25 = 1.42 ns. ``rst_n`` is bounded at 8.0 ns without a hold check,
@@ -265,82 +303,154 @@ The block was built with an ``sg13g2_buf_4`` driving each input, 0.010 pF on eac
 a maximum transition of 0.6 ns on data and 0.3 ns on clock nets, and a maximum fanout
 of 8. Keep your drivers and loads within these values.
 
-The constraints source ``/opt/signoff/sdc.tcl``, the sign-off command's procedures, for the mean clock
-arrival. Where you do not have that file, give the budgets against the clock ports and
-subtract the mean latency yourself.
-
-Aged margins
-------------
+Aged margins and the timing models
+----------------------------------
 
 The block is built to the long-life grade. At the slow corner (1.08 V, 125 C) the late cell
 derate is 1.10, which is the 5% grade on top of 5% OCV. The typical and fast corners use
 1.05. Late net delays are derated by 1.05 at every corner. Early cell and net delays are
 derated by 0.95 at every corner, because the grade gives no aging credit for hold.
 
-.. list-table:: Worst slack inside the block (estimates)
+.. list-table:: Derates that each model holds
    :header-rows: 1
 
-   * - Corner
-     - ``clk`` setup
-     - ``clk`` hold
-     - ``hclk`` setup
-     - ``hclk`` hold
-   * - slow, late derate 1.10
-     - +0.264 ns
-     - +0.194 ns
-     - +2.122 ns
-     - +0.307 ns
-   * - typ, late derate 1.05
-     - +0.773 ns
-     - +0.132 ns
-     - +3.092 ns
-     - +0.182 ns
-   * - fast, late derate 1.05
-     - +0.981 ns
-     - +0.060 ns
-     - +3.581 ns
-     - +0.104 ns
+   * - Model
+     - Delay arcs (clock to output, ``tvalid`` to ``tready``, clock tree)
+     - Setup and hold checks of the inputs
+   * - Setup model, slow
+     - cells 1.10, nets 1.05
+     - late data and early clock, as the block's own timing
+   * - Setup model, typical and fast
+     - cells 1.05, nets 1.05
+     - as above
+   * - Hold model, every corner
+     - cells 0.95, nets 0.95
+     - as above
 
-The aged setup margin of the core clock is therefore about 0.26 ns by this estimate, and
-the hold margin at the fast corner 0.06 ns.
-
-In the timing models, the setup and hold constraints of the inputs include the block's
-derates. The clock-to-output arcs, the ``tvalid`` to ``tready`` arcs and the clock tree
-path arcs are written without them. For example, in the view session of the run R06
-layout, ``m_tap_tvalid`` arrived 2.853 ns after the ``clk`` edge at the slow corner with
-derates and 2.595 ns without, and the model gave the second value. To time the block's outputs with its aged delays, apply the
-derates to the block instance itself (``u_dpd_est`` stands for your instance name):
+Read the setup model as the maximum and the hold model as the minimum library of the
+block's cell (in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``). The models
+already carry the block's derates, so set the derates of the block instance to 1.0 and
+apply your own OCV only to your own cells and nets:
 
 .. code-block:: tcl
 
-   # slow corner
-   set_timing_derate -late -cell_delay 1.10 [get_cells u_dpd_est]
-   set_timing_derate -early -cell_delay 0.95 [get_cells u_dpd_est]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_dpd_est]
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_dpd_est]
 
-Use 1.05 for the late derate at the typical and fast corners. A cell delay derate does not
-change the model's setup and hold constraints, so the input side is not derated twice.
+``u_dpd_est`` stands for your instance name. Time on-chip variation with common clock
+path pessimism removed, as the block's own timing does.
 
-The model leaves out exceptions with ``-to``, so it times ``scan_in`` into the ``hclk``
-chain heads against a full ``hclk`` cycle with a hold check, where the block's constraints
-give 8.0 ns and no hold check. This is tighter than the block's own constraints.
+``make views-check`` times each model in a top level of its own, with the constraints'
+drive and load, and compares three arcs with the block's own timing at the same corner and
+derate: ``m_tap_tvalid`` from ``clk``, ``s_fwd_tvalid`` to ``s_fwd_tready`` and
+``hrdata[0]`` from ``hclk``. All six models agree within 9 ps (run R11), and a model
+written without the grade in its delay arcs fails by up to 0.26 ns.
 
-Scan chains
------------
+The block's own timing with the hand-off constraints and parasitics gives these worst
+slacks, ports included (run R11):
 
-The block has six scan chains of 1,186 to 1,187 flops each, 7,117 flops in all. Chain
-``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and each ``scan_out`` is driven from the
-last flop through a buffer. Chains 3 and 4 pass from ``hclk`` flops to ``clk`` flops
-through a lockup latch (``sg13g2_dllrq_1``). Every other chain stays within one clock.
-The SRAMs are not on the chains.
+.. list-table:: Worst slack with the kit's Liberty (ns)
+   :header-rows: 1
 
-To shift, hold ``test_mode`` and ``scan_en`` at 1 and drive ``clk`` and ``hclk`` together
-at 25 MHz. ``scan_en`` is also the test enable of every clock gate, so the gated registers
-shift as well. In functional mode hold both at 0. The chains are stitched by location, so
-the order of flops in each chain is given only by the netlist.
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Sign-off, setup
+     - Sign-off, hold
+   * - func, slow
+     - +0.495
+     - +0.220
+     - +0.534
+     - +0.244
+   * - func, typical
+     - +0.898
+     - +0.125
+     - +0.901
+     - +0.143
+   * - func, fast
+     - +1.073
+     - +0.048
+     - +1.076
+     - +0.062
+   * - shift, slow
+     - +18.854
+     - +0.220
+     - +18.860
+     - +0.245
+   * - shift, typical
+     - +19.224
+     - +0.125
+     - +19.227
+     - +0.143
+   * - shift, fast
+     - +19.399
+     - +0.048
+     - +19.402
+     - +0.062
+
+The aged setup margin of the core clock is therefore +0.495 ns at slow and the hold margin
++0.048 ns at fast. The views use the kit's standard-cell Liberty (revision 0.1.4), the same
+that the layout was built with, while sign-off times with the flow platform's copy
+(revision 0.1.3), whose delays are shorter on some cells. Timed with that copy, the same
+sessions give sign-off's figures to the last digit in all twelve cases. The largest
+difference is on register paths inside the projection unit (``u_gram.s_im_q[17]``, +0.511
+ns with the kit's Liberty and +0.893 ns with the platform's at slow), which sign-off does
+not list among its worst.
+
+In shift mode you need no timing model. The chip's scan connections are timed against the
+shift constraints' budgets (10 ns in and out of the 40 ns clock), which the block meets
+with the slack above, and the tester's 25 MHz leaves the chip side the same room.
+
+Scan and test mode
+------------------
+
+The block has six scan chains of 1,186 to 1,187 flops each, 7,117 flops in all. The chain
+list ``dpd_est_scan.txt`` gives, for every chain, its ports and length, its flops in order
+from ``scan_in`` to ``scan_out`` with the clock and reset of each, and the place of each
+lockup latch. Only chain 3 changes clock: its flops 1 to 155 are clocked by ``hclk`` and
+flops 156 to 1,186 by ``clk``, with the lockup latch ``scan_lockup_3``
+(``sg13g2_dllrq_1``, gated by ``hclk``) between flops 155 and 156. Every other chain stays
+on ``clk``. The scan flush takes each chain's length from the list and shifts a single 1
+and a random pattern through the final netlist, so the lengths in the list hold for the
+netlist that you receive. The SRAMs are not on the chains.
+
+To shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``hresetn`` at 1 and drive ``clk``
+and ``hclk`` together at 25 MHz. ``scan_en`` is also the test enable of every clock gate,
+so the gated registers shift as well. ``test_mode`` must be 1 because the two stages of the
+core reset synchronizer are on chain 2, and without the bypass the core flops would be
+reset by the bits that shift through them. In functional mode hold ``test_mode`` and
+``scan_en`` at 0.
+
+Checks of the views
+-------------------
+
+``make views-check`` fails if any of these fails, and each is seen to fail on a wrong
+input that it writes or that the repository keeps in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds the views to
+   * - Abstract
+     - one pin for each port, each on the edge and layer that the floorplan assigns, supply
+       pins on TopMetal1 only, no TopMetal2, obstructions over Metal1 to Metal5 and
+       TopMetal1 apart from the pins
+   * - Layout, netlists, parasitics
+     - the GDS matches the abstract's size, the netlists and SPEF files carry every port
+   * - Models
+     - every port of the block, the supply pins, and the three arcs within 10 ps of the
+       block's own timing
+   * - Constraints
+     - clocks defined, no file sourced from outside the views, budgets as numbers
+   * - Scan chains
+     - the scan flush reads the lengths from the list, and the list agrees with the
+       stitching
 
 Known limits
 ------------
 
-The timing models' delay arcs carry no derate, as the section on aged margins explains,
-and the models cover functional mode only. The three SPEF files carry one nominal
-extraction, since the platform's RC rules hold one model.
+The abstract obstructs the pin shapes too, as the abstract writer draws it. The views
+cover functional mode with timing models and shift mode with constraints only. The setup
+and hold models are written from derated copies of the libraries and parasitics, so the
+slew at an output is the underated one, as it is in the block's own timing.
