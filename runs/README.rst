@@ -107,3 +107,12 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 47,400 placed, 863,183 um2
+   * - `R11 <r11-views-against-signoff.rst>`_
+     - 4a5cf53
+     - hand-off views and their checks on the R10 layout
+     - +0.495 (views, kit Liberty)
+     - 0.000
+     - +0.048 (views, fast)
+     - n/a
+     - n/a
+     - six models within 9 ps of the block
