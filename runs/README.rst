@@ -110,9 +110,18 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
    * - `R11 <r11-views-against-signoff.rst>`_
      - 4a5cf53
      - hand-off views and their checks on the R10 layout
-     - +0.495 (views, kit Liberty)
+     - +0.494 (views, kit Liberty)
      - 0.000
      - +0.048 (views, fast)
      - n/a
      - n/a
      - six models within 9 ps of the block
+   * - `R12 <r12-release.rst>`_
+     - e206841
+     - release 1.0, fresh clone, full sign-off, SIGNOFF PASS
+     - +0.534 (worst, sign-off)
+     - 0.000
+     - +0.062 (fast)
+     - 0
+     - 0
+     - 47,400 placed, 863,183 um2

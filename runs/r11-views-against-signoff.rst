@@ -53,7 +53,7 @@ Liberty they give:
      - Views, hold
      - Sign-off, hold
    * - func, slow
-     - +0.495
+     - +0.494
      - +0.534
      - +0.220
      - +0.244

@@ -9,21 +9,36 @@ the step size and regularization floor and read back status and taps. The block 
 flat level on IHP SG13G2 with eight 512x32 SRAMs, closed for a 118 MHz core clock at the
 slow corner under a long-life grade (5% late derate beyond OCV).
 
-![Routed layout: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
+![Routed layout with the cells coloured by unit: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
-The picture shows the routed layout of run R10 (commit caeac45).
+The picture shows the routed layout of run R12 (release 1.0, the same layout as run R10),
+with the standard cells coloured by unit.
 
-## Status
+## Release 1.0
 
-The sign-off command gives **SIGNOFF PASS** for commit caeac45 (run R10), with the frozen
-outline as a goal, and the project's own checks pass on the same layout. Two items stay
-open in `signoff/pending`, because no sign-off check measures them: the timing models
-carry no late derate on their delay arcs (the integration notes give the derate to
-apply), and the block has 47,400 placed cells against about 32,000 planned (the
-specification's size section gives the corrected plan by unit). The RTL is frozen at
-commit c13a24d with `LANES = 1`, and the outline is fixed.
+Release 1.0 is commit e206841. A fresh clone of it, built with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/`, rebuilt the
+layout of run R10 bit for bit, gave **SIGNOFF PASS** with the frozen outline as a goal,
+and passed the project's own checks (run R12). Every figure below comes from that run.
 
-All figures below come from run R10.
+Closed: derated setup and hold and the transition limits in both modes, the trunk
+script with insertion delay and skew within target, the cycle count of the netlist, and
+the hand-off views (GDS, abstract, setup and hold timing models at each corner with the
+grade in their arcs, parasitics at maximum, nominal and minimum RC, self-contained
+constraints for both modes, and the scan chain list), each checked by `make views-check`.
+The integration notes give the aged margins.
+
+Open in `signoff/pending`:
+
+- `kit_liberty` (a fault of the sign-off command's kit copy): sign-off times the block with
+  the flow platform's standard-cell Liberty, revision 0.1.3, while the kit holds revision
+  0.1.4, whose delays are longer on some cells. The views' own timing with the kit's
+  Liberty stands in: worst setup +0.494 ns at slow, worst hold +0.048 ns at fast, both
+  modes.
+- `placed_cells`: 47,400 placed cells against about 32,000 planned. The specification's
+  size section gives the corrected plan by unit and what sets each unit's cost.
+
+The RTL is frozen at commit c13a24d with `LANES = 1`, and the outline is fixed.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -31,6 +46,7 @@ All figures below come from run R10.
 | Setup at typical and fast | 8.474 ns | +0.901 ns, +1.076 ns |
 | Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.062 ns (fast) |
 | Shift mode (both clocks 40 ns) | 40 ns | setup +18.860 ns, hold +0.062 ns |
+| Setup and hold with the kit's Liberty (views, own timing) | 0 | +0.494 ns at slow, +0.048 ns at fast |
 | Core insertion delay at slow (own check) | 2.7 ns | 1.764 ns |
 | Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.531 ns |
 | Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.181 ns at slow |
@@ -44,6 +60,7 @@ All figures below come from run R10.
 | Utilization at floorplan | 52% | 52.1%, 56.1% after routing |
 | Placed cells | about 32,000 planned | 47,400 (open) |
 | Tie cells, hold cells | | 706, 892 (327 at SRAM inputs) |
+| Timing models against the block's own arcs (views check) | 10 ps | at most 9.2 ps |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.7% lines, 98.6% branches |
 | Power, workload at 118 MHz, typical | | 36.28 mW |
