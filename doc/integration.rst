@@ -358,7 +358,7 @@ slacks, ports included (run R11):
      - Sign-off, setup
      - Sign-off, hold
    * - func, slow
-     - +0.495
+     - +0.494
      - +0.220
      - +0.534
      - +0.244
@@ -388,7 +388,7 @@ slacks, ports included (run R11):
      - +19.402
      - +0.062
 
-The aged setup margin of the core clock is therefore +0.495 ns at slow and the hold margin
+The aged setup margin of the core clock is therefore +0.494 ns at slow and the hold margin
 +0.048 ns at fast. The views use the kit's standard-cell Liberty (revision 0.1.4), the same
 that the layout was built with, while sign-off times with the flow platform's copy
 (revision 0.1.3), whose delays are shorter on some cells. Timed with that copy, the same
