@@ -18,8 +18,34 @@ sdc = ["constraints/dpd_est_func.sdc"]
 name = "shift"
 sdc = ["constraints/dpd_est_shift.sdc"]
 
+# Corners, with the roles and RC that sign-off gives the kit's three by default.
+# Each points at the graded copy of the kit's Liberty that synthesis, the layout and
+# the hand-off views read (scripts/grade.tcl, with the grade's transition limits in),
+# so that the block is signed off with the delays that it was built and handed off with.
+# The flow platform's copies are an older revision of the standard cells and of the
+# SRAM, with shorter delays on some cells.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# The SRAM's graded kit Liberty by role (its fast view is characterized at -55 C)
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lib = { slow = "build/kit/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/kit/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # The layout is made with the kit's own technology LEF, whose via rules and
 # TopMetal2 spacing table the flow platform's copy lacks.
