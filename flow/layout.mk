@@ -214,8 +214,32 @@ sed -f tests/cases/views_bad_$(1).sed $(VIEWS_DIR)/dpd_est.lef > $(VIEWS_DIR)/ch
     || { echo "views-check: $(1) does not fail $$item"; exit 1; }; done
 endef
 
+# Route every pin of the abstract from a chip-side top level
+# A buried pin and a routed top with one wire removed must each fail.
+ACCESS_DIR = $(VIEWS_DIR)/access
+PIN_ACCESS = $(LAYOUT_ENV) ACCESS_DIR=$(ACCESS_DIR) $(PNR) scripts/check_pin_access.tcl
+
+.PHONY: pin-access-check
+pin-access-check: $(VIEWS_DIR)/dpd_est.lef scripts/check_pin_access.tcl flow/settings.tcl \
+    tests/cases/views_bad_pin_buried.sed tests/cases/pin_access_cut_wire.sed
+	@mkdir -p $(ACCESS_DIR)
+	@echo "pin-access-check: abstract $<"
+	@ACCESS_CASE=good ACCESS_LEF=$< $(PIN_ACCESS) > $(ACCESS_DIR)/good.log 2>&1; status=$$?; \
+	    grep "^pin_access: " $(ACCESS_DIR)/good.log; exit $$status
+	@echo "pin-access-check: buried pin"
+	sed -f tests/cases/views_bad_pin_buried.sed $< > $(ACCESS_DIR)/buried.lef
+	! ACCESS_CASE=buried ACCESS_LEF=$(ACCESS_DIR)/buried.lef $(PIN_ACCESS) > $(ACCESS_DIR)/buried.log 2>&1
+	grep "^pin_access: FAIL violations: " $(ACCESS_DIR)/buried.log
+	grep "^pin_access: figures " $(ACCESS_DIR)/buried.log
+	grep -q "srcs: net:s_fb_tvalid inst:u_dpd_est" $(ACCESS_DIR)/buried.drc.rpt
+	@echo "pin-access-check: wire removed from the routed top"
+	sed -f tests/cases/pin_access_cut_wire.sed $(ACCESS_DIR)/good.def > $(ACCESS_DIR)/cut_wire.def
+	! ACCESS_CASE=cut_wire ACCESS_DEF=$(ACCESS_DIR)/cut_wire.def $(PIN_ACCESS) > $(ACCESS_DIR)/cut_wire.log 2>&1
+	grep "^pin_access: FAIL opens: .* s_fb_tvalid unrouted" $(ACCESS_DIR)/cut_wire.log
+	@echo "pin-access-check: every pin routes clean, the buried pin and the removed wire fail"
+
 MODEL_CHECK = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/check_models.tcl
-views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib
+views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-access-check
 	$(VIEWS_CHECK)
 	$(VIEWS_CHECK) --write-bad-lef $(VIEWS_DIR)/check_bad.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_DIR)/check_bad.lef > $(VIEWS_DIR)/check_bad.log 2>&1
