@@ -6,8 +6,8 @@ eight 512x32 single-port SRAMs, two asynchronous clocks and six scan chains. You
 as a macro, feed its supply straps from the chip's TopMetal2 grid, and time it with a
 setup model and a hold model at each corner. ``make views`` writes every view from the
 finished layout into ``build/views``, and ``make views-check`` checks them. The figures in
-these notes come from the layout of run R10 and the views that ``make views`` wrote from
-it in run R11 (the README names the commit).
+these notes come from the layout of run R10, its sign-off with the kit's graded Liberty in
+run R13, and the views that ``make views`` wrote from it (the README names the commit).
 
 Views
 -----
@@ -87,9 +87,15 @@ mirrored (MX), in two pairs on either side of a gateway from x = 903.36 to 1185.
 logic fills the band between the two strips.
 
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, the pin
-shapes included, so route nothing over the block below TopMetal2. It has no TopMetal2. It
-carries antenna gate and metal areas for every signal pin, so your antenna check covers
-the nets that cross the block edge.
+shapes included, so route nothing over the block below TopMetal2. It has no TopMetal2.
+The router that built the block reaches every signal pin through these obstructions from
+outside the block edge: ``make views-check`` places the abstract in a top level, routes a
+net from each of the 219 signal pins to a pin on the top's die edge on Metal1 to Metal5,
+and finds no open and no router violation (33,053 um of wire, 426 vias). A router that
+treats an obstruction over a pin as blocking needs the pins cut out of it. The abstract
+carries antenna gate and metal areas for every signal pin that reaches a gate or a driver,
+so your antenna check covers the nets that cross the block edge. The 13 unread AHB-Lite
+inputs (``htrans[0]`` and ``hwdata[31:20]``) carry none.
 
 Pins
 ----
@@ -153,7 +159,7 @@ y = 75 + 100k um. Each crossing of a line with a strap of its own net is a feed 
 which gives 442 ``VDD`` and 455 ``VSS`` points.
 
 The block's drop limit is 3% per rail, and sign-off measures it with these points only:
-2.47% on ``VDD`` (29.6 mV) and 1.58% on ``VSS`` in run R10. If your
+2.53% on ``VDD`` (30.3 mV) and 1.60% on ``VSS`` in run R13. If your
 grid has a larger pitch or another offset, the block's drop figure no longer holds and the
 block must be measured again with your feed points. The limit is shared out between the
 levels, so your own drop down to the straps adds to the block's. Note that TopMetal2 lines
@@ -346,56 +352,40 @@ derate: ``m_tap_tvalid`` from ``clk``, ``s_fwd_tvalid`` to ``s_fwd_tready`` and
 ``hrdata[0]`` from ``hclk``. All six models agree within 9 ps (run R11), and a model
 written without the grade in its delay arcs fails by up to 0.26 ns.
 
-The block's own timing with the hand-off constraints and parasitics gives these worst
-slacks, ports included (run R11):
+Sign-off times the block with the same graded kit Liberty that the layout and the views
+read, and gives these worst slacks, ports included (run R13). They are the block's aged
+margins.
 
-.. list-table:: Worst slack with the kit's Liberty (ns)
+.. list-table:: Worst slack at sign-off (ns)
    :header-rows: 1
 
    * - Mode and corner
      - Setup
      - Hold
-     - Sign-off, setup
-     - Sign-off, hold
    * - func, slow
-     - +0.494
+     - +0.493
      - +0.220
-     - +0.534
-     - +0.244
    * - func, typical
      - +0.898
      - +0.125
-     - +0.901
-     - +0.143
    * - func, fast
-     - +1.073
+     - +1.074
      - +0.048
-     - +1.076
-     - +0.062
    * - shift, slow
-     - +18.854
+     - +18.855
      - +0.220
-     - +18.860
-     - +0.245
    * - shift, typical
      - +19.224
      - +0.125
-     - +19.227
-     - +0.143
    * - shift, fast
-     - +19.399
+     - +19.400
      - +0.048
-     - +19.402
-     - +0.062
 
-The aged setup margin of the core clock is therefore +0.494 ns at slow and the hold margin
-+0.048 ns at fast. The views use the kit's standard-cell Liberty (revision 0.1.4), the same
-that the layout was built with, while sign-off times with the flow platform's copy
-(revision 0.1.3), whose delays are shorter on some cells. Timed with that copy, the same
-sessions give sign-off's figures to the last digit in all twelve cases. The largest
-difference is on register paths inside the projection unit (``u_gram.s_im_q[17]``, +0.511
-ns with the kit's Liberty and +0.893 ns with the platform's at slow), which sign-off does
-not list among its worst.
+The aged setup margin of the core clock is therefore +0.493 ns at slow and the hold margin
++0.048 ns at fast. The worst setup path runs from ``m_tap_tready`` into the tap unit, and
+the worst hold path from a bank's enable register into its SRAM. The block's own timing
+with the hand-off constraints and parasitics agrees with these figures within 1.2 ps in
+all twelve cases.
 
 In shift mode you need no timing model. The chip's scan connections are timed against the
 shift constraints' budgets (10 ns in and out of the 40 ns clock), which the block meets
@@ -446,11 +436,16 @@ input that it writes or that the repository keeps in ``tests/cases``.
    * - Scan chains
      - the scan flush reads the lengths from the list, and the list agrees with the
        stitching
+   * - Pin access
+     - a top level with the abstract placed routes every signal pin to its die edge with
+       no open and no router violation; a pin set back under the obstruction and a routed
+       top with one wire removed must fail
 
 Known limits
 ------------
 
-The abstract obstructs the pin shapes too, as the abstract writer draws it. The views
+The abstract obstructs the pin shapes too, as the abstract writer draws it. The project's
+router reaches them, and another router was not tried. The views
 cover functional mode with timing models and shift mode with constraints only. The setup
 and hold models are written from derated copies of the libraries and parasitics, so the
 slew at an output is the underated one, as it is in the block's own timing.

@@ -125,3 +125,12 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 47,400 placed, 863,183 um2
+   * - `R13 <r13-kit-liberty-signoff.rst>`_
+     - e67df7b
+     - full sign-off with the graded kit Liberty, SIGNOFF PASS, lock compared
+     - +0.493 (worst, sign-off)
+     - 0.000
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 47,400 placed, 863,183 um2

@@ -121,3 +121,6 @@ flops, one lockup latch (chain 3, between flops 155 and 156), and the scan flush
 lengths from it. The abstract check found every pin on its assigned edge and layer, the
 supplies on TopMetal1 only, no TopMetal2 and no opening in the obstructions. Note that the
 obstructions also cover the pin shapes, which the check allows.
+
+Since run R13, sign-off reads the same graded kit Liberty as the views, and the two agree
+within 1.2 ps in all twelve cases.

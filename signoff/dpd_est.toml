@@ -22,8 +22,9 @@ sdc = ["constraints/dpd_est_shift.sdc"]
 # Each points at the graded copy of the kit's Liberty that synthesis, the layout and
 # the hand-off views read (scripts/grade.tcl, with the grade's transition limits in),
 # so that the block is signed off with the delays that it was built and handed off with.
-# The flow platform's copies are an older revision of the standard cells and of the
-# SRAM, with shorter delays on some cells.
+# Without these entries the standard cells are timed with the flow platform's copy, an
+# older revision with shorter delays on some cells, and the SRAM with the kit's file as
+# installed, without the grade's transition limits.
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"

@@ -11,30 +11,27 @@ slow corner under a long-life grade (5% late derate beyond OCV).
 
 ![Routed layout with the cells coloured by unit: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
-The picture shows the routed layout of run R12 (release 1.0, the same layout as run R10),
+The picture shows the routed layout of run R10, which runs R12 and R13 rebuilt unchanged,
 with the standard cells coloured by unit.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit e206841. A fresh clone of it, built with
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/`, rebuilt the
-layout of run R10 bit for bit, gave **SIGNOFF PASS** with the frozen outline as a goal,
-and passed the project's own checks (run R12). Every figure below comes from that run.
+The block is signed off with the graded kit Liberty that synthesis, the layout and the
+hand-off views read, for the standard cells and the SRAMs (run R13, commit e67df7b, on
+the unchanged layout of run R10): **SIGNOFF PASS** with the locked limits compared, and
+the project's own checks pass. Every figure below comes from that run. Release 1.0 is
+commit e206841, signed off with the flow platform's older standard-cell Liberty.
 
 Closed: derated setup and hold and the transition limits in both modes, the trunk
 script with insertion delay and skew within target, the cycle count of the netlist, and
 the hand-off views (GDS, abstract, setup and hold timing models at each corner with the
 grade in their arcs, parasitics at maximum, nominal and minimum RC, self-contained
-constraints for both modes, and the scan chain list), each checked by `make views-check`.
-The integration notes give the aged margins.
+constraints for both modes, and the scan chain list), each checked by `make views-check`,
+which also routes every signal pin of the abstract from a chip-side top level. The
+integration notes give the aged margins.
 
 Open in `signoff/pending`:
 
-- `kit_liberty` (a fault of the sign-off command's kit copy): sign-off times the block with
-  the flow platform's standard-cell Liberty, revision 0.1.3, while the kit holds revision
-  0.1.4, whose delays are longer on some cells. The views' own timing with the kit's
-  Liberty stands in: worst setup +0.494 ns at slow, worst hold +0.048 ns at fast, both
-  modes.
 - `placed_cells`: 47,400 placed cells against about 32,000 planned. The specification's
   size section gives the corrected plan by unit and what sets each unit's cost.
 
@@ -42,18 +39,17 @@ The RTL is frozen at commit c13a24d with `LANES = 1`, and the outline is fixed.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.534 ns, TNS 0 |
-| Setup at typical and fast | 8.474 ns | +0.901 ns, +1.076 ns |
-| Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.062 ns (fast) |
-| Shift mode (both clocks 40 ns) | 40 ns | setup +18.860 ns, hold +0.062 ns |
-| Setup and hold with the kit's Liberty (views, own timing) | 0 | +0.494 ns at slow, +0.048 ns at fast |
+| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.493 ns, TNS 0 |
+| Setup at typical and fast | 8.474 ns | +0.898 ns, +1.074 ns |
+| Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.048 ns (fast) |
+| Shift mode (both clocks 40 ns) | 40 ns | setup +18.855 ns, hold +0.048 ns |
 | Core insertion delay at slow (own check) | 2.7 ns | 1.764 ns |
 | Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.531 ns |
 | Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.181 ns at slow |
-| Clock-pin slew at typical (sign-off) | 150 ps | 78 ps |
-| Data transition | 0.6 ns | 0.552 ns at slow |
+| Clock-pin slew at typical (sign-off) | 150 ps | 80 ps |
+| Data transition | 0.6 ns | 0.566 ns at slow |
 | Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 102,170 um |
-| Static IR drop | 3% | 2.47% on VDD (29.6 mV), 1.58% on VSS |
+| Static IR drop | 3% | 2.53% on VDD (30.3 mV), 1.60% on VSS |
 | DRC, LVS | 0 | 0 markers, LVS passes |
 | Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,058 |
 | Outline (goal) | die at most 2,747,300 um2, 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um |
@@ -61,9 +57,10 @@ The RTL is frozen at commit c13a24d with `LANES = 1`, and the outline is fixed.
 | Placed cells | about 32,000 planned | 47,400 (open) |
 | Tie cells, hold cells | | 706, 892 (327 at SRAM inputs) |
 | Timing models against the block's own arcs (views check) | 10 ps | at most 9.2 ps |
+| Abstract pin access, chip-side route of 219 pins (views check) | 0 opens, 0 violations | 0, 0 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 | Coverage | 90% lines and branches | 99.7% lines, 98.6% branches |
-| Power, workload at 118 MHz, typical | | 36.28 mW |
+| Power, workload at 118 MHz, typical | | 36.77 mW |
 
 The run table and the record of each run are in `runs/`.
 
