@@ -134,3 +134,12 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 47,400 placed, 863,183 um2
+   * - `R14 <r14-release-1.0.1.rst>`_
+     - aa22585
+     - release 1.0.1, fresh clone, full sign-off, SIGNOFF PASS, lock compared
+     - +0.493 (worst, sign-off)
+     - 0.000
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 47,400 placed, 863,183 um2

@@ -11,16 +11,26 @@ slow corner under a long-life grade (5% late derate beyond OCV).
 
 ![Routed layout with the cells coloured by unit: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
-The picture shows the routed layout of run R10, which runs R12 and R13 rebuilt unchanged,
+The picture shows the routed layout of run R10, which runs R12 to R14 rebuilt unchanged,
 with the standard cells coloured by unit.
 
-## Status
+## Release 1.0.1
 
-The block is signed off with the graded kit Liberty that synthesis, the layout and the
-hand-off views read, for the standard cells and the SRAMs (run R13, commit e67df7b, on
-the unchanged layout of run R10): **SIGNOFF PASS** with the locked limits compared, and
-the project's own checks pass. Every figure below comes from that run. Release 1.0 is
-commit e206841, signed off with the flow platform's older standard-cell Liberty.
+Release 1.0.1 is commit aa22585. A fresh clone of it, built with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
+files, rebuilt the layout of run R10 bit for bit, gave **SIGNOFF PASS** with the locked
+limits, bench and vectors compared, and passed the project's own checks (run R14). Every
+figure below comes from that run, which equals run R13 in the working checkout.
+
+Changes from release 1.0 (commit e206841), which stays buildable from its commit:
+
+- Sign-off reads the graded kit Liberty that synthesis, the layout and the views read, for
+  the standard cells and the SRAMs, in place of the flow platform's older standard-cell
+  copy and the SRAM file as installed. Setup at slow moved from +0.534 to +0.493 ns and
+  hold at fast from +0.062 to +0.048 ns, and the views' own timing agrees with sign-off
+  within 1.2 ps. The former open row `kit_liberty` is closed.
+- The views check routes every signal pin of the abstract from a chip-side top level.
+- The layout, the RTL and the views are unchanged.
 
 Closed: derated setup and hold and the transition limits in both modes, the trunk
 script with insertion delay and skew within target, the cycle count of the netlist, and
