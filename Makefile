@@ -94,7 +94,8 @@ derate-test: $(STAMPS)/derate.pass
 model-test:
 	python3 -m pytest -q model
 
-bench:
+# Grade the kit first, because the sign-off corners read its copies
+bench: $(STAMPS)/kit.done
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 early: $(LAST_STAGE)
