@@ -32,6 +32,10 @@ Changes from release 1.0 (commit e206841), which stays buildable from its commit
 - The views check routes every signal pin of the abstract from a chip-side top level.
 - The layout, the RTL and the views are unchanged.
 
+On a clean clone `make ci` needs commit 3b736b5 or later. At aa22585 the bench ran
+before the graded kit was made, and its sign-off corners read that kit, so `make ci`
+stopped there. `make signoff` of release 1.0.1 makes the kit first and is not affected.
+
 Closed: derated setup and hold and the transition limits in both modes, the trunk
 script with insertion delay and skew within target, the cycle count of the netlist, and
 the hand-off views (GDS, abstract, setup and hold timing models at each corner with the
