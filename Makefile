@@ -46,6 +46,25 @@ LAYOUT_FINAL ?= finish
 
 include tools/tools.mk
 include tools/xcheck.mk
+include tools/taps_unit.mk
+
+# Keep the released units for the unit tests and proofs
+# The copies in tests/cases/released are committed, so a clone without history runs
+# the tests. This target writes them again from the release commit.
+RELEASED_COMMIT := aa22585
+RELEASED_UNITS := dpd_taps dpd_seq dpd_gram dpd_dcd dpd_mac_lane dpd_mult
+
+.PHONY: released-units
+released-units:
+	@mkdir -p tests/cases/released
+	@for unit in $(RELEASED_UNITS); do \
+	    { echo "// Released $$unit, written by make released-units from commit $(RELEASED_COMMIT)"; \
+	      git show $(RELEASED_COMMIT):rtl/$$unit.sv | sed -e '1d' -e "s/^module $$unit\b/module $${unit}_released/" \
+	          -e 's/^\( *\)dpd_mult /\1dpd_mult_released /'; \
+	    } > tests/cases/released/$$unit.sv || exit 1; \
+	    grep -q "^module $${unit}_released" tests/cases/released/$$unit.sv || { echo "released-units: no module $$unit"; exit 1; }; \
+	    echo "released-units: wrote tests/cases/released/$$unit.sv"; \
+	done
 
 # Stamp stage inputs by content
 # A stamp file is rewritten only when the hash of its inputs changes, so stages
@@ -72,7 +91,7 @@ $(STAMPS)/equiv.stamp: $(LAST_STAGE) $(SYNTH_NETLIST)
 $(STAMPS)/derate.stamp: $(SYNTH_NETLIST)
 
 
-.PHONY: FORCE kit synth equiv derate-test model-test bench early ci own-checks signoff clean
+.PHONY: FORCE kit synth equiv unit-tests derate-test model-test bench early ci own-checks signoff clean
 
 FORCE:
 
@@ -110,6 +129,7 @@ ci:
 	$(MAKE) cdc-race
 	$(MAKE) reset-random
 	$(MAKE) bench-selftest
+	$(MAKE) unit-tests
 	$(MAKE) synth
 	$(MAKE) derate-test
 	$(MAKE) place
@@ -117,9 +137,12 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) floorplan-check
 
+# Run the unit tests of the redesigned units against the released ones
+unit-tests: taps-unit taps-unit-selftest
+
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.
-own-checks: layout-checks scan-flush xcheck cdc-late cdc-race reset-random bench-selftest derate-test views-check
+own-checks: layout-checks scan-flush unit-tests xcheck cdc-late cdc-race reset-random bench-selftest derate-test views-check
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=

@@ -140,3 +140,17 @@ pytest name.
        other half of that word. A full set is consistent while ``STOPPED`` is 1.
      - ``halving`` (readback when stopped), ``commands``, ``unrelated`` (reads while the
        estimator runs, against the model's tap trajectory)
+   * - DR-17
+     - The tap unit synthesized to 7,666 cells against 3,500 planned. About 1,200 of them
+       formed the order-1 conversion for the stream in parallel (six selects of four taps
+       and ten 26-bit adders), which is used for four beats a window, and the sign stage
+       selected each sign bit from 24 groups.
+     - low
+     - The order-1 value is formed one term a cycle in lane 0's update adder, which is idle
+       while the taps stream, from the tap select that the update already has. The sign
+       stage picks four history rows by delay and then the bit by order. The stream
+       starts 5 cycles later and takes 17 cycles longer, which the window time absorbs
+       (41,063 cycles against 41,288).
+     - ``make taps-unit``, which runs the unit beside the released one with random
+       updates, stalls, TAP_INIT, readback and a reset, and ``make taps-unit-selftest``;
+       every bench run against the model; ``FIGURE window_cycles`` of ``workload``

@@ -121,7 +121,10 @@ After the last update of a window, the tap unit converts the taps to plain power
 sends 24 beats, tap 0 first. The tap index is ``l = 4(k-1) + m`` for order ``k`` (1 to 6)
 and delay ``m`` (0 to 3). ``m_tap_tdata``, ``m_tap_tlast`` and ``m_tap_tvalid`` are held
 until the beat is accepted. A beat for order ``k`` carries its value in units of
-2^-(19+k) for ``k >= 2`` and 2^-20 for ``k = 1``.
+2^-(19+k) for ``k >= 2`` and 2^-20 for ``k = 1``. With ``m_tap_tready`` high, beats 0 to
+3 come 6 cycles apart, because the block forms each order-1 value one term a cycle, and
+beats 4 to 23 follow in consecutive cycles, so the 24th beat comes 38 core cycles after
+the first.
 
 .. list-table:: Stream format
    :header-rows: 1

@@ -364,6 +364,14 @@ Because ``phi_k = z (|z|**(k-1) 2**-(k-1) - c_k)``:
 Beat ``b = 0..23`` carries tap ``l = b`` (``l = 4(k-1) + m``), I in ``tdata[23:0]`` and Q
 in ``tdata[47:24]``. The AHB readback returns the unconverted ``w``.
 
+The tap unit forms each order-1 value one term a cycle in the adder of its update stage,
+which is idle while the taps stream. With ``m_tap_tready`` held high, beat 0 is accepted
+8 cycles after the stream starts, beats 0 to 3 follow one another 6 cycles apart, and
+beats 4 to 23 come in consecutive cycles, so the 24th beat is accepted 46 cycles after
+the stream starts. The unit relies on the sequencer to start a stream only when no
+stream is in progress and when no tap update or TAP_INIT is still to be written, and to
+apply no update or TAP_INIT until ``stream_done``.
+
 5. Schedule
 -----------
 
@@ -393,8 +401,11 @@ need nothing from the adaptation loop.
 A window takes 1,024 slots, the update-only pass of ``24/LANES`` cycles and the pipeline
 fill, so the window time is ``1024 T`` plus a fixed overhead. The specification allows
 at most 328 cycles of overhead, measured from the acceptance of the window's last pair
-to the first tap beat of that window when the estimator is idle. The next window's first
-slot starts only after the 24th beat has been accepted.
+to the first tap beat of that window when the estimator is idle. The stream starts
+``24/LANES`` cycles into the update-only pass, and its first beat follows 8 cycles later
+because the order-1 values are formed one term a cycle (section 4.5). At ``LANES = 1``
+the overhead is therefore 103 cycles, a window time of 41,063 cycles. The next window's
+first slot starts only after the 24th beat has been accepted.
 
 6. Resets and crossings
 -----------------------

@@ -134,39 +134,78 @@ module dpd_taps #(
         end
     end
 
-    // Stream read-ahead: the lane registers hold the group of the next beats
+    // Stream position: beat, the conversion term and the tap read for them
     logic               stream_on;
     logic [4:0]         beat;
-    logic [1:0]         stream_lane;
-    logic [4:0]         fetch_group;
+    logic [2:0]         term;
+    logic               order_one;
+    logic               beat_ready;
     logic               beat_load;
-    logic               fetch_step;
-    logic               lanes_load;
+    logic [4:0]         stream_tap;
     logic [4:0]         read_group;
 
-    assign fetch_step = beat_load && ((beat == 5'd3) || (beat[4:2] != 3'd0 && stream_lane == 2'(LANES - 1)));
-    assign lanes_load = !stream_on || (beat[4:2] == 3'd0) || fetch_step;
-    assign read_group = stream_on ? fetch_group : sign_group_q;
+    assign order_one = (beat[4:2] == 3'd0);
+    assign beat_ready = !order_one || (term == 3'd6);
+    assign beat_load = stream_on && beat_ready && (!m_tap_tvalid || m_tap_tready);
+
+    // Read the term's tap, or the next beat's first tap while a beat waits
+    always_comb begin
+        if (!beat_ready) begin
+            stream_tap = 5'({term, 2'b00}) + 5'(beat[1:0]);
+        end else begin
+            stream_tap = beat + 5'd1;
+        end
+    end
+
+    assign read_group = stream_on ? 5'(stream_tap / LANES) : sign_group_q;
 
     // Per lane: signs, increment D and the updated tap
     logic signed [23:0] load_re [LANES];
     logic signed [23:0] load_im [LANES];
-    logic signed [23:0] w_re_q [LANES];
-    logic signed [23:0] w_im_q [LANES];
+    logic signed [23:0] pick_re [LANES];
+    logic signed [23:0] pick_im [LANES];
+    logic signed [24:0] w_re_q [LANES];
+    logic signed [24:0] w_im_q [LANES];
+    logic signed [24:0] acc_re;
+    logic signed [24:0] acc_im;
+    logic signed [24:0] lane_sum_re [LANES];
+    logic signed [24:0] lane_sum_im [LANES];
+    logic signed [24:0] conv_re;
+    logic signed [24:0] conv_im;
+    logic               conv_carry_re;
+    logic               conv_carry_im;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         // Sign stage: s_k*a and s_k*b of samples n-1-m-p, p = 0..3
+        // The delay m picks four rows of the history and the order k picks the bit in them.
+        logic [6:0] sign_tap;
+        logic [6:0] sign_row [4];
         logic [3:0] neg_a;
         logic [3:0] neg_b;
+
+        assign sign_tap = 7'(sign_group) * 7'(LANES) + 7'(lane);
+
+        always_comb begin
+            for (int p = 0; p < 4; p++) begin
+                sign_row[p] = '0;
+                for (int m = 0; m < 4; m++) begin
+                    if (sign_tap[1:0] == 2'(m)) begin
+                        sign_row[p] = sign_src[m + p];
+                    end
+                end
+            end
+        end
 
         always_comb begin
             neg_a = '0;
             neg_b = '0;
-            for (int g = 0; g < GROUPS; g++) begin
+            if (sign_group < 5'(GROUPS)) begin
                 for (int p = 0; p < 4; p++) begin
-                    if (sign_group == 5'(g)) begin
-                        neg_a[p] = sign_of(sign_src[(g*LANES + lane) % 4 + p], (g*LANES + lane) / 4) ^ sign_src[(g*LANES + lane) % 4 + p][5];
-                        neg_b[p] = sign_of(sign_src[(g*LANES + lane) % 4 + p], (g*LANES + lane) / 4) ^ sign_src[(g*LANES + lane) % 4 + p][6];
+                    for (int order = 0; order < 6; order++) begin
+                        if (sign_tap[4:2] == 3'(order)) begin
+                            neg_a[p] = sign_of(sign_row[p], order) ^ sign_row[p][5];
+                            neg_b[p] = sign_of(sign_row[p], order) ^ sign_row[p][6];
+                        end
                     end
                 end
             end
@@ -216,18 +255,31 @@ module dpd_taps #(
             end
         end
 
+        assign pick_re[lane] = w_re_pick;
+        assign pick_im[lane] = w_im_pick;
+
+        // Lane 0 holds the order-1 sum while the taps stream
         always_ff @(posedge clk) begin
             d_re_q <= sign_apply ? d_re : '0;
             d_im_q <= sign_apply ? d_im : '0;
-            if (lanes_load) begin
-                w_re_q[lane] <= w_re_pick;
-                w_im_q[lane] <= w_im_pick;
+            if (lane == 0 && stream_on) begin
+                w_re_q[lane] <= acc_re;
+                w_im_q[lane] <= acc_im;
+            end else begin
+                w_re_q[lane] <= 25'(w_re_pick);
+                w_im_q[lane] <= 25'(w_im_pick);
             end
         end
 
         // Update stage: w + shift(D, 7 - M), with D shifted one bit further and truncated
         // The add rounds with the bit below as its carry. The operand is shift(w, -8) of the
-        // unsaturated sum, which saturates to the same value.
+        // unsaturated sum, which saturates to the same value. Lane 0's adder also forms the
+        // order-1 conversion while the taps stream. No update runs then and D is 0, so the
+        // two operands are merged by OR.
+        logic signed [24:0] add_re;
+        logic signed [24:0] add_im;
+        logic               carry_re;
+        logic               carry_im;
         logic signed [24:0] step_re;
         logic signed [24:0] step_im;
         logic signed [23:0] half_re;
@@ -241,8 +293,14 @@ module dpd_taps #(
         assign step_im = 25'((33'(d_im_q) <<< 8) >>> mu_shift);
         assign half_re = 24'(step_re >>> 1);
         assign half_im = 24'(step_im >>> 1);
-        assign sum_re = 25'(w_re_q[lane]) + 25'(half_re) + 25'({1'b0, step_re[0]});
-        assign sum_im = 25'(w_im_q[lane]) + 25'(half_im) + 25'({1'b0, step_im[0]});
+        assign add_re = 25'(half_re) | ((lane == 0) ? conv_re : '0);
+        assign add_im = 25'(half_im) | ((lane == 0) ? conv_im : '0);
+        assign carry_re = step_re[0] | ((lane == 0) && conv_carry_re);
+        assign carry_im = step_im[0] | ((lane == 0) && conv_carry_im);
+        assign sum_re = 25'(w_re_q[lane]) + add_re + 25'({1'b0, carry_re});
+        assign sum_im = 25'(w_im_q[lane]) + add_im + 25'({1'b0, carry_im});
+        assign lane_sum_re[lane] = sum_re;
+        assign lane_sum_im[lane] = sum_im;
         assign new_re = sat24(26'(sum_re));
         assign new_im = sat24(26'(sum_im));
         assign op_re[lane*16 +: 16] = sat16(17'((sum_re + 25'sd128) >>> 8));
@@ -297,79 +355,74 @@ module dpd_taps #(
         end
     end
 
-    // Order-1 conversion to plain powers, one delay at a time
-    logic               conv_ready;
-    logic signed [25:0] conv_re;
-    logic signed [25:0] conv_im;
-    logic signed [25:0] conv_sum_re;
-    logic signed [25:0] conv_sum_im;
-
-    always_comb begin
-        conv_sum_re = 26'(tap_re[{3'd0, beat[1:0]}]);
-        conv_sum_im = 26'(tap_im[{3'd0, beat[1:0]}]);
-        for (int k = 2; k <= 6; k++) begin
-            conv_sum_re = conv_sum_re - 26'(tap_re[4*(k-1) + 32'(beat[1:0])] >>> (k+1)) - 26'(tap_re[4*(k-1) + 32'(beat[1:0])][k]);
-            conv_sum_im = conv_sum_im - 26'(tap_im[4*(k-1) + 32'(beat[1:0])] >>> (k+1)) - 26'(tap_im[4*(k-1) + 32'(beat[1:0])][k]);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        conv_re <= conv_sum_re;
-        conv_im <= conv_sum_im;
-    end
-
-    // Stream of 24 beats, order-1 beats wait one cycle for their conversion
-    // Beats 4 on come from the lane registers. They load the first such group during the
-    // order-1 beats and the next one as the last lane of a group leaves.
+    // Order-1 conversion, one term a cycle in lane 0
+    // Term 0 loads w(1,m), and terms 1 to 5 subtract shift(w(k,m), -(k+1)) for k = 2..6 by
+    // adding the inverted shift with the inverted rounding bit as carry. The sum then waits
+    // in term 6 until its beat is taken. Partial sums need 25 bits.
     logic signed [23:0] stream_re;
     logic signed [23:0] stream_im;
-
-    assign beat_load = stream_on && (!m_tap_tvalid || m_tap_tready) && (beat[4:2] != 3'd0 || conv_ready);
 
     always_comb begin
         stream_re = '0;
         stream_im = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            if (stream_lane == 2'(lane)) begin
-                stream_re = w_re_q[lane];
-                stream_im = w_im_q[lane];
+            if (5'(stream_tap % LANES) == 5'(lane)) begin
+                stream_re = pick_re[lane];
+                stream_im = pick_im[lane];
             end
         end
     end
 
+    always_comb begin
+        conv_re = '0;
+        conv_im = '0;
+        conv_carry_re = 1'b0;
+        conv_carry_im = 1'b0;
+        for (int k = 2; k <= 6; k++) begin
+            if (stream_on && !beat_ready && term == 3'(k - 1)) begin
+                conv_re = ~(25'(stream_re) >>> (k + 1));
+                conv_im = ~(25'(stream_im) >>> (k + 1));
+                conv_carry_re = !stream_re[k];
+                conv_carry_im = !stream_im[k];
+            end
+        end
+    end
+
+    always_comb begin
+        if (term == 3'd0 || beat_load) begin
+            acc_re = 25'(stream_re);
+            acc_im = 25'(stream_im);
+        end else begin
+            acc_re = lane_sum_re[0];
+            acc_im = lane_sum_im[0];
+        end
+    end
+
+    // Stream of 24 beats from lane 0
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stream_on <= 1'b0;
             beat <= '0;
-            stream_lane <= '0;
-            fetch_group <= '0;
-            conv_ready <= 1'b0;
+            term <= '0;
             stream_done <= 1'b0;
             m_tap_tdata <= '0;
             m_tap_tvalid <= 1'b0;
             m_tap_tlast <= 1'b0;
         end else begin
-            conv_ready <= stream_on && !beat_load && (beat[4:2] == 3'd0);
             stream_done <= m_tap_tvalid && m_tap_tready && m_tap_tlast;
             if (stream_start) begin
                 stream_on <= 1'b1;
                 beat <= '0;
-                stream_lane <= '0;
-                fetch_group <= 5'(4 / LANES);
+                term <= '0;
             end else if (beat_load) begin
                 stream_on <= (beat != 5'd23);
                 beat <= beat + 5'd1;
-                stream_lane <= (stream_lane == 2'(LANES - 1)) ? 2'd0 : stream_lane + 2'd1;
-                if (fetch_step) begin
-                    fetch_group <= fetch_group + 5'd1;
-                end
+                term <= 3'd1;
+            end else if (stream_on && !beat_ready) begin
+                term <= term + 3'd1;
             end
             if (beat_load) begin
-                if (beat[4:2] == 3'd0) begin
-                    m_tap_tdata <= {sat24(conv_im), sat24(conv_re)};
-                end else begin
-                    m_tap_tdata <= {stream_im, stream_re};
-                end
+                m_tap_tdata <= {sat24(26'(w_im_q[0])), sat24(26'(w_re_q[0]))};
                 m_tap_tvalid <= 1'b1;
                 m_tap_tlast <= (beat == 5'd23);
             end else if (m_tap_tready) begin

@@ -1,0 +1,382 @@
+// Released dpd_taps, written by make released-units from commit aa22585
+
+module dpd_taps_released #(
+    parameter int LANES = 2
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic                    scan_en,
+    input  logic [3:0]              mu_shift,
+    input  logic [6:0]              newest_sign,
+    input  logic                    hist_shift,
+    input  logic [8*14-1:0]         h,
+    input  logic                    sign_en,
+    input  logic [4:0]              sign_group,
+    input  logic                    apply,
+    input  logic                    tap_init,
+    output logic [LANES*16-1:0]     op_re,
+    output logic [LANES*16-1:0]     op_im,
+    input  logic                    stream_start,
+    output logic                    stream_done,
+    input  logic [4:0]              tap_rd_index,
+    output logic [47:0]             tap_rd_data,
+    output logic [47:0]             m_tap_tdata,
+    output logic                    m_tap_tvalid,
+    output logic                    m_tap_tlast,
+    input  logic                    m_tap_tready
+);
+
+    localparam int GROUPS = 24 / LANES;
+    localparam logic signed [23:0] TAP_MAX = 24'sh7F_FFFF;
+    localparam logic signed [15:0] OP_MAX = 16'sh7FFF;
+
+    function automatic logic signed [23:0] sat24(input logic signed [25:0] value);
+        if (value > 26'(TAP_MAX)) begin
+            sat24 = TAP_MAX;
+        end else if (value < -26'(TAP_MAX)) begin
+            sat24 = -TAP_MAX;
+        end else begin
+            sat24 = value[23:0];
+        end
+    endfunction
+
+    function automatic logic signed [15:0] sat16(input logic signed [16:0] value);
+        if (value > 17'(OP_MAX)) begin
+            sat16 = OP_MAX;
+        end else if (value < -17'(OP_MAX)) begin
+            sat16 = -OP_MAX;
+        end else begin
+            sat16 = value[15:0];
+        end
+    endfunction
+
+    // s_k of a sample, 1 for negative; order index 0 is k = 1
+    function automatic logic sign_of(input logic [6:0] sample, input int order);
+        if (order == 0) begin
+            sign_of = 1'b0;
+        end else begin
+            sign_of = sample[order - 1];
+        end
+    endfunction
+
+    // Taps in flops, reset to the identity predistorter
+    logic signed [23:0] tap_re [24];
+    logic signed [23:0] tap_im [24];
+
+    // Sign history of samples n-1..n-7 as {b, a, s6..s2}
+    logic [6:0] hist [7];
+    logic [6:0] hist_next [7];
+
+    always_comb begin
+        hist_next[0] = newest_sign;
+        for (int t = 1; t < 7; t++) begin
+            hist_next[t] = hist[t-1];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int t = 0; t < 7; t++) begin
+                hist[t] <= '0;
+            end
+        end else if (hist_shift) begin
+            hist <= hist_next;
+        end
+    end
+
+    // Sign stage: the group's first read takes the history as it will stand after the shift
+    logic [6:0] sign_src [7];
+    logic       sign_apply;
+    logic [4:0] sign_group_q;
+
+    always_comb begin
+        for (int t = 0; t < 7; t++) begin
+            sign_src[t] = hist_shift ? hist_next[t] : hist[t];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sign_apply <= 1'b0;
+            sign_group_q <= '0;
+        end else begin
+            sign_apply <= sign_en && apply;
+            sign_group_q <= sign_group;
+        end
+    end
+
+    // Update stage control and clock-gate enables
+    // The gates stay open and the bank loads the identity during reset and in the cycle after
+    // it, so that the bank resets even where its gated clock would miss the reset edge.
+    logic              init_q;
+    logic [GROUPS-1:0] gate_en;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_q <= 1'b1;
+            gate_en <= '1;
+        end else begin
+            init_q <= tap_init;
+            for (int g = 0; g < GROUPS; g++) begin
+                gate_en[g] <= tap_init || (sign_apply && (sign_group_q == 5'(g)));
+            end
+        end
+    end
+
+    // Sums and differences of the solution's components, shared by the lanes
+    logic signed [14:0] h_sum [4];
+    logic signed [14:0] h_diff [4];
+
+    always_comb begin
+        for (int p = 0; p < 4; p++) begin
+            h_sum[p] = 15'(signed'(h[p*14 +: 14])) + 15'(signed'(h[(p+4)*14 +: 14]));
+            h_diff[p] = 15'(signed'(h[p*14 +: 14])) - 15'(signed'(h[(p+4)*14 +: 14]));
+        end
+    end
+
+    // Stream read-ahead: the lane registers hold the group of the next beats
+    logic               stream_on;
+    logic [4:0]         beat;
+    logic [1:0]         stream_lane;
+    logic [4:0]         fetch_group;
+    logic               beat_load;
+    logic               fetch_step;
+    logic               lanes_load;
+    logic [4:0]         read_group;
+
+    assign fetch_step = beat_load && ((beat == 5'd3) || (beat[4:2] != 3'd0 && stream_lane == 2'(LANES - 1)));
+    assign lanes_load = !stream_on || (beat[4:2] == 3'd0) || fetch_step;
+    assign read_group = stream_on ? fetch_group : sign_group_q;
+
+    // Per lane: signs, increment D and the updated tap
+    logic signed [23:0] load_re [LANES];
+    logic signed [23:0] load_im [LANES];
+    logic signed [23:0] w_re_q [LANES];
+    logic signed [23:0] w_im_q [LANES];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        // Sign stage: s_k*a and s_k*b of samples n-1-m-p, p = 0..3
+        logic [3:0] neg_a;
+        logic [3:0] neg_b;
+
+        always_comb begin
+            neg_a = '0;
+            neg_b = '0;
+            for (int g = 0; g < GROUPS; g++) begin
+                for (int p = 0; p < 4; p++) begin
+                    if (sign_group == 5'(g)) begin
+                        neg_a[p] = sign_of(sign_src[(g*LANES + lane) % 4 + p], (g*LANES + lane) / 4) ^ sign_src[(g*LANES + lane) % 4 + p][5];
+                        neg_b[p] = sign_of(sign_src[(g*LANES + lane) % 4 + p], (g*LANES + lane) / 4) ^ sign_src[(g*LANES + lane) % 4 + p][6];
+                    end
+                end
+            end
+        end
+
+        // Term p is +-(Re h + Im h) in I and +-(Im h - Re h) in Q where the signs on a and b
+        // are equal, otherwise the two swap. Pick and negation count are set in this stage.
+        logic [3:0] swap_q;
+        logic [3:0] neg_re_q;
+        logic [3:0] neg_im_q;
+        logic [2:0] count_re_q;
+        logic [2:0] count_im_q;
+
+        always_ff @(posedge clk) begin
+            swap_q <= neg_a ^ neg_b;
+            neg_re_q <= neg_a;
+            neg_im_q <= ~neg_b;
+            count_re_q <= 3'(neg_a[0]) + 3'(neg_a[1]) + 3'(neg_a[2]) + 3'(neg_a[3]);
+            count_im_q <= 3'(!neg_b[0]) + 3'(!neg_b[1]) + 3'(!neg_b[2]) + 3'(!neg_b[3]);
+        end
+
+        // D stage: D = sum over p of s*c(t_p)*h_p, negated terms inverted and the count added
+        logic signed [16:0] d_re;
+        logic signed [16:0] d_im;
+        logic signed [16:0] d_re_q;
+        logic signed [16:0] d_im_q;
+        logic signed [23:0] w_re_pick;
+        logic signed [23:0] w_im_pick;
+
+        always_comb begin
+            d_re = 17'(count_re_q);
+            d_im = 17'(count_im_q);
+            for (int p = 0; p < 4; p++) begin
+                d_re = d_re + (17'(swap_q[p] ? h_diff[p] : h_sum[p]) ^ {17{neg_re_q[p]}});
+                d_im = d_im + (17'(swap_q[p] ? h_sum[p] : h_diff[p]) ^ {17{neg_im_q[p]}});
+            end
+        end
+
+        always_comb begin
+            w_re_pick = '0;
+            w_im_pick = '0;
+            for (int g = 0; g < GROUPS; g++) begin
+                if (read_group == 5'(g)) begin
+                    w_re_pick = tap_re[g*LANES + lane];
+                    w_im_pick = tap_im[g*LANES + lane];
+                end
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            d_re_q <= sign_apply ? d_re : '0;
+            d_im_q <= sign_apply ? d_im : '0;
+            if (lanes_load) begin
+                w_re_q[lane] <= w_re_pick;
+                w_im_q[lane] <= w_im_pick;
+            end
+        end
+
+        // Update stage: w + shift(D, 7 - M), with D shifted one bit further and truncated
+        // The add rounds with the bit below as its carry. The operand is shift(w, -8) of the
+        // unsaturated sum, which saturates to the same value.
+        logic signed [24:0] step_re;
+        logic signed [24:0] step_im;
+        logic signed [23:0] half_re;
+        logic signed [23:0] half_im;
+        logic signed [24:0] sum_re;
+        logic signed [24:0] sum_im;
+        logic signed [23:0] new_re;
+        logic signed [23:0] new_im;
+
+        assign step_re = 25'((33'(d_re_q) <<< 8) >>> mu_shift);
+        assign step_im = 25'((33'(d_im_q) <<< 8) >>> mu_shift);
+        assign half_re = 24'(step_re >>> 1);
+        assign half_im = 24'(step_im >>> 1);
+        assign sum_re = 25'(w_re_q[lane]) + 25'(half_re) + 25'({1'b0, step_re[0]});
+        assign sum_im = 25'(w_im_q[lane]) + 25'(half_im) + 25'({1'b0, step_im[0]});
+        assign new_re = sat24(26'(sum_re));
+        assign new_im = sat24(26'(sum_im));
+        assign op_re[lane*16 +: 16] = sat16(17'((sum_re + 25'sd128) >>> 8));
+        assign op_im[lane*16 +: 16] = sat16(17'((sum_im + 25'sd128) >>> 8));
+
+        // One identity load per lane, shared by its groups
+        assign load_re[lane] = init_q ? '0 : new_re;
+        assign load_im[lane] = init_q ? '0 : new_im;
+    end
+
+    // Tap bank, one clock gate per read group
+    for (genvar g = 0; g < GROUPS; g++) begin : g_bank
+        logic gated_clk;
+
+        dpd_clkgate u_gate (
+            .clk         (clk),
+            .enable      (gate_en[g]),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        for (genvar lane = 0; lane < LANES; lane++) begin : g_tap
+            localparam int INDEX = g*LANES + lane;
+            localparam logic signed [23:0] IDENTITY = (INDEX == 0) ? 24'sh10_0000 : 24'sh0;
+
+            logic signed [23:0] re_q;
+            logic signed [23:0] im_q;
+
+            always_ff @(posedge gated_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    re_q <= IDENTITY;
+                    im_q <= '0;
+                end else begin
+                    re_q <= load_re[lane] | (init_q ? IDENTITY : '0);
+                    im_q <= load_im[lane];
+                end
+            end
+
+            assign tap_re[INDEX] = re_q;
+            assign tap_im[INDEX] = im_q;
+        end
+    end
+
+    // Readback of the unconverted tap
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_rd_data <= '0;
+        end else if (tap_rd_index < 5'd24) begin
+            tap_rd_data <= {tap_im[tap_rd_index], tap_re[tap_rd_index]};
+        end else begin
+            tap_rd_data <= '0;
+        end
+    end
+
+    // Order-1 conversion to plain powers, one delay at a time
+    logic               conv_ready;
+    logic signed [25:0] conv_re;
+    logic signed [25:0] conv_im;
+    logic signed [25:0] conv_sum_re;
+    logic signed [25:0] conv_sum_im;
+
+    always_comb begin
+        conv_sum_re = 26'(tap_re[{3'd0, beat[1:0]}]);
+        conv_sum_im = 26'(tap_im[{3'd0, beat[1:0]}]);
+        for (int k = 2; k <= 6; k++) begin
+            conv_sum_re = conv_sum_re - 26'(tap_re[4*(k-1) + 32'(beat[1:0])] >>> (k+1)) - 26'(tap_re[4*(k-1) + 32'(beat[1:0])][k]);
+            conv_sum_im = conv_sum_im - 26'(tap_im[4*(k-1) + 32'(beat[1:0])] >>> (k+1)) - 26'(tap_im[4*(k-1) + 32'(beat[1:0])][k]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        conv_re <= conv_sum_re;
+        conv_im <= conv_sum_im;
+    end
+
+    // Stream of 24 beats, order-1 beats wait one cycle for their conversion
+    // Beats 4 on come from the lane registers. They load the first such group during the
+    // order-1 beats and the next one as the last lane of a group leaves.
+    logic signed [23:0] stream_re;
+    logic signed [23:0] stream_im;
+
+    assign beat_load = stream_on && (!m_tap_tvalid || m_tap_tready) && (beat[4:2] != 3'd0 || conv_ready);
+
+    always_comb begin
+        stream_re = '0;
+        stream_im = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (stream_lane == 2'(lane)) begin
+                stream_re = w_re_q[lane];
+                stream_im = w_im_q[lane];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_on <= 1'b0;
+            beat <= '0;
+            stream_lane <= '0;
+            fetch_group <= '0;
+            conv_ready <= 1'b0;
+            stream_done <= 1'b0;
+            m_tap_tdata <= '0;
+            m_tap_tvalid <= 1'b0;
+            m_tap_tlast <= 1'b0;
+        end else begin
+            conv_ready <= stream_on && !beat_load && (beat[4:2] == 3'd0);
+            stream_done <= m_tap_tvalid && m_tap_tready && m_tap_tlast;
+            if (stream_start) begin
+                stream_on <= 1'b1;
+                beat <= '0;
+                stream_lane <= '0;
+                fetch_group <= 5'(4 / LANES);
+            end else if (beat_load) begin
+                stream_on <= (beat != 5'd23);
+                beat <= beat + 5'd1;
+                stream_lane <= (stream_lane == 2'(LANES - 1)) ? 2'd0 : stream_lane + 2'd1;
+                if (fetch_step) begin
+                    fetch_group <= fetch_group + 5'd1;
+                end
+            end
+            if (beat_load) begin
+                if (beat[4:2] == 3'd0) begin
+                    m_tap_tdata <= {sat24(conv_im), sat24(conv_re)};
+                end else begin
+                    m_tap_tdata <= {stream_im, stream_re};
+                end
+                m_tap_tvalid <= 1'b1;
+                m_tap_tlast <= (beat == 5'd23);
+            end else if (m_tap_tready) begin
+                m_tap_tvalid <= 1'b0;
+                m_tap_tlast <= 1'b0;
+            end
+        end
+    end
+
+endmodule
