@@ -154,3 +154,21 @@ pytest name.
      - ``make taps-unit``, which runs the unit beside the released one with random
        updates, stalls, TAP_INIT, readback and a reset, and ``make taps-unit-selftest``;
        every bench run against the model; ``FIGURE window_cycles`` of ``workload``
+   * - DR-18
+     - The lane's four 16x16 products take 4,240 of its 7,128 synthesized cells
+       (release 1.0.1), while the placed design stands at 47,400 cells against about
+       32,000 planned. A pre-adder in front of the first multiplier stage would land on
+       the worst path of the block, from a lane operand register into that stage. The
+       lane's registers are also clocked in all 40 cycles of a slot, though only 25
+       carry a product.
+     - low
+     - Three products ``c(a + b)``, ``a(d - c)`` and ``b(c + d)``, with the pre-adders in a
+       stage of their own behind the operand registers and each product formed in one
+       stage, so the lane keeps its latency and its behaviour at the ports. Each stage
+       is clock gated by its load or valid flag. The lane synthesizes to 5,765 cells and
+       348 flops.
+     - ``make lane-unit``, which runs the lane beside the released lane on corner,
+       full-scale and random operands with core resets in between, and fails with the
+       pre-sum wrapped at 16 bits (``lane_presum_wrap.sed``); every bench run against
+       the model; ``make xcheck``. The proof against the released lane (``make
+       lane-equiv``) ends undecided.

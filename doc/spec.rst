@@ -233,7 +233,9 @@ In every slot, with the taps ``w`` after the update of that slot (section 4.4):
    y     = sum over l of  phi_l * v_l                         (exact complex products)
    e0    = (sat(16 * Re d - shift(Re y, -8), 24),  sat(16 * Im d - shift(Im y, -8), 24))
 
-Each complex product is formed from four 16x16 signed products. The sum over the 24
+Each complex product is exact. A lane forms ``(a + jb)(c + jd)`` from three signed
+products of a 16-bit operand and a 17-bit sum, ``k1 = c(a + b)``, ``k2 = a(d - c)`` and
+``k3 = b(c + d)``, with ``Re = k1 - k3`` and ``Im = k1 + k2``. The sum over the 24
 products is exact in any order, so the split over lanes does not change the result.
 
 4.2 Error vector, error power and regularization
@@ -391,12 +393,12 @@ apply no update or TAP_INIT until ``stream_done``.
      - the basis generator and projection unit form the terms and ``A`` of the next
        samples, the sample stores read ahead
 
-The lane pipeline is two multiply stages, one accumulate and one error stage, so
-``e0(n)`` is registered four cycles after the last operand load (cycle 16 at two lanes)
-and joins rows 0 and 4 of the residual in iteration 5. The solver visits the six
-residuals of ``e1..e3`` first for that reason. The regressor and ``A`` of sample ``n+1``
-are complete before slot ``n`` ends, because the basis generator and the projection unit
-need nothing from the adaptation loop.
+The lane pipeline is a pre-add stage, a multiply stage, one accumulate and one error
+stage, so ``e0(n)`` is registered four cycles after the last operand load (cycle 16 at
+two lanes) and joins rows 0 and 4 of the residual in iteration 5. The solver visits the
+six residuals of ``e1..e3`` first for that reason. The regressor and ``A`` of sample
+``n+1`` are complete before slot ``n`` ends, because the basis generator and the
+projection unit need nothing from the adaptation loop.
 
 A window takes 1,024 slots, the update-only pass of ``24/LANES`` cycles and the pipeline
 fill, so the window time is ``1024 T`` plus a fixed overhead. The specification allows
@@ -523,7 +525,8 @@ that placement, the clock tree and repair add outside the units.
      - 7,128
      - 6,718
      - 474
-     - four 16x16 multipliers of two stages and the complex accumulator
+     - four 16x16 multipliers of two stages and the complex accumulator (release
+       1.0.1; see below for the three-multiplier lane)
    * - Projection unit (``dpd_gram``)
      - 2,000
      - 4,652
@@ -614,6 +617,18 @@ synthesized count, which the plan did not budget beyond hold cells. The placed s
 set by the function that the requirements fix (one solver iteration a cycle, 24 taps held
 in flops, the full-rate matrix) and by the layout limits of the grade, so no cell count
 closer to the plan is expected from the frozen RTL.
+
+The lane after release 1.0.1 forms each complex product from three 16x17 products
+(section 4.1). The pre-adders have a stage of their own behind the operand registers,
+because the operand inputs from the tap unit have no time to spare, and each product is
+then formed in one stage, so the lane's latency is unchanged. Each of its four register
+stages (operands, pre-sums, products, accumulators) is clock gated by the load or valid
+flag that it carries, so the lane's registers take a clock only in the 25 cycles of a
+40-cycle slot that carry a product, and the hold multiplexers of the operand and
+accumulator registers are gone. The lane's gates take ``scan_en`` as their test enable
+like every other gate. At ``LANES = 1`` the lane synthesizes to 5,765 cells with 348
+flops, against 7,128 cells and 474 flops in the table, and the design to 37,483 cells.
+Its placed count is not yet known.
 
 9. RTL freeze
 -------------

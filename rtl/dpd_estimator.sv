@@ -173,6 +173,7 @@ module dpd_estimator #(
         ) u_lane (
             .clk       (clk),
             .rst_n     (rst_n),
+            .scan_en   (scan_en),
             .load      (lane_load || lane_square),
             .first     (lane_first || lane_square),
             .group     (lane_group),

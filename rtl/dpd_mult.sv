@@ -1,24 +1,28 @@
-// Two-stage 16x16 signed multiplier
+// Two-stage signed multiplier with pre-adder
 
-module dpd_mult (
-    input  logic               clk,
-    input  logic signed [15:0] a,
-    input  logic signed [15:0] b,
-    output logic signed [31:0] product
+module dpd_mult #(
+    parameter bit SUBTRACT = 1'b0
+) (
+    input  logic               sum_clk,
+    input  logic               product_clk,
+    input  logic signed [15:0] x,
+    input  logic signed [15:0] y,
+    input  logic signed [15:0] z,
+    output logic signed [32:0] product
 );
 
-    // Stage 1: products with the low and high bytes of b
-    logic signed [24:0] part_low;
-    logic signed [23:0] part_high;
+    // Stage 1: pre-add
+    logic signed [15:0] x_q;
+    logic signed [16:0] sum_q;
 
-    always_ff @(posedge clk) begin
-        part_low <= a * $signed({1'b0, b[7:0]});
-        part_high <= a * $signed(b[15:8]);
+    always_ff @(posedge sum_clk) begin
+        x_q <= x;
+        sum_q <= SUBTRACT ? 17'(y) - 17'(z) : 17'(y) + 17'(z);
     end
 
-    // Stage 2: align and add
-    always_ff @(posedge clk) begin
-        product <= 32'(part_low) + {part_high, 8'd0};
+    // Stage 2: multiply
+    always_ff @(posedge product_clk) begin
+        product <= x_q * sum_q;
     end
 
 endmodule
