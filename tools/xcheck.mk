@@ -289,6 +289,14 @@ scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log $(SCAN_L
 	@grep -q "^scan_chains: FAIL chain 3: changes from hclk to clk after flop [0-9]* without a lockup" \
 	    $(SCAN_DIR)/moved_lockup.log
 	@echo "scan-flush: the misplaced lockup failed the check as it must"
+	sed -f tests/cases/scan_chains_shared_chain.sed $(SCAN_LAYOUT)/5_stitch.log > $(SCAN_DIR)/shared_chain.log
+	[ "$$(diff $(SCAN_LAYOUT)/5_stitch.log $(SCAN_DIR)/shared_chain.log | grep -c '^>')" -eq 1 ]
+	@echo "scan-flush: stitch log with the hclk flops on chain 2, expected to fail the check"
+	@! $(SCAN_CHECK) $(SCAN_LIST) $(SCAN_DIR)/shared_chain.log > $(SCAN_DIR)/shared_chain_check.log 2>&1
+	@grep "FAIL" $(SCAN_DIR)/shared_chain_check.log
+	@grep -q "^scan_chains: FAIL chain 3 has [0-9]* hclk flops, the stitch log puts all [0-9]* on chain 2" \
+	    $(SCAN_DIR)/shared_chain_check.log
+	@echo "scan-flush: the wrong chain for the hclk flops failed the check as it must"
 
 # Check the chain list against the stitch log, then flush, measure and compare all six chains
 # The flush takes each chain's length from the list, so a pass proves the list's lengths.
