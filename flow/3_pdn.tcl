@@ -14,19 +14,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Block grid with its supply pins on TopMetal1
-# Each Metal5 strap lies centred on a rail of its own net. Half the pitch is an
-# odd number of rows, so VSS and VDD straps both land on their own rails and
-# the rail vias up to TopMetal1 pass through them.
+# Each Metal5 strap lies midway between two rails and touches neither, so every
+# rail is fed by its via stacks up to each TopMetal1 strap of its net.
 define_pdn_grid -name block -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid block -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid block -layer Metal5 -width $m5_strap_width \
     -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid block -layer TopMetal1 -width $tm1_strap_width \
     -pitch $tm1_strap_pitch -offset $tm1_strap_offset -extend_to_boundary
-# Limit the rail vias under each Metal5 strap
-# A strap lies on its rail, so an unlimited via array runs its whole length and
-# leaves a wall on Metal2 to Metal4 that no vertical track can cross.
-add_pdn_connect -grid block -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid block -layers {Metal1 TopMetal1}
 add_pdn_connect -grid block -layers {Metal5 TopMetal1}
 

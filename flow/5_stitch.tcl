@@ -102,12 +102,38 @@ puts "stitch: [llength $flops] scan flops, by clock: $domains"
 set flops [lsort -integer -command {apply {{a b} {
     expr {[dict get $a x] - [dict get $b x]}
 }}} $flops]
-set chains {}
 set total [llength $flops]
+set bounds {}
+for {set chain 0} {$chain <= $scan_chain_count} {incr chain} {
+    lappend bounds [expr {$chain * $total / $scan_chain_count}]
+}
+
+# Put every flop of the first clock on one chain
+# Only that chain then changes clock, and needs the one lockup latch.
+set first_domain [lindex $scan_domain_order 0]
+set first_flops {}
+set other_flops {}
+foreach flop $flops {
+    if {[dict get $flop domain] eq $first_domain} {
+        lappend first_flops $flop
+    } else {
+        lappend other_flops $flop
+    }
+}
+puts "stitch: [llength $first_flops] $first_domain flops go on chain $scan_shared_chain"
+
+set chains {}
+set next 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set first [expr {$chain * $total / $scan_chain_count}]
-    set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
-    set column [lrange $flops $first $last]
+    set count [expr {[lindex $bounds [expr {$chain + 1}]] - [lindex $bounds $chain]}]
+    if {$chain == $scan_shared_chain} {
+        set count [expr {$count - [llength $first_flops]}]
+    }
+    set column [lrange $other_flops $next [expr {$next + $count - 1}]]
+    incr next $count
+    if {$chain == $scan_shared_chain} {
+        set column [concat $first_flops $column]
+    }
 
     # Take the hclk flops first, so that a chain changes clock once at most
     set ordered {}

@@ -6,10 +6,22 @@ load_stage 5_stitch
 read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Plan the fanout of the static nets
+# The trees are kept from repair, which would otherwise buffer the reset trees
+# against crosstalk and trade buffers for inverter pairs, one cell more each, on
+# nets that hold still in function. They are sized on their own instead.
+source [file join [file dirname [info script]] fanout_trees.tcl]
+set tree_insts [plan_static_trees]
+foreach inst $tree_insts {
+    $inst setDoNotTouch 1
+    [[$inst findITerm X] getNet] setDoNotTouch 1
+}
+
 # Repair slew, load and fanout, scan nets included
 estimate_parasitics -placement
 run_hook 6_place_pre
 repair_design
+puts "place: [size_fanout_trees $tree_insts $tree_slew_margin] tree buffers sized up"
 
 # Split a list of tied pins until each group fits the fanout and span limits
 # Each split cuts the longer side of the bounding box near the median pin, at

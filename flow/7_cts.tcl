@@ -232,6 +232,7 @@ run_hook 7_cts_tree
 foreach nets [list $gate_nets $tap_nets] {
     clock_tree_synthesis -clk_nets $nets \
         -buf_list $clock_buffers \
+        -sink_clustering_buffer $leaf_buffer \
         -sink_clustering_size $leaf_fanout \
         -apply_ndr none \
         {*}$tree_options

@@ -28,16 +28,22 @@ global_route -critical_nets_percentage 10 \
 puts [format "grt: first route took %d s" [expr {[clock seconds] - $grt_start}]]
 
 # Repair timing on the global routes
-# Setup is repaired at the slow corner and hold at the fast one.
+# Setup is repaired at the slow corner and hold at the fast one. The static
+# nets' trees are held from repair and sized on their own.
 estimate_parasitics -global_routing
 global_route -start_incremental
+source [file join [file dirname [info script]] fanout_trees.tcl]
+puts "grt: [size_fanout_trees [fanout_tree_insts] $tree_slew_margin] tree buffers sized up"
 # Free the test ports while slew is repaired, because case analysis makes their
 # nets constant to the repair while sign-off holds their pins to the slew limit
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+# A hook may add options that only the router's repair takes.
+set hold_options {}
+run_hook 8_grt_hold
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental
 

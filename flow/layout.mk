@@ -14,7 +14,7 @@ EARLY_INPUT := $(LAYOUT_DIR)/6_place.def
 
 # One stage: its script reads the previous checkpoint and writes its own
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl $(wildcard $(FLOW_HOOKS)/$(1)*.tcl)
+$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl $(3) $(wildcard $(FLOW_HOOKS)/$(1)*.tcl)
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
@@ -29,9 +29,9 @@ $(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_gplace,$(LAYOUT_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,5_stitch,$(LAYOUT_DIR)/4_gplace.odb))
-$(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_stitch.odb))
+$(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_stitch.odb,flow/fanout_trees.tcl))
 $(eval $(call layout_stage,7_cts,$(LAYOUT_DIR)/6_place.odb))
-$(eval $(call layout_stage,8_grt,$(LAYOUT_DIR)/7_cts.odb))
+$(eval $(call layout_stage,8_grt,$(LAYOUT_DIR)/7_cts.odb,flow/fanout_trees.tcl))
 $(eval $(call layout_stage,9_route,$(LAYOUT_DIR)/8_grt.odb))
 $(eval $(call layout_stage,10_finish,$(LAYOUT_DIR)/9_route.odb scripts/gds_merge.py))
 $(eval $(call layout_stage,11_eco,$(LAYOUT_DIR)/10_finish.odb))

@@ -74,6 +74,8 @@ set scan_enable_port scan_en
 set scan_chain_count 6
 set scan_balance 0.05
 set scan_domain_order {hclk clk}
+# Chain that takes every hclk flop, the column over the gateway where they sit
+set scan_shared_chain 3
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_buffer_master sg13g2_buf_1
@@ -83,7 +85,11 @@ set sync_first_stage {(u_sync_\w+|u_rst_sync)[./]stage_q(_reg)?\\?\[0\\?\]}
 set rail_width 0.44
 set m5_strap_width 2.0
 set m5_strap_pitch 98.28
-set m5_strap_offset 21.68
+# Put each Metal5 strap midway between two rails. At 21.68 um every strap
+# overlapped one rail of its own net, the grid joined the two by a single short
+# via array at the core centre, and that rail lost its stacks to TopMetal1, so
+# its east end dropped 2.5% to 3.6%.
+set m5_strap_offset 20.79
 set tm1_strap_width 2.2
 set tm1_strap_pitch 60.0
 set tm1_strap_offset 15.0
@@ -94,11 +100,19 @@ set sram_strap_offset 6.0
 
 # Placement
 set place_density 0.62
+set fanout_limit 8
+# Nets into these pins hold still in function and get planned fanout trees, each
+# buffer sized by the span of its group: the smallest buffer whose reach, in um,
+# covers it.
+set static_pins {SCE RESET_B}
+set static_share 0.9
+set tree_buffers {120 sg13g2_buf_1 300 sg13g2_buf_2 700 sg13g2_buf_4 1e9 sg13g2_buf_8}
+set tree_slew_margin 20
 # A tie net holds at most the fanout limit, within a span (half the perimeter
 # of its pins' bounding box) short enough that its slew stays far under 0.6 ns
 set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
-set tie_fanout 8
-set tie_span 100.0
+set tie_fanout $fanout_limit
+set tie_span 200.0
 set setup_margin 0.05
 
 # Clock tree
@@ -108,7 +122,12 @@ set tap_buffer sg13g2_buf_8
 set trunk_columns 8
 set taps_per_rib 2
 set trunk_repeater_distance 350.0
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Drive each cluster of register clock pins from a buf_4 and keep buf_16 out of
+# the leaf trees below the taps. Left to choose, the tree builder drove the
+# clusters from buf_8 and buf_16 cells, which cost 1.8 mW more at typical on the
+# workload. The trees behind clock gates still come out in buf_16.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_buffer sg13g2_buf_4
 set leaf_fanout 8
 set clock_slew_aim 0.2
 set clock_skew_aim 0.3

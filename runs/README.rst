@@ -143,3 +143,12 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 47,400 placed, 863,183 um2
+   * - `R15 <r15-layout-additions.rst>`_
+     - working tree
+     - full flow, sign-off of slack, electrical, clocks, power and IR drop
+     - +0.203 (worst, sign-off)
+     - 0.000
+     - +0.018 (fast)
+     - 0
+     - not run
+     - 46,223 placed

@@ -17,6 +17,7 @@ set keywords {module input output inout wire reg assign endmodule supply0 supply
 proc layout_group {name} {
     foreach {pattern group} {
         {^(rebuffer|fanout|load_slew|split|wire)[0-9]} "repair buffers"
+        {^fanout_tree_} "static net trees"
         {^hold[0-9]} "hold cells"
         {^(clk|hclk)_?} "clock tree"
         {^(input|output)[0-9]|^scan_(in|out)_buffer} "port buffers"

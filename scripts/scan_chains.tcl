@@ -112,6 +112,8 @@ proc read_stitch_log {path} {
         } elseif {[regexp {^stitch: (\d+) scan flops, by clock: (.*)$} $line -> total clocks]} {
             dict set stitch total $total
             dict set stitch clocks $clocks
+        } elseif {[regexp {^stitch: (\d+) (\w+) flops go on chain (\d+)$} $line -> count clock chain]} {
+            dict set stitch shared [list $chain $clock $count]
         } elseif {[regexp {^stitch: (\d+) chains of \d+ to \d+ flops, (\d+) lockup latches$} $line -> count latches]} {
             dict set stitch chains $count
             dict set stitch latches $latches
@@ -165,6 +167,7 @@ proc check_list {list_path log_path netlist} {
 
     set total 0
     set by_clock {}
+    set by_chain_clock {}
     set latch_count 0
     foreach chain $order {
         set record [dict get $chains $chain]
@@ -189,6 +192,7 @@ proc check_list {list_path log_path netlist} {
                 break
             }
             dict incr by_clock [lindex $flop 1]
+            dict incr by_chain_clock "$chain [lindex $flop 1]"
         }
         incr total [llength $flops]
 
@@ -276,6 +280,15 @@ proc check_list {list_path log_path netlist} {
         set listed [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : 0}]
         if {$listed != $count} {
             fail "$listed $clock flops in the list, the stitch log gives $count"
+        }
+    }
+    if {[dict exists $stitch shared]} {
+        lassign [dict get $stitch shared] shared clock count
+        dict for {key listed} $by_chain_clock {
+            lassign $key chain flop_clock
+            if {$flop_clock eq $clock && ($chain != $shared || $listed != $count)} {
+                fail "chain $chain has $listed $clock flops, the stitch log puts all $count on chain $shared"
+            }
         }
     }
     if {$latch_count != [dict get $stitch latches]} {
