@@ -48,6 +48,9 @@ include tools/tools.mk
 include tools/xcheck.mk
 include tools/taps_unit.mk
 include tools/lane.mk
+include tools/equiv_seq.mk
+include tools/gram_unit.mk
+include tools/test_mode.mk
 
 # Keep the released units for the unit tests and proofs
 # The copies in tests/cases/released are committed, so a clone without history runs
@@ -139,7 +142,7 @@ ci:
 	$(MAKE) floorplan-check
 
 # Run the unit tests of the redesigned units against the released ones
-unit-tests: taps-unit taps-unit-selftest lane-unit
+unit-tests: taps-unit taps-unit-selftest lane-unit equiv-seq gram-unit test-mode
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.

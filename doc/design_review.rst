@@ -172,3 +172,16 @@ pytest name.
        pre-sum wrapped at 16 bits (``lane_presum_wrap.sed``); every bench run against
        the model; ``make xcheck``. The proof against the released lane (``make
        lane-equiv``) ends undecided.
+   * - DR-19
+     - The projection unit stores twelve ``G`` values (456 flops), of which six are formed
+       again from the line in every slot, and the sequencer holds eleven register groups
+       by multiplexers that load once or twice a slot. The two units came to 4,652 and
+       2,382 synthesized cells against 2,800 planned (size section of the specification).
+     - low
+     - The projection unit forms 22 ``G`` values a slot and keeps only the six that lie
+       before the line, with its job and sum registers behind clock gates, so advances
+       must be at least 24 cycles apart. The sequencer's load-enable groups sit behind
+       clock gates whose test enable is ``scan_en``.
+     - ``make equiv-seq`` (proof against the released sequencer); ``make gram-unit``
+       (``A`` against the released unit in every cycle, slots of 24 to 70 cycles); the
+       test mode bench in sign-off and ``make test-mode``; every bench run

@@ -284,8 +284,12 @@ For two samples ``t1`` and ``t2`` of the window:
 ``A(n) = U(n)^T conj(csgn(U(n)))`` with the term signs of section 3.2, and its diagonal
 has a non-negative real part. Each slot needs seven new ``G`` values, ``G(n, n-j)`` for
 ``j = 0..3`` and ``G(n-i, n)`` for ``i = 1..3``. The new row and column of ``A`` are sums of
-four stored ``G`` values, and ``A_ij(n) = A_(i-1)(j-1)(n-1)`` for the rest. ``A(n)`` for
-``n < 6`` holds values from before the window and is never used.
+four ``G`` values each, and ``A_ij(n) = A_(i-1)(j-1)(n-1)`` for the rest. Of the 28 ``G``
+values in the new row and column, 22 have both samples in ``n`` to ``n-4`` and are formed
+again in every slot. The other six, ``G(n-3, n-5)``, ``G(n-2, n-5)``, ``G(n-3, n-6)`` and
+their mirror images ``G(n-5, n-3)``, ``G(n-5, n-2)`` and ``G(n-6, n-3)``, were formed in
+one of the two slots before and are kept. ``A(n)`` for ``n < 6`` holds values from before
+the window and is never used.
 
 4.4 Solver
 ~~~~~~~~~~
@@ -399,6 +403,12 @@ two lanes) and joins rows 0 and 4 of the residual in iteration 5. The solver vis
 six residuals of ``e1..e3`` first for that reason. The regressor and ``A`` of sample
 ``n+1`` are complete before slot ``n`` ends, because the basis generator and the
 projection unit need nothing from the adaptation loop.
+
+The projection unit forms the 22 ``G`` values of section 4.3 one a cycle after each
+``advance`` and has the staged row and column complete 24 cycles after it, so two
+advances must be at least 24 cycles apart. The slot is at least that long at every lane
+count (``T = 24`` at ``LANES = 3``). An assertion in the unit fails on an advance that
+comes while its jobs are still running.
 
 A window takes 1,024 slots, the update-only pass of ``24/LANES`` cycles and the pipeline
 fill, so the window time is ``1024 T`` plus a fixed overhead. The specification allows

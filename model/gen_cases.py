@@ -87,8 +87,17 @@ def smallsig():
     return pairs, 2, 0x40, 0
 
 
+def uncorrelated():
+    # Keep the error power high against a weak feedback, so that the first amplitude stays
+    # small and the solver's decisions turn on the low bits of A
+    z = signals.quantize(signals.gaussian(dm.WINDOW, 0.05, seed=155))
+    d = signals.quantize(signals.gaussian(dm.WINDOW, 0.1, seed=5155))
+    pairs = [(dm.join_word(fwd), dm.join_word(fb)) for fwd, fb in zip(d, z)]
+    return pairs, 3, 0x400, 0
+
+
 CASE_MAKERS = {"workload": workload, "unrelated": unrelated, "fullscale": fullscale,
-               "halving": halving, "smallsig": smallsig}
+               "halving": halving, "smallsig": smallsig, "uncorrelated": uncorrelated}
 
 
 # Hex files

@@ -85,6 +85,7 @@ module dpd_estimator #(
     ) u_seq (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .win_ready       (win_ready),
         .win_index       (win_index),
         .win_take        (win_take),

@@ -12,72 +12,91 @@ module dpd_gram (
 );
 
     // Streams 0 to 3 give A_0j for j = 0..3 and streams 4 to 6 give A_i0 for i = 1..3.
-    // All four G values of streams 0, 1 and 4 lie within the five line positions, so
-    // they are formed anew in every pass and need no history. Streams 2, 3, 5 and 6
-    // form only their newest G and keep the three older ones.
+    // Every G of streams 0, 1 and 4 lies within the five line positions. Streams 2 and 5
+    // each need one G from before the line and streams 3 and 6 two, and each of these
+    // six was formed by a job of an earlier pass, so a pass keeps exactly those six.
     localparam int STREAMS = 7;
-    localparam int JOBS = 16;
-    localparam int HISTORY_STREAMS = 4;
+    localparam int JOBS = 22;
 
-    // Look up the line positions of t1 and t2, one-hot, for each job
-    function automatic logic [9:0] job_select(input logic [3:0] job);
-        logic [2:0] first;
-        logic [2:0] second;
-        if (job < 4'd4) begin
-            first = 3'(job);
-            second = 3'(job);
-        end else if (job < 4'd8) begin
-            first = 3'(job - 4'd4);
-            second = 3'(job - 4'd3);
-        end else if (job < 4'd10) begin
-            first = 3'd0;
-            second = 3'(job - 4'd6);
-        end else if (job < 4'd14) begin
-            first = 3'(job - 4'd9);
-            second = 3'(job - 4'd10);
-        end else begin
-            first = 3'(job - 4'd12);
-            second = 3'd0;
-        end
-        job_select = {5'b00001 << second, 5'b00001 << first};
+    // Look up the line positions of t1 and t2 for each job
+    // The first job of streams 2, 3, 5 and 6 is the one whose G the next pass keeps.
+    function automatic logic [5:0] job_positions(input logic [4:0] job);
+        case (job)
+            5'd0:    job_positions = {3'd0, 3'd0};
+            5'd1:    job_positions = {3'd1, 3'd1};
+            5'd2:    job_positions = {3'd2, 3'd2};
+            5'd3:    job_positions = {3'd3, 3'd3};
+            5'd4:    job_positions = {3'd0, 3'd1};
+            5'd5:    job_positions = {3'd1, 3'd2};
+            5'd6:    job_positions = {3'd2, 3'd3};
+            5'd7:    job_positions = {3'd3, 3'd4};
+            5'd8:    job_positions = {3'd2, 3'd4};
+            5'd9:    job_positions = {3'd1, 3'd3};
+            5'd10:   job_positions = {3'd0, 3'd2};
+            5'd11:   job_positions = {3'd1, 3'd4};
+            5'd12:   job_positions = {3'd0, 3'd3};
+            5'd13:   job_positions = {3'd1, 3'd0};
+            5'd14:   job_positions = {3'd2, 3'd1};
+            5'd15:   job_positions = {3'd3, 3'd2};
+            5'd16:   job_positions = {3'd4, 3'd3};
+            5'd17:   job_positions = {3'd4, 3'd2};
+            5'd18:   job_positions = {3'd3, 3'd1};
+            5'd19:   job_positions = {3'd2, 3'd0};
+            5'd20:   job_positions = {3'd4, 3'd1};
+            default: job_positions = {3'd3, 3'd0};
+        endcase
+    endfunction
+
+    function automatic logic [9:0] job_select(input logic [4:0] job);
+        logic [5:0] positions;
+        positions = job_positions(job);
+        job_select = {5'b00001 << positions[2:0], 5'b00001 << positions[5:3]};
     endfunction
 
     // Mark the first job of each stream
-    function automatic logic job_starts_stream(input logic [3:0] job);
-        job_starts_stream = job == 4'd0 || job == 4'd4 || job == 4'd8 || job == 4'd9
-                            || job == 4'd10 || job == 4'd14 || job == 4'd15;
+    function automatic logic job_starts_stream(input logic [4:0] job);
+        job_starts_stream = job == 5'd0 || job == 5'd4 || job == 5'd8 || job == 5'd11
+                            || job == 5'd13 || job == 5'd17 || job == 5'd20;
     endfunction
 
-    // Mark the jobs of the streams with a history
-    function automatic logic job_uses_history(input logic [3:0] job);
-        job_uses_history = job == 4'd8 || job == 4'd9 || job == 4'd14 || job == 4'd15;
+    // Name the kept group of streams 2, 3, 5 and 6, one-hot
+    function automatic logic [3:0] job_keeps(input logic [4:0] job);
+        job_keeps = {job == 5'd20, job == 5'd17, job == 5'd11, job == 5'd8};
     endfunction
 
-    // Run the sixteen jobs of a pass after each advance
+    // Run the jobs of a pass after each advance
+    logic       job_clk;
     logic       job_active_q;
-    logic [3:0] job_q;
-    logic [3:0] job_next;
+    logic [4:0] job_q;
+    logic [4:0] job_next;
     logic [4:0] first_select_q;
     logic [4:0] second_select_q;
     logic       job_first_q;
-    logic       job_history_q;
+    logic [3:0] job_keep_q;
 
-    assign job_next = advance ? 4'd0 : job_q + 4'd1;
+    assign job_next = advance ? 5'd0 : job_q + 5'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    dpd_clkgate u_gate_job (
+        .clk         (clk),
+        .enable      (advance || job_active_q),
+        .test_enable (scan_en),
+        .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk or negedge rst_n) begin
         if (!rst_n) begin
             job_active_q <= 1'b0;
-            job_q <= 4'd0;
+            job_q <= 5'd0;
             first_select_q <= 5'd0;
             second_select_q <= 5'd0;
             job_first_q <= 1'b0;
-            job_history_q <= 1'b0;
-        end else if (advance || job_active_q) begin
-            job_active_q <= advance || job_q != 4'(JOBS - 1);
+            job_keep_q <= 4'd0;
+        end else begin
+            job_active_q <= advance || job_q != 5'(JOBS - 1);
             job_q <= job_next;
             {second_select_q, first_select_q} <= job_select(job_next);
             job_first_q <= job_starts_stream(job_next);
-            job_history_q <= job_uses_history(job_next);
+            job_keep_q <= job_keeps(job_next);
         end
     end
 
@@ -121,12 +140,20 @@ module dpd_gram (
     end
 
     // Register S with the signs a and b of t2
+    logic               sum_clk;
     logic signed [17:0] s_re_q;
     logic signed [17:0] s_im_q;
     logic               negate_re_q;
     logic               negate_im_q;
 
-    always_ff @(posedge clk) begin
+    dpd_clkgate u_gate_sum (
+        .clk         (clk),
+        .enable      (job_active_q),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
         s_re_q <= sum_re;
         s_im_q <= sum_im;
         negate_re_q <= signs[5];
@@ -134,19 +161,19 @@ module dpd_gram (
     end
 
     // Follow each job into the accumulate cycle
-    logic g_active_q;
-    logic g_shift_q;
-    logic g_history_q;
+    logic       g_active_q;
+    logic       g_shift_q;
+    logic [3:0] g_keep_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             g_active_q <= 1'b0;
             g_shift_q <= 1'b0;
-            g_history_q <= 1'b0;
+            g_keep_q <= 4'd0;
         end else begin
             g_active_q <= job_active_q;
-            g_shift_q <= job_active_q && job_first_q;
-            g_history_q <= job_active_q && job_history_q;
+            g_shift_q <= job_first_q;
+            g_keep_q <= job_keep_q;
         end
     end
 
@@ -165,57 +192,90 @@ module dpd_gram (
     assign g_re = a_s_re + b_s_im;
     assign g_im = a_s_im - b_s_re;
 
-    // Add G to the history sum or to the open entry
-    // Each history entry holds the stream's G of the last three slots, newest first.
-    // The entries rotate once per history job, so entry 0 always belongs to the
-    // current stream.
-    logic signed [18:0] history_re_q [HISTORY_STREAMS][3];
-    logic signed [18:0] history_im_q [HISTORY_STREAMS][3];
+    // Keep the G values that later passes read
+    // Groups 0 to 3 belong to streams 2, 3, 5 and 6. Each keeps the G of its first job,
+    // and groups 1 and 3 also keep the one before, which their streams read one pass later.
+    // Each group's registers sit in their own block, since an array written on four
+    // gated clocks reads as a memory to the formal tools.
+    logic [3:0]         keep_clk;
+    logic [3:0][18:0]   newer_re;
+    logic [3:0][18:0]   newer_im;
+    logic [1:0][18:0]   older_re;
+    logic [1:0][18:0]   older_im;
+
+    for (genvar group = 0; group < 4; group++) begin : g_keep
+        logic signed [18:0] newer_re_q;
+        logic signed [18:0] newer_im_q;
+
+        dpd_clkgate u_gate_keep (
+            .clk         (clk),
+            .enable      (g_keep_q[group]),
+            .test_enable (scan_en),
+            .gated_clk   (keep_clk[group])
+        );
+
+        always_ff @(posedge keep_clk[group]) begin
+            newer_re_q <= g_re;
+            newer_im_q <= g_im;
+        end
+
+        assign newer_re[group] = newer_re_q;
+        assign newer_im[group] = newer_im_q;
+
+        if (group % 2 == 1) begin : g_older
+            logic signed [18:0] older_re_q;
+            logic signed [18:0] older_im_q;
+
+            always_ff @(posedge keep_clk[group]) begin
+                older_re_q <= newer_re_q;
+                older_im_q <= newer_im_q;
+            end
+
+            assign older_re[group/2] = older_re_q;
+            assign older_im[group/2] = older_im_q;
+        end
+    end
+
+    // Add G to the kept values or to the open entry
     logic signed [20:0] closed_re_q [STREAMS-1];
     logic signed [20:0] closed_im_q [STREAMS-1];
     logic signed [20:0] open_re_q;
     logic signed [20:0] open_im_q;
+    logic signed [18:0] kept_re;
+    logic signed [18:0] kept_im;
+    logic signed [18:0] kept_older_re;
+    logic signed [18:0] kept_older_im;
     logic signed [20:0] carry_re;
     logic signed [20:0] carry_im;
     logic signed [20:0] entry_re;
     logic signed [20:0] entry_im;
 
     always_comb begin
-        if (g_history_q) begin
-            carry_re = 21'(history_re_q[0][0]) + 21'(history_re_q[0][1]) + 21'(history_re_q[0][2]);
-            carry_im = 21'(history_im_q[0][0]) + 21'(history_im_q[0][1]) + 21'(history_im_q[0][2]);
-        end else if (g_shift_q) begin
-            carry_re = 21'sd0;
-            carry_im = 21'sd0;
+        kept_re = '0;
+        kept_im = '0;
+        for (int group = 0; group < 4; group++) begin
+            if (g_keep_q[group]) begin
+                kept_re = kept_re | newer_re[group];
+                kept_im = kept_im | newer_im[group];
+            end
+        end
+        kept_older_re = '0;
+        kept_older_im = '0;
+        for (int pair = 0; pair < 2; pair++) begin
+            if (g_keep_q[2*pair+1]) begin
+                kept_older_re = kept_older_re | older_re[pair];
+                kept_older_im = kept_older_im | older_im[pair];
+            end
+        end
+        if (g_shift_q) begin
+            carry_re = 21'(kept_re);
+            carry_im = 21'(kept_im);
         end else begin
             carry_re = open_re_q;
             carry_im = open_im_q;
         end
-        entry_re = carry_re + 21'(g_re);
-        entry_im = carry_im + 21'(g_im);
-    end
-
-    // Rotate the history on history jobs
-    logic history_clk;
-
-    dpd_clkgate u_gate_history (
-        .clk         (clk),
-        .enable      (g_history_q),
-        .test_enable (scan_en),
-        .gated_clk   (history_clk)
-    );
-
-    always_ff @(posedge history_clk) begin
-        for (int r = 0; r < HISTORY_STREAMS - 1; r++) begin
-            history_re_q[r] <= history_re_q[r+1];
-            history_im_q[r] <= history_im_q[r+1];
-        end
-        history_re_q[HISTORY_STREAMS-1][0] <= g_re;
-        history_im_q[HISTORY_STREAMS-1][0] <= g_im;
-        history_re_q[HISTORY_STREAMS-1][1] <= history_re_q[0][0];
-        history_im_q[HISTORY_STREAMS-1][1] <= history_im_q[0][0];
-        history_re_q[HISTORY_STREAMS-1][2] <= history_re_q[0][1];
-        history_im_q[HISTORY_STREAMS-1][2] <= history_im_q[0][1];
+        entry_re = carry_re + 21'(kept_older_re) + 21'(g_re);
+        entry_im = carry_im + 21'(kept_older_im) + 21'(g_im);
     end
 
     // Open a new entry at the start of each stream, shifting the closed ones down

@@ -5,6 +5,7 @@ module dpd_seq #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
 
     input  logic                    win_ready,
     input  logic                    win_index,
@@ -180,27 +181,14 @@ module dpd_seq #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= ST_IDLE;
-            slot <= '0;
             cycle <= '0;
             win_take <= 1'b0;
             win_release <= 1'b0;
             clear <= 1'b0;
-            rd_win <= 1'b0;
-            mu_shift <= '0;
-            floor_level <= '0;
-            windows_count <= '0;
         end else begin
             win_take <= take;
             clear <= take;
             win_release <= boundary && (next_slot == PASS);
-            if (take) begin
-                rd_win <= win_index;
-                mu_shift <= cfg_mu_shift;
-                floor_level <= cfg_floor;
-            end
-            if (stream_done) begin
-                windows_count <= windows_count + 32'd1;
-            end
             case (state)
                 ST_IDLE: begin
                     if (take) begin
@@ -210,13 +198,11 @@ module dpd_seq #(
                 ST_FILL: begin
                     if (boundary) begin
                         state <= ST_SLOT;
-                        slot <= '0;
                         cycle <= '0;
                     end
                 end
                 ST_SLOT: begin
                     if (boundary) begin
-                        slot <= next_slot;
                         cycle <= '0;
                     end else if (stream_start) begin
                         state <= ST_STREAM;
@@ -233,30 +219,89 @@ module dpd_seq #(
         end
     end
 
+    // Step the slot on each boundary, to 0 after the fill
+    logic slot_clk;
+
+    dpd_clkgate u_gate_slot (
+        .clk         (clk),
+        .enable      (boundary),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot <= '0;
+        end else begin
+            slot <= next_slot;
+        end
+    end
+
+    // Take the window settings with the window
+    logic settings_clk;
+
+    dpd_clkgate u_gate_settings (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_win <= 1'b0;
+            mu_shift <= '0;
+            floor_level <= '0;
+        end else begin
+            rd_win <= win_index;
+            mu_shift <= cfg_mu_shift;
+            floor_level <= cfg_floor;
+        end
+    end
+
+    // Count the streamed windows
+    logic count_clk;
+
+    dpd_clkgate u_gate_count (
+        .clk         (clk),
+        .enable      (stream_done),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            windows_count <= '0;
+        end else begin
+            windows_count <= windows_count + 32'd1;
+        end
+    end
+
     // Feedback samples into the basis: one read ahead, zero padding after t = 1023
     logic [10:0] fb_next;
     logic        fb_wait;
     logic [3:0]  fb_pipe;
     logic        zbuf_valid;
     logic        fetching;
+    logic        fb_request;
+    logic        z_pad;
 
     assign fetching = (state == ST_FILL) || (state == ST_SLOT);
     assign z_valid = zbuf_valid && fetching;
+    assign fb_request = !take && !fb_pipe[3] && fetching && !zbuf_valid && !fb_wait && !fb_next[10];
+    assign z_pad = !fb_pipe[3] && fetching && !zbuf_valid && !fb_wait && fb_next[10];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fb_next <= '0;
             fb_wait <= 1'b0;
             fb_pipe <= '0;
             fb_rd_en <= 1'b0;
-            fb_rd_addr <= '0;
             zbuf_valid <= 1'b0;
             pushed <= 1'b0;
         end else begin
             fb_pipe <= {fb_pipe[2:0], fb_rd_en};
             fb_rd_en <= 1'b0;
             if (take) begin
-                fb_next <= '0;
                 fb_wait <= 1'b0;
                 zbuf_valid <= 1'b0;
                 pushed <= 1'b0;
@@ -273,8 +318,6 @@ module dpd_seq #(
                         zbuf_valid <= 1'b1;
                     end else begin
                         fb_rd_en <= 1'b1;
-                        fb_rd_addr <= fb_next[9:0];
-                        fb_next <= fb_next + 11'd1;
                         fb_wait <= 1'b1;
                     end
                 end
@@ -282,12 +325,50 @@ module dpd_seq #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fb_pipe[3]) begin
-            z_data <= fb_rd_data;
-        end else if (fetching && !zbuf_valid && !fb_wait && fb_next[10]) begin
-            z_data <= '0;
+    // Step the read pointer, hold the read address and the sample between loads
+    logic fb_next_clk;
+    logic fb_addr_clk;
+    logic z_clk;
+
+    dpd_clkgate u_gate_fb_next (
+        .clk         (clk),
+        .enable      (take || fb_request),
+        .test_enable (scan_en),
+        .gated_clk   (fb_next_clk)
+    );
+
+    always_ff @(posedge fb_next_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fb_next <= '0;
+        end else begin
+            fb_next <= take ? 11'd0 : fb_next + 11'd1;
         end
+    end
+
+    dpd_clkgate u_gate_fb_addr (
+        .clk         (clk),
+        .enable      (fb_request),
+        .test_enable (scan_en),
+        .gated_clk   (fb_addr_clk)
+    );
+
+    always_ff @(posedge fb_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fb_rd_addr <= '0;
+        end else begin
+            fb_rd_addr <= fb_next[9:0];
+        end
+    end
+
+    dpd_clkgate u_gate_z (
+        .clk         (clk),
+        .enable      (fb_pipe[3] || z_pad),
+        .test_enable (scan_en),
+        .gated_clk   (z_clk)
+    );
+
+    always_ff @(posedge z_clk) begin
+        z_data <= fb_pipe[3] ? fb_rd_data : '0;
     end
 
     // Forward sample d(n) of the update slot
@@ -295,25 +376,44 @@ module dpd_seq #(
     logic signed [15:0] d_re;
     logic signed [15:0] d_im;
 
+    logic               fwd_addr_clk;
+    logic               d_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fwd_rd_en <= 1'b0;
-            fwd_rd_addr <= '0;
             fwd_pipe <= '0;
         end else begin
             fwd_rd_en <= slot_begin;
             fwd_pipe <= {fwd_pipe[2:0], fwd_rd_en};
-            if (slot_begin) begin
-                fwd_rd_addr <= 10'(slot - 11'd1);
-            end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fwd_pipe[3]) begin
-            d_re <= fwd_rd_data[15:0];
-            d_im <= fwd_rd_data[31:16];
+    dpd_clkgate u_gate_fwd_addr (
+        .clk         (clk),
+        .enable      (slot_begin),
+        .test_enable (scan_en),
+        .gated_clk   (fwd_addr_clk)
+    );
+
+    always_ff @(posedge fwd_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fwd_rd_addr <= '0;
+        end else begin
+            fwd_rd_addr <= 10'(slot - 11'd1);
         end
+    end
+
+    dpd_clkgate u_gate_d (
+        .clk         (clk),
+        .enable      (fwd_pipe[3]),
+        .test_enable (scan_en),
+        .gated_clk   (d_clk)
+    );
+
+    always_ff @(posedge d_clk) begin
+        d_re <= fwd_rd_data[15:0];
+        d_im <= fwd_rd_data[31:16];
     end
 
     // Error e0 = 16 d - round(y / 256), as floor((4096 d + 127 - y) / 256)
@@ -353,11 +453,18 @@ module dpd_seq #(
         end
     endfunction
 
-    always_ff @(posedge clk) begin
-        if (is_update && (cycle == 6'(READS + 4))) begin
-            e0_re <= sat24(33'(diff_re >>> 8));
-            e0_im <= sat24(33'(diff_im >>> 8));
-        end
+    logic e0_clk;
+
+    dpd_clkgate u_gate_e0 (
+        .clk         (clk),
+        .enable      (is_update && (cycle == 6'(READS + 4))),
+        .test_enable (scan_en),
+        .gated_clk   (e0_clk)
+    );
+
+    always_ff @(posedge e0_clk) begin
+        e0_re <= sat24(33'(diff_re >>> 8));
+        e0_im <= sat24(33'(diff_im >>> 8));
     end
 
     // Error power: q = round(e0 / 16) squared in lane 0, then P += (|q|^2 - P) / 32
@@ -365,17 +472,31 @@ module dpd_seq #(
     assign square_im = sat16(21'(e0_im >>> 4) + 21'(e0_im[3]));
 
     logic signed [32:0] power_step;
+    logic               step_clk;
+    logic               power_clk;
 
-    always_ff @(posedge clk) begin
-        if (is_update && (cycle == 6'(READS + 9))) begin
-            power_step <= $signed({1'b0, acc_im[31:0]}) - $signed({1'b0, err_power});
-        end
+    dpd_clkgate u_gate_step (
+        .clk         (clk),
+        .enable      (is_update && (cycle == 6'(READS + 9))),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+        power_step <= $signed({1'b0, acc_im[31:0]}) - $signed({1'b0, err_power});
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    dpd_clkgate u_gate_power (
+        .clk         (clk),
+        .enable      (is_update && (cycle == 6'(READS + 10))),
+        .test_enable (scan_en),
+        .gated_clk   (power_clk)
+    );
+
+    always_ff @(posedge power_clk or negedge rst_n) begin
         if (!rst_n) begin
             err_power <= '0;
-        end else if (is_update && (cycle == 6'(READS + 10))) begin
+        end else begin
             err_power <= err_power + 32'(power_step >>> 5);
         end
     end

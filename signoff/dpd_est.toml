@@ -53,6 +53,12 @@ lib = { slow = "build/kit/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib", 
 [platform]
 lef = ["build/kit/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# Test mode and scan enable through the clock gates, which the locked bench leaves alone
+[[extra_bench]]
+top = "dpd_est_test_mode_tb"
+files = ["tb/dpd_est_tb_pkg.sv", "tb/ahb_master.sv", "tb/pair_source.sv", "tb/tap_sink.sv", "tb/dpd_est_test_mode_tb.sv"]
+plusargs = ["+test=test_mode", "+test=scan_enable"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
