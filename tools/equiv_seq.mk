@@ -63,7 +63,7 @@ equiv-seq-selftest: $(STAMPS)/kit.done
 
 # Prove the sequencer equal to the released one with scan_en held at 0
 equiv-seq: equiv-seq-selftest
-	@echo "equiv-seq: rtl/dpd_seq.sv against commit $(SEQ_RELEASE), LANES=$(SEQ_EQ_LANES)"
+	@echo "equiv-seq: rtl/dpd_seq.sv against the released sequencer, LANES=$(SEQ_EQ_LANES)"
 	$(call seq_proof_setup,$(SEQ_EQ_DIR),rtl/dpd_seq.sv)
 	cd $(SEQ_EQ_DIR) && $(EQ) --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -E "Verdict" run.log || tail -20 run.log; exit $$status
