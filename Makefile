@@ -51,6 +51,7 @@ include tools/lane.mk
 include tools/equiv_seq.mk
 include tools/gram_unit.mk
 include tools/test_mode.mk
+include tools/dcd.mk
 
 # Keep the released units for the unit tests and proofs
 # The copies in tests/cases/released are committed, so a clone without history runs
@@ -142,7 +143,7 @@ ci:
 	$(MAKE) floorplan-check
 
 # Run the unit tests of the redesigned units against the released ones
-unit-tests: taps-unit taps-unit-selftest lane-unit equiv-seq gram-unit test-mode
+unit-tests: taps-unit taps-unit-selftest lane-unit equiv-seq gram-unit test-mode dcd-unit dcd-equiv
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.

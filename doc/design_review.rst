@@ -185,3 +185,30 @@ pytest name.
      - ``make equiv-seq`` (proof against the released sequencer); ``make gram-unit``
        (``A`` against the released unit in every cycle, slots of 24 to 70 cycles); the
        test mode bench in sign-off and ``make test-mode``; every bench run
+   * - DR-20
+     - The solver clocks all of its 848 flops in every cycle, although it is busy for
+       about 18 of the 40 cycles of a slot at ``LANES = 1`` and most of its registers
+       hold their value between loads. Each held bit costs a hold multiplexer, so the
+       solver synthesized to 9,589 cells against 3,500 planned.
+     - low
+     - The slot set-up registers, the halved threshold, the operands, the error history,
+       the residuals and the solution are clocked through clock gates that are enabled
+       only in the cycles that load them. The operands load in the init cycle and the
+       iterations only. The function and the cycle behaviour at the solver's ports are
+       unchanged.
+     - ``make dcd-equiv`` (see DR-21), whose self-test checks that a copy whose operand
+       gate misses the init cycle is found to differ; every bench run
+   * - DR-21
+     - Every row prepares the next column entry through a 12-position shift to the scale
+       of the step, and a second multiplexer picks one place more for the halved
+       amplitude (DR-12), so the solver holds 25-bit scaled columns and needs two
+       selections a row.
+     - low
+     - The column registers hold the unscaled 22-bit entries of the real form, and one
+       shift after them applies the scale of the step, one place less when the amplitude
+       halves. The first amplitude resets to 11 and both scale registers to 0, so a scale
+       above 11 never reaches that shift. The solver of release 1.0.1 did not reset the
+       first amplitude, which a solve started without a slot set-up after a reset could see.
+     - ``make dcd-equiv``, which proves the solver equal to the one of release 1.0.1 with
+       the same three resets; ``make dcd-unit``, which runs the solver beside the released
+       one on random slots and checks the reset; every bench run

@@ -318,6 +318,11 @@ the solution to the nearest bit and keeps the solver working at every error leve
    a0 = 11                               when P = 0
    a0 = clamp(LR + ((31 - LP) >> 1) - 18, 0, 11)   otherwise
 
+A core reset sets the first amplitude to 11, its value for ``P = 0``, so a solve that
+starts before the first slot set-up after a reset works from the smallest amplitude.
+Because the sequencer sets up every slot before it starts the solver, the results of a
+window do not depend on this value.
+
 Iteration ``i = 0..15`` visits index ``p = ORDER[i mod 8]`` with
 ``ORDER = 1, 2, 3, 5, 6, 7, 0, 4``:
 

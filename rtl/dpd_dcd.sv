@@ -3,6 +3,7 @@
 module dpd_dcd (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               scan_en,
     input  logic [3:0]         mu_shift,
     input  logic [19:0]        floor_level,
     input  logic [31:0]        err_power,
@@ -80,19 +81,41 @@ module dpd_dcd (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (slot_begin) begin
-            delta <= (err_power[31:12] > floor_level) ? err_power[31:12] : floor_level;
-            power_log <= log2_floor(err_power);
-            power_zero <= (err_power == 32'd0);
-        end
+    // Clock each set-up register in its own cycle of the slot
+    logic power_clk;
+    logic diag_clk;
+    logic amp_clk;
+
+    dpd_clkgate u_gate_power (
+        .clk         (clk),
+        .enable      (slot_begin),
+        .test_enable (scan_en),
+        .gated_clk   (power_clk)
+    );
+
+    dpd_clkgate u_gate_diag (
+        .clk         (clk),
+        .enable      (begin_d1),
+        .test_enable (scan_en),
+        .gated_clk   (diag_clk)
+    );
+
+    dpd_clkgate u_gate_amp (
+        .clk         (clk),
+        .enable      (begin_d2),
+        .test_enable (scan_en),
+        .gated_clk   (amp_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
+        delta <= (err_power[31:12] > floor_level) ? err_power[31:12] : floor_level;
+        power_log <= log2_floor(err_power);
+        power_zero <= (err_power == 32'd0);
     end
 
     for (genvar q = 0; q < 4; q++) begin : g_diag
-        always_ff @(posedge clk) begin
-            if (begin_d1) begin
-                diag[q] <= 22'(a_re[(q*5)*21 +: 20]) + 22'(delta);
-            end
+        always_ff @(posedge diag_clk) begin
+            diag[q] <= 22'(a_re[(q*5)*21 +: 20]) + 22'(delta);
         end
     end
 
@@ -103,15 +126,18 @@ module dpd_dcd (
     assign power_half = (5'd31 - power_log) >> 1;
     assign amp_estimate = 7'(log2_floor({10'd0, diag[0]})) + 7'(power_half) - 7'sd18;
 
-    always_ff @(posedge clk) begin
-        if (begin_d2) begin
-            if (power_zero || amp_estimate > 7'sd11) begin
-                amp_first <= 4'd11;
-            end else if (amp_estimate < 7'sd0) begin
-                amp_first <= 4'd0;
-            end else begin
-                amp_first <= amp_estimate[3:0];
-            end
+    // Reset to the amplitude of P = 0
+    // The scale shift after the column registers covers scales up to 11 only, so the
+    // first amplitude and both scale registers are reset into that range.
+    always_ff @(posedge amp_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            amp_first <= 4'd11;
+        end else if (power_zero || amp_estimate > 7'sd11) begin
+            amp_first <= 4'd11;
+        end else if (amp_estimate < 7'sd0) begin
+            amp_first <= 4'd0;
+        end else begin
+            amp_first <= amp_estimate[3:0];
         end
     end
 
@@ -167,8 +193,10 @@ module dpd_dcd (
     end
 
     // Scale of the value prepared in each cycle, pass 2's amplitude from iteration 9 on
-    always_ff @(posedge clk) begin
-        if (solve_start) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prep_scale <= 4'd0;
+        end else if (solve_start) begin
             prep_scale <= scale_half;
         end else if (half_cycle) begin
             prep_scale <= scale_main;
@@ -177,10 +205,9 @@ module dpd_dcd (
         end
     end
 
-    // Prepare the next column with one extra bit below the step, truncated
-    // Each step rounds for itself: the full amplitude from bit 0, the halved one from bit 1.
+    // Select the next column of the real form, unscaled
     logic [2:0]         prep_index;
-    logic signed [24:0] prep_column [8];
+    logic signed [21:0] prep_column [8];
     logic signed [23:0] prep_threshold;
 
     assign prep_index = (half_cycle || init_cycle) ? order_index(3'd0) : order_index(iter[2:0] + 3'd1);
@@ -201,7 +228,7 @@ module dpd_dcd (
             end else begin
                 entry = 22'(signed'(a_im[(SUB*4 + 32'(col_sub))*21 +: 21]));
             end
-            prep_column[row] = 25'((34'(entry) <<< prep_scale) >>> 8);
+            prep_column[row] = entry;
         end
     end
 
@@ -211,19 +238,47 @@ module dpd_dcd (
     // Prepared operands of the current index, and the halved threshold of index 1
     logic [7:0]         select;
     logic [3:0]         step_scale;
-    logic signed [24:0] column [8];
+    logic signed [21:0] column [8];
     logic signed [23:0] threshold;
     logic signed [23:0] threshold_half;
 
-    // Load every cycle, because nothing reads these outside the iterations
-    always_ff @(posedge clk) begin
-        if (half_cycle) begin
-            threshold_half <= prep_threshold;
-        end
+    // Take the halved threshold in the half cycle
+    logic half_clk;
+    logic operand_clk;
+
+    dpd_clkgate u_gate_half (
+        .clk         (clk),
+        .enable      (half_cycle),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+        threshold_half <= prep_threshold;
+    end
+
+    // Load the operands only in the init cycle and the iterations
+    // Nothing reads them outside the iterations, and an iteration follows only the init
+    // cycle or another iteration, so the values that they hold while idle are never used.
+    dpd_clkgate u_gate_operand (
+        .clk         (clk),
+        .enable      (init_cycle || iter_on),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
         column <= prep_column;
         threshold <= prep_threshold;
         select <= 8'(1) << prep_index;
-        step_scale <= prep_scale;
+    end
+
+    always_ff @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_scale <= 4'd0;
+        end else begin
+            step_scale <= prep_scale;
+        end
     end
 
     // Iteration 8 uses the halved amplitude unless pass 1 updated
@@ -253,23 +308,42 @@ module dpd_dcd (
         decay_out = decay(decay_in, mu_shift);
     end
 
-    always_ff @(posedge clk) begin
-        if (win_clear) begin
-            for (int j = 1; j < 4; j++) begin
-                hist_re[j] <= '0;
-                hist_im[j] <= '0;
-            end
-        end else if (iter_on) begin
-            case (iter)
-                4'd0:    hist_re[3] <= decay_out;
-                4'd1:    hist_im[3] <= decay_out;
-                4'd2:    hist_re[2] <= decay_out;
-                4'd3:    hist_im[2] <= decay_out;
-                4'd5:    hist_re[1] <= decay_out;
-                4'd6:    hist_im[1] <= decay_out;
-                default: ;
-            endcase
+    // Clear every entry at a window start, else write one entry a cycle
+    logic signed [23:0] hist_next;
+
+    assign hist_next = win_clear ? '0 : decay_out;
+
+    for (genvar lag = 1; lag < 4; lag++) begin : g_hist
+        localparam logic [3:0] WRITE_RE = (lag == 1) ? 4'd5 : (lag == 2) ? 4'd2 : 4'd0;
+        logic               re_clk;
+        logic               im_clk;
+        logic signed [23:0] re_q;
+        logic signed [23:0] im_q;
+
+        dpd_clkgate u_gate_re (
+            .clk         (clk),
+            .enable      (win_clear || (iter_on && iter == WRITE_RE)),
+            .test_enable (scan_en),
+            .gated_clk   (re_clk)
+        );
+
+        dpd_clkgate u_gate_im (
+            .clk         (clk),
+            .enable      (win_clear || (iter_on && iter == WRITE_RE + 4'd1)),
+            .test_enable (scan_en),
+            .gated_clk   (im_clk)
+        );
+
+        always_ff @(posedge re_clk) begin
+            re_q <= hist_next;
         end
+
+        always_ff @(posedge im_clk) begin
+            im_q <= hist_next;
+        end
+
+        assign hist_re[lag] = re_q;
+        assign hist_im[lag] = im_q;
     end
 
     // Residuals: rows 0 and 4 hold exact corrections until e0 is merged
@@ -293,20 +367,45 @@ module dpd_dcd (
     // A hit with r_p >= 0 subtracts the rounded column, one with r_p < 0 adds it. The
     // adder inverts the operand and its rounding bit to subtract.
     logic               subtract;
+    logic [3:0]         step_shift;
     logic signed [24:0] step_term [8];
     logic               step_carry [8];
 
     assign subtract = !res_pick[23];
 
+    // Scale the held column to the step, one place less for the halved amplitude
+    // Each step rounds for itself at bit 9 of the shifted column.
+    assign step_shift = step_scale + 4'(!use_half);
+
     for (genvar row = 0; row < 8; row++) begin : g_step
+        logic signed [33:0] scaled;
         logic signed [23:0] magnitude;
         logic               round_bit;
 
-        assign magnitude = use_half ? 24'(column[row] >>> 2) : 24'(column[row] >>> 1);
-        assign round_bit = use_half ? column[row][1] : column[row][0];
+        assign scaled = 34'(column[row]) <<< step_shift;
+        assign magnitude = scaled[33:10];
+        assign round_bit = scaled[9];
         assign step_term[row] = 25'(magnitude) ^ {25{subtract}};
         assign step_carry[row] = round_bit ^ subtract;
     end
+
+    // Clock the residuals on init, a hit and the merge
+    logic res_clk;
+    logic wide_clk;
+
+    dpd_clkgate u_gate_res (
+        .clk         (clk),
+        .enable      (init_cycle || hit),
+        .test_enable (scan_en),
+        .gated_clk   (res_clk)
+    );
+
+    dpd_clkgate u_gate_wide (
+        .clk         (clk),
+        .enable      (init_cycle || hit || merge_cycle),
+        .test_enable (scan_en),
+        .gated_clk   (wide_clk)
+    );
 
     for (genvar row = 0; row < 8; row++) begin : g_res
         if (row % 4 != 0) begin : g_narrow
@@ -318,12 +417,8 @@ module dpd_dcd (
             assign res_init = (row < 4) ? hist_re[LAG] : hist_im[LAG];
             assign sum = 25'(res_q) + step_term[row] + 25'(step_carry[row]);
 
-            always_ff @(posedge clk) begin
-                if (init_cycle) begin
-                    res_q <= res_init;
-                end else if (hit) begin
-                    res_q <= sat24(32'(sum));
-                end
+            always_ff @(posedge res_clk) begin
+                res_q <= init_cycle ? res_init : sat24(32'(sum));
             end
 
             assign res_view[row] = res_q;
@@ -342,12 +437,12 @@ module dpd_dcd (
             assign next_step = exact_phase ? sum[26:0] : 27'(sat24(32'(sum)));
 
             // Exact sums before the merge, saturated residuals from iteration 5 on
-            always_ff @(posedge clk) begin
+            always_ff @(posedge wide_clk) begin
                 if (init_cycle) begin
                     res_q <= '0;
                 end else if (hit) begin
                     res_q <= next_step;
-                end else if (merge_cycle) begin
+                end else begin
                     res_q <= 27'(sat24(32'(base)));
                 end
             end
@@ -374,14 +469,27 @@ module dpd_dcd (
     assign x_step = 14'(1) << scale_now;
     assign x_next = x_pick + (x_step ^ {14{!subtract}}) + 14'(!subtract);
 
-    always_ff @(posedge clk) begin
-        for (int row = 0; row < 8; row++) begin
-            if (init_cycle) begin
-                x[row] <= '0;
-            end else if (select[row] && hit) begin
-                x[row] <= x_next;
-            end
+    // Clear every row at init, else write the selected row on a hit
+    logic signed [13:0] x_load;
+
+    assign x_load = init_cycle ? '0 : x_next;
+
+    for (genvar row = 0; row < 8; row++) begin : g_x
+        logic               x_clk;
+        logic signed [13:0] x_q;
+
+        dpd_clkgate u_gate_x (
+            .clk         (clk),
+            .enable      (init_cycle || (select[row] && hit)),
+            .test_enable (scan_en),
+            .gated_clk   (x_clk)
+        );
+
+        always_ff @(posedge x_clk) begin
+            x_q <= x_load;
         end
+
+        assign x[row] = x_q;
     end
 
     for (genvar row = 0; row < 8; row++) begin : g_h

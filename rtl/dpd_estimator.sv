@@ -192,6 +192,7 @@ module dpd_estimator #(
     dpd_dcd u_dcd (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .mu_shift    (mu_shift),
         .floor_level (floor_level),
         .err_power   (err_power),

@@ -1,0 +1,1 @@
+s/\.enable      (init_cycle || iter_on),/.enable      (iter_on),/
