@@ -6,8 +6,10 @@ cases worked through it: the arithmetic of the update, the schedule, the crossin
 resets, the formats at full scale, and the timing budgets at the slow corner. Each row
 below is a case that broke the plan, the fix now in the specification, and the test or
 run that covers it. Findings DR-13 to DR-16 came from a second reading of the plan after
-the first fixes. Bench runs are named by their ``+test`` argument, model tests by their
-pytest name.
+the first fixes. Rows DR-17 to DR-21 record the area and power changes of release 1.1,
+each with its reason, the change and the check that covers it. No separate reading of
+the plan was made for them. Bench runs are named by their ``+test`` argument, model tests by
+their pytest name.
 
 .. list-table::
    :header-rows: 1

@@ -144,7 +144,7 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 47,400 placed, 863,183 um2
    * - `R15 <r15-layout-additions.rst>`_
-     - working tree
+     - 3c9735b, router on 3 threads
      - full flow, sign-off of slack, electrical, clocks, power and IR drop
      - +0.203 (worst, sign-off)
      - 0.000

@@ -182,6 +182,11 @@ repair saved 160 cells at placement and none at the end.
      - 80 ps
      - 82 ps
 
+These attempts ran the detailed router on three threads. The committed flow (commit
+3c9735b) keeps the router at eight threads, as in R14, because the routed result depends
+on the thread count, so its figures differ slightly from the last row. Run R16 gives them
+together with the RTL changes.
+
 The floorplan, clock tree, TopMetal2 and scan flush checks pass (``make layout-checks
 scan-flush``), and the placed netlist is proved equal to the RTL (``make equiv``). The
 early sign-off on the placed design passes. DRC, LVS, the views and the full sign-off were
