@@ -239,6 +239,36 @@ foreach nets [list $gate_nets $tap_nets] {
 }
 report_cts
 
+# Size the leaf buffers below the clock gates down to the leaf buffer
+# The tree builder drives the registers behind a gate from its largest buffer
+# whatever the list says. Four of them on one gate put the weak gate's output past
+# the clock slew limit, and each costs clock power for at most eight registers.
+set leaf_master [$db findMaster $leaf_buffer]
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set buffer [$iterm getInst]
+            set output [$buffer findITerm X]
+            if {[$iterm isOutputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set loads [lmap load [[$output getNet] getITerms] {
+                expr {[$load isOutputSignal] ? [continue] : [$load getInst]}
+            }]
+            if {[llength [lmap load $loads {expr {[$load findITerm X] eq "NULL" ? [continue] : $load}}]]} {
+                lappend pending [$output getNet]
+            } elseif {[llength $loads] <= $leaf_fanout && [$buffer getMaster] ne $leaf_master
+                      && [[$buffer getMaster] getName] eq "sg13g2_buf_16"} {
+                $buffer swapMaster $leaf_master
+                incr resized
+            }
+        }
+    }
+}
+puts "cts: $resized leaf buffers below clock gates sized to $leaf_buffer"
+
 # Move each gate's first buffer beside the gate
 # The clock gate comes in one weak size, so the buffer that it drives is put
 # next to it and drives the wire to the gated registers instead.
