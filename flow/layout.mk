@@ -68,16 +68,20 @@ floorplan-check: $(LAYOUT_DIR)/3_pdn.def $(LAYOUT_DIR)/6_place.def
 	sed -f tests/cases/floorplan_bad_layout.sed $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/check_bad_layout.def
 	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/check_bad_layout.def \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bad_layout.log 2>&1
-	grep -E "FAIL macros/fb_[0-3]|FAIL scan/chain_[0-5]|failed$$" $(CHECK_LOG).bad_layout.log
+	grep -E "FAIL macros/fb_[0-3]|FAIL scan/chain_[0-5]|pending$$" $(CHECK_LOG).bad_layout.log
 	grep -q "FAIL macros/fb_0" $(CHECK_LOG).bad_layout.log
 	grep -q "FAIL scan/chain_" $(CHECK_LOG).bad_layout.log
 	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/6_place.def \
 	    CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bad_settings.log 2>&1
-	grep -E "FAIL settings/|failed$$" $(CHECK_LOG).bad_settings.log
+	grep -E "FAIL settings/|pending$$" $(CHECK_LOG).bad_settings.log
 	grep -q "FAIL settings/signal_layers" $(CHECK_LOG).bad_settings.log
 	grep -q "FAIL settings/halo" $(CHECK_LOG).bad_settings.log
-	@echo "floorplan-check: placed design passes, both wrong inputs fail as expected"
+	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/3_pdn.def CHECK_PENDING=/dev/null \
+	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).unlisted.log 2>&1
+	grep -E "utilization/start|pending$$" $(CHECK_LOG).unlisted.log
+	grep -q "FAIL utilization/start" $(CHECK_LOG).unlisted.log
+	@echo "floorplan-check: placed design passes, the wrong inputs and the unlisted miss fail as expected"
 
 # Picture of the placed design
 layout-picture: $(LAYOUT_DIR)/6_place.def

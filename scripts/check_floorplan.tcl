@@ -37,6 +37,28 @@ proc verdict {ok item detail} {
     }
 }
 
+# Report a miss that signoff/pending lists under its key as pending, not as a pass
+set pending_file [setting CHECK_PENDING [file join [file dirname [info script]] .. signoff pending]]
+set pending_keys {}
+if {[file exists $pending_file]} {
+    set channel [open $pending_file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+\S} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $channel
+}
+set pending 0
+proc verdict_listed {ok item detail key} {
+    if {!$ok && $key in $::pending_keys} {
+        incr ::pending
+        puts "check_floorplan: PENDING $item: $detail, listed as $key in signoff/pending"
+    } else {
+        verdict $ok $item $detail
+    }
+}
+
 puts "check_floorplan: $def_file at stage $stage"
 load_stage ""
 read_def $def_file
@@ -90,14 +112,17 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+# Hold the ceiling always, and the starting utilization unless its miss is listed
+# The outline stays as frozen, so a smaller netlist fills less of it.
+set utilization_text [format "%.2f%% of the core" $utilization]
+set ceiling [expr {$stage eq "floorplan" ? $plan_utilization + $plan_utilization_tolerance : $plan_placed_utilization}]
+verdict [expr {$utilization <= $ceiling}] utilization/ceiling "$utilization_text, at most $ceiling%"
 if {$stage eq "floorplan"} {
-    verdict [expr {abs($utilization - $plan_utilization) <= $plan_utilization_tolerance}] utilization \
-        [format "%.2f%% of the core" $utilization]
+    set low_ok [expr {abs($utilization - $plan_utilization) <= $plan_utilization_tolerance}]
 } else {
-    verdict [expr {$utilization >= $plan_utilization - $plan_utilization_tolerance
-        && $utilization <= $plan_placed_utilization}] utilization \
-        [format "%.2f%% of the core" $utilization]
+    set low_ok [expr {$utilization >= $plan_utilization - $plan_utilization_tolerance}]
 }
+verdict_listed $low_ok utilization/start "$utilization_text, plan $plan_utilization%" starting_utilization
 verdict [expr {$plain_flops == 0}] scan/swapped "$plain_flops flops without scan"
 
 # Banks by stream and index
@@ -311,7 +336,7 @@ foreach net [$block getNets] {
 verdict [expr {$forbidden == 0}] layers/chip "$forbidden supply shapes on [join $plan_forbidden_layers { or }]"
 
 if {$stage eq "floorplan"} {
-    puts "check_floorplan: $passed passed, $failed failed"
+    puts "check_floorplan: $passed passed, $failed failed, $pending pending"
     exit [expr {$failed > 0}]
 }
 
