@@ -6,8 +6,9 @@ eight 512x32 single-port SRAMs, two asynchronous clocks and six scan chains. You
 as a macro, feed its supply straps from the chip's TopMetal2 grid, and time it with a
 setup model and a hold model at each corner. ``make views`` writes every view from the
 finished layout into ``build/views``, and ``make views-check`` checks them. The figures in
-these notes come from the layout of run R10, its sign-off with the kit's graded Liberty in
-run R13, and the views that ``make views`` wrote from it (the README names the commit).
+these notes come from the layout of run R16 (release 1.1), its sign-off with the kit's
+graded Liberty, and the views that ``make views`` wrote from it (the README names the
+commit).
 
 Views
 -----
@@ -114,17 +115,17 @@ Signal pins are 0.72 um deep from the block edge and 0.2 um wide, at least 0.96 
      - ``s_fwd_tdata``, ``s_fwd_tvalid``, ``s_fwd_tready``
      - 34
      - Metal3
-     - y = 658.04 to 1090.42 um
+     - y = 658.04 to 1076.56 um
    * - West
      - ``s_fb_tdata``, ``s_fb_tvalid``, ``s_fb_tready``
      - 34
      - Metal3
-     - y = 243.50 to 624.22 um
+     - y = 242.24 to 628.00 um
    * - East
      - ``m_tap_tdata``, ``m_tap_tvalid``, ``m_tap_tlast``, ``m_tap_tready``
      - 51
      - Metal3
-     - y = 516.92 to 699.82 um
+     - y = 640.40 to 748.96 um
    * - South
      - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
@@ -132,7 +133,9 @@ Signal pins are 0.72 um deep from the block edge and 0.2 um wide, at least 0.96 
      - Metal2
      - x = 903.26 to 1184.74 um
 
-No pins are placed on the north side.
+No pins are placed on the north side. Each interface keeps its side and band from
+release 1.0. The pin placer orders the pins within a band by the netlist, so positions
+inside a band moved with the RTL changes of release 1.1.
 
 Supply pins
 -----------
@@ -211,7 +214,8 @@ mean arrival of 1.923 ns at the registers.
 Balance your clock tree against the ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs of the models. They are given with the models' derates, so take the maximum from the
 setup model and the minimum from the hold model. At the smallest input slew of the tables
-they read as follows.
+they read as follows, the smaller of the rise and fall values for a minimum and the
+larger for a maximum.
 
 .. list-table:: Clock tree arcs (ns)
    :header-rows: 1
@@ -222,20 +226,20 @@ they read as follows.
      - ``hclk`` min (hold model)
      - ``hclk`` max (setup model)
    * - slow
-     - 1.268
-     - 2.163
-     - 0.518
-     - 0.632
+     - 1.233
+     - 2.152
+     - 0.612
+     - 0.756
    * - typ
-     - 0.812
-     - 1.363
-     - 0.332
-     - 0.391
+     - 0.786
+     - 1.349
+     - 0.385
+     - 0.461
    * - fast
-     - 0.561
-     - 0.959
-     - 0.233
-     - 0.277
+     - 0.546
+     - 0.961
+     - 0.261
+     - 0.317
 
 Port timing budgets
 -------------------
@@ -287,14 +291,14 @@ and the arrivals, and the constraints stop with an error when it is missing.
      - ``clk``
      - ``hclk``
    * - slow
-     - 2.087
-     - 0.685
+     - 2.067
+     - 0.800
    * - typical
-     - 1.291
-     - 0.421
+     - 1.283
+     - 0.484
    * - fast
-     - 0.894
-     - 0.294
+     - 0.890
+     - 0.329
 
 Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``, which are the
 registered room flag ANDed with both ``tvalid`` inputs. That port-to-port path has
@@ -394,11 +398,11 @@ with the slack above, and the tester's 25 MHz leaves the chip side the same room
 Scan and test mode
 ------------------
 
-The block has six scan chains of 1,186 to 1,187 flops each, 7,117 flops in all. The chain
+The block has six scan chains of 1,115 to 1,116 flops each, 6,691 flops in all. The chain
 list ``dpd_est_scan.txt`` gives, for every chain, its ports and length, its flops in order
 from ``scan_in`` to ``scan_out`` with the clock and reset of each, and the place of each
-lockup latch. Only chain 3 changes clock: its flops 1 to 155 are clocked by ``hclk`` and
-flops 156 to 1,186 by ``clk``, with the lockup latch ``scan_lockup_3``
+lockup latch. Only chain 3 changes clock: its flops 1 to 155 (every ``hclk`` flop of the block) are clocked by ``hclk``
+and flops 156 to 1,115 by ``clk``, with the lockup latch ``scan_lockup_3``
 (``sg13g2_dllrq_1``, gated by ``hclk``) between flops 155 and 156. Every other chain stays
 on ``clk``. The scan flush takes each chain's length from the list and shifts a single 1
 and a random pattern through the final netlist, so the lengths in the list hold for the

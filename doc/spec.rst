@@ -505,18 +505,20 @@ The lane count was set after the first synthesis. The design at two lanes came t
 of the plan, so ``LANES = 1`` comes nearest and is the value built. A sample then takes
 ``T = 40`` core cycles and a window about 41,000.
 
-The planned size is corrected here to what the frozen RTL gives: about 39,000
-synthesized and 47,400 placed cells at ``LANES = 1``. The table gives the plan, the
-synthesized cells at the slow corner with the graded library (before scan, clock tree and
-repair), and the cells of the finished layout of run R10, by unit. Scan adds no cells,
-because each flop is swapped for its scan version in place. The layout rows are the cells
-that placement, the clock tree and repair add outside the units.
+The planned size is corrected here to what the RTL of release 1.1 gives: about 32,700
+synthesized and 39,700 placed cells at ``LANES = 1``. The table gives the plan, the
+synthesized cells of release 1.0.1, and the synthesized and placed cells of release 1.1,
+by unit. Cells are synthesized at the slow corner with the graded library (before scan,
+clock tree and repair), and placed cells are those of the finished layout of run R16.
+Scan adds no cells, because each flop is swapped for its scan version in place. The
+layout rows are the cells that placement, the clock tree and repair add outside the units.
 
 .. list-table:: Cells by unit at ``LANES = 1``
    :header-rows: 1
 
    * - Unit
      - Plan
+     - Synthesized, 1.0.1
      - Synthesized
      - Placed
      - Flops
@@ -524,96 +526,110 @@ that placement, the clock tree and repair add outside the units.
    * - Solver (``dpd_dcd``)
      - 3,500
      - 9,589
-     - 8,863
-     - 848
-     - one iteration a cycle: eight saturating 24-bit residual updates, and the next
-       column prepared for both amplitudes with a 12-position shift in each of eight rows
+     - 7,519
+     - 7,068
+     - 824
+     - one iteration a cycle: eight saturating 24-bit residual updates and the column shift to the step scale; the held registers are clock gated (DR-20, DR-21)
    * - Tap unit (``dpd_taps``)
      - 3,500
      - 7,666
-     - 7,167
-     - 1,497
-     - 1,152 tap flops, a four-term increment for each tap it updates, and the
-       conversion to plain powers for the stream
+     - 4,540
+     - 4,282
+     - 1,442
+     - 1,152 tap flops on 24 clock gates and one increment datapath; the order-1 conversion of the stream is formed one term a cycle (DR-17), and part of the tap select now sits in the estimator glue
    * - Lane (``dpd_mac_lane``), one
      - 6,000
      - 7,128
-     - 6,718
-     - 474
-     - four 16x16 multipliers of two stages and the complex accumulator (release
-       1.0.1; see below for the three-multiplier lane)
+     - 5,812
+     - 5,541
+     - 348
+     - three 16x17 products behind a pre-add stage and the complex accumulator, each stage clock gated (DR-18)
    * - Projection unit (``dpd_gram``)
      - 2,000
      - 4,652
-     - 4,504
-     - 1,480
-     - ``A`` held stable for the whole slot (672 flops), because the solver reads it in
-       every iteration, and a three-sample history of four ``G`` streams
+     - 4,290
+     - 4,125
+     - 1,259
+     - ``A`` held stable for the slot (672 flops), six kept ``G`` values and 22 ``G`` jobs a slot (DR-19)
    * - Basis generator (``dpd_basis``)
      - 4,500
      - 3,815
-     - 3,719
+     - 3,706
+     - 3,604
      - 1,431
      - envelope, radial polynomials and the delay line of terms and signs
    * - Sequencer (``dpd_seq``) and estimator glue
      - 800
      - 2,382
-     - 2,255
+     - 3,171
+     - 2,910
      - 301
-     - slot schedule, error power and the lane and solver operand selects
+     - slot schedule, error power, the lane and solver operand selects and the tap select; the load groups are clock gated (DR-19)
    * - Sample stores and bank wrappers
      - 1,000
      - 1,954
-     - 1,679
+     - 1,953
+     - 1,705
      - 698
      - registered address, data and control at each of eight macros
    * - Capture
      - 1,000
      - 490
-     - 469
+     - 454
+     - 443
      - 127
      - window states and the 32-bit drop count
    * - Fabric side and crossings
      - 800
      - 988
-     - 912
+     - 980
+     - 903
      - 261
      - registers, held crossing words and their synchronizers
    * - Top level
      -
      - 242
-     - 161
+     - 269
+     - 193
      - 0
      - glue between the units
    * - Layout: repair buffers
      -
      -
-     - 7,649
      -
-     - the fanout limit of 8, which alone needs about 3,200 buffers on 104 nets (scan
-       enable, resets, operand selects), and the slew limit on wires across a 2 mm core
+     - 4,603
+     -
+     - the fanout limit of 8 on switching nets and the slew limit on wires across a 2 mm core
+   * - Layout: static net trees
+     -
+     -
+     -
+     - 1,484
+     -
+     - planned fanout-8 trees of the smallest buffers by span on scan enable and both resets, the least that the fanout limit allows
    * - Layout: clock tree
      -
      -
-     - 1,495
      -
-     - 6,970 core clock sinks at a leaf fanout of 8, the designed trunk and its balance
-       buffers
+     - 1,676
+     -
+     - the designed trunk, leaf clusters of at most 8 driven from buf_4, and the trees below 90 clock gates
    * - Layout: hold cells
      -
      -
-     - 892
      -
-     - 327 at SRAM inputs, 321 on scan inputs and 137 on flop data inputs, the rest on
-       shared nets
+     - 398
+     -
+     - mostly at SRAM inputs, where the fast corner asks about 0.3 ns of hold
    * - Layout: tie cells
      -
      -
-     - 706
      -
-     - 4,421 tied pins (reset pins of flops without a reset, SRAM test and mask pins) in
-       groups of at most 8 within 100 um
+     - 547
+     -
+     - reset pins of flops without a reset and SRAM test and mask pins, in groups of at most 8 within 200 um
    * - Layout: port buffers and others
+     -
      -
      -
      - 211
@@ -622,35 +638,26 @@ that placement, the clock tree and repair add outside the units.
    * - Total
      - 32,000
      - 38,908
-     - 47,400
-     - 7,117
+     - 32,694
+     - 39,693
+     - 6,691
      -
 
-The eight SRAMs come on top of these counts. Against the plan the solver, tap unit and
-projection unit are two to three times their budgets, and the layout adds 23% to the
-synthesized count, which the plan did not budget beyond hold cells. The placed size is
-set by the function that the requirements fix (one solver iteration a cycle, 24 taps held
-in flops, the full-rate matrix) and by the layout limits of the grade, so no cell count
-closer to the plan is expected from the frozen RTL.
-
-The lane after release 1.0.1 forms each complex product from three 16x17 products
-(section 4.1). The pre-adders have a stage of their own behind the operand registers,
-because the operand inputs from the tap unit have no time to spare, and each product is
-then formed in one stage, so the lane's latency is unchanged. Each of its four register
-stages (operands, pre-sums, products, accumulators) is clock gated by the load or valid
-flag that it carries, so the lane's registers take a clock only in the 25 cycles of a
-40-cycle slot that carry a product, and the hold multiplexers of the operand and
-accumulator registers are gone. The lane's gates take ``scan_en`` as their test enable
-like every other gate. At ``LANES = 1`` the lane synthesizes to 5,765 cells with 348
-flops, against 7,128 cells and 474 flops in the table, and the design to 37,483 cells.
-Its placed count is not yet known.
+The eight SRAMs come on top of these counts. Release 1.0.1 placed 47,400 cells (run R14).
+Release 1.1 takes 6,214 synthesized and 7,707 placed cells out of it with the same
+function, ports and outline. The redesigned units and their checks are rows DR-17 to
+DR-21 of the design review, and run R16 records the attempts. The solver, tap unit and
+projection unit remain above their budgets, because the requirements fix one solver
+iteration a cycle, 24 taps held in flops and the full-rate matrix, and the layout still
+adds 21% to the synthesized count for the fanout and slew limits of the grade.
 
 9. RTL freeze
 -------------
 
-The RTL is frozen at commit c13a24d, with ``LANES = 1``. The first full sign-off runs
-found no fault in it, and every later change was to constraints, the layout flow and the
-testbench. The outline that 52% starting utilization gives at 1.6:1 is now fixed:
+The RTL was frozen at commit c13a24d, with ``LANES = 1``. The first full sign-off runs
+found no fault in it, and every change up to release 1.0.1 was to constraints, the layout
+flow and the testbench. Release 1.1 changed the solver, tap unit, lane, projection unit
+and sequencer for area and power (section 8), with the same function and ports. The outline that 52% starting utilization gives at 1.6:1 is now fixed:
 
 .. list-table::
    :header-rows: 1
