@@ -58,7 +58,7 @@ set_dont_touch $clock_gates
 
 # Build at high effort
 # It keeps the better of a medium and a high build, which came to 509 fewer cells and
-# 691 fewer placed cells than medium effort, at positive setup slack after routing.
+# 671 fewer placed cells than medium effort, at positive setup slack after routing.
 synthesize -effort high -stages $out_dir/stages
 
 # Write the reports
