@@ -6,7 +6,7 @@ eight 512x32 single-port SRAMs, two asynchronous clocks and six scan chains. You
 as a macro, feed its supply straps from the chip's TopMetal2 grid, and time it with a
 setup model and a hold model at each corner. ``make views`` writes every view from the
 finished layout into ``build/views``, and ``make views-check`` checks them. The figures in
-these notes come from the layout of run R16 (release 1.1), its sign-off with the kit's
+these notes come from the layout of run R17 (release 1.1), its sign-off with the kit's
 graded Liberty, and the views that ``make views`` wrote from it (the README names the
 commit).
 
@@ -70,16 +70,16 @@ Placement and routing blockage
    * - Core
      - 2068.32 x 1292.76 um, from (10.08, 11.34) to (2078.40, 1304.10) um
    * - Cells
-     - 47,400 placed cells and 92,777 fill cells (run R10)
+     - 39,875 placed cells and 98,475 fill cells (run R17)
    * - SRAMs
      - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um each
 
 .. figure:: img/dpd_est_layout_units.png
    :width: 100%
 
-   The finished layout of run R10 with the standard cells coloured by unit, made by
-   ``scripts/layout_picture.tcl``. Grey cells were added by the layout (clock tree,
-   repair and hold buffers, tie and fill cells).
+   The placed layout of run R17, before the clock tree, with the standard cells coloured
+   by unit, made by ``scripts/layout_picture.tcl``. Grey cells were added by the layout
+   (static net trees, repair buffers and tie cells).
 
 Place the block in R0. The pin sides below hold only in that orientation, and the
 supply straps are vertical. The four forward banks sit in a row along the north core edge
@@ -162,7 +162,7 @@ y = 75 + 100k um. Each crossing of a line with a strap of its own net is a feed 
 which gives 442 ``VDD`` and 455 ``VSS`` points.
 
 The block's drop limit is 3% per rail, and sign-off measures it with these points only:
-2.53% on ``VDD`` (30.3 mV) and 1.60% on ``VSS`` in run R13. If your
+0.059% on ``VDD`` (0.71 mV) and 0.044% on ``VSS`` in run R17. If your
 grid has a larger pitch or another offset, the block's drop figure no longer holds and the
 block must be measured again with your feed points. The limit is shared out between the
 levels, so your own drop down to the straps adds to the block's. Note that TopMetal2 lines
@@ -205,11 +205,11 @@ effect (section 6, Resets and crossings).
 Clock latency
 -------------
 
-The block's own clock check measures an insertion delay of 1.764 ns for ``clk`` at the
-slow corner, with a skew of 0.531 ns that counts the SRAM clock pins (run R10). The SRAM
+The block's own clock check measures an insertion delay of 1.897 ns for ``clk`` at the
+slow corner, with a skew of 0.560 ns that counts the SRAM clock pins (run R17). The SRAM
 clock pins are the earliest sinks, because the tree clocks them up to 0.5 ns ahead of the
 registers that launch into them to save hold delay at the SRAM inputs. Sign-off reads a
-mean arrival of 1.923 ns at the registers.
+mean arrival of 1.995 ns at the registers.
 
 Balance your clock tree against the ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs of the models. They are given with the models' derates, so take the maximum from the
@@ -226,20 +226,20 @@ larger for a maximum.
      - ``hclk`` min (hold model)
      - ``hclk`` max (setup model)
    * - slow
-     - 1.233
-     - 2.152
+     - 1.339
+     - 2.266
      - 0.612
-     - 0.756
+     - 0.750
    * - typ
-     - 0.786
-     - 1.349
-     - 0.385
-     - 0.461
+     - 0.856
+     - 1.398
+     - 0.386
+     - 0.456
    * - fast
-     - 0.546
-     - 0.961
+     - 0.596
+     - 0.966
      - 0.261
-     - 0.317
+     - 0.312
 
 Port timing budgets
 -------------------
@@ -291,14 +291,14 @@ and the arrivals, and the constraints stop with an error when it is missing.
      - ``clk``
      - ``hclk``
    * - slow
-     - 2.067
-     - 0.800
+     - 2.166
+     - 0.796
    * - typical
-     - 1.283
-     - 0.484
+     - 1.339
+     - 0.481
    * - fast
-     - 0.890
-     - 0.329
+     - 0.925
+     - 0.326
 
 Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``, which are the
 registered room flag ANDed with both ``tvalid`` inputs. That port-to-port path has
@@ -357,7 +357,7 @@ derate: ``m_tap_tvalid`` from ``clk``, ``s_fwd_tvalid`` to ``s_fwd_tready`` and
 written without the grade in its delay arcs fails by up to 0.26 ns.
 
 Sign-off times the block with the same graded kit Liberty that the layout and the views
-read, and gives these worst slacks, ports included (run R13). They are the block's aged
+read, and gives these worst slacks, ports included (run R17). They are the block's aged
 margins.
 
 .. list-table:: Worst slack at sign-off (ns)
@@ -367,29 +367,29 @@ margins.
      - Setup
      - Hold
    * - func, slow
-     - +0.493
-     - +0.220
+     - +0.165
+     - +0.153
    * - func, typical
-     - +0.898
-     - +0.125
+     - +0.901
+     - +0.102
    * - func, fast
-     - +1.074
-     - +0.048
+     - +1.079
+     - +0.033
    * - shift, slow
-     - +18.855
-     - +0.220
+     - +18.861
+     - +0.153
    * - shift, typical
-     - +19.224
-     - +0.125
+     - +19.227
+     - +0.102
    * - shift, fast
-     - +19.400
-     - +0.048
+     - +19.405
+     - +0.033
 
-The aged setup margin of the core clock is therefore +0.493 ns at slow and the hold margin
-+0.048 ns at fast. The worst setup path runs from ``m_tap_tready`` into the tap unit, and
-the worst hold path from a bank's enable register into its SRAM. The block's own timing
-with the hand-off constraints and parasitics agrees with these figures within 1.2 ps in
-all twelve cases.
+The aged setup margin of the core clock is therefore +0.165 ns at slow and the hold margin
++0.033 ns at fast. The worst setup path runs from ``s_fwd_tvalid`` into the capture's drop
+counter, and the worst hold path from the sequencer's state register into the basis
+generator's term line. The block's own timing with the hand-off constraints and
+parasitics agrees with these figures within 2.2 ps in all twelve cases.
 
 In shift mode you need no timing model. The chip's scan connections are timed against the
 shift constraints' budgets (10 ns in and out of the 40 ns clock), which the block meets

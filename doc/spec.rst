@@ -506,10 +506,10 @@ of the plan, so ``LANES = 1`` comes nearest and is the value built. A sample the
 ``T = 40`` core cycles and a window about 41,000.
 
 The planned size is corrected here to what the RTL of release 1.1 gives: about 32,700
-synthesized and 39,700 placed cells at ``LANES = 1``. The table gives the plan, the
+synthesized and 39,900 placed cells at ``LANES = 1``. The table gives the plan, the
 synthesized cells of release 1.0.1, and the synthesized and placed cells of release 1.1,
 by unit. Cells are synthesized at the slow corner with the graded library (before scan,
-clock tree and repair), and placed cells are those of the finished layout of run R16.
+clock tree and repair), and placed cells are those of the finished layout of run R17.
 Scan adds no cells, because each flop is swapped for its scan version in place. The
 layout rows are the cells that placement, the clock tree and repair add outside the units.
 
@@ -527,42 +527,42 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 3,500
      - 9,589
      - 7,519
-     - 7,068
+     - 7,098
      - 824
      - one iteration a cycle: eight saturating 24-bit residual updates and the column shift to the step scale; the held registers are clock gated (DR-20, DR-21)
    * - Tap unit (``dpd_taps``)
      - 3,500
      - 7,666
      - 4,540
-     - 4,282
+     - 4,288
      - 1,442
      - 1,152 tap flops on 24 clock gates and one increment datapath; the order-1 conversion of the stream is formed one term a cycle (DR-17), and part of the tap select now sits in the estimator glue
    * - Lane (``dpd_mac_lane``), one
      - 6,000
      - 7,128
      - 5,812
-     - 5,541
+     - 5,545
      - 348
      - three 16x17 products behind a pre-add stage and the complex accumulator, each stage clock gated (DR-18)
    * - Projection unit (``dpd_gram``)
      - 2,000
      - 4,652
      - 4,290
-     - 4,125
+     - 4,133
      - 1,259
      - ``A`` held stable for the slot (672 flops), six kept ``G`` values and 22 ``G`` jobs a slot (DR-19)
    * - Basis generator (``dpd_basis``)
      - 4,500
      - 3,815
      - 3,706
-     - 3,604
+     - 3,607
      - 1,431
      - envelope, radial polynomials and the delay line of terms and signs
    * - Sequencer (``dpd_seq``) and estimator glue
      - 800
      - 2,382
      - 3,171
-     - 2,910
+     - 2,923
      - 301
      - slot schedule, error power, the lane and solver operand selects and the tap select; the load groups are clock gated (DR-19)
    * - Sample stores and bank wrappers
@@ -590,14 +590,14 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      -
      - 242
      - 269
-     - 193
+     - 194
      - 0
      - glue between the units
    * - Layout: repair buffers
      -
      -
      -
-     - 4,603
+     - 4,586
      -
      - the fanout limit of 8 on switching nets and the slew limit on wires across a 2 mm core
    * - Layout: static net trees
@@ -611,14 +611,14 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      -
      -
      -
-     - 1,676
+     - 1,708
      -
      - the designed trunk, leaf clusters of at most 8 driven from buf_4, and the trees below 90 clock gates
    * - Layout: hold cells
      -
      -
      -
-     - 398
+     - 497
      -
      - mostly at SRAM inputs, where the fast corner asks about 0.3 ns of hold
    * - Layout: tie cells
@@ -632,24 +632,24 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      -
      -
      -
-     - 211
+     - 214
      -
      - one buffer on each signal port, antenna diodes and a scan lockup latch
    * - Total
      - 32,000
      - 38,908
      - 32,694
-     - 39,693
+     - 39,875
      - 6,691
      -
 
 The eight SRAMs come on top of these counts. Release 1.0.1 placed 47,400 cells (run R14).
-Release 1.1 takes 6,214 synthesized and 7,707 placed cells out of it with the same
+Release 1.1 takes 6,214 synthesized and 7,525 placed cells out of it with the same
 function, ports and outline. The redesigned units and their checks are rows DR-17 to
-DR-21 of the design review, and run R16 records the attempts. The solver, tap unit and
+DR-21 of the design review, and runs R15 to R17 record the attempts. The solver, tap unit and
 projection unit remain above their budgets, because the requirements fix one solver
 iteration a cycle, 24 taps held in flops and the full-rate matrix, and the layout still
-adds 21% to the synthesized count for the fanout and slew limits of the grade.
+adds 22% to the synthesized count for the fanout and slew limits of the grade.
 
 9. RTL freeze
 -------------

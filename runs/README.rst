@@ -152,3 +152,13 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - not run
      - 46,223 placed
+   * - `R16 <r16-area-power-recovery.rst>`_
+     - f54ddac
+     - area and power recovery, six steps to sign-off subsets, full sign-off stopped at
+       four own-check failures
+     - +0.219 (worst, sign-off)
+     - 0.000
+     - +0.010 (fast)
+     - 0
+     - not run
+     - 39,693 placed
