@@ -1,12 +1,12 @@
 # Wrong abstract for the views check
 # Cut two holes into the Metal3 obstruction. The notch at the west edge is the
-# shape of pin s_fb_tvalid (0 582.44 0.72 582.64) grown by the 0.21 um clearance,
+# shape of pin s_fb_tvalid (0 440.06 0.72 440.26) grown by the 0.21 um clearance,
 # which the check allows. The 10 um square at (1000, 600) must fail.
 /^  OBS$/,/^  END$/{
 /^    LAYER Metal3 ;$/{
 n
-s/^     RECT  0 0 2088\.48 1315\.44 ;$/     RECT  0 0 0.93 582.23 ;\
-     RECT  0 582.85 0.93 1315.44 ;\
+s/^     RECT  0 0 2088\.48 1315\.44 ;$/     RECT  0 0 0.93 439.85 ;\
+     RECT  0 440.47 0.93 1315.44 ;\
      RECT  0.93 0 1000 1315.44 ;\
      RECT  1000 0 1010 600 ;\
      RECT  1000 610 1010 1315.44 ;\
