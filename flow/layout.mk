@@ -255,6 +255,9 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	grep -q "FAIL lef/obs/Metal3: 100.000 um2 open away" $(VIEWS_DIR)/check_bad_obs_hole.log
 	! $(VIEWS_CHECK) --sdc-dir constraints > $(VIEWS_DIR)/check_bad_sdc.log 2>&1
 	grep "FAIL sdc: dpd_est_func.sdc holds at_mean_arrival" $(VIEWS_DIR)/check_bad_sdc.log
+	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib \
+	    CHECK_ARCS=$(VIEWS_DIR)/timing/slow_1p08V_125C.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_plain.log 2>&1
+	grep "^check_models: FAIL" $(VIEWS_DIR)/check/models_plain.log
 	@failed=0; \
 	for corner in $(VIEW_CORNERS); do for kind in setup hold; do \
 	    name=$$(echo $(VIEW_NAMES) | tr ' ' '\n' | grep "^$$corner"); \
@@ -263,7 +266,4 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	        || failed=1; \
 	    grep "^check_models: " $(VIEWS_DIR)/check/models_$${name}_$$kind.log; \
 	done; done; exit $$failed
-	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib \
-	    CHECK_ARCS=$(VIEWS_DIR)/timing/slow_1p08V_125C.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_plain.log 2>&1
-	grep "^check_models: FAIL" $(VIEWS_DIR)/check/models_plain.log
 	@echo "views-check: the views pass, and every wrong input fails as it must"
