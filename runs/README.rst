@@ -162,3 +162,13 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - not run
      - 39,693 placed
+   * - `R17 <r17-release-1.1-candidate.rst>`_
+     - 767eccb
+     - release 1.1 layout, fresh clone, full sign-off, SIGNOFF PASS, lock compared; views
+       check misses one model arc by 0.7 ps
+     - +0.165 (worst, sign-off)
+     - 0.000
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 39,875 placed, 756,193 um2

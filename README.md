@@ -16,23 +16,25 @@ the standard cells coloured by unit.
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. A fresh clone of it, built with
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
-files, gave **SIGNOFF PASS** with the locked limits, bench and vectors compared, and
-passed the project's own checks (run R18). It rebuilt the layout of run R17 bit for bit,
-and every figure in the 1.1 column below comes from R17 and R18, which agree.
+The figures in the 1.1 column below come from run R17, a fresh clone of commit 767eccb
+beside the locked files, built from an empty `build/` with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record`. It gave **SIGNOFF PASS** with the locked
+limits, bench and vectors compared. The project's own checks passed except the views
+check, whose slow setup model misses one arc by 0.7 ps (`model_arcs` below). The run
+record of R17 gives the details.
 
 Release 1.1 takes cells and power out of release 1.0.1 on the same outline, with the same
 function, ports, pin sides and clock trunk:
 
 - The tap unit forms the order-1 conversion of the stream one term a cycle, the lane
-  forms its complex product with three multipliers, the projection unit keeps six ``G``
+  forms its complex product with three multipliers, the projection unit keeps six `G`
   values in place of twelve, and the sequencer and solver clock-gate their held registers
   in place of hold multiplexers (design review rows DR-17 to DR-21, each with its check).
 - Scan enable and both resets get planned fanout trees, hold repair pads only the ends
-  that miss, ties are shared wider, clock leaves are driven from `buf_4`, and the Metal5
-  straps sit midway between the rails (run R15). The last change took the IR drop from
-  2.53% to 0.06%, because one rail per strap had lost its feed.
+  that miss, ties are shared wider, clock leaves are driven from `buf_4`, also below the
+  clock gates, and the Metal5 straps sit midway between the rails (runs R15 and R16). The
+  last change took the IR drop from 2.53% to 0.06%, because one rail per strap had lost
+  its feed.
 - Synthesis runs at high effort (run R16).
 
 The result is 39,875 placed cells against 47,400 and 25.88 mW against 36.77 mW on the
@@ -60,10 +62,20 @@ Open in `signoff/pending`:
 - `starting_utilization`: the outline stays as frozen in release 1.0 at 52.1%, so the
   smaller netlist fills 49.2% of the core at the floorplan against the 52% start. The
   floorplan check reports it as pending while it is listed.
+- `model_arcs`: the slow setup model's arc from `clk` to `m_tap_tvalid` reads 10.7 ps
+  above the block's own timing, against the 10 ps of the views check, so `make
+  views-check` fails. The model errs on the pessimistic side, and the other 17 arcs agree
+  within 6.2 ps.
 - `lane_equiv`: the proof of the three-multiplier lane against the released lane ends
   undecided (70 compare points open after 1,800 s). The lane is checked by `make
   lane-unit`, which runs both lanes side by side on corner, full-scale and random
   operands, by the bench against the model and by the four-state run.
+
+The locked bench alone catches 28 of the 30 mutants that sign-off draws, against 29 in
+release 1.0.1. The new survivor, a stuck bit of a kept `G` value in the projection
+unit, is caught by the test mode bench, which sign-off runs as an extra bench, because
+the locked bench cannot change. `tb/README.rst` gives the three survivors and why no port
+shows them.
 
 The RTL was frozen at commit c13a24d with `LANES = 1`. Release 1.1 changes five of its
 units, and the outline stays fixed.
@@ -81,16 +93,16 @@ units, and the outline stays fixed.
 | Data transition | 0.6 ns | 0.566 ns at slow | 0.463 ns at slow |
 | Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 102,170 um | 100.00% of 108,190 um |
 | Static IR drop | 3% | 2.53% on VDD (30.3 mV), 1.60% on VSS | 0.059% on VDD (0.71 mV), 0.044% on VSS |
-| DRC, LVS | 0 | 0 markers, LVS passes | DRC_LVS_11 |
+| DRC, LVS | 0 | 0 markers, LVS passes | 0 markers, LVS passes |
 | Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,058 | 41,063 |
 | Outline (goal) | die at most 2,747,300 um2, 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um | same |
-| Utilization at floorplan | 52% | 52.1%, 56.1% after routing | 49.2% (open), UTIL_ROUTED after routing |
+| Utilization at floorplan | 52% | 52.1%, 56.1% after routing | 49.2% (open), 52.1% after routing |
 | Placed cells | about 32,000 planned | 47,400 | 39,875 (open) |
 | Tie cells, hold cells | | 706, 892 (327 at SRAM inputs) | 547, 497 |
-| Timing models against the block's own arcs (views check) | 10 ps | at most 9.2 ps | MODELS_11 |
+| Timing models against the block's own arcs (views check) | 10 ps | at most 9.2 ps | at most 10.7 ps (open), 6.2 ps on the other 17 arcs |
 | Abstract pin access, chip-side route of 219 pins (views check) | 0 opens, 0 violations | 0, 0 | 0, 0 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | MUTANTS_11 |
-| Coverage | 90% lines and branches | 99.7% lines, 98.6% branches | COVERAGE_11 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | 29 of 30 (28 by the locked bench alone), 18 of 20 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.6% branches | 99.7% lines, 99.0% branches |
 | Power, workload at 118 MHz, typical | | 36.77 mW | 25.88 mW |
 
 The run table and the record of each run are in `runs/`.
