@@ -172,3 +172,13 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 39,875 placed, 756,193 um2
+   * - `R18 <r18-release-1.1.rst>`_
+     - 44fb9a3
+     - release 1.1, fresh clone, full sign-off, SIGNOFF PASS, lock compared; views check
+       misses one model arc by 0.7 ps
+     - +0.165 (worst, sign-off)
+     - 0.000
+     - +0.033 (fast)
+     - 0
+     - 0
+     - 39,875 placed, 756,193 um2

@@ -11,17 +11,17 @@ slow corner under a long-life grade (5% late derate beyond OCV).
 
 ![Placed layout with the cells coloured by unit: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
-The picture shows the placed layout of run R17 (release 1.1), before the clock tree, with
-the standard cells coloured by unit.
+The picture shows the placed layout of runs R17 and R18 (release 1.1), before the clock
+tree, with the standard cells coloured by unit.
 
 ## Release 1.1
 
-The figures in the 1.1 column below come from run R17, a fresh clone of commit 767eccb
-beside the locked files, built from an empty `build/` with
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record`. It gave **SIGNOFF PASS** with the locked
-limits, bench and vectors compared. The project's own checks passed except the views
-check, whose slow setup model misses one arc by 0.7 ps (`model_arcs` below). The run
-record of R17 gives the details.
+Release 1.1 is commit 44fb9a3. A fresh clone of it, built with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
+files, rebuilt the layout of run R17 bit for bit and gave **SIGNOFF PASS** with the locked
+limits, bench and vectors compared (run R18). The project's own checks passed except the
+views check, whose slow setup model misses one arc by 0.7 ps (`model_arcs` below). Every
+figure in the 1.1 column comes from that run, which equals run R17.
 
 Release 1.1 takes cells and power out of release 1.0.1 on the same outline, with the same
 function, ports, pin sides and clock trunk:
@@ -80,7 +80,7 @@ shows them.
 The RTL was frozen at commit c13a24d with `LANES = 1`. Release 1.1 changes five of its
 units, and the outline stays fixed.
 
-| Target | Limit | Release 1.0.1 (R14) | Release 1.1 (R17, R18) |
+| Target | Limit | Release 1.0.1 (R14) | Release 1.1 (R18) |
 |---|---|---|---|
 | Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.493 ns, TNS 0 | WNS +0.165 ns, TNS 0 |
 | Setup at typical and fast | 8.474 ns | +0.898 ns, +1.074 ns | +0.901 ns, +1.079 ns |
