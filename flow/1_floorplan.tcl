@@ -34,8 +34,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Count the spare clusters that global placement adds
+set spare_area 0.0
+set spare_count 0
+set cluster_cells [concat $spare_mix [list $spare_tie $spare_ties]]
+foreach {master_name count} $cluster_cells {
+    set master [$db findMaster $master_name]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set spare_area [expr {$spare_area + $spare_clusters * $count * $area}]
+    incr spare_count [expr {$spare_clusters * $count}]
+}
+puts [format "floorplan: %d spare cells in %d clusters add %.0f um2" $spare_count $spare_clusters $spare_area]
+
 # Size the core from the cell area after scan
-set filled_area [expr {$cell_area + $scan_growth + $macro_area}]
+set filled_area [expr {$cell_area + $scan_growth + $spare_area + $macro_area}]
 set core_area [expr {$filled_area / $target_utilization}]
 foreach lib [$db getLibs] {
     set site [$lib findSite CoreSite]
@@ -49,12 +61,14 @@ puts [format "floorplan: standard cells %.0f um2, %d flops add %.0f um2 for scan
 puts [format "floorplan: %d macros %.0f um2, filled %.0f um2 at %.0f%% gives core %.0f um2" \
     [llength $macros] $macro_area $filled_area [expr {100 * $target_utilization}] $core_area]
 
-# Hold the outline frozen with the RTL and report the utilization it now gives
+# Hold the frozen outline and report the utilization it now gives
 if {[llength $frozen_core]} {
     if {abs($core_width - [lindex $frozen_core 0]) > 0.01 || abs($core_height - [lindex $frozen_core 1]) > 0.01} {
         puts [format "floorplan: note computed core %.2f x %.2f um, kept the frozen outline" $core_width $core_height]
     }
     lassign $frozen_core core_width core_height
+} else {
+    puts [format "floorplan: computed core %.2f x %.2f um, no outline frozen" $core_width $core_height]
 }
 puts [format "floorplan: core %.2f x %.2f um (%.3f:1), %.1f%% filled" $core_width $core_height \
     [expr {$core_width / $core_height}] [expr {100 * $filled_area / ($core_width * $core_height)}]]
@@ -186,12 +200,80 @@ foreach bterm [$block getBTerms] {
         lappend south_pins $name
     }
 }
-set_io_pin_constraint -pin_names $fwd_pins -region [format "left:%.2f-%.2f" $band_middle $band_high]
-set_io_pin_constraint -pin_names $fb_pins -region [format "left:%.2f-%.2f" $band_low $band_middle]
-set_io_pin_constraint -pin_names $tap_pins -region [format "right:%.2f-%.2f" $band_low $band_high]
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $gateway_left $gateway_right]
 puts "floorplan: pins west [llength $fwd_pins] + [llength $fb_pins], east [llength $tap_pins], south [llength $south_pins]"
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_min_distance
+if {$pin_plan eq ""} {
+    set_io_pin_constraint -pin_names $fwd_pins -region [format "left:%.2f-%.2f" $band_middle $band_high]
+    set_io_pin_constraint -pin_names $fb_pins -region [format "left:%.2f-%.2f" $band_low $band_middle]
+    set_io_pin_constraint -pin_names $tap_pins -region [format "right:%.2f-%.2f" $band_low $band_high]
+    set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $gateway_left $gateway_right]
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance $pin_min_distance
+}
+
+# Place the pins in the planned order along each range
+# Each pin keeps its share of its range, on the nearest track at least the
+# minimum distance from its neighbours. A run that overflows the range's end is
+# pushed back toward its start, so the order on every edge stays as planned
+# when the outline changes.
+if {$pin_plan ne ""} {
+    set ranges [dict create \
+        west_fwd [list $band_middle $band_high] \
+        west_fb [list $band_low $band_middle] \
+        east [list $band_low $band_high] \
+        south [list $gateway_left $gateway_right]]
+    set tech [$db getTech]
+    set planned [dict create]
+    set channel [open $pin_plan r]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line]} continue
+        dict lappend planned [lindex $line 0] [lrange $line 1 end]
+    }
+    close $channel
+    set placed_pins 0
+    dict for {range pins} $planned {
+        lassign [dict get $ranges $range] low high
+        set layer [lindex $pins 0 2]
+        set layer_object [$tech findLayer $layer]
+        set grid [$block findTrackGrid $layer_object]
+        set tracks [expr {$range eq "south" ? [$grid getGridX] : [$grid getGridY]}]
+        set tracks [lmap position $tracks {
+            expr {$position >= $low * $dbu && $position <= $high * $dbu ? $position : [continue]}
+        }]
+        set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set step [expr {int(ceil($pin_min_distance * $dbu / double($pitch)))}]
+        set slots {}
+        foreach pin $pins {
+            set target [expr {($low + [lindex $pin 0] * ($high - $low)) * $dbu}]
+            lappend slots [expr {max(0, min([llength $tracks] - 1, round(($target - [lindex $tracks 0]) / double($pitch))))}]
+        }
+        for {set index 1} {$index < [llength $slots]} {incr index} {
+            lset slots $index [expr {max([lindex $slots $index], [lindex $slots $index-1] + $step)}]
+        }
+        lset slots end [expr {min([lindex $slots end], [llength $tracks] - 1)}]
+        for {set index [expr {[llength $slots] - 2}]} {$index >= 0} {incr index -1} {
+            lset slots $index [expr {min([lindex $slots $index], [lindex $slots $index+1] - $step)}]
+        }
+        if {[lindex $slots 0] < 0} {
+            puts "floorplan: ERROR the $range range holds no room for [llength $pins] pins"
+            exit 1
+        }
+        foreach pin $pins slot $slots {
+            lassign $pin fraction name layer width height
+            set along [expr {[lindex $tracks $slot] / double($dbu)}]
+            switch $range {
+                south {set location [list $along [expr {$height / 2.0}]]}
+                east {set location [list [expr {$die_urx - $width / 2.0}] $along]}
+                default {set location [list [expr {$width / 2.0}] $along]}
+            }
+            place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+            incr placed_pins
+        }
+    }
+    if {$placed_pins != [llength [concat $fwd_pins $fb_pins $tap_pins $south_pins]]} {
+        puts "floorplan: ERROR the pin plan places $placed_pins pins"
+        exit 1
+    }
+    puts "floorplan: $placed_pins pins placed from $pin_plan"
+}
 
 run_hook 1_floorplan
 save_stage 1_floorplan

@@ -19,6 +19,184 @@ foreach {tie_master tie_output} $tie_cells {
 run_hook 4_gplace_pre
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Find the cluster points
+# The grid spreads clusters over the band between the strips. Each weighted unit
+# gets its cells sorted west to east and cut into equal groups, one cluster at
+# the centre of each group.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_low 0
+set band_high 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set bbox [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set band_low [expr {max($band_low, [$bbox yMax] + round($macro_halo * $dbu))}]
+    } elseif {$band_high == 0 || [$bbox yMin] < $band_high} {
+        set band_high [expr {[$bbox yMin] - round($macro_halo * $dbu)}]
+    }
+}
+set points {}
+lassign $spare_grid columns rows
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        lappend points [list grid \
+            [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns}] \
+            [expr {$band_low + ($row + 0.5) * ($band_high - $band_low) / $rows}]]
+    }
+}
+foreach {unit count} $spare_units {
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string first $unit. [$inst getName]] == 0} {
+            lappend members [concat [$inst getLocation]]
+        }
+    }
+    if {[llength $members] < $count} {
+        puts "gplace: ERROR unit $unit has [llength $members] cells for $count spare clusters"
+        exit 1
+    }
+    set members [lsort -integer -index 0 $members]
+    set size [expr {[llength $members] / double($count)}]
+    for {set group 0} {$group < $count} {incr group} {
+        set part [lrange $members [expr {round($group * $size)}] [expr {round(($group + 1) * $size) - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $part {lindex $member 0}]] / double([llength $part])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $part {lindex $member 1}]] / double([llength $part])}]
+        lappend points [list $unit $x $y]
+    }
+}
+
+# List the cells of one cluster and its width
+set cluster_masters {}
+foreach {master_name count} $spare_mix {
+    for {set index 0} {$index < $count} {incr index} {
+        lappend cluster_masters [$db findMaster $master_name]
+    }
+}
+set tie_master [$db findMaster $spare_tie]
+foreach mterm [$tie_master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        set tie_pin [$mterm getName]
+    }
+}
+set inputs 0
+foreach master $cluster_masters {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        }
+    }
+}
+if {$inputs > $spare_ties * $fanout_limit} {
+    puts "gplace: ERROR $inputs spare inputs a cluster need more than $spare_ties tie cells"
+    exit 1
+}
+set cluster_width 0
+foreach master [concat $cluster_masters [lrepeat $spare_ties $tie_master]] {
+    incr cluster_width [$master getWidth]
+}
+
+# Keep clusters out of the bank register strips
+set keepouts {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Find the free row segment nearest a point
+# A cluster sits in one row, clear of the strips and of the other clusters.
+set rows_by_y {}
+foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    lappend rows_by_y [list [$bbox yMin] [$bbox xMin] [$bbox xMax] [$bbox yMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set taken {}
+proc free_spot {x y} {
+    set best {}
+    foreach row $::rows_by_y {
+        lassign $row row_y row_left row_right row_top orient site
+        set distance_y [expr {abs($row_y - $y)}]
+        if {[llength $best] && $distance_y >= [lindex $best 0]} continue
+        set left [expr {$row_left + round(($x - $::cluster_width / 2.0 - $row_left) / $site) * $site}]
+        set left [expr {max($row_left, min($left, $row_right - $::cluster_width))}]
+        if {$left + $::cluster_width > $row_right} continue
+        set right [expr {$left + $::cluster_width}]
+        set clear 1
+        foreach box [concat $::keepouts $::taken] {
+            lassign $box box_left box_bottom box_right box_top
+            if {$left < $box_right && $box_left < $right && $row_y < $box_top && $box_bottom < $row_top} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} continue
+        set cost [expr {$distance_y + abs($left + $::cluster_width / 2.0 - $x)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $left $row_y $right $row_top $orient]
+        }
+    }
+    return $best
+}
+
+# Place the clusters
+# Each cell is fixed and kept from repair, and its inputs share the cluster's
+# tie cells in order. Outputs stay open.
+set cluster 0
+foreach point $points {
+    lassign $point group x y
+    set spot [free_spot $x $y]
+    if {![llength $spot]} {
+        puts "gplace: ERROR no free row segment near spare cluster $cluster ($group)"
+        exit 1
+    }
+    lassign $spot - left bottom right top orient
+    lappend taken [list $left $bottom $right $top]
+    set tag [format "%s_%02d" $spare_prefix $cluster]
+    set ties {}
+    for {set index 0} {$index < $spare_ties} {incr index} {
+        set tie [odb::dbInst_create $block $tie_master ${tag}_tie_$index]
+        set net [odb::dbNet_create $block ${tag}_low_$index]
+        [$tie findITerm $tie_pin] connect $net
+        lappend ties $tie
+    }
+    set cells {}
+    set counts {}
+    foreach master $cluster_masters {
+        set kind [regsub {^sg13g2_} [$master getName] {}]
+        dict incr counts $kind
+        lappend cells [odb::dbInst_create $block $master ${tag}_${kind}_[dict get $counts $kind]]
+    }
+    set pin_index 0
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [[[lindex $ties [expr {$pin_index / $fanout_limit}]] findITerm $tie_pin] getNet]
+                $iterm connect $net
+                incr pin_index
+            }
+        }
+    }
+    set position $left
+    foreach inst [concat [lrange $ties 0 1] $cells [lrange $ties 2 end]] {
+        $inst setOrient $orient
+        $inst setLocation $position $bottom
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        incr position [[$inst getMaster] getWidth]
+    }
+    foreach tie $ties {
+        [[$tie findITerm $tie_pin] getNet] setDoNotTouch 1
+    }
+    puts [format "gplace: spare cluster %s at (%.1f, %.1f) for %s" $tag \
+        [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] $group]
+    incr cluster
+}
+global_connect
+puts "gplace: [expr {$cluster * ([llength $cluster_masters] + $spare_ties)}] spare cells in $cluster clusters"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

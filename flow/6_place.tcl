@@ -45,14 +45,14 @@ proc tie_groups {pins} {
 # One tie cell drives each group from the group's centre. A group keeps the
 # tie cell nearest that centre, and the others are removed with their nets.
 # Later repairs would give each macro pin a tie cell again, so the groups are
-# kept from them.
+# kept from them. The spare clusters keep their own tie cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach {tie_master tie_output} $tie_cells {
     set pins {}
     set ties {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $tie_master} continue
+        if {[[$inst getMaster] getName] ne $tie_master || [string match ${spare_prefix}_* [$inst getName]]} continue
         set net [[$inst findITerm $tie_output] getNet]
         foreach iterm [$net getITerms] {
             if {[$iterm getInst] eq $inst} continue

@@ -310,7 +310,8 @@ proc tree_sinks {net} {
 # branch come early. Each gets buffers in front until it ends within one buffer
 # of the latest tap. An SRAM tap aims ahead of the registers that launch into
 # its macro, which saves hold cells at its inputs, but no further ahead of the
-# latest tap than the skew budget allows.
+# latest tap than the skew budget allows. Its buffer count is rounded up, so it
+# ends at or after its aim and never a step further ahead.
 set tap_sinks {}
 foreach name [concat [lmap net $tap_nets {regsub {_net$} $net ""}] $sram_taps] {
     if {[string match clk_* $name]} {
@@ -345,14 +346,14 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set target [tcl::mathfunc::max {*}[dict values [dict remove $latest {*}$sram_taps]]]
     set added 0
     dict for {name time} $latest {
-        set aim $target
+        set count [expr {int(($target - $time) / $balance_step)}]
         if {$name in $sram_taps} {
             set starts [lmap register [dict get $launchers $name] {
                 expr {[dict exists $arrival $register] ? [dict get $arrival $register] : [continue]}
             }]
             set aim [expr {max([tcl::mathfunc::min {*}$starts] - $sram_clock_advance, $target - $sram_clock_reach)}]
+            set count [expr {int(ceil(($aim - $time) / $balance_step))}]
         }
-        set count [expr {int(($aim - $time) / $balance_step)}]
         if {$count <= 0} continue
         set tap [$block findInst $name]
         set input [[$tap findITerm A] getNet]

@@ -24,7 +24,7 @@ $(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl $(3) $(wildcard $(F
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(SDC_FILES) $(STAMPS)/kit.done))
+$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(SDC_FILES) $(STAMPS)/kit.done flow/pin_plan.txt))
 $(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_gplace,$(LAYOUT_DIR)/3_pdn.odb))
@@ -58,7 +58,7 @@ eco: $(LAYOUT_DIR)/11_eco.odb
 # The check runs on the grid stage and on the placed design, then on two
 # wrong inputs, each of which it must fail with the expected items.
 CHECK_LOG = $(LAYOUT_DIR)/check_floorplan
-floorplan-check: $(LAYOUT_DIR)/3_pdn.def $(LAYOUT_DIR)/6_place.def
+floorplan-check: $(LAYOUT_DIR)/3_pdn.def $(LAYOUT_DIR)/6_place.def tests/cases/pin_plan_swapped.sed
 	$(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/3_pdn.def \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).floorplan.log 2>&1; status=$$?; \
 	    grep "^check_floorplan: " $(CHECK_LOG).floorplan.log | grep -v ": pass "; exit $$status
@@ -68,20 +68,39 @@ floorplan-check: $(LAYOUT_DIR)/3_pdn.def $(LAYOUT_DIR)/6_place.def
 	sed -f tests/cases/floorplan_bad_layout.sed $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/check_bad_layout.def
 	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/check_bad_layout.def \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bad_layout.log 2>&1
-	grep -E "FAIL macros/fb_[0-3]|FAIL scan/chain_[0-5]|pending$$" $(CHECK_LOG).bad_layout.log
+	grep -E "FAIL macros/fb_[0-3]|FAIL scan/chain_[0-5]|FAIL spares/|pending$$" $(CHECK_LOG).bad_layout.log
 	grep -q "FAIL macros/fb_0" $(CHECK_LOG).bad_layout.log
 	grep -q "FAIL scan/chain_" $(CHECK_LOG).bad_layout.log
+	grep -q "FAIL spares/fixed: 1 " $(CHECK_LOG).bad_layout.log
+	grep -q "FAIL spares/tied: 1 " $(CHECK_LOG).bad_layout.log
 	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/6_place.def \
 	    CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bad_settings.log 2>&1
 	grep -E "FAIL settings/|pending$$" $(CHECK_LOG).bad_settings.log
 	grep -q "FAIL settings/signal_layers" $(CHECK_LOG).bad_settings.log
 	grep -q "FAIL settings/halo" $(CHECK_LOG).bad_settings.log
-	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/3_pdn.def CHECK_PENDING=/dev/null \
-	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).unlisted.log 2>&1
-	grep -E "utilization/start|pending$$" $(CHECK_LOG).unlisted.log
-	grep -q "FAIL utilization/start" $(CHECK_LOG).unlisted.log
-	@echo "floorplan-check: placed design passes, the wrong inputs and the unlisted miss fail as expected"
+	sed -f tests/cases/pin_plan_swapped.sed flow/pin_plan.txt > $(LAYOUT_DIR)/check_pin_plan_swapped.txt
+	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/3_pdn.def \
+	    CHECK_PIN_PLAN=$(LAYOUT_DIR)/check_pin_plan_swapped.txt \
+	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).pin_order.log 2>&1
+	grep -E "FAIL|pending$$" $(CHECK_LOG).pin_order.log
+	grep -q "FAIL pins/order: 1 edges .*east has m_tap_tready where the plan has m_tap_tvalid" $(CHECK_LOG).pin_order.log
+	sed -f tests/cases/floorplan_wide_core.sed $(LAYOUT_DIR)/3_pdn.def > $(LAYOUT_DIR)/check_wide_core.def
+	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/check_wide_core.def \
+	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).wide_core.log 2>&1
+	grep -E "utilization/start|outline/aspect|pending$$" $(CHECK_LOG).wide_core.log
+	grep -q "FAIL utilization/start" $(CHECK_LOG).wide_core.log
+	@echo "floorplan-check: placed design passes, and the wrong inputs fail as expected"
+
+# Write the pin plan from a floorplan DEF
+# flow/pin_plan.txt was written so from the release 1.1 floorplan, which make
+# floorplan builds at commit 44fb9a3.
+PLAN_SOURCE ?= $(PLAN_DEF)
+.PHONY: pin-plan
+pin-plan:
+	@test -n "$(PLAN_DEF)" || { echo "pin-plan: give PLAN_DEF, a floorplan DEF"; exit 1; }
+	$(LAYOUT_ENV) PLAN_DEF=$(PLAN_DEF) PLAN_SOURCE="$(PLAN_SOURCE)" $(PNR) scripts/pin_plan.tcl \
+	    2>&1 | grep "^pin_plan: "
 
 # Picture of the placed design
 layout-picture: $(LAYOUT_DIR)/6_place.def

@@ -46,8 +46,9 @@ set ::SIGNOFF_ROLE $::env(SIGNOFF_ROLE)
 # Floorplan
 set target_utilization 0.52
 set aspect_ratio 1.6
-# Keep the core outline that the frozen RTL gave at 52% and 1.6:1
-set frozen_core {2068.32 1292.76}
+# Keep the release 1.2 outline, which the floorplan stage computed from the
+# release 1.1 netlist and the spare cells at 52% and 1.6:1
+set frozen_core {2014.08 1258.74}
 set core_margin {10.08 11.34}
 set macro_halo 20.0
 set gateway_width 120.0
@@ -55,6 +56,8 @@ set bank_register_depth 30.24
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 set pin_min_distance 0.96
+# Order and spacing of the pins on each edge, kept from release 1.1
+set pin_plan flow/pin_plan.txt
 set signal_layers Metal2-Metal5
 # The clock range binds only clock nets that reach no register or macro pin,
 # which are the trunk nets of the tree.
@@ -97,6 +100,30 @@ set supply_pin_layer TopMetal1
 set sram_strap_width 2.0
 set sram_strap_pitch 24.0
 set sram_strap_offset 6.0
+
+# Spare cells
+# Each cluster holds register bits, gates for an enable, a mux for a datapath
+# bit and a buffer, every input tied low by the cluster's own tie cells, which
+# drive at most the fanout limit each.
+set spare_prefix spare
+set spare_mix {
+    sg13g2_dfrbpq_1 2
+    sg13g2_mux2_1 1
+    sg13g2_nand2_1 1
+    sg13g2_nor2_1 1
+    sg13g2_and2_1 1
+    sg13g2_a21oi_1 1
+    sg13g2_inv_1 1
+    sg13g2_buf_4 1
+}
+set spare_tie sg13g2_tielo
+set spare_ties 3
+# Clusters on a grid over the band between the strips, and more over the units
+# that most changes touch, spread along each unit
+set spare_grid {6 3}
+set spare_units {u_estimator.u_seq 6 u_ahb 4 u_estimator.u_taps 6}
+set spare_clusters [expr {[lindex $spare_grid 0] * [lindex $spare_grid 1]
+    + [tcl::mathop::+ {*}[dict values $spare_units]]}]
 
 # Placement
 set place_density 0.62

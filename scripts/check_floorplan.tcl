@@ -97,6 +97,7 @@ set macro_area 0.0
 set plain_flops 0
 set cells {}
 set macros {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -106,7 +107,9 @@ foreach inst [$block getInsts] {
     } else {
         set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
-        if {[dict exists $scan_map [$master getName]]} {
+        if {[string match ${spare_prefix}_* [$inst getName]]} {
+            lappend spares $inst
+        } elseif {[dict exists $scan_map [$master getName]]} {
             incr plain_flops
         }
     }
@@ -123,7 +126,38 @@ if {$stage eq "floorplan"} {
     set low_ok [expr {$utilization >= $plan_utilization - $plan_utilization_tolerance}]
 }
 verdict_listed $low_ok utilization/start "$utilization_text, plan $plan_utilization%" starting_utilization
-verdict [expr {$plain_flops == 0}] scan/swapped "$plain_flops flops without scan"
+verdict [expr {$plain_flops == 0}] scan/swapped "$plain_flops flops without scan, spares apart"
+
+# Spare clusters: count, fixed placement, inputs tied, outputs open
+if {$stage ne "floorplan"} {
+    set spare_expected [expr {$spare_clusters * ([tcl::mathop::+ {*}[dict values $spare_mix]] + $spare_ties)}]
+    verdict [expr {[llength $spares] == $spare_expected}] spares/count \
+        "[llength $spares] spare cells, plan $spare_expected in $spare_clusters clusters"
+    set loose {}
+    set untied {}
+    set driving {}
+    foreach inst $spares {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend loose "[$inst getName] [$inst getPlacementStatus]"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie
+                    || ![string match ${spare_prefix}_* [[$driver getInst] getName]]} {
+                    lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            } elseif {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[$inst getMaster] getName]]
+                && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend driving "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    verdict [expr {[llength $loose] == 0}] spares/fixed "[llength $loose] spare cells not fixed [lrange $loose 0 2]"
+    verdict [expr {[llength $untied] == 0}] spares/tied "[llength $untied] spare inputs not on a spare tie cell [lrange $untied 0 2]"
+    verdict [expr {[llength $driving] == 0}] spares/open "[llength $driving] spare outputs drive a net [lrange $driving 0 2]"
+}
 
 # Banks by stream and index
 set banks {}
@@ -308,6 +342,42 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $pin_faults] == 0}] pins/sides \
     "[llength $pin_faults] of $pins pins misplaced [lrange $pin_faults 0 2]"
+# Pin order on each edge against the pin plan
+set plan_file [setting CHECK_PIN_PLAN $pin_plan]
+if {$plan_file ne ""} {
+    set planned [dict create]
+    set channel [open $plan_file r]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line]} continue
+        dict lappend planned [lindex $line 0] [lindex $line 2]
+    }
+    close $channel
+    set order_faults {}
+    dict for {range names} $planned {
+        set positions {}
+        foreach name $names {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                lappend order_faults "$name missing"
+                continue
+            }
+            set bbox [$bterm getBBox]
+            set along [expr {$range eq "south" ? [$bbox xMin] : [$bbox yMin]}]
+            lappend positions [list $name $along]
+        }
+        set placed_order [lmap item [lsort -integer -index 1 $positions] {lindex $item 0}]
+        if {$placed_order ne [lmap item $positions {lindex $item 0}]} {
+            foreach name $placed_order plan_name [lmap item $positions {lindex $item 0}] {
+                if {$name ne $plan_name} {
+                    lappend order_faults "$range has $name where the plan has $plan_name"
+                    break
+                }
+            }
+        }
+    }
+    verdict [expr {[llength $order_faults] == 0}] pins/order \
+        "[llength $order_faults] edges out of the order of $plan_file [lrange $order_faults 0 2]"
+}
 verdict [expr {[llength $supply_faults] == 0}] pins/supply \
     "[llength $supply_faults] supply pin shapes off $plan_supply_layer [lrange $supply_faults 0 2]"
 
