@@ -101,7 +101,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 25.000],
     ["TopMetal1", 1915.080, 25.000],
     ["TopMetal1", 1975.080, 25.000],
-    ["TopMetal1", 2035.080, 25.000],
     ["TopMetal1", 55.080, 125.000],
     ["TopMetal1", 115.080, 125.000],
     ["TopMetal1", 175.080, 125.000],
@@ -135,7 +134,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 125.000],
     ["TopMetal1", 1915.080, 125.000],
     ["TopMetal1", 1975.080, 125.000],
-    ["TopMetal1", 2035.080, 125.000],
     ["TopMetal1", 55.080, 225.000],
     ["TopMetal1", 115.080, 225.000],
     ["TopMetal1", 175.080, 225.000],
@@ -169,7 +167,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 225.000],
     ["TopMetal1", 1915.080, 225.000],
     ["TopMetal1", 1975.080, 225.000],
-    ["TopMetal1", 2035.080, 225.000],
     ["TopMetal1", 55.080, 325.000],
     ["TopMetal1", 115.080, 325.000],
     ["TopMetal1", 175.080, 325.000],
@@ -203,7 +200,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 325.000],
     ["TopMetal1", 1915.080, 325.000],
     ["TopMetal1", 1975.080, 325.000],
-    ["TopMetal1", 2035.080, 325.000],
     ["TopMetal1", 55.080, 425.000],
     ["TopMetal1", 115.080, 425.000],
     ["TopMetal1", 175.080, 425.000],
@@ -237,7 +233,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 425.000],
     ["TopMetal1", 1915.080, 425.000],
     ["TopMetal1", 1975.080, 425.000],
-    ["TopMetal1", 2035.080, 425.000],
     ["TopMetal1", 55.080, 525.000],
     ["TopMetal1", 115.080, 525.000],
     ["TopMetal1", 175.080, 525.000],
@@ -271,7 +266,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 525.000],
     ["TopMetal1", 1915.080, 525.000],
     ["TopMetal1", 1975.080, 525.000],
-    ["TopMetal1", 2035.080, 525.000],
     ["TopMetal1", 55.080, 625.000],
     ["TopMetal1", 115.080, 625.000],
     ["TopMetal1", 175.080, 625.000],
@@ -305,7 +299,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 625.000],
     ["TopMetal1", 1915.080, 625.000],
     ["TopMetal1", 1975.080, 625.000],
-    ["TopMetal1", 2035.080, 625.000],
     ["TopMetal1", 55.080, 725.000],
     ["TopMetal1", 115.080, 725.000],
     ["TopMetal1", 175.080, 725.000],
@@ -339,7 +332,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 725.000],
     ["TopMetal1", 1915.080, 725.000],
     ["TopMetal1", 1975.080, 725.000],
-    ["TopMetal1", 2035.080, 725.000],
     ["TopMetal1", 55.080, 825.000],
     ["TopMetal1", 115.080, 825.000],
     ["TopMetal1", 175.080, 825.000],
@@ -373,7 +365,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 825.000],
     ["TopMetal1", 1915.080, 825.000],
     ["TopMetal1", 1975.080, 825.000],
-    ["TopMetal1", 2035.080, 825.000],
     ["TopMetal1", 55.080, 925.000],
     ["TopMetal1", 115.080, 925.000],
     ["TopMetal1", 175.080, 925.000],
@@ -407,7 +398,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 925.000],
     ["TopMetal1", 1915.080, 925.000],
     ["TopMetal1", 1975.080, 925.000],
-    ["TopMetal1", 2035.080, 925.000],
     ["TopMetal1", 55.080, 1025.000],
     ["TopMetal1", 115.080, 1025.000],
     ["TopMetal1", 175.080, 1025.000],
@@ -441,7 +431,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 1025.000],
     ["TopMetal1", 1915.080, 1025.000],
     ["TopMetal1", 1975.080, 1025.000],
-    ["TopMetal1", 2035.080, 1025.000],
     ["TopMetal1", 55.080, 1125.000],
     ["TopMetal1", 115.080, 1125.000],
     ["TopMetal1", 175.080, 1125.000],
@@ -475,7 +464,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 1125.000],
     ["TopMetal1", 1915.080, 1125.000],
     ["TopMetal1", 1975.080, 1125.000],
-    ["TopMetal1", 2035.080, 1125.000],
     ["TopMetal1", 55.080, 1225.000],
     ["TopMetal1", 115.080, 1225.000],
     ["TopMetal1", 175.080, 1225.000],
@@ -509,7 +497,6 @@ sources.VDD = [
     ["TopMetal1", 1855.080, 1225.000],
     ["TopMetal1", 1915.080, 1225.000],
     ["TopMetal1", 1975.080, 1225.000],
-    ["TopMetal1", 2035.080, 1225.000],
 ]
 sources.VSS = [
     ["TopMetal1", 25.080, 75.000],
@@ -546,7 +533,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 75.000],
     ["TopMetal1", 1945.080, 75.000],
     ["TopMetal1", 2005.080, 75.000],
-    ["TopMetal1", 2065.080, 75.000],
     ["TopMetal1", 25.080, 175.000],
     ["TopMetal1", 85.080, 175.000],
     ["TopMetal1", 145.080, 175.000],
@@ -581,7 +567,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 175.000],
     ["TopMetal1", 1945.080, 175.000],
     ["TopMetal1", 2005.080, 175.000],
-    ["TopMetal1", 2065.080, 175.000],
     ["TopMetal1", 25.080, 275.000],
     ["TopMetal1", 85.080, 275.000],
     ["TopMetal1", 145.080, 275.000],
@@ -616,7 +601,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 275.000],
     ["TopMetal1", 1945.080, 275.000],
     ["TopMetal1", 2005.080, 275.000],
-    ["TopMetal1", 2065.080, 275.000],
     ["TopMetal1", 25.080, 375.000],
     ["TopMetal1", 85.080, 375.000],
     ["TopMetal1", 145.080, 375.000],
@@ -651,7 +635,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 375.000],
     ["TopMetal1", 1945.080, 375.000],
     ["TopMetal1", 2005.080, 375.000],
-    ["TopMetal1", 2065.080, 375.000],
     ["TopMetal1", 25.080, 475.000],
     ["TopMetal1", 85.080, 475.000],
     ["TopMetal1", 145.080, 475.000],
@@ -686,7 +669,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 475.000],
     ["TopMetal1", 1945.080, 475.000],
     ["TopMetal1", 2005.080, 475.000],
-    ["TopMetal1", 2065.080, 475.000],
     ["TopMetal1", 25.080, 575.000],
     ["TopMetal1", 85.080, 575.000],
     ["TopMetal1", 145.080, 575.000],
@@ -721,7 +703,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 575.000],
     ["TopMetal1", 1945.080, 575.000],
     ["TopMetal1", 2005.080, 575.000],
-    ["TopMetal1", 2065.080, 575.000],
     ["TopMetal1", 25.080, 675.000],
     ["TopMetal1", 85.080, 675.000],
     ["TopMetal1", 145.080, 675.000],
@@ -756,7 +737,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 675.000],
     ["TopMetal1", 1945.080, 675.000],
     ["TopMetal1", 2005.080, 675.000],
-    ["TopMetal1", 2065.080, 675.000],
     ["TopMetal1", 25.080, 775.000],
     ["TopMetal1", 85.080, 775.000],
     ["TopMetal1", 145.080, 775.000],
@@ -791,7 +771,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 775.000],
     ["TopMetal1", 1945.080, 775.000],
     ["TopMetal1", 2005.080, 775.000],
-    ["TopMetal1", 2065.080, 775.000],
     ["TopMetal1", 25.080, 875.000],
     ["TopMetal1", 85.080, 875.000],
     ["TopMetal1", 145.080, 875.000],
@@ -826,7 +805,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 875.000],
     ["TopMetal1", 1945.080, 875.000],
     ["TopMetal1", 2005.080, 875.000],
-    ["TopMetal1", 2065.080, 875.000],
     ["TopMetal1", 25.080, 975.000],
     ["TopMetal1", 85.080, 975.000],
     ["TopMetal1", 145.080, 975.000],
@@ -861,7 +839,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 975.000],
     ["TopMetal1", 1945.080, 975.000],
     ["TopMetal1", 2005.080, 975.000],
-    ["TopMetal1", 2065.080, 975.000],
     ["TopMetal1", 25.080, 1075.000],
     ["TopMetal1", 85.080, 1075.000],
     ["TopMetal1", 145.080, 1075.000],
@@ -896,7 +873,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 1075.000],
     ["TopMetal1", 1945.080, 1075.000],
     ["TopMetal1", 2005.080, 1075.000],
-    ["TopMetal1", 2065.080, 1075.000],
     ["TopMetal1", 25.080, 1175.000],
     ["TopMetal1", 85.080, 1175.000],
     ["TopMetal1", 145.080, 1175.000],
@@ -931,7 +907,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 1175.000],
     ["TopMetal1", 1945.080, 1175.000],
     ["TopMetal1", 2005.080, 1175.000],
-    ["TopMetal1", 2065.080, 1175.000],
     ["TopMetal1", 25.080, 1275.000],
     ["TopMetal1", 85.080, 1275.000],
     ["TopMetal1", 145.080, 1275.000],
@@ -966,7 +941,6 @@ sources.VSS = [
     ["TopMetal1", 1885.080, 1275.000],
     ["TopMetal1", 1945.080, 1275.000],
     ["TopMetal1", 2005.080, 1275.000],
-    ["TopMetal1", 2065.080, 1275.000],
 ]
 # end IR feed points
 
