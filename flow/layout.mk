@@ -155,7 +155,7 @@ view_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ
 FINISHED_LAYOUT := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final_pg.v final.gds)
 VIEW_SDC := $(addprefix $(VIEWS_DIR)/,dpd_est_common.sdc dpd_est_func.sdc dpd_est_shift.sdc)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/dpd_est,.lef .v _pg.v .gds \
-    $(foreach name,$(VIEW_NAMES),_$(name)_setup.lib _$(name)_hold.lib _$(name).spef) _scan.txt) $(VIEW_SDC)
+    $(foreach name,$(VIEW_NAMES),_$(name)_setup.lib _$(name)_hold.lib _$(name).spef) _scan.txt _spares.txt) $(VIEW_SDC)
 VIEW_SCRIPT = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) PYTHON_EXE=$(PYTHON_EXE)
 
 $(FINISHED_LAYOUT):
@@ -206,6 +206,11 @@ $(VIEWS_DIR)/dpd_est_scan.txt: $(LAYOUT_DIR)/final.v scripts/scan_chains.tcl flo
 	@$(LAYOUT_ENV) SCAN_NETLIST=$< SCAN_LIST=$@ $(PNR) scripts/scan_chains.tcl > $(VIEWS_DIR)/scan_chains.log 2>&1 \
 	    || { grep "^scan_chains: " $(VIEWS_DIR)/scan_chains.log | cut -c 1-200; echo "views: scan chains failed"; exit 1; }
 	@grep "^scan_chains: " $(VIEWS_DIR)/scan_chains.log
+
+# List the spare cells of the finished layout
+$(VIEWS_DIR)/dpd_est_spares.txt: $(LAYOUT_DIR)/final.def scripts/spare_list.tcl
+	@mkdir -p $(VIEWS_DIR)
+	tclsh scripts/spare_list.tcl $< $@
 
 $(VIEWS_DIR)/dpd_est.v: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(VIEWS_DIR)
@@ -272,6 +277,10 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	$(call views_bad_lef,supply_layer,lef/supplies lef/top_metal2)
 	$(call views_bad_lef,obs_hole,lef/obs/Metal3)
 	grep -q "FAIL lef/obs/Metal3: 100.000 um2 open away" $(VIEWS_DIR)/check_bad_obs_hole.log
+	sed -f tests/cases/spare_list_free.sed $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/check_spare_free.def
+	! tclsh scripts/spare_list.tcl $(VIEWS_DIR)/check_spare_free.def $(VIEWS_DIR)/check_spare_free.txt \
+	    > $(VIEWS_DIR)/check_spare_free.log 2>&1
+	grep "FAIL spare_grid_2_inv_1_1 is PLACED" $(VIEWS_DIR)/check_spare_free.log
 	! $(VIEWS_CHECK) --sdc-dir constraints > $(VIEWS_DIR)/check_bad_sdc.log 2>&1
 	grep "FAIL sdc: dpd_est_func.sdc holds at_mean_arrival" $(VIEWS_DIR)/check_bad_sdc.log
 	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib \

@@ -35,7 +35,10 @@ foreach {- cell name} [regexp -all -line -inline $pattern $text] {
     if {$cell in $keywords} continue
     set levels [split [string trimleft $name \\] ./]
     set units [list total]
-    if {[string match sg13g2_tie* $cell]} {
+    if {[string match spare_* $name]} {
+        set levels [list "(layout) spare cells"]
+        lappend units [lindex $levels 0]
+    } elseif {[string match sg13g2_tie* $cell]} {
         set levels [list "(layout) tie cells"]
         lappend units [lindex $levels 0]
     } elseif {[llength $levels] > 1} {

@@ -30,12 +30,16 @@ set units {
     fabric    13 #8b4513 "fabric side, CDC"
     glue      9  #800080 "glue logic"
     layout    {} #808080 "added in layout"
+    spare     {} #ffffff "spare cells"
 }
 
 # Find the unit of a standard cell from its name
 # Tie cells that the layout added carry the name of the cell they feed, so the
 # master is checked first.
 proc unit_of {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return spare
+    }
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_tie* $master]} {
         return layout
@@ -97,6 +101,15 @@ proc draw_picture {} {
             gui::highlight_inst [$inst getName] [dict get $group $unit]
         }
     }
+    # Mark each spare cluster, which is too small to show as cells
+    set clusters [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> tag]} {
+            lassign [$inst getLocation] x y
+            dict lappend clusters $tag [list $x $y]
+        }
+    }
+
     # Report the cells of each unit
     foreach {unit number colour text} $units {
         puts [format "picture: %-8s %6d cells" $unit $count($unit)]
@@ -130,6 +143,14 @@ proc draw_picture {} {
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         gui::add_label $x $y "$stream $index" center white [expr {round($text_size * 1.4)}]
     }
+
+    # Mark the spare clusters
+    dict for {tag corners} $clusters {
+        set x [expr {[tcl::mathop::+ {*}[lmap corner $corners {lindex $corner 0}]] / double([llength $corners]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap corner $corners {lindex $corner 1}]] / double([llength $corners]) / $dbu}]
+        gui::add_label $x $y "\u2588" center white [expr {round($text_size * 0.6)}]
+    }
+    puts "picture: [dict size $clusters] spare clusters marked"
 
     # Draw the legend below the die
     set entries [expr {[llength $units] / 4}]

@@ -656,6 +656,15 @@ if {$::failures} {
     exit 1
 }
 
+# Count the spare flops, which stay off the chains
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]] && [dict exists $scan_map [[$inst getMaster] getName]]} {
+        incr spare_flops
+    }
+}
+puts "scan_chains: $spare_flops spare flops on no chain"
+
 # Write the list
 file mkdir [file dirname $list_path]
 set stream [open $list_path.new w]
@@ -681,6 +690,9 @@ puts $stream "# core reset synchronizer. Its stages are on the chains themselves
 puts $stream "# must be 1 while such a chain shifts. A lockup latch is gated by the clock of the"
 puts $stream "# flop before it (from) and holds that flop's bit for half a cycle. Instance names"
 puts $stream "# are the netlist's, without the backslash of an escaped name."
+puts $stream "#"
+puts $stream "# The $spare_flops spare flops (${spare_prefix}_*, listed with the spare cells) are plain"
+puts $stream "# flops on no chain, with every input tied low."
 
 set chain 0
 foreach record $chains {

@@ -4,5 +4,5 @@
 # Cut the first scan data pin off its chain
 0,/ SCD )/s/( [^()]* SCD )//
 # Free one spare cell and take one spare input off its tie cell
-/^ *- spare_05_mux2_1_1 sg13g2_mux2_1 /s/ FIXED / PLACED /
-/^ *- spare_05_low_2 /s/ ( spare_05_buf_4_1 A )//
+/^ *- spare_grid_5_mux2_1_1 sg13g2_mux2_1 /s/ FIXED / PLACED /
+/^ *- spare_grid_5_low_2 /s/ ( spare_grid_5_buf_4_1 A )//
