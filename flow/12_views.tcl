@@ -27,16 +27,8 @@ set ::dpd_est_corner $role
 puts "views: $step, $mode mode at $corner_name"
 
 # Derates of the grade, which the constraints must also set
-# The models carry them in their delay arcs. A setup model is written from
-# libraries and wires whose delays are already late-derated, a hold model from
-# ones that are early-derated, because the model writer leaves derates out of
-# its delay arcs and applies them only to the port checks.
 set late_cell [expr {$role eq "slow" ? 1.10 : 1.05}]
 set derates [dict create late_cell $late_cell late_net 1.05 early_cell 0.95 early_net 0.95]
-if {$step in {setup hold}} {
-    set lib_factor [dict get $derates [dict get {setup late_cell hold early_cell} $step]]
-    set wire_factor [dict get $derates [dict get {setup late_net hold early_net} $step]]
-}
 
 # Load the finished layout at this corner alone
 # Each corner gets a session of its own. With several corners loaded, the timing
@@ -45,22 +37,10 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-set spef $views_dir/dpd_est_$corner_name.spef
-if {$step in {setup hold}} {
-    file mkdir $views_dir/derated
-    foreach lib [set ${corner}_libs] {
-        set derated $views_dir/derated/[file rootname [file tail $lib]]_$step.lib
-        puts [exec $python scripts/derate_liberty.py $lib $derated $lib_factor]
-        read_liberty $derated
-    }
-    set derated_spef $views_dir/derated/dpd_est_${corner_name}_$step.spef
-    puts [exec $python scripts/scale_spef.py $spef $derated_spef --res $wire_factor]
-    set spef $derated_spef
-} else {
-    foreach lib [set ${corner}_libs] {
-        read_liberty $lib
-    }
+foreach lib [set ${corner}_libs] {
+    read_liberty $lib
 }
+set spef $views_dir/dpd_est_$corner_name.spef
 read_db $layout_dir/final.odb
 
 # Write the abstract in the slow session only, since it has no corner
@@ -157,27 +137,97 @@ if {$step eq "timing"} {
     exit
 }
 
-# Take the grade out of the timer where the libraries already hold it
-# The port checks then see late delays on data and early ones on clocks for
-# setup, and the reverse for hold, as the block's own timing does.
-if {$step eq "setup"} {
-    set_timing_derate -late -cell_delay 1.0
-    set_timing_derate -late -net_delay 1.0
-    set_timing_derate -early -cell_delay [expr {[dict get $derates early_cell] / $lib_factor}]
-    set_timing_derate -early -net_delay [expr {[dict get $derates early_net] / $wire_factor}]
-} elseif {$step eq "hold"} {
-    set_timing_derate -early -cell_delay 1.0
-    set_timing_derate -early -net_delay 1.0
-    set_timing_derate -late -cell_delay [expr {[dict get $derates late_cell] / $lib_factor}]
-    set_timing_derate -late -net_delay [expr {[dict get $derates late_net] / $wire_factor}]
-}
-
 # Write the timing model
+# The model writer applies the constraints' derates to the port checks and leaves
+# them out of the delay arcs, which are derated below.
 if {$step eq "plain"} {
     file mkdir $views_dir/check
     set model $views_dir/check/dpd_est_${corner_name}_plain.lib
 } else {
-    set model $views_dir/dpd_est_${corner_name}_$step.lib
+    file mkdir $views_dir/arcs
+    set model $views_dir/arcs/dpd_est_${corner_name}_${step}_underated.lib
 }
-write_timing_model -library_name [file rootname [file tail $model]] -cell_name dpd_est $model
+write_timing_model -library_name dpd_est_${corner_name}_$step -cell_name dpd_est $model
 puts "views: wrote $model"
+if {$step eq "plain"} {
+    exit
+}
+
+# Measure each delay arc of the model in the block's own timing
+# The model is written from the block's own libraries and wires and derated
+# afterwards, so that its slews stay the block's own. Library copies with scaled
+# delay tables also slowed the slews along the clock tree, which a derate leaves
+# alone, and the clock-to-output arcs read up to 9 ps long at slow.
+set clock_ports {}
+foreach clock [all_clocks] {
+    lassign [lmap edge [$clock waveform] {expr {$edge * 1e9}}] rise fall
+    foreach source [get_property $clock sources] {
+        dict set clock_ports [get_full_name $source] \
+            [dict create sinks [all_registers -clock $clock -clock_pins] rise $rise fall $fall]
+    }
+}
+
+# Time one arc from the clock edge or input edge at the port
+proc model_arc_delay {pin related kind group edge} {
+    global clock_ports
+    set delay [expr {$kind eq "max_clock_tree_path" || ($kind ne "min_clock_tree_path" && $group eq "late")
+        ? "max" : "min"}]
+    set clock_port [expr {$kind eq "rising_edge" ? $related : $pin}]
+    if {$kind ne "combinational" && ![dict exists $clock_ports $clock_port]} {
+        error "views: the model arc $kind $related to $pin has no clock on $clock_port"
+    }
+    switch $kind {
+        rising_edge {
+            set path [lindex [find_timing_paths -path_delay ${delay}_$edge \
+                -rise_from [dict get $clock_ports $related sinks] -to [get_ports $pin] \
+                -group_path_count 1 -sort_by_slack] 0]
+            if {$path ne ""} {
+                return [expr {[$path arrival] * 1e9 - [dict get $clock_ports $related rise]}]
+            }
+        }
+        combinational {
+            set path [lindex [find_timing_paths -path_delay ${delay}_$edge -from [get_ports $related] \
+                -to [get_ports $pin] -group_path_count 1 -sort_by_slack] 0]
+            if {$path ne ""} {
+                return [expr {([$path arrival] - [[[$path path] start_path] arrival]) * 1e9}]
+            }
+        }
+        min_clock_tree_path - max_clock_tree_path {
+            set arrivals [lmap sink [dict get $clock_ports $pin sinks] {get_property $sink arrival_${delay}_$edge}]
+            if {[llength $arrivals] > 0} {
+                return [expr {[tcl::mathfunc::$delay {*}$arrivals] - [dict get $clock_ports $pin $edge]}]
+            }
+        }
+    }
+    error "views: no $delay path for the model arc $kind $related to $pin ($group, $edge)"
+}
+
+# Time every arc of the step with the timer's derates, once at 1.0 and once graded
+# Both edges of early and late paths take the step's derates, since the setup
+# model holds late-derated delays only and the hold model early-derated ones.
+set arcs [split [string trim [exec $python scripts/derate_liberty.py arcs $model]] \n]
+set cell_factor [dict get $derates [dict get {setup late_cell hold early_cell} $step]]
+set net_factor [dict get $derates [dict get {setup late_net hold early_net} $step]]
+set measured {}
+foreach {cell net} [list 1.0 1.0 $cell_factor $net_factor] {
+    foreach timing {-early -late} {
+        set_timing_derate $timing -cell_delay $cell
+        set_timing_derate $timing -net_delay $net
+    }
+    foreach arc $arcs {
+        dict lappend measured $arc [model_arc_delay {*}$arc]
+    }
+}
+set delays_file $views_dir/arcs/dpd_est_${corner_name}_$step.delays
+set channel [open $delays_file w]
+puts $channel "derates $cell_factor $net_factor"
+dict for {arc values} $measured {
+    puts $channel [format "%s %.6f %.6f" $arc {*}$values]
+}
+close $channel
+puts "views: timed [llength $arcs] delay arcs, derates $cell_factor on cells and $net_factor on nets"
+
+# Derate the arcs of the model
+set target $views_dir/dpd_est_${corner_name}_$step.lib
+puts [exec $python scripts/derate_liberty.py apply $model $delays_file $target]
+puts "views: wrote $target"

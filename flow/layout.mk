@@ -179,7 +179,7 @@ $(VIEWS_DIR)/dpd_est_fast_1p32V_m40C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scr
 # the block with the hand-off constraints, setup and hold write the two models.
 define view_step
 $(3) &: $(VIEWS_DIR)/dpd_est_$(2).spef $(LAYOUT_DIR)/final.odb flow/12_views.tcl flow/settings.tcl \
-    scripts/derate_liberty.py scripts/scale_spef.py $(4)
+    scripts/derate_liberty.py $(4)
 	@mkdir -p $(VIEWS_DIR)/timing
 	@echo "views: $(1) $(5) $(6)"
 	@$$(VIEW_SCRIPT) VIEW_CORNER=$(1) VIEW_STEP=$(5) VIEW_MODE=$(6) $$(PNR) flow/12_views.tcl \
@@ -230,8 +230,9 @@ views: $(VIEW_FILES) $(VIEW_TIMING)
 
 # Check the views, then wrong inputs, each of which must fail with its items
 # The wrong inputs are a LEF without a pin, four wrong abstracts, the project's
-# own constraints, which need the sign-off helper, and a model written without
-# the grade in its delay arcs. Each model is timed against the block's own arcs.
+# own constraints, which need the sign-off helper, a model written without the
+# grade in its delay arcs, and arc delays that no grade gives, which the model
+# derating must refuse. Each model is timed against the block's own arcs.
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --tech-lef $(KIT_DIR)/sg13g2_tech.lef
 
 define views_bad_lef
@@ -286,6 +287,11 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib \
 	    CHECK_ARCS=$(VIEWS_DIR)/timing/slow_1p08V_125C.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_plain.log 2>&1
 	grep "^check_models: FAIL" $(VIEWS_DIR)/check/models_plain.log
+	sed -f tests/cases/views_bad_arc_delays.sed $(VIEWS_DIR)/arcs/dpd_est_slow_1p08V_125C_setup.delays \
+	    > $(VIEWS_DIR)/check/bad_arc.delays
+	! $(PYTHON_EXE) scripts/derate_liberty.py apply $(VIEWS_DIR)/arcs/dpd_est_slow_1p08V_125C_setup_underated.lib \
+	    $(VIEWS_DIR)/check/bad_arc.delays $(VIEWS_DIR)/check/bad_arc.lib > $(VIEWS_DIR)/check/bad_arc.log 2>&1
+	grep "FAIL arc m_tap_tvalid clk rising_edge late rise" $(VIEWS_DIR)/check/bad_arc.log
 	@failed=0; \
 	for corner in $(VIEW_CORNERS); do for kind in setup hold; do \
 	    name=$$(echo $(VIEW_NAMES) | tr ' ' '\n' | grep "^$$corner"); \
