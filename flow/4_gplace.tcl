@@ -9,6 +9,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Buffer every signal port
 buffer_ports -inputs -outputs
 
+# Keep each port on its buffer
+# Timing repair otherwise takes the buffer off a tight port path, such as the
+# capture tvalid into the tready join, where the outline of release 1.2 left
+# s_fwd_tvalid driving logic directly.
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(input|output)[0-9]+$} [[[lindex $iterms 0] getInst] getName]]} {
+        $net setDoNotTouch 1
+        incr port_nets
+    }
+}
+puts "gplace: $port_nets port nets kept on their buffers"
+
 # Give every tied pin a tie cell for placement
 # Flops without a reset in the RTL have their reset pin tied high. The cells
 # are placed beside their pins and shared by location in detailed placement.
@@ -145,16 +161,20 @@ proc free_spot {x y} {
 # Each cell is fixed and kept from repair, and its inputs share the cluster's
 # tie cells in order. Outputs stay open.
 set cluster 0
+set group_counts {}
 foreach point $points {
-    lassign $point group x y
+    lassign $point unit x y
+    set group [regsub {^.*\.?u_} $unit {}]
+    dict incr group_counts $group 0
     set spot [free_spot $x $y]
     if {![llength $spot]} {
-        puts "gplace: ERROR no free row segment near spare cluster $cluster ($group)"
+        puts "gplace: ERROR no free row segment near spare cluster $cluster ($unit)"
         exit 1
     }
     lassign $spot - left bottom right top orient
     lappend taken [list $left $bottom $right $top]
-    set tag [format "%s_%02d" $spare_prefix $cluster]
+    set tag ${spare_prefix}_${group}_[dict get $group_counts $group]
+    dict incr group_counts $group
     set ties {}
     for {set index 0} {$index < $spare_ties} {incr index} {
         set tie [odb::dbInst_create $block $tie_master ${tag}_tie_$index]
@@ -190,8 +210,8 @@ foreach point $points {
     foreach tie $ties {
         [[$tie findITerm $tie_pin] getNet] setDoNotTouch 1
     }
-    puts [format "gplace: spare cluster %s at (%.1f, %.1f) for %s" $tag \
-        [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] $group]
+    puts [format "gplace: spare cluster %s at (%.1f, %.1f)" $tag \
+        [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}]]
     incr cluster
 }
 global_connect

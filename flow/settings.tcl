@@ -167,7 +167,10 @@ set balance_rounds 8
 # the 0.6 ns limit.
 set sram_clock_advance 0.5
 set sram_clock_reach 0.52
-set hold_margin 0.05
+# Repair hold to 65 ps at the fast corner. At 50 ps, two layouts of release 1.2
+# kept 3 and 23 ps at sign-off, whose minimum RC reads up to 25 ps less hold than
+# the flow's own estimate after routing.
+set hold_margin 0.065
 
 # Libraries and a stage checkpoint, at the slow corner or at several
 proc load_stage {checkpoint {corners slow}} {
