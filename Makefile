@@ -48,6 +48,7 @@ include tools/tools.mk
 include tools/xcheck.mk
 include tools/taps_unit.mk
 include tools/lane.mk
+include tools/lane_proof.mk
 include tools/equiv_seq.mk
 include tools/gram_unit.mk
 include tools/test_mode.mk
@@ -143,7 +144,7 @@ ci:
 	$(MAKE) floorplan-check
 
 # Run the unit tests of the redesigned units against the released ones
-unit-tests: taps-unit taps-unit-selftest lane-unit equiv-seq gram-unit test-mode dcd-unit dcd-equiv
+unit-tests: taps-unit taps-unit-selftest lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.

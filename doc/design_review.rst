@@ -172,8 +172,9 @@ their pytest name.
      - ``make lane-unit``, which runs the lane beside the released lane on corner,
        full-scale and random operands with core resets in between, and fails with the
        pre-sum wrapped at 16 bits (``lane_presum_wrap.sed``); every bench run against
-       the model; ``make xcheck``. The proof against the released lane (``make
-       lane-equiv``) ends undecided.
+       the model; ``make xcheck``; ``make lane-proof``, which proves the lane equal to
+       the released lane at its ports and fails on the wrapped pre-sum. The equivalence
+       checker's proof (``make lane-equiv``) ends undecided.
    * - DR-19
      - The projection unit stores twelve ``G`` values (456 flops), of which six are formed
        again from the line in every slot, and the sequencer holds eleven register groups

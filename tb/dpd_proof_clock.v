@@ -1,0 +1,13 @@
+// Clock for the lane proof
+
+module dpd_proof_clock (
+    output reg clk
+);
+
+    initial clk = 1'b0;
+
+    always @($global_clock) begin
+        clk <= !clk;
+    end
+
+endmodule
