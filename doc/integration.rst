@@ -6,7 +6,7 @@ eight 512x32 single-port SRAMs, two asynchronous clocks and six scan chains. You
 as a macro, feed its supply straps from the chip's TopMetal2 grid, and time it with a
 setup model and a hold model at each corner. ``make views`` writes every view from the
 finished layout into ``build/views``, and ``make views-check`` checks them. The figures in
-these notes come from the layout of run R17 (release 1.1), its sign-off with the kit's
+these notes come from the layout of run R19 (release 1.2), its sign-off with the kit's
 graded Liberty, and the views that ``make views`` wrote from it (the README names the
 commit).
 
@@ -48,6 +48,9 @@ Views
    * - Scan chains
      - ``dpd_est_scan.txt``
      - traced through the final netlist
+   * - Spare cells
+     - ``dpd_est_spares.txt``
+     - read from the finished DEF, one line a cell with master, location and cluster
 
 Each corner's models are written in a session of their own, because with several
 corners loaded a timing model takes the slow clock-to-output for every corner and hides
@@ -66,25 +69,27 @@ Placement and routing blockage
    * - Item
      - Value
    * - Die (LEF ``SIZE``)
-     - 2088.48 x 1315.44 um, origin at the lower left corner
+     - 2034.24 x 1281.42 um, origin at the lower left corner (2088.48 x 1315.44 um in
+       releases 1.0 to 1.1)
    * - Core
-     - 2068.32 x 1292.76 um, from (10.08, 11.34) to (2078.40, 1304.10) um
+     - 2014.08 x 1258.74 um, from (10.08, 11.34) to (2024.16, 1270.08) um
    * - Cells
-     - 39,875 placed cells and 98,475 fill cells (run R17)
+     - 40,336 placed cells, 408 of them spare cells, and 87,225 fill cells (run R19)
    * - SRAMs
      - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um each
 
 .. figure:: img/dpd_est_layout_units.png
    :width: 100%
 
-   The placed layout of run R17, before the clock tree, with the standard cells coloured
+   The placed layout of run R19, before the clock tree, with the standard cells coloured
    by unit, made by ``scripts/layout_picture.tcl``. Grey cells were added by the layout
-   (static net trees, repair buffers and tie cells).
+   (static net trees, repair buffers and tie cells), and each white mark is a cluster of
+   spare cells.
 
 Place the block in R0. The pin sides below hold only in that orientation, and the
 supply straps are vertical. The four forward banks sit in a row along the north core edge
 in R0, with their pins facing south. The four feedback banks sit along the south core edge
-mirrored (MX), in two pairs on either side of a gateway from x = 903.36 to 1185.12 um. The
+mirrored (MX), in two pairs on either side of a gateway from x = 903.36 to 1130.88 um. The
 logic fills the band between the two strips.
 
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, the pin
@@ -115,27 +120,49 @@ Signal pins are 0.72 um deep from the block edge and 0.2 um wide, at least 0.96 
      - ``s_fwd_tdata``, ``s_fwd_tvalid``, ``s_fwd_tready``
      - 34
      - Metal3
-     - y = 658.04 to 1076.56 um
+     - y = 640.82 to 1043.38 um
    * - West
      - ``s_fb_tdata``, ``s_fb_tvalid``, ``s_fb_tready``
      - 34
      - Metal3
-     - y = 242.24 to 628.00 um
+     - y = 241.40 to 612.04 um
    * - East
      - ``m_tap_tdata``, ``m_tap_tvalid``, ``m_tap_tlast``, ``m_tap_tready``
      - 51
      - Metal3
-     - y = 640.40 to 748.96 um
+     - y = 624.02 to 728.38 um
    * - South
      - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, AHB-Lite, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 100
      - Metal2
-     - x = 903.26 to 1184.74 um
+     - x = 903.26 to 1130.98 um
 
 No pins are placed on the north side. Each interface keeps its side and band from
-release 1.0. The pin placer orders the pins within a band by the netlist, so positions
-inside a band moved with the RTL changes of release 1.1.
+release 1.0, and each edge keeps its pin order from release 1.1. On the smaller outline of
+release 1.2 every pin has moved: each keeps its share of its band, taken from the release
+1.1 floorplan (``flow/pin_plan.txt``), on the nearest track at least 0.96 um from its
+neighbours. The south band is 54 um narrower, so the runs of pins at the minimum distance
+there close up toward its west end. The abstract gives every position.
+
+.. list-table:: Bands of release 1.1 and 1.2
+   :header-rows: 1
+
+   * - Pins
+     - Release 1.1
+     - Release 1.2
+   * - ``s_fwd_*`` (west)
+     - y = 658.04 to 1076.56 um
+     - y = 640.82 to 1043.38 um
+   * - ``s_fb_*`` (west)
+     - y = 242.24 to 628.00 um
+     - y = 241.40 to 612.04 um
+   * - ``m_tap_*`` (east)
+     - y = 640.40 to 748.96 um
+     - y = 624.02 to 728.38 um
+   * - south gateway
+     - x = 903.26 to 1184.74 um
+     - x = 903.26 to 1130.98 um
 
 Supply pins
 -----------
@@ -143,7 +170,7 @@ Supply pins
 The supply pins ``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps. Each strap
 is 2.2 um wide and runs the full height of the die. The straps alternate between the nets
 every 30 um, so each net has a strap every 60 um. The first ``VSS`` strap is centred at
-x = 25.08 um and the first ``VDD`` strap at x = 55.08 um, which gives 35 ``VSS`` and 34
+x = 25.08 um and the first ``VDD`` strap at x = 55.08 um, which gives 34 ``VSS`` and 33
 ``VDD`` straps. Below them, Metal5 straps 2.0 um wide at a pitch of 98.28 um carry the
 supply across the rows, and a second set of Metal5 straps crosses the SRAMs' Metal4 supply
 stripes.
@@ -159,10 +186,10 @@ is assumed to meet the straps. The assumed grid is a set of horizontal TopMetal2
 that alternate between ``VDD`` and ``VSS``, with each net on a line every 100 um. In block
 coordinates the ``VDD`` lines lie at y = 25 + 100k um and the ``VSS`` lines at
 y = 75 + 100k um. Each crossing of a line with a strap of its own net is a feed point,
-which gives 442 ``VDD`` and 455 ``VSS`` points.
+which gives 429 ``VDD`` and 442 ``VSS`` points.
 
 The block's drop limit is 3% per rail, and sign-off measures it with these points only:
-0.059% on ``VDD`` (0.71 mV) and 0.044% on ``VSS`` in run R17. If your
+0.048% on ``VDD`` (0.57 mV) and 0.052% on ``VSS`` (0.63 mV) in run R19. If your
 grid has a larger pitch or another offset, the block's drop figure no longer holds and the
 block must be measured again with your feed points. The limit is shared out between the
 levels, so your own drop down to the straps adds to the block's. Note that TopMetal2 lines
@@ -205,11 +232,12 @@ effect (section 6, Resets and crossings).
 Clock latency
 -------------
 
-The block's own clock check measures an insertion delay of 1.897 ns for ``clk`` at the
-slow corner, with a skew of 0.560 ns that counts the SRAM clock pins (run R17). The SRAM
-clock pins are the earliest sinks, because the tree clocks them up to 0.5 ns ahead of the
-registers that launch into them to save hold delay at the SRAM inputs. Sign-off reads a
-mean arrival of 1.995 ns at the registers.
+The block's own clock check measures an insertion delay of 1.825 ns for ``clk`` at the
+slow corner, with a skew of 0.487 ns that counts the SRAM clock pins (run R19). The SRAM
+clock pins are the earliest sinks, at 1.338 ns, because the tree clocks them up to 0.5 ns
+ahead of the registers that launch into them to save hold delay at the SRAM inputs, but
+no more than 0.52 ns ahead of the latest tap. Sign-off reads a
+mean arrival of 1.922 ns at the port registers of ``clk``.
 
 Balance your clock tree against the ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs of the models. They are given with the models' derates, so take the maximum from the
@@ -226,20 +254,20 @@ larger for a maximum.
      - ``hclk`` min (hold model)
      - ``hclk`` max (setup model)
    * - slow
-     - 1.339
-     - 2.266
-     - 0.612
-     - 0.750
+     - 1.363
+     - 2.153
+     - 0.630
+     - 0.783
    * - typ
-     - 0.856
-     - 1.398
-     - 0.386
-     - 0.456
+     - 0.868
+     - 1.341
+     - 0.397
+     - 0.474
    * - fast
-     - 0.596
-     - 0.966
-     - 0.261
-     - 0.312
+     - 0.601
+     - 0.940
+     - 0.269
+     - 0.323
 
 Port timing budgets
 -------------------
@@ -291,14 +319,14 @@ and the arrivals, and the constraints stop with an error when it is missing.
      - ``clk``
      - ``hclk``
    * - slow
-     - 2.166
-     - 0.796
+     - 2.086
+     - 0.821
    * - typical
-     - 1.339
-     - 0.481
+     - 1.288
+     - 0.494
    * - fast
-     - 0.925
-     - 0.326
+     - 0.889
+     - 0.333
 
 Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``, which are the
 registered room flag ANDed with both ``tvalid`` inputs. That port-to-port path has
@@ -350,14 +378,20 @@ apply your own OCV only to your own cells and nets:
 ``u_dpd_est`` stands for your instance name. Time on-chip variation with common clock
 path pessimism removed, as the block's own timing does.
 
-``make views-check`` times each model in a top level of its own, with the constraints'
-drive and load, and compares three arcs with the block's own timing at the same corner and
-derate: ``m_tap_tvalid`` from ``clk``, ``s_fwd_tvalid`` to ``s_fwd_tready`` and
-``hrdata[0]`` from ``hclk``. All six models agree within 9 ps (run R11), and a model
-written without the grade in its delay arcs fails by up to 0.26 ns.
+Each model is written from the block's own libraries and parasitics, so its slews, pin
+loads and port checks are those of the block's own timing. Its delay arcs are then
+derated from the block's own timing of each arc: every value of a table is multiplied by
+the cell derate, less the amount by which that would overstate the arc's wire delay,
+which takes the net derate. Where cells and nets share one derate, as at typical and fast
+and in every hold model, the tables are simply scaled. ``make views-check`` times each
+model in a top level of its own, with the constraints' drive and load, and compares three
+arcs with the block's own timing at the same corner and derate: ``m_tap_tvalid`` from
+``clk``, ``s_fwd_tvalid`` to ``s_fwd_tready`` and ``hrdata[0]`` from ``hclk``. All six
+models read between 0.8 and 3.6 ps above the block (run R19), and a model written without
+the grade in its delay arcs fails by up to 0.24 ns.
 
 Sign-off times the block with the same graded kit Liberty that the layout and the views
-read, and gives these worst slacks, ports included (run R17). They are the block's aged
+read, and gives these worst slacks, ports included (run R19). They are the block's aged
 margins.
 
 .. list-table:: Worst slack at sign-off (ns)
@@ -367,29 +401,28 @@ margins.
      - Setup
      - Hold
    * - func, slow
-     - +0.165
-     - +0.153
+     - +0.348
+     - +0.168
    * - func, typical
-     - +0.901
-     - +0.102
+     - +0.930
+     - +0.116
    * - func, fast
-     - +1.079
-     - +0.033
+     - +1.096
+     - +0.040
    * - shift, slow
-     - +18.861
-     - +0.153
+     - +18.911
+     - +0.168
    * - shift, typical
-     - +19.227
-     - +0.102
+     - +19.256
+     - +0.116
    * - shift, fast
-     - +19.405
-     - +0.033
+     - +19.401
+     - +0.040
 
-The aged setup margin of the core clock is therefore +0.165 ns at slow and the hold margin
-+0.033 ns at fast. The worst setup path runs from ``s_fwd_tvalid`` into the capture's drop
-counter, and the worst hold path from the sequencer's state register into the basis
-generator's term line. The block's own timing with the hand-off constraints and
-parasitics agrees with these figures within 2.2 ps in all twelve cases.
+The aged setup margin of the core clock is therefore +0.348 ns at slow and the hold margin
++0.040 ns at fast. The worst setup path runs from a sign register of the basis
+generator's line into the projection unit's sum, and the worst hold path from
+``scan_in[5]`` into the scan data pin of the first flop of chain 5.
 
 In shift mode you need no timing model. The chip's scan connections are timed against the
 shift constraints' budgets (10 ns in and out of the 40 ns clock), which the block meets
@@ -414,6 +447,51 @@ so the gated registers shift as well. ``test_mode`` must be 1 because the two st
 core reset synchronizer are on chain 2, and without the bypass the core flops would be
 reset by the bits that shift through them. In functional mode hold ``test_mode`` and
 ``scan_en`` at 0.
+
+Spare cells
+-----------
+
+The block holds 408 spare cells for metal-only changes, in 34 clusters of twelve cells
+each. A cluster holds two register bits (``sg13g2_dfrbpq_1``), a datapath multiplexer
+(``sg13g2_mux2_1``), gates for an enable (``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_and2_1``, ``sg13g2_a21oi_1``), an inverter, a buffer (``sg13g2_buf_4``) and the
+three ``sg13g2_tielo`` cells that tie every input of the cluster low, at most eight
+inputs each. Outputs are open. The cells of a cluster sit side by side in one row, placed
+and fixed after global placement, so repair, the clock tree, hold repair, fill and the ECO
+stage leave them where they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Where
+   * - ``spare_grid_0`` to ``spare_grid_17``
+     - a grid of six columns and three rows over the band between the SRAM strips
+   * - ``spare_seq_0`` to ``spare_seq_5``
+     - along the sequencer, one at the centre of each sixth of its cells from west to east
+   * - ``spare_ahb_0`` to ``spare_ahb_3``
+     - along the AHB-Lite register file at the top of the south gateway
+   * - ``spare_taps_0`` to ``spare_taps_5``
+     - along the tap unit at the east end
+
+``dpd_est_spares.txt`` gives the name, master, lower-left corner, orientation and cluster
+of every spare cell. The spare flops are plain flops, so they are on no scan chain, and
+the chain list says so. A change that uses one loses scan coverage of that bit.
+
+To take a spare cell in a metal-only change, work on the routed database of the release:
+
+1. Pick the nearest cluster that has the master you need, from the spare list.
+2. Clear the cell's dont-touch flag, disconnect each input that you use from the
+   cluster's tie net (``spare_<cluster>_low_<n>``) and connect it to its new net. Leave
+   unused inputs tied.
+3. Connect the output to its loads, after you disconnect them from their old driver.
+4. For a spare flop, connect ``CLK`` to a leaf net of the right clock near the cluster
+   and ``RESET_B`` to the domain's reset tree or to a tie-high cell. Its reset pin is
+   tied low, which holds it in reset, until you do.
+5. Route only the touched nets: start an incremental global route, remove the wires of
+   every net whose pins changed, end the incremental route and run the detailed router.
+   Placement, fill and the base layers stay as they are.
+6. Prove the patched netlist equal to the changed RTL, and run sign-off on the result.
 
 Checks of the views
 -------------------
@@ -444,12 +522,17 @@ input that it writes or that the repository keeps in ``tests/cases``.
      - a top level with the abstract placed routes every signal pin to its die edge with
        no open and no router violation; a pin set back under the obstruction and a routed
        top with one wire removed must fail
+   * - Spare list
+     - every spare cell of the finished layout is listed and fixed; a layout with one
+       spare left free to move must fail
 
 Known limits
 ------------
 
 The abstract obstructs the pin shapes too, as the abstract writer draws it. The project's
 router reaches them, and another router was not tried. The views
-cover functional mode with timing models and shift mode with constraints only. The setup
-and hold models are written from derated copies of the libraries and parasitics, so the
-slew at an output is the underated one, as it is in the block's own timing.
+cover functional mode with timing models and shift mode with constraints only. The slews
+in the models are the underated ones, as in the block's own timing. The derating takes
+each arc's wire delay at the smallest input slew of its table and the constraints' load,
+and keeps it across the table. Every checked arc reads 1 to 4 ps long, from the model
+writer's table points and the check's clock slew.

@@ -497,6 +497,21 @@ projection unit west of the lanes, the solver east of them, and the tap unit at 
 edge next to the tap port. Clocks, resets, AHB-Lite and scan enter in the south gateway.
 The outline is a 1.6:1 rectangle sized for 52% utilization at the floorplan.
 
+The floorplan stage sizes the core from the synthesized netlist. The standard cells
+(579,648 um2), the growth of 6,691 flops to their scan versions (97,056 um2), the 408
+spare cells (6,477 um2) and the eight SRAMs (637,759 um2) fill 1,320,941 um2. At 52% that
+asks for a core of 2,540,270 um2, which at 1.6:1 and on the row and site grid is
+2014.08 x 1258.74 um. The south strip needs four banks of 416.64 um, a 20 um halo on
+each side of each pair and the 120 um gateway, 1,906.56 um in all, so 107.52 um are left
+for the gateway to grow to 227.52 um. The north strip needs 1,786.56 um. Between the
+strips the band is 836.06 um high. Each edge keeps the pin order of release 1.1
+(``flow/pin_plan.txt``), with each pin at its share of its band.
+
+Spare cells for metal-only changes are placed in 34 clusters after global placement, 18
+on a grid over the band and 16 along the sequencer, the AHB-Lite register file and the
+tap unit, which most control changes touch. Each cluster has two flops, a multiplexer,
+four gates, an inverter, a buffer and three tie cells that hold every input low.
+
 8. Size and lane count
 ----------------------
 
@@ -507,9 +522,10 @@ of the plan, so ``LANES = 1`` comes nearest and is the value built. A sample the
 
 The planned size is corrected here to what the RTL of release 1.1 gives: about 32,700
 synthesized and 39,900 placed cells at ``LANES = 1``. The table gives the plan, the
-synthesized cells of release 1.0.1, and the synthesized and placed cells of release 1.1,
-by unit. Cells are synthesized at the slow corner with the graded library (before scan,
-clock tree and repair), and placed cells are those of the finished layout of run R17.
+synthesized cells of release 1.0.1, the synthesized cells of release 1.1, which release
+1.2 keeps, and the placed cells of both releases, by unit. Cells are synthesized at the
+slow corner with the graded library (before scan, clock tree and repair), and placed
+cells are those of the finished layouts of runs R17 (release 1.1) and R19 (release 1.2).
 Scan adds no cells, because each flop is swapped for its scan version in place. The
 layout rows are the cells that placement, the clock tree and repair add outside the units.
 
@@ -520,7 +536,8 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - Plan
      - Synthesized, 1.0.1
      - Synthesized
-     - Placed
+     - Placed, 1.1
+     - Placed, 1.2
      - Flops
      - What sets the cost
    * - Solver (``dpd_dcd``)
@@ -528,6 +545,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 9,589
      - 7,519
      - 7,098
+     - 7,081
      - 824
      - one iteration a cycle: eight saturating 24-bit residual updates and the column shift to the step scale; the held registers are clock gated (DR-20, DR-21)
    * - Tap unit (``dpd_taps``)
@@ -535,6 +553,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 7,666
      - 4,540
      - 4,288
+     - 4,278
      - 1,442
      - 1,152 tap flops on 24 clock gates and one increment datapath; the order-1 conversion of the stream is formed one term a cycle (DR-17), and part of the tap select now sits in the estimator glue
    * - Lane (``dpd_mac_lane``), one
@@ -542,6 +561,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 7,128
      - 5,812
      - 5,545
+     - 5,533
      - 348
      - three 16x17 products behind a pre-add stage and the complex accumulator, each stage clock gated (DR-18)
    * - Projection unit (``dpd_gram``)
@@ -549,6 +569,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 4,652
      - 4,290
      - 4,133
+     - 4,094
      - 1,259
      - ``A`` held stable for the slot (672 flops), six kept ``G`` values and 22 ``G`` jobs a slot (DR-19)
    * - Basis generator (``dpd_basis``)
@@ -556,6 +577,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 3,815
      - 3,706
      - 3,607
+     - 3,616
      - 1,431
      - envelope, radial polynomials and the delay line of terms and signs
    * - Sequencer (``dpd_seq``) and estimator glue
@@ -563,6 +585,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 2,382
      - 3,171
      - 2,923
+     - 2,920
      - 301
      - slot schedule, error power, the lane and solver operand selects and the tap select; the load groups are clock gated (DR-19)
    * - Sample stores and bank wrappers
@@ -570,6 +593,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 1,954
      - 1,953
      - 1,705
+     - 1,708
      - 698
      - registered address, data and control at each of eight macros
    * - Capture
@@ -577,6 +601,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 490
      - 454
      - 443
+     - 442
      - 127
      - window states and the 32-bit drop count
    * - Fabric side and crossings
@@ -584,6 +609,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 988
      - 980
      - 903
+     - 905
      - 261
      - registers, held crossing words and their synchronizers
    * - Top level
@@ -591,6 +617,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      - 242
      - 269
      - 194
+     - 189
      - 0
      - glue between the units
    * - Layout: repair buffers
@@ -598,12 +625,14 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      -
      -
      - 4,586
+     - 4,630
      -
      - the fanout limit of 8 on switching nets and the slew limit on wires across a 2 mm core
    * - Layout: static net trees
      -
      -
      -
+     - 1,484
      - 1,484
      -
      - planned fanout-8 trees of the smallest buffers by span on scan enable and both resets, the least that the fanout limit allows
@@ -612,6 +641,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      -
      -
      - 1,708
+     - 1,698
      -
      - the designed trunk, leaf clusters of at most 8 driven from buf_4, and the trees below 90 clock gates
    * - Layout: hold cells
@@ -619,6 +649,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      -
      -
      - 497
+     - 615
      -
      - mostly at SRAM inputs, where the fast corner asks about 0.3 ns of hold
    * - Layout: tie cells
@@ -626,6 +657,7 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      -
      -
      - 547
+     - 534
      -
      - reset pins of flops without a reset and SRAM test and mask pins, in groups of at most 8 within 200 um
    * - Layout: port buffers and others
@@ -633,17 +665,30 @@ layout rows are the cells that placement, the clock tree and repair add outside 
      -
      -
      - 214
+     - 201
      -
      - one buffer on each signal port, antenna diodes and a scan lockup latch
+   * - Layout: spare cells
+     -
+     -
+     -
+     -
+     - 408
+     - 68
+     - 34 clusters of nine spare gates and three tie cells for metal-only changes (section 7)
    * - Total
      - 32,000
      - 38,908
      - 32,694
      - 39,875
-     - 6,691
+     - 40,336
+     - 6,691, and 68 spare
      -
 
 The eight SRAMs come on top of these counts. Release 1.0.1 placed 47,400 cells (run R14).
+Release 1.2 places 461 cells more than release 1.1 from the same netlist: the 408 spare
+cells and 118 more hold cells for its 65 ps hold margin, less 65 cells that the smaller
+outline saves in the units, ties, clock tree and port buffers.
 Release 1.1 takes 6,214 synthesized and 7,525 placed cells out of it with the same
 function, ports and outline. The redesigned units and their checks are rows DR-17 to
 DR-21 of the design review, and runs R15 to R17 record the attempts. The solver, tap unit and
@@ -657,7 +702,10 @@ adds 22% to the synthesized count for the fanout and slew limits of the grade.
 The RTL was frozen at commit c13a24d, with ``LANES = 1``. The first full sign-off runs
 found no fault in it, and every change up to release 1.0.1 was to constraints, the layout
 flow and the testbench. Release 1.1 changed the solver, tap unit, lane, projection unit
-and sequencer for area and power (section 8), with the same function and ports. The outline that 52% starting utilization gives at 1.6:1 is now fixed:
+and sequencer for area and power (section 8), with the same function and ports. Release
+1.1 kept the outline that release 1.0's netlist gave, so its smaller netlist filled only
+49.2% of the core. Release 1.2 lays the release 1.1 netlist out, with spare cells, on the
+outline that 52% starting utilization gives at 1.6:1 (section 7), which is now fixed:
 
 .. list-table::
    :header-rows: 1
@@ -667,13 +715,15 @@ and sequencer for area and power (section 8), with the same function and ports. 
      - Height (um)
      - Area (um2)
    * - Die
-     - 2088.48
-     - 1315.44
-     - 2,747,267
+     - 2034.24
+     - 1281.42
+     - 2,606,716
    * - Core
-     - 2068.32
-     - 1292.76
-     - 2,673,843
+     - 2014.08
+     - 1258.74
+     - 2,535,203
+
+Release 1.0 to 1.1 used a die of 2088.48 x 1315.44 um and a core of 2068.32 x 1292.76 um.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test,
 and the floorplan keeps this outline whatever the synthesized area.

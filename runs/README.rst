@@ -182,3 +182,14 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 39,875 placed, 756,193 um2
+   * - `R19 <r19-outline-and-spares.rst>`_
+     - 7ab5bd6
+     - release 1.1 netlist on the 52% outline with spare cells, trials by sign-off
+       subsets, then full sign-off in the working checkout, SIGNOFF PASS, lock compared,
+       every own check passed
+     - +0.348 (worst, sign-off)
+     - 0.000
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 40,336 placed, 767,128 um2
