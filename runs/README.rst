@@ -193,3 +193,13 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 40,336 placed, 767,128 um2
+   * - `R20 <r20-release-1.2.rst>`_
+     - b152177
+     - release 1.2, fresh clone, full sign-off, SIGNOFF PASS, lock compared, every own
+       check passed
+     - +0.348 (worst, sign-off)
+     - 0.000
+     - +0.040 (fast)
+     - 0
+     - 0
+     - 40,336 placed, 767,128 um2

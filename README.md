@@ -17,6 +17,13 @@ white.
 
 ## Release 1.2
 
+Release 1.2 is commit b152177. A fresh clone of it, built with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
+files, rebuilt the layout of run R19 bit for bit and gave **SIGNOFF PASS** with the locked
+limits, bench and vectors compared, and every own check passed, the views check and the
+lane proof included (run R20, 3,817 s). `.ci/run` on a clean clone of the same commit
+with an empty `HOME` passed in 28 minutes at 4 threads.
+
 The figures in the 1.2 column below come from run R19, built in the working checkout at
 commit 7ab5bd6 by `make signoff THREADS=8 SIGNOFF_FLAGS=--record`. It gave **SIGNOFF
 PASS** with the locked limits, bench and vectors compared, and every own check passed,
