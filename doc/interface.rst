@@ -198,12 +198,13 @@ Registers
      - ``CMD``
      - WO
      - 0
-     - write 1 to bit 0 ``START``, bit 1 ``STOP``, bit 2 ``TAP_INIT``; reads 0
+     - write 1 to bit 0 ``START``, bit 1 ``STOP``, bit 2 ``TAP_INIT``, bit 3 ``HOLD``,
+       bit 4 ``RELEASE``; reads 0
    * - 0x10
      - ``STATUS``
      - RO
      - see below
-     - [0] ``RUNNING``, [1] ``STOPPED``, [2] ``CORE_RESET``, [3] ``BUSY``
+     - [0] ``RUNNING``, [1] ``STOPPED``, [2] ``CORE_RESET``, [3] ``BUSY``, [4] ``HOLD``
    * - 0x14
      - ``WINDOWS``
      - RO, core
@@ -258,6 +259,9 @@ Registers
    * - 3
      - ``BUSY``
      - a message to the core is in flight
+   * - 4
+     - ``HOLD``
+     - the hold request as the fabric holds it; reads also while ``CORE_RESET`` is 1
 
 ``RUNNING`` and ``STOPPED`` come from the core as one coded pair through synchronizers, so
 they follow a command by a few cycles and never read 1 together. ``CORE_RESET`` stays 1
@@ -286,6 +290,51 @@ cycle late, and the command order adds up to two more cycles. Count ``clk`` risi
 from the ``hclk`` edge that ends the data phase of the ``CMD`` write. After a STOP, a
 pair that arrives while no window is free is still counted in ``DROPS`` if it is taken at
 edge 1 to 3, may be counted at edge 4 to 7, and is not counted later.
+
+Adaptation hold
+---------------
+
+``HOLD`` and ``RELEASE`` exist from release 1.3 on. ``ID`` is unchanged, so software
+finds the hold by writing ``HOLD`` and reading ``STATUS`` bit 4 back (release 1.2 reads
+it as 0).
+
+While the hold is on, the core captures, estimates and streams every window as before,
+but no window changes a tap. The model output, the error, ``ERRPOW``, the diagonal
+loading, ``WINDOWS``, ``DROPS`` and the tap stream go on, and the stream carries the
+unchanged taps. You can use it to keep the predistorter fixed while you watch ``ERRPOW``
+across a bias or gain step of the amplifier. ``STOP`` is no substitute, because it also
+stops capture and error tracking.
+
+The request is a fabric flag. ``HOLD`` sets it and ``RELEASE`` clears it, and with both
+in one write it ends cleared. A ``CMD`` write with neither bit leaves it as it is. The flag
+travels to the core as configuration, with ``MU_SHIFT`` and ``FLOOR`` in every message,
+and the core samples it when a window starts. A window that starts with the hold sampled
+applies none of its 1,024 updates and no update-only pass. ``TAP_INIT`` is not held: it
+returns the taps to the identity predistorter whatever the flag.
+
+.. list-table:: When the request takes effect
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``HOLD`` written while stopped, ``START`` later
+     - every window from the first is held
+   * - ``HOLD`` and ``START`` in one write
+     - the first window that the ``START`` begins is held
+   * - ``HOLD`` or ``RELEASE`` written during a window
+     - the window in progress keeps its setting; the next window that starts after the
+       message has reached the core takes the new one
+   * - ``STATUS`` read right behind a ``HOLD`` or ``RELEASE`` write
+     - bit 4 returns the new value, as ``CTRL`` does
+   * - ``CMD`` write that ends with ERROR (``CORE_RESET`` is 1)
+     - the flag does not change
+   * - ``CMD`` write that ends OKAY while the core goes into reset in its data phase
+     - the flag is loaded although no message is sent, and the configuration sent after
+       the core is back carries it
+   * - ``rst_n`` alone
+     - the flag keeps its value and reaches the core again with the configuration
+   * - ``hresetn`` alone or both resets
+     - the flag returns to 0 and the core receives it with the defaults
 
 Concurrent requests
 -------------------

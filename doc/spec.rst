@@ -383,6 +383,27 @@ the stream starts. The unit relies on the sequencer to start a stream only when 
 stream is in progress and when no tap update or TAP_INIT is still to be written, and to
 apply no update or TAP_INIT until ``stream_done``.
 
+4.6 Adaptation hold
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds a hold request, ``CMD`` bit 3 ``HOLD`` to set it and bit 4 ``RELEASE``
+to clear it (``RELEASE`` wins in one write), read as ``STATUS`` bit 4. The request is
+configuration. It lives in a fabric flag that ``hresetn`` clears and that every ``CMD``
+write ending OKAY loads, including one whose message is not sent because the core went
+into reset in its data phase. ``STATUS`` bit 4 reads the flag's next value, so a read
+right behind the write sees it. Every message carries the flag beside ``MU_SHIFT`` and
+``FLOOR`` in its held word, the core copies it when it takes the message, and the
+sequencer samples the copy when a window starts, as it samples ``MU_SHIFT``.
+
+A window that starts with the hold sampled keeps ``sign_apply`` of the tap unit low, so
+none of its slots and not its update-only pass change a tap: ``w(n) = w(n-1)``. Every
+other step of the window runs as in sections 4.1 to 4.5, including the solver, ``P``
+and the stream, which carries the unchanged taps. ``TAP_INIT`` is not held.
+
+The core copy and the window copy have no reset. The fabric sends its whole
+configuration after either reset, and a window can start only after a ``START`` that
+comes in a later message, so each copy is loaded before it is read.
+
 5. Schedule
 -----------
 
