@@ -10,6 +10,8 @@ XCHECK_MODELS := $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bi
     -v $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     -v $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 XCHECK_FLAGS := sim --top xcheck_tb --threads $(THREADS) --seed 1 -nospecify
+# Take the file that a self-test breaks from the folder of the RTL files
+RTL_DIR ?= $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 
 .PHONY: xcheck xcheck-selftest
 
@@ -57,7 +59,7 @@ bench-four-state:
 	exit $$failed
 
 # Check that the bench fails on stand-ins made by sed from one RTL file each
-# Each entry is SCRIPT:FILE:RUN, with the script in tests/cases and the file in rtl/.
+# Each entry is SCRIPT:FILE:RUN, with the script in tests/cases and the file in the RTL folder.
 BENCH_BAD_DIR := $(XCHECK_DIR)/bench_bad
 BENCH_BAD := tap_q_live:dpd_cdc_read:unrelated tap_split_capture:dpd_cdc_read:unrelated \
     drops_late:dpd_capture:commands stop_keeps_capture:dpd_seq:commands \
@@ -70,11 +72,11 @@ bench-selftest:
 	for entry in $(BENCH_BAD); do \
 	    script=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; run=$${rest#*:}; \
 	    dir=$(BENCH_BAD_DIR)/$$script; mkdir -p $$dir; \
-	    sed -f tests/cases/$$script.sed rtl/$$file.sv > $$dir/$$file.sv; \
-	    if cmp -s rtl/$$file.sv $$dir/$$file.sv; then \
+	    sed -f tests/cases/$$script.sed $(RTL_DIR)/$$file.sv > $$dir/$$file.sv; \
+	    if cmp -s $(RTL_DIR)/$$file.sv $$dir/$$file.sv; then \
 	        echo "bench-selftest: $$script changes nothing in $$file.sv"; failed=1; continue; \
 	    fi; \
-	    rtl=$$(echo " $(RTL_FILES) " | sed "s| rtl/$$file.sv | $$dir/$$file.sv |"); \
+	    rtl=$$(echo " $(RTL_FILES) " | sed "s| $(RTL_DIR)/$$file.sv | $$dir/$$file.sv |"); \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed 1 -nospecify $(BENCH_FILES) $$rtl \
 	        $(XCHECK_MODELS) +test=$$run +seed=1 +period_ns=8.474 > $$dir/run.log 2>&1; \
 	    if grep -qx "BENCH FAIL" $$dir/run.log; then \
@@ -88,7 +90,7 @@ bench-selftest:
 # Run the reset and handshake runs with synchronizers that resolve late at random
 LATE_RUNS := handshake core_reset fabric_reset both_resets commands both_handshake reset_race
 LATE_SEEDS := 1 2 3
-LATE_RTL = $(filter-out rtl/dpd_sync.sv,$(RTL_FILES)) tb/dpd_sync_late.sv
+LATE_RTL = $(filter-out $(RTL_DIR)/dpd_sync.sv,$(RTL_FILES)) tb/dpd_sync_late.sv
 
 .PHONY: cdc-late cdc-late-selftest
 cdc-late: cdc-late-selftest
@@ -108,12 +110,12 @@ cdc-late: cdc-late-selftest
 cdc-late-selftest:
 	@mkdir -p $(XCHECK_DIR)/late_bad
 	sed 's/assign armed = remote_armed_q & remote_active_sync & /assign armed = /' \
-	    rtl/dpd_cdc_start.sv > $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv
-	! cmp -s rtl/dpd_cdc_start.sv $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv
+	    $(RTL_DIR)/dpd_cdc_start.sv > $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv
+	! cmp -s $(RTL_DIR)/dpd_cdc_start.sv $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv
 	@failed=0; \
 	for seed in $(LATE_SEEDS); do \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
-	        $(filter-out rtl/dpd_cdc_start.sv,$(LATE_RTL)) $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv $(XCHECK_MODELS) \
+	        $(filter-out $(RTL_DIR)/dpd_cdc_start.sv,$(LATE_RTL)) $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv $(XCHECK_MODELS) \
 	        +test=commands +seed=$$seed +period_ns=8.474 > $(XCHECK_DIR)/late_bad_$$seed.log 2>&1; \
 	    status=$$?; last=$$(tail -n 1 $(XCHECK_DIR)/late_bad_$$seed.log); \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
@@ -153,12 +155,12 @@ cdc-race-selftest:
 	@status=0; \
 	for cut in $(RACE_CUTS); do \
 	    module=$${cut%%:*}; instance=$${cut#*:}; \
-	    sed "/\.STAGES(3)/{N;s/\.STAGES(3)\(\n    ) $$instance (\)/.STAGES(2)\1/}" rtl/$$module.sv \
+	    sed "/\.STAGES(3)/{N;s/\.STAGES(3)\(\n    ) $$instance (\)/.STAGES(2)\1/}" $(RTL_DIR)/$$module.sv \
 	        > $(RACE_BAD)/$$module.sv; \
-	    if [ "$$(diff rtl/$$module.sv $(RACE_BAD)/$$module.sv | grep -c '^>')" -ne 1 ]; then \
+	    if [ "$$(diff $(RTL_DIR)/$$module.sv $(RACE_BAD)/$$module.sv | grep -c '^>')" -ne 1 ]; then \
 	        echo "cdc-race: the cut of $$instance does not change exactly one line"; exit 1; \
 	    fi; \
-	    rtl=$$(echo " $(LATE_RTL) " | sed "s# rtl/$$module.sv # $(RACE_BAD)/$$module.sv #"); \
+	    rtl=$$(echo " $(LATE_RTL) " | sed "s# $(RTL_DIR)/$$module.sv # $(RACE_BAD)/$$module.sv #"); \
 	    echo "cdc-race: $$instance cut to two stages, expected to fail"; \
 	    failed=0; \
 	    for seed in $(RACE_SEEDS); do \
@@ -207,15 +209,15 @@ reset-random: reset-random-selftest
 reset-random-selftest:
 	$(if $(RTL_FILES),,$(error reset-random: no RTL files))
 	@mkdir -p $(RANDOM_BAD)
-	sed "/tap_q_q <= 24'd0;/d" rtl/dpd_ahb.sv > $(RANDOM_BAD)/dpd_ahb.sv
-	[ "$$(diff rtl/dpd_ahb.sv $(RANDOM_BAD)/dpd_ahb.sv | grep -c '^<')" -eq 1 ]
+	sed "/tap_q_q <= 24'd0;/d" $(RTL_DIR)/dpd_ahb.sv > $(RANDOM_BAD)/dpd_ahb.sv
+	[ "$$(diff $(RTL_DIR)/dpd_ahb.sv $(RANDOM_BAD)/dpd_ahb.sv | grep -c '^<')" -eq 1 ]
 	@echo "reset-random: TAP_Q without its reset, expected to fail"
 	@failed=0; \
 	for seed in $(RANDOM_SEEDS); do \
 	    log=$(RANDOM_BAD)/fabric_reset_$$seed.log; \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify \
 	        --two-state=random:$$seed --two-state-module dpd_est $(BENCH_FILES) \
-	        $(filter-out rtl/dpd_ahb.sv,$(RTL_FILES)) $(RANDOM_BAD)/dpd_ahb.sv $(XCHECK_MODELS) \
+	        $(filter-out $(RTL_DIR)/dpd_ahb.sv,$(RTL_FILES)) $(RANDOM_BAD)/dpd_ahb.sv $(XCHECK_MODELS) \
 	        +test=fabric_reset +seed=$$seed +period_ns=8.474 > $$log 2>&1; \
 	    last=$$(tail -n 1 $$log); \
 	    echo "reset-random: lost TAP_Q reset, seed $$seed: $$last"; \
@@ -233,6 +235,7 @@ SCAN_DIR := build/scan_flush
 SCAN_FLAGS := sim --top scan_flush_tb --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps \
     tb/scan_flush_tb.sv
 SCAN_LIST = $(or $(VIEWS_DIR),build/views)/dpd_est_scan.txt
+SCAN_STITCH_LOG ?= $(SCAN_LAYOUT)/5_stitch.log
 SCAN_LENGTHS = awk '$$1 == "chain" && $$5 == "length" {print "+length_" $$2 "=" $$6}'
 SCAN_CHECK = tclsh scripts/scan_chains.tcl check
 
@@ -240,7 +243,7 @@ SCAN_CHECK = tclsh scripts/scan_chains.tcl check
 
 # Check a netlist with one scan input tied low and chain lists with a wrong length and a
 # misplaced lockup latch, each of which must fail
-scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log $(SCAN_LIST)
+scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_STITCH_LOG) $(SCAN_LIST)
 	@mkdir -p $(SCAN_DIR)
 	sed -f tests/cases/scan_flush_cut.sed $(SCAN_LAYOUT)/final.v > $(SCAN_DIR)/final_cut.v
 	[ "$$(diff $(SCAN_LAYOUT)/final.v $(SCAN_DIR)/final_cut.v | grep -c '^>')" -eq 1 ]
@@ -267,7 +270,7 @@ scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log $(SCAN_L
 	sed -f tests/cases/scan_chains_bad_length.sed $(SCAN_LIST) > $(SCAN_DIR)/bad_length.txt
 	[ "$$(diff $(SCAN_LIST) $(SCAN_DIR)/bad_length.txt | grep -c '^>')" -eq 1 ]
 	@echo "scan-flush: chain list with the length of chain 2 changed, expected to fail the check and the flush"
-	@! $(SCAN_CHECK) $(SCAN_DIR)/bad_length.txt $(SCAN_LAYOUT)/5_stitch.log > $(SCAN_DIR)/bad_length_check.log 2>&1
+	@! $(SCAN_CHECK) $(SCAN_DIR)/bad_length.txt $(SCAN_STITCH_LOG) > $(SCAN_DIR)/bad_length_check.log 2>&1
 	@grep "FAIL" $(SCAN_DIR)/bad_length_check.log
 	@grep -q "^scan_chains: FAIL chain 2: length [0-9]*, the stitch log gives" $(SCAN_DIR)/bad_length_check.log
 	@start=$$(date +%s); \
@@ -284,13 +287,13 @@ scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log $(SCAN_L
 	sed -f tests/cases/scan_chains_moved_lockup.sed $(SCAN_LIST) > $(SCAN_DIR)/moved_lockup.txt
 	[ "$$(diff $(SCAN_LIST) $(SCAN_DIR)/moved_lockup.txt | grep -c '^>')" -eq 1 ]
 	@echo "scan-flush: chain list with the lockup latch of chain 3 one flop late, expected to fail the check"
-	@! $(SCAN_CHECK) $(SCAN_DIR)/moved_lockup.txt $(SCAN_LAYOUT)/5_stitch.log > $(SCAN_DIR)/moved_lockup.log 2>&1
+	@! $(SCAN_CHECK) $(SCAN_DIR)/moved_lockup.txt $(SCAN_STITCH_LOG) > $(SCAN_DIR)/moved_lockup.log 2>&1
 	@grep "FAIL" $(SCAN_DIR)/moved_lockup.log
 	@grep -q "^scan_chains: FAIL chain 3: changes from hclk to clk after flop [0-9]* without a lockup" \
 	    $(SCAN_DIR)/moved_lockup.log
 	@echo "scan-flush: the misplaced lockup failed the check as it must"
-	sed -f tests/cases/scan_chains_shared_chain.sed $(SCAN_LAYOUT)/5_stitch.log > $(SCAN_DIR)/shared_chain.log
-	[ "$$(diff $(SCAN_LAYOUT)/5_stitch.log $(SCAN_DIR)/shared_chain.log | grep -c '^>')" -eq 1 ]
+	sed -f tests/cases/scan_chains_shared_chain.sed $(SCAN_STITCH_LOG) > $(SCAN_DIR)/shared_chain.log
+	[ "$$(diff $(SCAN_STITCH_LOG) $(SCAN_DIR)/shared_chain.log | grep -c '^>')" -eq 1 ]
 	@echo "scan-flush: stitch log with the hclk flops on chain 2, expected to fail the check"
 	@! $(SCAN_CHECK) $(SCAN_LIST) $(SCAN_DIR)/shared_chain.log > $(SCAN_DIR)/shared_chain_check.log 2>&1
 	@grep "FAIL" $(SCAN_DIR)/shared_chain_check.log
@@ -301,7 +304,7 @@ scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_LAYOUT)/5_stitch.log $(SCAN_L
 # Check the chain list against the stitch log, then flush, measure and compare all six chains
 # The flush takes each chain's length from the list, so a pass proves the list's lengths.
 scan-flush: scan-flush-selftest
-	$(SCAN_CHECK) $(SCAN_LIST) $(SCAN_LAYOUT)/5_stitch.log $(SCAN_LAYOUT)/final.v
+	$(SCAN_CHECK) $(SCAN_LIST) $(SCAN_STITCH_LOG) $(SCAN_LAYOUT)/final.v
 	@echo "scan-flush: $(SCAN_LAYOUT)/final.v, lengths from $(SCAN_LIST):" $$($(SCAN_LENGTHS) $(SCAN_LIST))
 	@start=$$(date +%s); \
 	$(SIM) $(SCAN_FLAGS) $(SCAN_LAYOUT)/final.v $(XCHECK_MODELS) $$($(SCAN_LENGTHS) $(SCAN_LIST)) \
