@@ -53,6 +53,7 @@ include tools/equiv_seq.mk
 include tools/gram_unit.mk
 include tools/test_mode.mk
 include tools/dcd.mk
+include flow/hold_checks.mk
 
 # Keep the released units for the unit tests and proofs
 # The copies in tests/cases/released are committed, so a clone without history runs

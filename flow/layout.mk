@@ -54,38 +54,49 @@ route: $(LAYOUT_DIR)/9_route.odb
 finish: $(LAYOUT_DIR)/10_finish.odb
 eco: $(LAYOUT_DIR)/11_eco.odb
 
+# Stage files that the checks read
+# A layout made from a released one by a metal-only change has no stages of its
+# own before the change. Its checks point these at the released stages that it
+# keeps, and at its change plan.
+CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_pdn.def
+CHECK_PLACED_DEF ?= $(LAYOUT_DIR)/6_place.def
+CHECK_ROUTED_DEF ?= $(LAYOUT_DIR)/9_route.def
+CHECK_NO_TREE_DEF ?= $(LAYOUT_DIR)/6_place.def
+CHECK_FINISHED ?= $(LAYOUT_DIR)/10_finish.odb
+CHECK_CHANGE_PLAN ?=
+
 # Floorplan and scan targets
 # The check runs on the grid stage and on the placed design, then on two
 # wrong inputs, each of which it must fail with the expected items.
 CHECK_LOG = $(LAYOUT_DIR)/check_floorplan
-floorplan-check: $(LAYOUT_DIR)/3_pdn.def $(LAYOUT_DIR)/6_place.def tests/cases/pin_plan_swapped.sed
-	$(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/3_pdn.def \
+floorplan-check: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) tests/cases/pin_plan_swapped.sed $(CHECK_CHANGE_PLAN)
+	$(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(CHECK_FLOORPLAN_DEF) \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).floorplan.log 2>&1; status=$$?; \
 	    grep "^check_floorplan: " $(CHECK_LOG).floorplan.log | grep -v ": pass "; exit $$status
-	$(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/6_place.def \
+	$(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_CHANGE_PLAN=$(CHECK_CHANGE_PLAN) \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).placed.log 2>&1; status=$$?; \
 	    grep "^check_floorplan: " $(CHECK_LOG).placed.log | grep -v ": pass "; exit $$status
-	sed -f tests/cases/floorplan_bad_layout.sed $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/check_bad_layout.def
-	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/check_bad_layout.def \
+	sed -f tests/cases/floorplan_bad_layout.sed $(CHECK_PLACED_DEF) > $(LAYOUT_DIR)/check_bad_layout.def
+	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/check_bad_layout.def CHECK_CHANGE_PLAN=$(CHECK_CHANGE_PLAN) \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bad_layout.log 2>&1
 	grep -E "FAIL macros/fb_[0-3]|FAIL scan/chain_[0-5]|FAIL spares/|pending$$" $(CHECK_LOG).bad_layout.log
 	grep -q "FAIL macros/fb_0" $(CHECK_LOG).bad_layout.log
 	grep -q "FAIL scan/chain_" $(CHECK_LOG).bad_layout.log
 	grep -q "FAIL spares/fixed: 1 " $(CHECK_LOG).bad_layout.log
 	grep -q "FAIL spares/tied: 1 " $(CHECK_LOG).bad_layout.log
-	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/6_place.def \
+	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_CHANGE_PLAN=$(CHECK_CHANGE_PLAN) \
 	    CHECK_SETTINGS=tests/cases/floorplan_bad_settings.tcl \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bad_settings.log 2>&1
 	grep -E "FAIL settings/|pending$$" $(CHECK_LOG).bad_settings.log
 	grep -q "FAIL settings/signal_layers" $(CHECK_LOG).bad_settings.log
 	grep -q "FAIL settings/halo" $(CHECK_LOG).bad_settings.log
 	sed -f tests/cases/pin_plan_swapped.sed flow/pin_plan.txt > $(LAYOUT_DIR)/check_pin_plan_swapped.txt
-	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/3_pdn.def \
+	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(CHECK_FLOORPLAN_DEF) \
 	    CHECK_PIN_PLAN=$(LAYOUT_DIR)/check_pin_plan_swapped.txt \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).pin_order.log 2>&1
 	grep -E "FAIL|pending$$" $(CHECK_LOG).pin_order.log
 	grep -q "FAIL pins/order: 1 edges .*east has m_tap_tready where the plan has m_tap_tvalid" $(CHECK_LOG).pin_order.log
-	sed -f tests/cases/floorplan_wide_core.sed $(LAYOUT_DIR)/3_pdn.def > $(LAYOUT_DIR)/check_wide_core.def
+	sed -f tests/cases/floorplan_wide_core.sed $(CHECK_FLOORPLAN_DEF) > $(LAYOUT_DIR)/check_wide_core.def
 	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/check_wide_core.def \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).wide_core.log 2>&1
 	grep -E "utilization/start|outline/aspect|pending$$" $(CHECK_LOG).wide_core.log
@@ -112,26 +123,26 @@ layout-picture: $(LAYOUT_DIR)/6_place.def
 # Insertion delay, skew and tree slew run in each mode and corner; latency only at
 # slow, where the targets stand. Two wrong layouts must fail.
 CLOCK_LOG = $(LAYOUT_DIR)/check_clock
-clock-tree-check: $(LAYOUT_DIR)/9_route.def
+clock-tree-check: $(CHECK_ROUTED_DEF)
 	@failed=0; \
 	for mode in func shift; do for corner in slow typ fast; do \
 	    items="slew"; [ $$corner = slow ] && items="latency slew trunk"; \
-	    $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/9_route.def CHECK_STAGE=routed CHECK_MODE=$$mode \
+	    $(LAYOUT_ENV) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_STAGE=routed CHECK_MODE=$$mode \
 	        CHECK_CORNER=$$corner CHECK_ITEMS="$$items" $(PNR) scripts/check_clock_tree.tcl \
 	        > $(CLOCK_LOG).$$mode.$$corner.log 2>&1 || failed=1; \
 	    grep -E "^check_clock_tree: " $(CLOCK_LOG).$$mode.$$corner.log; \
 	done; done; exit $$failed
-	sed -f tests/cases/clock_tree_bad_route.sed $(LAYOUT_DIR)/9_route.def > $(LAYOUT_DIR)/check_clock_bad.def
+	sed -f tests/cases/clock_tree_bad_route.sed $(CHECK_ROUTED_DEF) > $(LAYOUT_DIR)/check_clock_bad.def
 	! $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/check_clock_bad.def CHECK_STAGE=routed CHECK_ITEMS=trunk \
 	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).bad_route.log 2>&1
 	grep -E "FAIL" $(CLOCK_LOG).bad_route.log
-	! $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/6_place.def CHECK_STAGE=placed \
+	! $(LAYOUT_ENV) CHECK_DEF=$(CHECK_NO_TREE_DEF) CHECK_STAGE=placed \
 	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).no_tree.log 2>&1
 	grep -cE "FAIL" $(CLOCK_LOG).no_tree.log
 	@echo "clock-tree-check: routed layout passes, both wrong inputs fail as expected"
 
 # TopMetal2 spacing on the GDS, and its failing case
-tm2-check: $(LAYOUT_DIR)/10_finish.odb
+tm2-check: $(CHECK_FINISHED)
 	$(PYTHON_EXE) scripts/check_tm2.py $(LAYOUT_DIR)/final.gds
 	$(PYTHON_EXE) scripts/check_tm2.py --write-bad $(LAYOUT_DIR)/tm2_bad.gds
 	! $(PYTHON_EXE) scripts/check_tm2.py $(LAYOUT_DIR)/tm2_bad.gds > $(LAYOUT_DIR)/tm2_bad.log 2>&1
@@ -208,9 +219,10 @@ $(VIEWS_DIR)/dpd_est_scan.txt: $(LAYOUT_DIR)/final.v scripts/scan_chains.tcl flo
 	@grep "^scan_chains: " $(VIEWS_DIR)/scan_chains.log
 
 # List the spare cells of the finished layout
+CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 $(VIEWS_DIR)/dpd_est_spares.txt: $(LAYOUT_DIR)/final.def scripts/spare_list.tcl
 	@mkdir -p $(VIEWS_DIR)
-	tclsh scripts/spare_list.tcl $< $@
+	tclsh scripts/spare_list.tcl $< $(CELL_LEF) $@
 
 $(VIEWS_DIR)/dpd_est.v: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(VIEWS_DIR)
@@ -279,7 +291,7 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	$(call views_bad_lef,obs_hole,lef/obs/Metal3)
 	grep -q "FAIL lef/obs/Metal3: 100.000 um2 open away" $(VIEWS_DIR)/check_bad_obs_hole.log
 	sed -f tests/cases/spare_list_free.sed $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/check_spare_free.def
-	! tclsh scripts/spare_list.tcl $(VIEWS_DIR)/check_spare_free.def $(VIEWS_DIR)/check_spare_free.txt \
+	! tclsh scripts/spare_list.tcl $(VIEWS_DIR)/check_spare_free.def $(CELL_LEF) $(VIEWS_DIR)/check_spare_free.txt \
 	    > $(VIEWS_DIR)/check_spare_free.log 2>&1
 	grep "FAIL spare_grid_2_inv_1_1 is PLACED" $(VIEWS_DIR)/check_spare_free.log
 	! $(VIEWS_CHECK) --sdc-dir constraints > $(VIEWS_DIR)/check_bad_sdc.log 2>&1

@@ -98,8 +98,13 @@ set plain_flops 0
 set cells {}
 set macros {}
 set spares {}
+set fill 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fill
+        continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -113,6 +118,9 @@ foreach inst [$block getInsts] {
             incr plain_flops
         }
     }
+}
+if {$fill > 0} {
+    puts "check_floorplan: $fill fill cells of a finished layout left out"
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 # Hold the ceiling always, and the starting utilization unless its miss is listed
@@ -129,6 +137,83 @@ verdict_listed $low_ok utilization/start "$utilization_text, plan $plan_utilizat
 verdict [expr {$plain_flops == 0}] scan/swapped "$plain_flops flops without scan, spares apart"
 
 # Spare clusters: count, fixed placement, inputs tied, outputs open
+# A spare cell is used when an input is off its own cluster's tie cells or an
+# output drives a net, and a tie cell when its net reaches beyond its cluster.
+# Only the spare cells that a change plan names may be used.
+proc spare_cluster {name} {
+    regexp "^(${::spare_prefix}_\[a-z\]+_\\d+)_" $name -> cluster
+    return $cluster
+}
+
+proc spare_input_tied {iterm cluster} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        return 0
+    }
+    set inst [$driver getInst]
+    expr {[[$inst getMaster] getName] eq $::spare_tie && [string match ${cluster}_tie_* [$inst getName]]}
+}
+
+proc spare_use {inst} {
+    set cluster [spare_cluster [$inst getName]]
+    set tie [expr {[[$inst getMaster] getName] eq $::spare_tie}]
+    set untied {}
+    set driving {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {![spare_input_tied $iterm $cluster]} {
+                lappend untied $iterm
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set loads [llength [$net getBTerms]]
+            foreach load [$net getITerms] {
+                if {[$load getId] != [$iterm getId] && !($tie && [string match ${cluster}_* [[$load getInst] getName]])} {
+                    incr loads
+                }
+            }
+            if {$loads > 0} {
+                lappend driving $iterm
+            }
+        }
+    }
+    list $untied $driving
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Read the change plan, one connection a line
+set plan_file [setting CHECK_CHANGE_PLAN ""]
+set planned_pins {}
+set planned_nets {}
+if {$plan_file ne "" && $stage ne "floorplan"} {
+    set unparsed {}
+    if {[catch {open $plan_file r} channel]} {
+        lappend unparsed "no file"
+    } else {
+        set number 0
+        while {[gets $channel line] >= 0} {
+            incr number
+            set line [string trim [lindex [split $line #] 0]]
+            if {$line eq ""} continue
+            if {[catch {llength $line} fields] || $fields != 4} {
+                lappend unparsed "line $number"
+                continue
+            }
+            lassign $line inst_name pin layout_net
+            dict set planned_nets $layout_net 1
+            if {[string match ${spare_prefix}_* $inst_name]} {
+                dict set planned_pins $inst_name $pin $layout_net
+            }
+        }
+        close $channel
+    }
+    verdict [expr {[llength $unparsed] == 0 && [dict size $planned_pins] > 0}] spares/plan \
+        "[dict size $planned_pins] spare cells in $plan_file, unparsed: [llength $unparsed] [lrange $unparsed 0 2]"
+}
+
 if {$stage ne "floorplan"} {
     set spare_expected [expr {$spare_clusters * ([tcl::mathop::+ {*}[dict values $spare_mix]] + $spare_ties)}]
     verdict [expr {[llength $spares] == $spare_expected}] spares/count \
@@ -136,27 +221,68 @@ if {$stage ne "floorplan"} {
     set loose {}
     set untied {}
     set driving {}
+    set used 0
+    set plan_faults {}
     foreach inst $spares {
+        set name [$inst getName]
         if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-            lappend loose "[$inst getName] [$inst getPlacementStatus]"
+            lappend loose "$name [$inst getPlacementStatus]"
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm isInputSignal]} {
-                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-                if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie
-                    || ![string match ${spare_prefix}_* [[$driver getInst] getName]]} {
-                    lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+        lassign [spare_use $inst] inst_untied inst_driving
+        if {[llength $inst_untied] + [llength $inst_driving] > 0} {
+            incr used
+        }
+
+        # Let a tie cell reach a net that the plan names
+        if {[[$inst getMaster] getName] eq $spare_tie} {
+            foreach iterm $inst_driving {
+                if {![dict exists $planned_nets [[$iterm getNet] getName]]} {
+                    lappend driving [pin_name $iterm]
                 }
-            } elseif {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[$inst getMaster] getName]]
-                && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-                lappend driving "[$inst getName]/[[$iterm getMTerm] getName]"
             }
+            continue
+        }
+
+        # Hold a cell outside the plan to its ties
+        if {![dict exists $planned_pins $name]} {
+            lappend untied {*}[lmap iterm $inst_untied {pin_name $iterm}]
+            lappend driving {*}[lmap iterm $inst_driving {pin_name $iterm}]
+            continue
+        }
+
+        # Hold a planned cell to the plan, and its other inputs to its ties
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {[dict exists $planned_pins $name $pin]} {
+                set wanted [dict get $planned_pins $name $pin]
+                if {$net_name ne $wanted} {
+                    lappend plan_faults "$name/$pin on $net_name, the plan gives $wanted"
+                }
+            } elseif {$iterm in $inst_untied} {
+                lappend plan_faults "$name/$pin on $net_name, off its ties and not in the plan"
+            } elseif {$iterm in $inst_driving} {
+                lappend plan_faults "$name/$pin drives $net_name, not in the plan"
+            }
+        }
+        if {[llength $inst_untied] + [llength $inst_driving] == 0} {
+            lappend plan_faults "$name unused"
+        }
+    }
+    foreach name [dict keys $planned_pins] {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend plan_faults "$name not in the layout"
         }
     }
     verdict [expr {[llength $loose] == 0}] spares/fixed "[llength $loose] spare cells not fixed [lrange $loose 0 2]"
-    verdict [expr {[llength $untied] == 0}] spares/tied "[llength $untied] spare inputs not on a spare tie cell [lrange $untied 0 2]"
+    verdict [expr {[llength $untied] == 0}] spares/tied \
+        "[llength $untied] spare inputs not on their cluster's tie cells [lrange $untied 0 2]"
     verdict [expr {[llength $driving] == 0}] spares/open "[llength $driving] spare outputs drive a net [lrange $driving 0 2]"
+    if {$plan_file ne ""} {
+        verdict [expr {[llength $plan_faults] == 0}] spares/used \
+            "$used spare cells used, [llength $plan_faults] against the change plan [lrange $plan_faults 0 2]"
+    }
 }
 
 # Banks by stream and index

@@ -22,6 +22,8 @@ TOP_LAYERS = ["TopMetal1", "TopMetal2"]
 ABSENT_LAYER = "TopMetal2"
 SIDES = {"left": "west", "right": "east", "bottom": "south", "top": "north"}
 GRID = 1000
+SPARE_CLUSTER = re.compile(r"^(spare_[a-z]+_\d+)_")
+SPARE_TIE_PIN = "L_LO"
 MACRO_KEYWORDS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PROPERTY", "SOURCE", "EEQ"}
 
 failures = []
@@ -477,6 +479,147 @@ def check_sdc(views):
     report("sdc", problems)
 
 
+def cell_pin_directions(path, masters):
+    """Return the direction of each signal pin of the given masters in the cell LEF."""
+    text = read_text(path)
+    directions = {}
+    for master in masters:
+        body = re.search(rf"^MACRO {master}\s*$(.*?)^END {master}\s*$", text, re.S | re.M)
+        if not body:
+            raise ValueError(f"{path} has no macro {master}")
+        pins = re.findall(r"PIN (\S+)\s+DIRECTION (\S+) ;\s+USE (\S+) ;", body.group(1))
+        directions[master] = {pin: direction for pin, direction, use in pins if use == "SIGNAL"}
+        if not directions[master]:
+            raise ValueError(f"{path} gives no signal pins for {master}")
+    return directions
+
+
+def netlist_cells(path):
+    """Return the master and pin nets of every cell, and the pins on each net."""
+    text = read_text(path)
+    cells = {}
+    loads = {}
+    for master, name, body in re.findall(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S | re.M):
+        name = name.lstrip("\\")
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        cells[name] = (master, pins)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+    if not cells:
+        raise ValueError(f"{path} has no cells")
+    return cells, loads
+
+
+def is_number(word):
+    try:
+        float(word)
+    except ValueError:
+        return False
+    return True
+
+
+def read_spare_list(path):
+    """Return the free and the used cells of a spare list, and its unparsed lines."""
+    free = {}
+    used = {}
+    unparsed = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split()
+        # A used cell is a comment line, so that a reader of the free list skips it
+        if fields[:2] == ["#", "used"] and len(fields) >= 8 and is_number(fields[4]) and is_number(fields[5]):
+            name, master = fields[2], fields[3]
+            connections = dict(field.split("=", 1) for field in fields[8:] if "=" in field)
+            if len(connections) != len(fields) - 8:
+                unparsed.append(number)
+            used[name] = (master, connections)
+        elif fields and not fields[0].startswith("#"):
+            if len(fields) != 6 or fields[0] in free:
+                unparsed.append(number)
+            free[fields[0]] = (fields[1], {})
+    return free, used, unparsed
+
+
+def spare_use(name, master, pins, directions, loads, ports):
+    """Return why a spare cell is used: an input off its cluster's tie cells, or an output that drives."""
+    cluster = SPARE_CLUSTER.match(name).group(1)
+    for pin, direction in sorted(directions[master].items()):
+        net = pins.get(pin, "")
+        if direction == "INPUT":
+            drivers = [cell for cell, cell_pin in loads.get(net, [])
+                       if cell.startswith(f"{cluster}_tie_") and cell_pin == SPARE_TIE_PIN]
+            if not drivers:
+                return f"{pin} on {net or 'no net'}"
+        elif net:
+            others = [cell for cell, cell_pin in loads.get(net, []) if cell != name]
+            if pin == SPARE_TIE_PIN:
+                others = [cell for cell in others if not cell.startswith(f"{cluster}_")]
+            if others or net in ports:
+                return f"{pin} drives {net}"
+    return ""
+
+
+def read_unscanned(path):
+    """Return the cell of each flop on an unscanned line of the scan chain list."""
+    unscanned = {}
+    for line in read_text(path).splitlines():
+        fields = line.split()
+        if fields[:1] == ["unscanned"]:
+            if len(fields) != 5:
+                raise ValueError(f"{path}: unparsed line '{line}'")
+            unscanned[fields[4]] = fields[3]
+    return unscanned
+
+
+def check_spares(views, list_path, scan_path, cell_lef, ports):
+    """Check the spare list against the netlist: every free cell listed as free, every used one with its nets."""
+    try:
+        cells, loads = netlist_cells(os.path.join(views, f"{DESIGN}.v"))
+        free, used, unparsed = read_spare_list(list_path)
+        unscanned = read_unscanned(scan_path)
+        spares = {name: cell for name, cell in cells.items() if SPARE_CLUSTER.match(name)}
+        directions = cell_pin_directions(cell_lef, {master for master, pins in spares.values()})
+    except (OSError, ValueError) as error:
+        report("spares", [str(error)])
+        return
+    problems = [f"{os.path.basename(list_path)}:{number} unparsed" for number in unparsed]
+    if not spares:
+        problems.append("the netlist has no spare cells")
+
+    # Sort the netlist's spares, then compare each with its line
+    free_problems = []
+    used_problems = []
+    used_flops = {}
+    for name, (master, pins) in sorted(spares.items()):
+        use = spare_use(name, master, pins, directions, loads, ports)
+        if use and directions[master].get("CLK") == "INPUT":
+            used_flops[name] = master
+        listed = used if use else free
+        if use and name in free:
+            free_problems.append(f"{name} is offered as free, the netlist uses it ({use})")
+        elif not use and name in used:
+            used_problems.append(f"{name} is listed as used, the netlist has it free")
+        elif name not in listed:
+            (used_problems if use else free_problems).append(f"{name} is not listed")
+        elif listed[name][0] != master:
+            problems.append(f"{name} is listed as {listed[name][0]}, the netlist has {master}")
+        elif use and used[name][1] != pins:
+            used_problems.append(f"{name} is listed on {used[name][1]}, the netlist has {pins}")
+    for name in sorted(set(free) | set(used)):
+        if name not in spares:
+            problems.append(f"{name} is listed but is no spare cell of the netlist")
+    report("spares/list", problems, f"{len(spares)} spare cells in the netlist, all listed once")
+    report("spares/free", free_problems, f"{len(free)} free spare cells listed, each tied and open in the netlist")
+    report("spares/used", used_problems, f"{len(used)} used spare cells listed with the nets of the netlist")
+
+    # Name every used spare flop on an unscanned line of the chain list
+    scan_problems = [f"{name} ({master}) is used and on no unscanned line"
+                     for name, master in sorted(used_flops.items()) if unscanned.get(name) != master]
+    scan_problems += [f"{name} is on an unscanned line but is no used spare flop"
+                      for name in sorted(set(unscanned) - set(used_flops))]
+    report("spares/unscanned", scan_problems,
+           f"{len(used_flops)} used spare flops, each on an unscanned line of {os.path.basename(scan_path)}")
+
+
 def write_bad_lef(source, target):
     """Copy the LEF without one signal pin."""
     text = read_text(source)
@@ -496,6 +639,11 @@ def main():
     parser.add_argument("views", help="views folder")
     parser.add_argument("--lef", help="LEF to check in place of the folder's")
     parser.add_argument("--sdc-dir", help="folder of constraints to check in place of the folder's")
+    parser.add_argument("--spares", help="spare list to check in place of the folder's")
+    parser.add_argument("--scan", help="scan chain list to check in place of the folder's")
+    parser.add_argument("--cell-lef", default=os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2",
+                                                           "libs.ref", "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+                        help="cell LEF that gives the pin directions of the spare cells")
     parser.add_argument("--write-bad-lef", metavar="FILE", help="write the failing case and stop")
     parser.add_argument("--tech-lef", default=os.path.join(ROOT, "build", "kit", "sg13g2_tech.lef"),
                         help="technology LEF that gives the pin clearance")
@@ -553,6 +701,8 @@ def main():
                 report(f"liberty/{os.path.basename(liberty)}", [str(error)])
         check_spef(os.path.join(args.views, f"{DESIGN}_{corner}.spef"), ports)
     check_sdc(args.sdc_dir or args.views)
+    check_spares(args.views, args.spares or os.path.join(args.views, f"{DESIGN}_spares.txt"),
+                 args.scan or os.path.join(args.views, f"{DESIGN}_scan.txt"), args.cell_lef, ports)
 
     if failures:
         print(f"check_views: failed, {len(failures)} items: {' '.join(failures)}")

@@ -28,7 +28,7 @@ proc read_list {path} {
         return {}
     }
     set chains [dict create netlist [string range $title [string length $::title_prefix] end] \
-        sha256 "" order {}]
+        sha256 "" order {} unscanned {}]
     set current ""
     set number 0
     foreach line $lines {
@@ -41,6 +41,14 @@ proc read_list {path} {
         set fields [regexp -all -inline {\S+} $line]
         set kind [lindex $fields 0]
         set chain [lindex $fields 1]
+        if {$kind eq "unscanned"} {
+            if {[llength $fields] != 5 || $current ne ""} {
+                fail "$path:$number: unparsed unscanned line '$line'"
+                continue
+            }
+            dict lappend chains unscanned [lindex $fields 4]
+            continue
+        }
         if {$kind ne "chain" && ($current eq "" || $chain ne $current)} {
             fail "$path:$number: '$kind' line for chain $chain inside chain $current"
             continue
@@ -272,6 +280,15 @@ proc check_list {list_path log_path netlist} {
             $chain $result $length [llength $latches] [join [lmap run $runs {format "%d-%d %s" {*}$run}] ", "]]
     }
 
+    # Keep the unscanned flops off the chains
+    foreach chain $order {
+        foreach flop [dict get $chains $chain flops] {
+            if {[lindex $flop 4] in [dict get $chains unscanned]} {
+                fail "[lindex $flop 4] is on chain $chain and on an unscanned line"
+            }
+        }
+    }
+
     # Compare the totals with the stitch log
     if {$total != [dict get $stitch total]} {
         fail "$total flops in the list, the stitch log gives [dict get $stitch total]"
@@ -300,6 +317,9 @@ proc check_list {list_path log_path netlist} {
         return 1
     }
     puts "scan_chains: list passes, $total flops and $latch_count lockups as the stitch log gives"
+    if {[llength [dict get $chains unscanned]]} {
+        puts "scan_chains: [llength [dict get $chains unscanned]] functional flops on unscanned lines, on no chain"
+    }
     return 0
 }
 
@@ -657,13 +677,46 @@ if {$::failures} {
 }
 
 # Count the spare flops, which stay off the chains
+# A spare flop that a change has used carries function, but it has no scan data
+# input and stays on no chain. It is used when an input is off its cluster's tie
+# cells or its output drives a net.
+proc spare_flop_used {inst} {
+    regexp "^(${::spare_prefix}_\[a-z\]+_\\d+)_" [$inst getName] -> cluster
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"
+                    || ![string match ${cluster}_tie_* [[$driver getInst] getName]]} {
+                return 1
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set spare_flops 0
+set used_flops {}
 foreach inst [$block getInsts] {
-    if {[string match ${spare_prefix}_* [$inst getName]] && [dict exists $scan_map [[$inst getMaster] getName]]} {
+    set name [clean_name [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {![string match ${spare_prefix}_* $name] || ![dict exists $scan_map $master]} continue
+    if {[spare_flop_used $inst]} {
+        lappend used_flops [list [clock_of [$inst findITerm CLK] $name] [reset_of $inst] $master $name]
+    } else {
         incr spare_flops
     }
 }
 puts "scan_chains: $spare_flops spare flops on no chain"
+if {[llength $used_flops]} {
+    puts "scan_chains: [llength $used_flops] used spare flops on no chain: [join [lmap flop $used_flops {lindex $flop 3}] {, }]"
+}
+if {$::failures} {
+    puts "scan_chains: failed, $::failures problems, no list written"
+    exit 1
+}
 
 # Write the list
 file mkdir [file dirname $list_path]
@@ -693,6 +746,19 @@ puts $stream "# are the netlist's, without the backslash of an escaped name."
 puts $stream "#"
 puts $stream "# The $spare_flops spare flops (${spare_prefix}_*, listed with the spare cells) are plain"
 puts $stream "# flops on no chain, with every input tied low."
+if {[llength $used_flops]} {
+    puts $stream "#"
+    puts $stream "# The [llength $used_flops] functional flops on unscanned lines are on no chain. They are spare"
+    puts $stream "# flops that a metal-only change connected where they were placed, and a spare flop"
+    puts $stream "# has no scan data input to join a chain by, so a scan test neither loads nor"
+    puts $stream "# observes them."
+    puts $stream "#"
+    puts $stream "# unscanned  clock  reset  cell  instance"
+    puts $stream ""
+    foreach flop [lsort -index 3 $used_flops] {
+        puts $stream [format "unscanned %-4s %-15s %-16s %s" {*}$flop]
+    }
+}
 
 set chain 0
 foreach record $chains {
