@@ -8,8 +8,9 @@ below is a case that broke the plan, the fix now in the specification, and the t
 run that covers it. Findings DR-13 to DR-16 came from a second reading of the plan after
 the first fixes. Rows DR-17 to DR-21 record the area and power changes of release 1.1,
 each with its reason, the change and the check that covers it. No separate reading of
-the plan was made for them. Bench runs are named by their ``+test`` argument, model tests by
-their pytest name.
+the plan was made for them. Rows DR-22 to DR-25 are the cases found when the plan for the
+adaptation hold of release 1.3 was read against the release 1.2 layout. Bench runs are named
+by their ``+test`` argument, model tests by their pytest name.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +216,37 @@ their pytest name.
      - ``make dcd-equiv``, which proves the solver equal to the one of release 1.0.1 with
        the same three resets; ``make dcd-unit``, which runs the solver beside the released
        one on random slots and checks the reset; every bench run
+   * - DR-22
+     - The reset and tie-high nets are split into groups of eight and most clock leaves
+       carry eight sinks, so joining a spare flop's ``RESET_B`` or ``CLK`` to the nearest
+       such net makes nine loads, which the fanout limit fails, and no buffer can be
+       added in a metal-only change.
+     - high
+     - The change plan names for every new pin a net with at most seven loads: the
+       ``hresetn`` input buffer's output for the fabric flag, each cluster's spare
+       inverter on its tie net for a logic 1, and clock leaves with room. The held word
+       bit and the core and window copies have no reset, in the RTL change as in the
+       layout.
+     - the change plan's load table (run R21); the layout change stage fails on a net
+       above eight loads; sign-off's electrical check on the hold layout
+   * - DR-23
+     - A ``CMD`` write that completes while the core goes into reset sends no message and
+       marks no resend for ``CMD``, so a flag loaded with the message would stay 0 and the
+       windows after the reset would adapt although the write ended OKAY.
+     - medium
+     - The flag loads on every ``CMD`` write that ends OKAY, whether or not its message
+       is sent, and the resend after the reset carries it.
+     - hold bench, the core reset in the data phase of a ``HOLD`` write
+   * - DR-24
+     - ``STATUS`` read right behind a ``HOLD`` or ``RELEASE`` write loads its read data at
+       the edge that writes the flag, so it returns the old bit.
+     - medium
+     - ``STATUS`` bit 4 reads the flag's next value, as ``CTRL`` is forwarded.
+     - hold bench, ``STATUS`` read right behind ``HOLD`` and ``RELEASE`` writes
+   * - DR-25
+     - The spare list counts every fixed spare as free, so the 1.3 list would offer the
+       cells that the change used, and the next change could take one and cut the hold.
+     - medium
+     - The spare list leaves out a spare whose inputs are off its cluster's tie net or
+       whose output drives a net.
+     - the views check, which fails on a list that offers one used spare
