@@ -88,6 +88,9 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(wildcard design.json) $(SDC_FIL
 $(eval $(call content_stamp,equiv,$(EQ_NETLIST) $(RTL_FILES) $(EQ_SCRIPTS) $(STAMPS)/synth.stamp,LANES=$(LANES)))
 $(eval $(call content_stamp,derate,$(SYNTH_NETLIST) $(SDC_FILES) tests/derate_probe.tcl tests/derate_test.tcl $(STAMPS)/kit.stamp,derate))
 
+# Include the adaptation hold, whose stamps use the helper above
+include hold.mk
+
 # Make the graded kit copies
 $(STAMPS)/kit.done: $(STAMPS)/kit.stamp
 	tclsh scripts/grade.tcl $(KIT_DIR)
@@ -143,6 +146,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) equiv
 	$(MAKE) floorplan-check
+	$(MAKE) hold-sources
+	$(MAKE) hold-bench
 
 # Run the unit tests of the redesigned units against the released ones
 unit-tests: taps-unit taps-unit-selftest lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv
@@ -157,8 +162,11 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) $(LAYOUT_FINAL) views
 	status=0; \
+	$(MAKE) -k hold-build || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k hold-own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(HOLD_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
