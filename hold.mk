@@ -7,8 +7,8 @@ HOLD_STAGE ?= flow/13_hold.tcl
 HOLD_START := $(LAYOUT_DIR)/10_finish.odb
 HOLD_LAYOUT_DIR := build/layout_hold
 
-.PHONY: hold-sources hold-patch-check hold-synth hold-plan-check hold-eco hold-ir-sources hold-build hold-bench \
-    hold-own-checks hold-clean
+.PHONY: hold-sources hold-patch-check hold-synth hold-plan-check hold-eco hold-start-check hold-ir-sources hold-build hold-bench \
+    hold-clean
 
 # Patch copies of the RTL and the model
 # Every patch must apply exactly, so a hunk that needs fuzz or is rejected stops the build.
@@ -93,9 +93,26 @@ $(HOLD_LAYOUT_DIR)/13_hold.odb: $(HOLD_START) $(HOLD_STAGE) flow/settings.tcl $(
 	grep -E "^[a-z_]+: " $(HOLD_LAYOUT_DIR)/13_hold.log | grep -v "^read \|^wrote "; \
 	echo "layout: 13_hold took $$(( $$(date +%s) - start )) s"
 
+# The checks' own make run points LAYOUT_DIR at the hold layout, whose final files the
+# layout rules then name already
+ifneq ($(LAYOUT_DIR),$(HOLD_LAYOUT_DIR))
 $(addprefix $(HOLD_LAYOUT_DIR)/,13_hold.def final.odb final.def final.v final_pg.v final.gds): $(HOLD_LAYOUT_DIR)/13_hold.odb ;
+else
+$(HOLD_LAYOUT_DIR)/13_hold.def: $(HOLD_LAYOUT_DIR)/13_hold.odb ;
+endif
 
-hold-eco: $(HOLD_LAYOUT_DIR)/13_hold.odb
+hold-eco: hold-start-check $(HOLD_LAYOUT_DIR)/13_hold.odb
+
+# Check that the change starts from the released 1.2 layout
+# The final DEF of release 1.2 (runs R19 and R20) has this checksum, and the plan
+# names that layout's nets. A DEF with one changed character must fail.
+RELEASED_DEF_SHA256 := 86d03c26a5f780652c0c8768cdd30423ef824c9cd8428f343da62daaacb20e3b
+hold-start-check: $(HOLD_START) tests/cases/released_def_changed.sed
+	echo "$(RELEASED_DEF_SHA256)  $(LAYOUT_DIR)/final.def" | sha256sum --check --quiet
+	@mkdir -p $(HOLD_DIR)
+	sed -f tests/cases/released_def_changed.sed $(LAYOUT_DIR)/final.def > $(HOLD_DIR)/check_released.def
+	! echo "$(RELEASED_DEF_SHA256)  $(HOLD_DIR)/check_released.def" | sha256sum --check --quiet 2> /dev/null
+	@echo "hold-start-check: $(LAYOUT_DIR)/final.def is the release 1.2 layout, and a changed copy fails"
 
 # Write the supply feed points into the hold configuration
 hold-ir-sources: $(HOLD_LAYOUT_DIR)/13_hold.odb
@@ -106,11 +123,6 @@ hold-build: hold-sources hold-synth hold-eco
 # Grade the kit first, because the hold configuration's corners read its copies
 hold-bench: $(STAMPS)/kit.done $(HOLD_DESIGN)
 	signoff run $(HOLD_CONFIG) --only lock,design,bench -j $(THREADS)
-
-# Own checks on the hold layout
-# Until the checks are added this target fails, so that make signoff cannot pass without them.
-hold-own-checks:
-	@echo "hold-own-checks: no own checks on $(HOLD_LAYOUT_DIR) yet"; exit 1
 
 # Remove the hold build
 hold-clean:
