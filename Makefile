@@ -54,6 +54,7 @@ include tools/gram_unit.mk
 include tools/test_mode.mk
 include tools/dcd.mk
 include flow/hold_checks.mk
+include tools/hold_bench.mk
 
 # Keep the released units for the unit tests and proofs
 # The copies in tests/cases/released are committed, so a clone without history runs
@@ -148,6 +149,7 @@ ci:
 	$(MAKE) floorplan-check
 	$(MAKE) hold-sources
 	$(MAKE) hold-bench
+	$(MAKE) hold-bench-selftest
 
 # Run the unit tests of the redesigned units against the released ones
 unit-tests: taps-unit taps-unit-selftest lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv
@@ -159,14 +161,19 @@ own-checks: layout-checks scan-flush unit-tests xcheck cdc-late cdc-race reset-r
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Both releases are signed off side by side, each into a log of its own that is
+# printed when both have ended.
 signoff:
 	$(MAKE) $(LAYOUT_FINAL) views
 	status=0; \
 	$(MAKE) -k hold-build || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k hold-own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(HOLD_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est.log 2>&1 & released=$$!; \
+	signoff run $(HOLD_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est_hold.log 2>&1 & hold=$$!; \
+	wait $$released || status=1; \
+	wait $$hold || status=1; \
+	cat build/signoff_dpd_est.log build/signoff_dpd_est_hold.log; \
 	exit $$status
 
 clean:
