@@ -228,7 +228,8 @@ by their ``+test`` argument, model tests by their pytest name.
        bit and the core and window copies have no reset, in the RTL change as in the
        layout.
      - the change plan's load table (run R21); the layout change stage fails on a net
-       above eight loads; sign-off's electrical check on the hold layout
+       above eight loads; sign-off's electrical check on the hold layout, which checks the
+       fanout limit
    * - DR-23
      - A ``CMD`` write that completes while the core goes into reset sends no message and
        marks no resend for ``CMD``, so a flag loaded with the message would stay 0 and the
@@ -236,17 +237,20 @@ by their ``+test`` argument, model tests by their pytest name.
      - medium
      - The flag loads on every ``CMD`` write that ends OKAY, whether or not its message
        is sent, and the resend after the reset carries it.
-     - hold bench, the core reset in the data phase of a ``HOLD`` write
+     - hold bench run ``core_reset``, which fails on a copy that loads the flag only with a
+       sent message (``make hold-bench-selftest``)
    * - DR-24
      - ``STATUS`` read right behind a ``HOLD`` or ``RELEASE`` write loads its read data at
        the edge that writes the flag, so it returns the old bit.
      - medium
      - ``STATUS`` bit 4 reads the flag's next value, as ``CTRL`` is forwarded.
-     - hold bench, ``STATUS`` read right behind ``HOLD`` and ``RELEASE`` writes
+     - hold bench run ``status``, which fails on a copy that reads the flag register
+       (``make hold-bench-selftest``)
    * - DR-25
      - The spare list counts every fixed spare as free, so the 1.3 list would offer the
        cells that the change used, and the next change could take one and cut the hold.
      - medium
      - The spare list leaves out a spare whose inputs are off its cluster's tie net or
        whose output drives a net.
-     - the views check, which fails on a list that offers one used spare
+     - the views check in ``make hold-own-checks``, which fails on a list that offers one
+       used spare (``spare_list_used.sed``)

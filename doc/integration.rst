@@ -8,7 +8,8 @@ setup model and a hold model at each corner. ``make views`` writes every view fr
 finished layout into ``build/views``, and ``make views-check`` checks them. The figures in
 these notes come from the layout of run R19 (release 1.2), its sign-off with the kit's
 graded Liberty, and the views that ``make views`` wrote from it (the README names the
-commit).
+commit). Release 1.3 changes that layout in metal only, and its section below gives what
+differs.
 
 Views
 -----
@@ -478,6 +479,12 @@ stage leave them where they are.
 of every spare cell. The spare flops are plain flops, so they are on no scan chain, and
 the chain list says so. A change that uses one loses scan coverage of that bit.
 
+A spare cell counts as used when an input is off its own cluster's tie cells or an output
+drives a net. The list of a changed layout leaves the used cells out and gives them after
+the free ones, on comment lines that begin with ``# used``, each with the net on every
+connected pin. The chain list gives each used spare flop on an ``unscanned`` line with its
+clock, reset and cell, because it carries function but is on no chain.
+
 To take a spare cell in a metal-only change, work on the routed database of the release:
 
 1. Pick the nearest cluster that has the master you need, from the spare list.
@@ -492,6 +499,62 @@ To take a spare cell in a metal-only change, work on the routed database of the 
    every net whose pins changed, end the incremental route and run the detailed router.
    Placement, fill and the base layers stay as they are.
 6. Prove the patched netlist equal to the changed RTL, and run sign-off on the result.
+
+Release 1.3: adaptation hold
+----------------------------
+
+Release 1.3 adds the adaptation hold of the interface description as a metal-only change
+of the release 1.2 layout. It reconnects 18 of the 408 spare cells and two placed cells,
+and adds, removes, moves or resizes no cell, fill included. The changed masks are Via1,
+Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every other layer of the 1.3 GDS,
+Metal1, the base layers and both top metals included, equals the 1.2 GDS shape for shape
+(``scripts/gds_xor.py``, a layer-by-layer XOR over the whole hierarchy). The new vias on
+Metal1 pins land inside the pins' own shapes, so Metal1 does not change.
+
+.. list-table:: Spare cells that the change uses
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Function
+   * - ``spare_ahb_0``
+     - ``dfrbpq_1_1``, ``nor2_1_1``, ``mux2_1_1``
+     - the fabric flag (``hresetn`` reset), its set term and its load on a completed write
+   * - ``spare_ahb_1``
+     - ``nor2_1_1``, ``mux2_1_1``, ``and2_1_1``, ``inv_1_1``, ``a21oi_1_1``
+     - the flag's next value, on a ``CMD`` write only, and ``STATUS`` bit 4 of a local read
+   * - ``spare_ahb_2``
+     - ``dfrbpq_1_1``, ``mux2_1_1``, ``inv_1_1``
+     - the held word bit, loaded with every message; the inverter on the tie net is its
+       ``RESET_B``
+   * - ``spare_grid_3``
+     - ``dfrbpq_1_1``, ``mux2_1_1``, ``inv_1_1``
+     - the core copy, loaded when the core takes a message
+   * - ``spare_grid_2``
+     - ``dfrbpq_1_1``, ``mux2_1_1``, ``inv_1_1``
+     - the window copy, loaded when a window starts
+   * - ``spare_grid_8``
+     - ``mux2_1_1``
+     - holds the tap unit's ``sign_apply`` low in a held window
+
+The placed cells ``u_ahb._364_`` (pin ``A1``, the read data of ``hrdata[4]``) and
+``u_estimator.u_taps.sign_apply$_DFF_PP0_`` (pin ``D``) take the new logic's outputs. The
+spare list of 1.3 gives each used cell after the free ones with the net on each of its
+pins, and the chain list names the four used flops as unscanned. They are plain flops,
+and a change of metal alone cannot give them a scan input, so scan covers 6,691 functional
+flops in 1.3 and four flops of the hold are not scanned. Every new pin joins a net of at most
+eight loads, and no new wire is longer than 362 um, so no spare buffer was needed. The
+change plan (``flow/hold_change.txt``) lists each connection.
+
+The change was made by ``flow/13_hold.tcl`` on the routed 1.2 database, which ``make``
+rebuilds bit for bit (``make hold-eco``). The stage reads the plan, lifts the dont-touch
+flag of each cell while it moves a pin, moves the 59 pins, clears the wires of the 47 nets
+that gain or lose a pin, routes them again with an incremental global route and the
+detailed router on Metal2 to Metal5, checks antennas (none, so no repair by a change of
+layer was needed), and fails if any cell differs from the start. The router rerouted 50
+nets in 14 s with no violation. ``make signoff`` signs off both releases, and ``make
+hold-own-checks`` runs the own checks on the 1.3 layout. The views of 1.3 are written into
+``build/views_hold`` as those of 1.2 are into ``build/views``.
 
 Checks of the views
 -------------------
@@ -523,8 +586,12 @@ input that it writes or that the repository keeps in ``tests/cases``.
        no open and no router violation; a pin set back under the obstruction and a routed
        top with one wire removed must fail
    * - Spare list
-     - every spare cell of the finished layout is listed and fixed; a layout with one
-       spare left free to move must fail
+     - every spare cell of the finished layout is listed once and fixed, as free only
+       where the netlist leaves it tied and open, as used with the netlist's net on each
+       pin, and every used spare flop is on an ``unscanned`` line of the chain list; a
+       layout with one spare left free to move must fail, and on a changed layout so must
+       a list that offers a used spare as free and a chain list without an ``unscanned``
+       line
 
 Known limits
 ------------

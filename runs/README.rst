@@ -203,3 +203,14 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 40,336 placed, 767,128 um2
+   * - `R21 <r21-hold-change.rst>`_
+     - 990ee8b to ec2b731
+     - release 1.3, adaptation hold as a metal-only change of the 1.2 layout, every
+       sign-off check of dpd_est_hold and every own check passing in subsets in the
+       working checkout
+     - +0.348 (worst, sign-off)
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 40,336 placed, 18 spares used

@@ -15,6 +15,26 @@ The picture shows the placed layout of runs R19 and R20 (release 1.2), before th
 tree, with the standard cells coloured by unit and each cluster of spare cells marked in
 white.
 
+## Release 1.3
+
+Release 1.3 adds an adaptation hold: `CMD` bit 3 `HOLD` keeps the taps while the block
+goes on capturing, estimating, tracking `ERRPOW` and streaming, and bit 4 `RELEASE` ends
+it (interface description, Adaptation hold). It is made as a metal-only change of the
+routed release 1.2 database: 18 of the 408 spare cells and two placed cells are
+reconnected, no cell is added, removed, moved or resized, and only Via1 to Via4 and
+Metal2 to Metal5 differ from the 1.2 GDS. The change is a patch to the RTL and the model
+in `eco/`, a change plan in `flow/hold_change.txt` and one layout stage,
+`flow/13_hold.tcl`. Its configuration is `signoff/dpd_est_hold.toml` (`dpd_est_hold`),
+with the limits of `dpd_est`, the 1.2 layout as the frozen start and the hold bench beside
+the locked bench. The integration notes give the cells, nets and masks.
+
+Release 1.2 stays as released and buildable: its RTL, constraints and layout scripts are
+unchanged, and `make signoff` rebuilds its layout bit for bit before it starts the change
+(`make hold-start-check` holds the checksum). `make signoff` signs off both releases.
+
+The 1.3 figures below come from run R21, in which every sign-off check of `dpd_est_hold`
+and every own check passed on the changed layout, run as subsets in the working checkout.
+
 ## Release 1.2
 
 Release 1.2 is commit b152177. A fresh clone of it, built with
@@ -85,30 +105,30 @@ shows them.
 The RTL was frozen at commit c13a24d with `LANES = 1`. Release 1.1 changed five of its
 units. Release 1.2 keeps the RTL of release 1.1 and fixes the outline that 52% gives.
 
-| Target | Limit | Release 1.1 (R18) | Release 1.2 (R19) |
-|---|---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.165 ns, TNS 0 | WNS +0.348 ns, TNS 0 |
-| Setup at typical and fast | 8.474 ns | +0.901 ns, +1.079 ns | +0.930 ns, +1.096 ns |
-| Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.033 ns (fast) | worst +0.040 ns (fast) |
-| Shift mode (both clocks 40 ns) | 40 ns | setup +18.861 ns, hold +0.033 ns | setup +18.911 ns, hold +0.040 ns |
-| Core insertion delay at slow (own check) | 2.7 ns | 1.897 ns | 1.825 ns |
-| Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.560 ns | 0.487 ns |
-| Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.127 ns at slow | 0.127 ns at slow |
-| Clock-pin slew at typical (sign-off) | 150 ps | 94 ps | 94 ps |
-| Data transition | 0.6 ns | 0.463 ns at slow | 0.489 ns at slow |
-| Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 108,190 um | 100.00% of 107,387 um |
-| Static IR drop | 3% | 0.059% on VDD (0.71 mV), 0.044% on VSS | 0.048% on VDD (0.57 mV), 0.052% on VSS (0.63 mV) |
-| DRC, LVS | 0 | 0 markers, LVS passes | 0 markers, LVS passes with the spares |
-| Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,063 | 41,063 |
-| Outline (goal) | die at most 2,747,300 um2, 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um | die 2034.24 x 1281.42 um, core 2014.08 x 1258.74 um |
-| Utilization at floorplan | 52% | 49.2% (open), 52.1% after routing | 51.85% at the grid stage, 55.4% after routing |
-| Placed cells | about 32,000 planned | 39,875 (open) | 40,336 with 408 spares (open) |
-| Tie cells, hold cells | | 547, 497 | 534, 615 |
-| Timing models against the block's own arcs (views check) | 10 ps | at most 10.7 ps (open) | at most 3.6 ps |
-| Abstract pin access, chip-side route of 219 pins (views check) | 0 opens, 0 violations | 0, 0 | 0, 0 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (28 by the locked bench alone), 18 of 20 | 29 of 30 (28 by the locked bench alone), 18 of 20 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches |
-| Power, workload at 118 MHz, typical | | 25.88 mW | 26.02 mW |
+| Target | Limit | Release 1.1 (R18) | Release 1.2 (R19) | Release 1.3 (R21) |
+|---|---|---|---|---|
+| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.165 ns, TNS 0 | WNS +0.348 ns, TNS 0 | WNS +0.348 ns, TNS 0 |
+| Setup at typical and fast | 8.474 ns | +0.901 ns, +1.079 ns | +0.930 ns, +1.096 ns | +0.930 ns, +1.096 ns |
+| Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.033 ns (fast) | worst +0.040 ns (fast) | worst +0.039 ns (fast) |
+| Shift mode (both clocks 40 ns) | 40 ns | setup +18.861 ns, hold +0.033 ns | setup +18.911 ns, hold +0.040 ns | setup +18.911 ns, hold +0.039 ns |
+| Core insertion delay at slow (own check) | 2.7 ns | 1.897 ns | 1.825 ns | 1.825 ns |
+| Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.560 ns | 0.487 ns | 0.487 ns |
+| Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.127 ns at slow | 0.127 ns at slow | 0.127 ns at slow |
+| Clock-pin slew at typical (sign-off) | 150 ps | 94 ps | 94 ps | 94 ps |
+| Data transition | 0.6 ns | 0.463 ns at slow | 0.489 ns at slow | passes (electrical check) |
+| Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 108,190 um | 100.00% of 107,387 um | 100.00% of 107,387 um |
+| Static IR drop | 3% | 0.059% on VDD (0.71 mV), 0.044% on VSS | 0.048% on VDD (0.57 mV), 0.052% on VSS (0.63 mV) | 0.052% worst |
+| DRC, LVS | 0 | 0 markers, LVS passes | 0 markers, LVS passes with the spares | 0 markers, LVS passes |
+| Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,063 | 41,063 | 41,063 |
+| Outline (goal) | die at most 2,747,300 um2, 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um | die 2034.24 x 1281.42 um, core 2014.08 x 1258.74 um | as 1.2 |
+| Utilization at floorplan | 52% | 49.2% (open), 52.1% after routing | 51.85% at the grid stage, 55.4% after routing | as 1.2 |
+| Placed cells | about 32,000 planned | 39,875 (open) | 40,336 with 408 spares (open) | 40,336, 18 spares used (open) |
+| Tie cells, hold cells | | 547, 497 | 534, 615 | as 1.2 |
+| Timing models against the block's own arcs (views check) | 10 ps | at most 10.7 ps (open) | at most 3.6 ps | within 10 ps (views check) |
+| Abstract pin access, chip-side route of 219 pins (views check) | 0 opens, 0 violations | 0, 0 | 0, 0 | 0, 0 |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (28 by the locked bench alone), 18 of 20 | 29 of 30 (28 by the locked bench alone), 18 of 20 | 29 of 30, 18 of 20 (hold bench catches the one drawn in the change) |
+| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches | not yet run with the hold bench in the release run |
+| Power, workload at 118 MHz, typical | | 25.88 mW | 26.02 mW | 26.04 mW |
 
 Release 1.2 keeps or betters every figure of release 1.1 but four. Power rose by
 0.14 mW (0.5%): the sign-off report gives 7.24 mW in the clock tree, 13.23 mW in the
@@ -143,6 +163,13 @@ sign-off. `make
 signoff SIGNOFF_FLAGS=--record` also records the figures in `runs/signoff.csv`. `make
 views` writes the hand-off views, which `doc/integration.rst` describes.
 
+For release 1.3, `make signoff` then checks that the rebuilt layout is that of release
+1.2, patches copies of the RTL and the model (`make hold-sources`), writes the changed
+netlist (`make hold-synth`), makes the layout change (`make hold-eco`), runs the own checks
+on the changed layout and the patched RTL (`make hold-own-checks`, views in
+`build/views_hold`) and signs off `dpd_est` and `dpd_est_hold` side by side. `make ci` also
+runs the hold configuration's lock, design and bench checks on the patched RTL.
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `dpd_est` |
@@ -153,6 +180,7 @@ views` writes the hand-off views, which `doc/integration.rst` describes.
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks and the grade script |
 | `tools/` | tool commands, synthesis script, versions |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `eco/` | the release 1.3 change to the RTL and the model, as patches |
+| `signoff/` | sign-off configurations of both releases and the specification's limits |
 | `doc/` | specification, interface description, design review |
 | `runs/` | run table and records |
