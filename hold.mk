@@ -7,7 +7,7 @@ HOLD_STAGE ?= flow/13_hold.tcl
 HOLD_START := $(LAYOUT_DIR)/10_finish.odb
 HOLD_LAYOUT_DIR := build/layout_hold
 
-.PHONY: hold-sources hold-patch-check hold-synth hold-plan-check hold-eco hold-start-check hold-ir-sources hold-build hold-bench \
+.PHONY: hold-sources hold-patch-check hold-synth hold-plan-check hold-eco hold-start-check hold-picture hold-ir-sources hold-build hold-bench \
     hold-clean
 
 # Patch copies of the RTL and the model
@@ -129,3 +129,10 @@ hold-clean:
 	rm -rf $(HOLD_DIR) $(HOLD_LAYOUT_DIR) build/signoff/dpd_est_hold $(STAMPS)/hold_sources.stamp $(STAMPS)/hold_synth.stamp
 
 clean: hold-clean
+
+# Picture of the change, the nets and cells of the plan over the placed cells
+hold-picture: $(HOLD_LAYOUT_DIR)/13_hold.odb scripts/hold_picture.tcl
+	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=800 PICTURE_DEF=$(HOLD_LAYOUT_DIR)/final.def \
+	    PICTURE_PLAN=$(HOLD_PLAN) PICTURE_PNG=$(HOLD_LAYOUT_DIR)/hold_change.png \
+	    $(OPENROAD) -no_init -exit scripts/hold_picture.tcl 2>&1 | grep -E "^picture|Error"
+	test -s $(HOLD_LAYOUT_DIR)/hold_change.png

@@ -508,8 +508,9 @@ of the release 1.2 layout. It reconnects 18 of the 408 spare cells and two place
 and adds, removes, moves or resizes no cell, fill included. The changed masks are Via1,
 Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every other layer of the 1.3 GDS,
 Metal1, the base layers and both top metals included, equals the 1.2 GDS shape for shape
-(``scripts/gds_xor.py``, a layer-by-layer XOR over the whole hierarchy). The new vias on
-Metal1 pins land inside the pins' own shapes, so Metal1 does not change.
+(``scripts/gds_xor.py``, a layer-by-layer XOR over the whole hierarchy). The Metal1
+enclosures of the new Via1 cuts lie within the cells' own Metal1 pin shapes, so the Metal1
+mask does not change.
 
 .. list-table:: Spare cells that the change uses
    :header-rows: 1
@@ -537,6 +538,29 @@ Metal1 pins land inside the pins' own shapes, so Metal1 does not change.
      - ``mux2_1_1``
      - holds the tap unit's ``sign_apply`` low in a held window
 
+The used cells and the net on each of their pins, as the 1.3 spare list gives them:
+
+.. code-block:: text
+
+   spare_ahb_0_dfrbpq_1_1     CLK=clknet_leaf_8_hclk_tap_net D=hold_request_next Q=hold_request RESET_B=net10
+   spare_ahb_0_mux2_1_1       A0=hold_request_set A1=hold_request S=_0513_ X=hold_request_written
+   spare_ahb_0_nor2_1_1       A=hold_request B=net29 Y=hold_request_kept_n
+   spare_ahb_1_a21oi_1_1      A1=hold_status A2=u_ahb._018_ B1=hold_read_data Y=hold_read_data_n
+   spare_ahb_1_and2_1_1       A=u_ahb._005_ B=hold_request_next X=hold_status
+   spare_ahb_1_inv_1_1        A=net7834 Y=hold_read_data
+   spare_ahb_1_mux2_1_1       A0=hold_request A1=hold_request_written S=_0662_ X=hold_request_next
+   spare_ahb_1_nor2_1_1       A=hold_request_kept_n B=net30 Y=hold_request_set
+   spare_ahb_2_dfrbpq_1_1     CLK=clknet_leaf_9_hclk_tap_net D=hold_word_next Q=hold_word RESET_B=spare_ahb_2_high
+   spare_ahb_2_inv_1_1        A=spare_ahb_2_low_2 Y=spare_ahb_2_high
+   spare_ahb_2_mux2_1_1       A0=hold_word A1=hold_request_next S=net7682 X=hold_word_next
+   spare_grid_2_dfrbpq_1_1    CLK=clknet_leaf_1_clk_tap_3_south_1_net D=hold_window_next Q=hold_window RESET_B=spare_grid_2_high
+   spare_grid_2_inv_1_1       A=spare_grid_2_low_2 Y=spare_grid_2_high
+   spare_grid_2_mux2_1_1      A0=hold_window A1=hold_core S=net6291 X=hold_window_next
+   spare_grid_3_dfrbpq_1_1    CLK=clknet_leaf_9_clk_tap_4_south_1_net D=hold_core_next Q=hold_core RESET_B=spare_grid_3_high
+   spare_grid_3_inv_1_1       A=spare_grid_3_low_2 Y=spare_grid_3_high
+   spare_grid_3_mux2_1_1      A0=hold_core A1=hold_word S=net6519 X=hold_core_next
+   spare_grid_8_mux2_1_1      A0=u_estimator.u_taps._3093_ A1=spare_grid_8_low_0 S=hold_window X=sign_apply_next
+
 The placed cells ``u_ahb._364_`` (pin ``A1``, the read data of ``hrdata[4]``) and
 ``u_estimator.u_taps.sign_apply$_DFF_PP0_`` (pin ``D``) take the new logic's outputs. The
 spare list of 1.3 gives each used cell after the free ones with the net on each of its
@@ -546,13 +570,15 @@ flops in 1.3 and four flops of the hold are not scanned. Every new pin joins a n
 eight loads, and no new wire is longer than 362 um, so no spare buffer was needed. The
 change plan (``flow/hold_change.txt``) lists each connection.
 
-The change was made by ``flow/13_hold.tcl`` on the routed 1.2 database, which ``make``
-rebuilds bit for bit (``make hold-eco``). The stage reads the plan, lifts the dont-touch
+The change was made by ``flow/13_hold.tcl`` (``make hold-eco``) on the routed 1.2
+database, which ``make`` rebuilds bit for bit and ``make hold-start-check`` compares with
+the release by its checksum. The stage reads the plan, lifts the dont-touch
 flag of each cell while it moves a pin, moves the 59 pins, clears the wires of the 47 nets
 that gain or lose a pin, routes them again with an incremental global route and the
 detailed router on Metal2 to Metal5, checks antennas (none, so no repair by a change of
-layer was needed), and fails if any cell differs from the start. The router rerouted 50
-nets in 14 s with no violation. ``make signoff`` signs off both releases, and ``make
+layer was needed), and fails if any cell differs from the start. It takes 14 s and
+leaves no router violation. Sign-off counts 50 rerouted nets, the 47 touched ones and
+three other nets whose wires the router changed. ``make signoff`` signs off both releases, and ``make
 hold-own-checks`` runs the own checks on the 1.3 layout. The views of 1.3 are written into
 ``build/views_hold`` as those of 1.2 are into ``build/views``.
 

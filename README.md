@@ -32,6 +32,11 @@ Release 1.2 stays as released and buildable: its RTL, constraints and layout scr
 unchanged, and `make signoff` rebuilds its layout bit for bit before it starts the change
 (`make hold-start-check` holds the checksum). `make signoff` signs off both releases.
 
+![Release 1.3 change: the spare cells used, in green, and the nets that the change routed, in yellow, between the AHB-Lite register file at the south gateway and the tap unit's update enable](doc/img/dpd_est_hold_change.png)
+
+The picture shows the changed layout of run R21 around the change, written by `make
+hold-picture`: the 20 cells that the change rewires and the 34 nets that it joins them to.
+
 The 1.3 figures below come from run R21, in which every sign-off check of `dpd_est_hold`
 and every own check passed on the changed layout, run as subsets in the working checkout.
 
