@@ -55,6 +55,7 @@ include tools/test_mode.mk
 include tools/dcd.mk
 include flow/hold_checks.mk
 include tools/hold_bench.mk
+include tools/hold_equiv.mk
 
 # Keep the released units for the unit tests and proofs
 # The copies in tests/cases/released are committed, so a clone without history runs
