@@ -35,7 +35,7 @@ HOLD_RTL_MAKE = $(MAKE) --no-print-directory RTL_FILES="$(call hold_design,files
 .NOTPARALLEL: hold-own-checks
 
 hold-own-checks: hold-check-inputs hold-layout-checks hold-plan-selftest hold-scan-flush hold-rtl-checks \
-    hold-views-check hold-bench-selftest
+    hold-views-check hold-bench-selftest hold-equiv
 	@echo "hold-own-checks: every own check passes on $(HOLD_LAYOUT_DIR) and the patched RTL"
 
 # Refuse to start without the hold build
