@@ -214,3 +214,14 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 40,336 placed, 18 spares used
+   * - `R22 <r22-release-1.3.rst>`_
+     - f44af35
+     - release 1.3, fresh clone, both configurations signed off, SIGNOFF PASS for
+       dpd_est and dpd_est_hold, lock compared, every own check passed on both layouts,
+       1.2 rebuilt bit for bit
+     - +0.348 (worst, sign-off)
+     - 0.000
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 40,336 placed, 18 spares used

@@ -34,11 +34,28 @@ unchanged, and `make signoff` rebuilds its layout bit for bit before it starts t
 
 ![Release 1.3 change: the spare cells used, in green, and the nets that the change routed, in yellow, between the AHB-Lite register file at the south gateway and the tap unit's update enable](doc/img/dpd_est_hold_change.png)
 
-The picture shows the changed layout of run R21 around the change, written by `make
+The picture shows the changed layout of runs R21 and R22 around the change, written by `make
 hold-picture`: the 20 cells that the change rewires and the 34 nets that it joins them to.
 
-The 1.3 figures below come from run R21, in which every sign-off check of `dpd_est_hold`
-and every own check passed on the changed layout, run as subsets in the working checkout.
+Release 1.3 is commit f44af35. A fresh clone of it, built with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
+files, rebuilt the 1.2 layout bit for bit and gave **SIGNOFF PASS** for both `dpd_est` and
+`dpd_est_hold`, with the locked limits, bench and vectors compared, and every own check
+passed on both layouts (run R22, 4,905 s). The 1.3 figures below come from R22. Run R21
+records the change plan and its trials. `.ci/run` on a clean clone of commit 9a093bb,
+which adds only the hold equivalence target and the picture target, passed in 32 minutes.
+
+Closed for 1.3: the hold's function, tested by the hold bench against the model (six runs,
+each failing on a faulty copy of the RTL), with the locked bench passing unchanged on the
+patched RTL; equivalence of the changed layout with the changed 1.2 netlist and the rtl
+check against the patched RTL in sign-off, and the equivalence checker's proof against the
+patched RTL (`make hold-equiv`); the frozen check with no cell added, removed, moved or
+resized; the used spares left out of the spare list; every own check on the changed
+layout. The open items below hold for both releases. Two things differ from a new
+design: a fresh synthesis of the patched RTL maps the lane differently from 1.2 (run R21),
+so `files.synth` is the synthesized 1.2 netlist with the change written in, and the four
+flops of the hold are on no scan chain, as a metal-only change cannot give them scan
+inputs.
 
 ## Release 1.2
 
@@ -110,7 +127,7 @@ shows them.
 The RTL was frozen at commit c13a24d with `LANES = 1`. Release 1.1 changed five of its
 units. Release 1.2 keeps the RTL of release 1.1 and fixes the outline that 52% gives.
 
-| Target | Limit | Release 1.1 (R18) | Release 1.2 (R19) | Release 1.3 (R21) |
+| Target | Limit | Release 1.1 (R18) | Release 1.2 (R19) | Release 1.3 (R22) |
 |---|---|---|---|---|
 | Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.165 ns, TNS 0 | WNS +0.348 ns, TNS 0 | WNS +0.348 ns, TNS 0 |
 | Setup at typical and fast | 8.474 ns | +0.901 ns, +1.079 ns | +0.930 ns, +1.096 ns | +0.930 ns, +1.096 ns |
@@ -120,9 +137,9 @@ units. Release 1.2 keeps the RTL of release 1.1 and fixes the outline that 52% g
 | Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.560 ns | 0.487 ns | 0.487 ns |
 | Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.127 ns at slow | 0.127 ns at slow | 0.127 ns at slow |
 | Clock-pin slew at typical (sign-off) | 150 ps | 94 ps | 94 ps | 94 ps |
-| Data transition | 0.6 ns | 0.463 ns at slow | 0.489 ns at slow | passes (electrical check) |
+| Data transition | 0.6 ns | 0.463 ns at slow | 0.489 ns at slow | 0.580 ns at slow |
 | Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 108,190 um | 100.00% of 107,387 um | 100.00% of 107,387 um |
-| Static IR drop | 3% | 0.059% on VDD (0.71 mV), 0.044% on VSS | 0.048% on VDD (0.57 mV), 0.052% on VSS (0.63 mV) | 0.052% worst |
+| Static IR drop | 3% | 0.059% on VDD (0.71 mV), 0.044% on VSS | 0.048% on VDD (0.57 mV), 0.052% on VSS (0.63 mV) | 0.048% on VDD, 0.052% on VSS |
 | DRC, LVS | 0 | 0 markers, LVS passes | 0 markers, LVS passes with the spares | 0 markers, LVS passes |
 | Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,063 | 41,063 | 41,063 |
 | Outline (goal) | die at most 2,747,300 um2, 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um | die 2034.24 x 1281.42 um, core 2014.08 x 1258.74 um | as 1.2 |
@@ -132,7 +149,7 @@ units. Release 1.2 keeps the RTL of release 1.1 and fixes the outline that 52% g
 | Timing models against the block's own arcs (views check) | 10 ps | at most 10.7 ps (open) | at most 3.6 ps | within 10 ps (views check) |
 | Abstract pin access, chip-side route of 219 pins (views check) | 0 opens, 0 violations | 0, 0 | 0, 0 | 0, 0 |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (28 by the locked bench alone), 18 of 20 | 29 of 30 (28 by the locked bench alone), 18 of 20 | 29 of 30, 18 of 20 (hold bench catches the one drawn in the change) |
-| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches | not yet run with the hold bench in the release run |
+| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches |
 | Power, workload at 118 MHz, typical | | 25.88 mW | 26.02 mW | 26.04 mW |
 
 Release 1.2 keeps or betters every figure of release 1.1 but four. Power rose by
@@ -144,6 +161,13 @@ long wire of the new placement. The VSS drop rose from 0.044% to 0.052%, at a cl
 of the lane, with one strap fewer on the narrower die. Placed cells rose by 461: the 408
 spares and the 118 hold cells for the 65 ps hold margin, less 65 elsewhere. Release
 1.0.1's figures are in run R14.
+
+Release 1.3 keeps every figure of release 1.2 but three. Hold at fast fell by 0.3 ps
+and at slow by 7 ps, because the input budget is referenced to a register near the mean
+clock arrival and the two new clock sinks moved that choice to a register 7 ps earlier.
+The worst data transition rose from 0.489 to 0.580 ns, at the input of the multiplexer
+that gates the tap unit's update enable, which the unit's `a22oi_1` drives over 316 um,
+within the 0.6 ns limit by 20 ps. Power rose by 25 uW with the four new flops and wires.
 
 The run table and the record of each run are in `runs/`.
 
