@@ -568,6 +568,8 @@ pins, and the chain list names the four used flops as unscanned. They are plain 
 and a change of metal alone cannot give them a scan input, so scan covers 6,691 functional
 flops in 1.3 and four flops of the hold are not scanned. Every new pin joins a net of at most
 eight loads, and no new wire is longer than 362 um, so no spare buffer was needed. The
+hop from the tap unit's ``a22oi_1`` to the gate's multiplexer (316 um) carries the block's
+worst data transition in 1.3, 0.580 ns at slow against the 0.6 ns limit (run R22). The
 change plan (``flow/hold_change.txt``) lists each connection.
 
 The change was made by ``flow/13_hold.tcl`` (``make hold-eco``) on the routed 1.2
