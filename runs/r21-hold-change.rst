@@ -1,12 +1,11 @@
 R21: adaptation hold as a metal-only change of release 1.2
 ==========================================================
 
-Release 1.3 adds the adaptation hold of the plan's section 11 to the routed release 1.2
-database, with the placed spare cells alone. This run planned the change on the 1.2
-netlist and spare list, made it with the layout change stage, and judged each part with
-sign-off subsets in the working checkout (commits 990ee8b to ec2b731, which change the
-plan and the stage only by a dont-touch fix made before the layout judged here). The
-layout change stage takes 14 s.
+Release 1.3 adds the adaptation hold (specification, section Adaptation hold) to the
+routed release 1.2 database, with the placed spare cells alone. This run planned the
+change on the 1.2 netlist and spare list, made it with the layout change stage, and judged
+each part with sign-off subsets in the working checkout (commits 990ee8b to ec2b731, all
+with the plan and the stage of 990ee8b). The layout change stage takes 14 s.
 
 Plan
 ----
@@ -21,8 +20,10 @@ with the function that the RTL gives it, then confirmed by the equivalence runs 
 ``net7682`` the message issue, ``net6519`` the core's take of a message, ``net6291`` the
 start of a window and ``u_estimator.u_taps._3093_`` the update enable before its flop.
 The simulation script was a scratch tool and is not kept. Every net that gains a pin had
-at most seven loads before it, as DR-22 asks. Each new wire is shorter than 470 um, so no
-spare ``buf_4`` was needed.
+at most seven loads before it, as DR-22 asks. Each new wire is shorter than the 470 um
+that a drive-1 cell can take within the 0.6 ns slew limit, so no spare ``buf_4`` was used.
+The weakest hop is the tap unit's ``a22oi_1`` into the gate's multiplexer over 316 um,
+which sign-off reads at 0.580 ns, the block's worst data transition (run R22).
 
 ``scripts/hold_change_table.py flow/hold_change.txt build/layout_hold/final.def --timing
 <sign-off timing folder>`` writes the tables below from the change plan, the changed DEF
