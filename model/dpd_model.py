@@ -389,7 +389,7 @@ class Estimator:
     def tap_init(self):
         self.taps = identity_taps()
 
-    def run_window(self, pairs, mu_shift, floor, trace=False):
+    def run_window(self, pairs, mu_shift, floor, trace=False, hold=False):
         if len(pairs) != WINDOW:
             raise ValueError(f"a window holds {WINDOW} pairs, got {len(pairs)}")
         if not 0 <= mu_shift <= 15:
@@ -408,8 +408,10 @@ class Estimator:
             matrix = gram.advance(samples)
 
             # Apply the previous solution as the lanes read the taps
+            # A held window still solves every slot but drops each solution here.
             if pending is not None:
-                self.taps = update_taps(self.taps, samples, n, pending, mu_shift)
+                if not hold:
+                    self.taps = update_taps(self.taps, samples, n, pending, mu_shift)
                 pending = None
             if n < PRIMING:
                 continue
@@ -433,7 +435,8 @@ class Estimator:
                     "taps": list(self.taps)})
 
         # Run the update-only pass
-        self.taps = update_taps(self.taps, samples, WINDOW, pending, mu_shift)
+        if not hold:
+            self.taps = update_taps(self.taps, samples, WINDOW, pending, mu_shift)
         if trace:
             result.trace.append({"slot": WINDOW, "taps": list(self.taps)})
         result.beats = stream_taps(self.taps, self.offsets)
@@ -442,11 +445,18 @@ class Estimator:
         return result
 
 
-def run_windows(pairs, mu_shift, floor, tap_init=False, offsets=True, trace=False):
+def run_windows(pairs, mu_shift, floor, tap_init=False, offsets=True, trace=False, holds=None):
+    windows = -(-len(pairs) // WINDOW)
+    if holds is None:
+        holds = [False] * windows
+    if len(holds) != windows:
+        raise ValueError(f"{len(holds)} hold flags for {windows} windows")
     estimator = Estimator(offsets)
     if tap_init:
         estimator.tap_init()
     results = []
-    for start in range(0, len(pairs), WINDOW):
-        results.append(estimator.run_window(pairs[start:start + WINDOW], mu_shift, floor, trace))
+    for window, hold in enumerate(holds):
+        start = window * WINDOW
+        results.append(estimator.run_window(pairs[start:start + WINDOW], mu_shift, floor, trace,
+                                            bool(hold)))
     return results

@@ -96,8 +96,31 @@ def uncorrelated():
     return pairs, 3, 0x400, 0
 
 
+def hold_windows():
+    # Step the amplifier's gain and phase for windows 1 and 2, as a bias change would.
+    # Keep the default configuration, so that the bench can clear the hold by hresetn alone.
+    z = signals.quantize(signals.gaussian(4 * dm.WINDOW, 10 ** (-12 / 20), seed=81))
+    steady = {(1, 0): 0.95 + 0.05j, (3, 0): 0.08, (1, 1): 0.03, (2, 0): -0.02j}
+    stepped = {(1, 0): 1.02 + 0.12j, (3, 0): 0.11, (1, 1): 0.03, (2, 0): -0.02j}
+    steady_pairs = signals.reference_pairs(z, steady, noise=1e-4, seed=82)
+    stepped_pairs = signals.reference_pairs(z, stepped, noise=1e-4, seed=82)
+    pairs = steady_pairs[:dm.WINDOW] + stepped_pairs[dm.WINDOW:3 * dm.WINDOW]
+    return pairs + steady_pairs[3 * dm.WINDOW:], 4, 0x400, 0
+
+
+def hold_first():
+    z = signals.quantize(signals.gaussian(2 * dm.WINDOW, 0.25, seed=91))
+    target = {(1, 0): 1.05 - 0.03j, (5, 0): -0.02, (1, 2): 0.02}
+    pairs = signals.reference_pairs(z, target, noise=1e-4, seed=92)
+    return pairs, 2, 0x400, 0
+
+
 CASE_MAKERS = {"workload": workload, "unrelated": unrelated, "fullscale": fullscale,
-               "halving": halving, "smallsig": smallsig, "uncorrelated": uncorrelated}
+               "halving": halving, "smallsig": smallsig, "uncorrelated": uncorrelated,
+               "hold/windows": hold_windows, "hold/first": hold_first}
+
+# Windows that start with the hold request set, per hold case
+HOLDS = {"hold/windows": (0, 1, 1, 0), "hold/first": (1, 0)}
 
 
 # Hex files
@@ -128,8 +151,13 @@ def load_case(folder):
     words = windows * dm.WINDOW
     fwd = read_hex(folder / "fwd.hex", words, 8)
     fb = read_hex(folder / "fb.hex", words, 8)
+    holds = None
+    if (folder / "hold.hex").exists():
+        holds = read_hex(folder / "hold.hex", windows, 8)
+        if any(hold > 1 for hold in holds):
+            raise VectorError(f"{folder}: hold flags other than 0 and 1")
     return {
-        "windows": windows, "mu_shift": mu_shift, "floor": floor, "flags": flags,
+        "windows": windows, "mu_shift": mu_shift, "floor": floor, "flags": flags, "holds": holds,
         "pairs": list(zip(fwd, fb)),
         "taps": [dm.split_tap(v) for v in read_hex(folder / "taps.hex", 24 * windows, 12)],
         "errpow": read_hex(folder / "errpow.hex", windows, 8),
@@ -137,9 +165,9 @@ def load_case(folder):
     }
 
 
-def simulate(pairs, mu_shift, floor, flags, trace=False):
+def simulate(pairs, mu_shift, floor, flags, trace=False, holds=None):
     return dm.run_windows(pairs, mu_shift, floor, tap_init=bool(flags & FLAG_TAP_INIT),
-                          trace=trace)
+                          trace=trace, holds=holds)
 
 
 def trajectory(results, window, taps):
@@ -154,7 +182,8 @@ def trajectory(results, window, taps):
 def render(name):
     pairs, mu_shift, floor, flags = CASE_MAKERS[name]()
     windows = len(pairs) // dm.WINDOW
-    results = simulate(pairs, mu_shift, floor, flags, trace=name == TRAJECTORY_CASE)
+    holds = HOLDS.get(name)
+    results = simulate(pairs, mu_shift, floor, flags, trace=name == TRAJECTORY_CASE, holds=holds)
     files = {
         "config.hex": hex_lines([windows, mu_shift, floor, flags], 8),
         "fwd.hex": hex_lines([fwd for fwd, _ in pairs], 8),
@@ -165,6 +194,9 @@ def render(name):
     }
     if name == "halving":
         files["README.rst"] = halving_note(results)
+    if holds is not None:
+        files["hold.hex"] = hex_lines(holds, 8)
+        files["README.rst"] = hold_note(name, holds)
     if name == TRAJECTORY_CASE:
         files["trajectory.hex"] = trajectory(results, TRAJECTORY_WINDOW, TRAJECTORY_TAPS)
     return files, results
@@ -184,13 +216,29 @@ def halving_note(results):
         "the pass boundary.\n")
 
 
+def hold_note(name, holds):
+    title = f"Hold case {name.split('/')[-1]}"
+    held = [str(window) for window, hold in enumerate(holds) if hold]
+    if len(held) == 1:
+        windows = f"window {held[0]} of {len(holds)} is"
+    else:
+        windows = "windows " + ", ".join(held[:-1]) + f" and {held[-1]} of {len(holds)} are"
+    return (
+        f"{title}\n{'=' * len(title)}\n\n"
+        f"This folder is written by ``python3 model/gen_cases.py {name}``, run from the root\n"
+        "of a copy of the repository with ``eco/model.patch`` applied.\n\n"
+        "``hold.hex`` holds one line a window, 1 where the window starts with the hold\n"
+        f"request set. Here {windows} held, and each held window streams the taps\n"
+        "that it started with.\n")
+
+
 # Trace
 
 def write_trace(name):
     pairs, mu_shift, floor, flags = CASE_MAKERS[name]()
-    results = simulate(pairs, mu_shift, floor, flags, trace=True)
+    results = simulate(pairs, mu_shift, floor, flags, trace=True, holds=HOLDS.get(name))
     TRACE_DIR.mkdir(parents=True, exist_ok=True)
-    path = TRACE_DIR / f"trace_{name}.txt"
+    path = TRACE_DIR / f"trace_{name.replace('/', '_')}.txt"
     with path.open("w") as out:
         out.write("# window slot e0 delta a0 halved h0..h3 P_after | taps after the tap update "
                   "of the slot, l = 0..23, as re,im\n")

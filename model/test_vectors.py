@@ -131,7 +131,9 @@ def restart_state(pairs):
 @pytest.mark.parametrize("name", sorted(gen_cases.CASE_MAKERS))
 def test_committed_case_matches_model(name):
     case = gen_cases.load_case(gen_cases.CASES / name)
-    results = gen_cases.simulate(case["pairs"], case["mu_shift"], case["floor"], case["flags"])
+    assert (case["holds"] is not None) == (name in gen_cases.HOLDS)
+    results = gen_cases.simulate(case["pairs"], case["mu_shift"], case["floor"], case["flags"],
+                                 holds=case["holds"])
     assert [b for r in results for b in r.beats] == case["taps"]
     assert [w for r in results for w in r.taps] == case["wtaps"]
     assert [r.power for r in results] == case["errpow"]

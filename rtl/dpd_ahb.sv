@@ -25,6 +25,7 @@ module dpd_ahb #(
     output logic [3:0]  msg_mu_shift,
     output logic [19:0] msg_floor,
     output logic [2:0]  msg_cmd,
+    output logic        msg_hold,
     input  logic        msg_busy,
     input  logic        msg_done,
     output logic        read_issue,
@@ -67,6 +68,7 @@ module dpd_ahb #(
     logic [23:0] tap_q_q;
     logic        resend_q;
     logic        synced_q;
+    logic        hold_q;
 
     logic        address_phase;
     logic        taken;
@@ -90,6 +92,8 @@ module dpd_ahb #(
     logic [3:0]  mu_shift_next;
     logic [19:0] floor_next;
     logic [4:0]  tap_sel_next;
+    logic        hold_set;
+    logic        hold_next;
     logic [3:0]  status;
     logic [31:0] local_word;
     logic [31:0] core_word;
@@ -127,11 +131,19 @@ module dpd_ahb #(
     assign floor_next = (write_complete && data_index_q == REG_FLOOR) ? hwdata[19:0] : floor_q;
     assign tap_sel_next = (write_complete && data_index_q == REG_TAP_SEL) ? hwdata[4:0] : tap_sel_q;
 
+    // Load the hold request on every CMD write that ends OKAY
+    // HOLD (bit 3) sets it and RELEASE (bit 4) clears it, RELEASE winning. The load
+    // does not wait for the message, so a write that completes while the core goes
+    // into reset still loads it, and the resend carries it.
+    assign hold_set = !hwdata[4] && (hwdata[3] || hold_q);
+    assign hold_next = (write_complete && cmd_write) ? hold_set : hold_q;
+
     // Send the whole configuration with every message
     assign msg_issue = write_send | resend_send;
     assign msg_mu_shift = mu_shift_next;
     assign msg_floor = floor_next;
     assign msg_cmd = (write_send && cmd_write) ? hwdata[2:0] : 3'b000;
+    assign msg_hold = hold_next;
 
     // Count a message issued now as in flight for the next transfer
     assign busy_ahead = (msg_busy & !msg_done) | msg_issue;
@@ -162,7 +174,7 @@ module dpd_ahb #(
             REG_ID: local_word = ID_VALUE;
             REG_CTRL: local_word = {28'd0, mu_shift_next};
             REG_FLOOR: local_word = {12'd0, floor_next};
-            REG_STATUS: local_word = {28'd0, status};
+            REG_STATUS: local_word = {27'd0, hold_next, status};
             REG_TAP_SEL: local_word = {27'd0, tap_sel_next};
             REG_TAP_Q: local_word = {{8{tap_q_q[23]}}, tap_q_q};
             default: local_word = 32'd0;
@@ -180,7 +192,9 @@ module dpd_ahb #(
             tap_q_q <= 24'd0;
             resend_q <= 1'b1;
             synced_q <= 1'b0;
+            hold_q <= 1'b0;
         end else begin
+            hold_q <= hold_next;
             mu_shift_q <= mu_shift_next;
             floor_q <= floor_next;
             tap_sel_q <= tap_sel_next;

@@ -10,6 +10,7 @@ module dpd_cdc_msg (
     input  logic [3:0]  issue_mu_shift,
     input  logic [19:0] issue_floor,
     input  logic [2:0]  issue_cmd,
+    input  logic        issue_hold,
     output logic        busy,
     output logic        done,
     input  logic        clk,
@@ -18,6 +19,7 @@ module dpd_cdc_msg (
     input  logic        core_armed,
     output logic [3:0]  cfg_mu_shift,
     output logic [19:0] cfg_floor,
+    output logic        cfg_hold,
     output logic        cmd_start,
     output logic        cmd_stop,
     output logic        cmd_tap_init
@@ -26,12 +28,13 @@ module dpd_cdc_msg (
     logic        req_q;
     logic        ack_sync;
     logic        busy_q;
-    logic [26:0] hold_word_msg;
+    logic [27:0] hold_word_msg;
     logic        req_sync;
     logic        ack_q;
     logic        take;
     logic [3:0]  mu_shift_q;
     logic [19:0] floor_q;
+    logic        hold_q;
     logic        tap_init_q;
     logic        stop_wait_q;
     logic        stop_q;
@@ -71,7 +74,7 @@ module dpd_cdc_msg (
     // Hold the word until the next message
     always_ff @(posedge hclk) begin
         if (issue) begin
-            hold_word_msg <= {issue_cmd, issue_floor, issue_mu_shift};
+            hold_word_msg <= {issue_hold, issue_cmd, issue_floor, issue_mu_shift};
         end
     end
 
@@ -106,6 +109,7 @@ module dpd_cdc_msg (
         if (!rst_n) begin
             mu_shift_q <= 4'd4;
             floor_q <= 20'h00400;
+            hold_q <= 1'b0;
             tap_init_q <= 1'b0;
             stop_wait_q <= 1'b0;
             stop_q <= 1'b0;
@@ -115,6 +119,7 @@ module dpd_cdc_msg (
             if (take) begin
                 mu_shift_q <= hold_word_msg[3:0];
                 floor_q <= hold_word_msg[23:4];
+                hold_q <= hold_word_msg[27];
             end
             tap_init_q <= take & hold_word_msg[26];
             stop_wait_q <= take & hold_word_msg[25];
@@ -124,6 +129,7 @@ module dpd_cdc_msg (
         end
     end
 
+    assign cfg_hold = hold_q;
     assign cfg_mu_shift = mu_shift_q;
     assign cfg_floor = floor_q;
     assign cmd_tap_init = tap_init_q;

@@ -62,6 +62,7 @@ module dpd_est #(
 
     logic [3:0]  cfg_mu_shift;
     logic [19:0] cfg_floor;
+    logic        cfg_hold;
     logic        cmd_start;
     logic        cmd_stop;
     logic        cmd_tap_init;
@@ -82,6 +83,7 @@ module dpd_est #(
     logic [3:0]  msg_mu_shift;
     logic [19:0] msg_floor;
     logic [2:0]  msg_cmd;
+    logic        msg_hold;
     logic        msg_busy;
     logic        msg_done;
     logic        running_seen;
@@ -176,6 +178,7 @@ module dpd_est #(
         .fb_rd_data(fb_rd_data),
         .cfg_mu_shift(cfg_mu_shift),
         .cfg_floor(cfg_floor),
+        .cfg_hold(cfg_hold),
         .cmd_start(cmd_start),
         .cmd_stop(cmd_stop),
         .cmd_tap_init(cmd_tap_init),
@@ -229,6 +232,7 @@ module dpd_est #(
         .issue_mu_shift(msg_mu_shift),
         .issue_floor(msg_floor),
         .issue_cmd(msg_cmd),
+        .issue_hold(msg_hold),
         .busy(msg_busy),
         .done(msg_done),
         .clk(clk),
@@ -237,6 +241,7 @@ module dpd_est #(
         .core_armed(core_armed),
         .cfg_mu_shift(cfg_mu_shift),
         .cfg_floor(cfg_floor),
+        .cfg_hold(cfg_hold),
         .cmd_start(cmd_start),
         .cmd_stop(cmd_stop),
         .cmd_tap_init(cmd_tap_init)
@@ -298,6 +303,7 @@ module dpd_est #(
         .msg_mu_shift(msg_mu_shift),
         .msg_floor(msg_floor),
         .msg_cmd(msg_cmd),
+        .msg_hold(msg_hold),
         .msg_busy(msg_busy),
         .msg_done(msg_done),
         .read_issue(read_issue),

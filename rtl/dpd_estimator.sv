@@ -22,6 +22,7 @@ module dpd_estimator #(
 
     input  logic [3:0]  cfg_mu_shift,
     input  logic [19:0] cfg_floor,
+    input  logic        cfg_hold,
     input  logic        cmd_start,
     input  logic        cmd_stop,
     input  logic        cmd_tap_init,
@@ -45,6 +46,7 @@ module dpd_estimator #(
     // Sequencer to basis, projection unit, solver, taps and lanes
     logic [3:0]             mu_shift;
     logic [19:0]            floor_level;
+    logic                   hold;
     logic                   clear;
     logic                   z_valid;
     logic [31:0]            z_data;
@@ -99,6 +101,7 @@ module dpd_estimator #(
         .fb_rd_data      (fb_rd_data),
         .cfg_mu_shift    (cfg_mu_shift),
         .cfg_floor       (cfg_floor),
+        .cfg_hold        (cfg_hold),
         .cmd_start       (cmd_start),
         .cmd_stop        (cmd_stop),
         .cmd_tap_init    (cmd_tap_init),
@@ -110,6 +113,7 @@ module dpd_estimator #(
         .err_power       (err_power),
         .mu_shift        (mu_shift),
         .floor_level     (floor_level),
+        .hold            (hold),
         .clear           (clear),
         .z_valid         (z_valid),
         .z_data          (z_data),
@@ -213,6 +217,7 @@ module dpd_estimator #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .mu_shift     (mu_shift),
+        .hold         (hold),
         .newest_sign  (line_sign[7 +: 7]),
         .hist_shift   (hist_shift),
         .h            (h),

@@ -21,6 +21,7 @@ module dpd_seq #(
 
     input  logic [3:0]              cfg_mu_shift,
     input  logic [19:0]             cfg_floor,
+    input  logic                    cfg_hold,
     input  logic                    cmd_start,
     input  logic                    cmd_stop,
     input  logic                    cmd_tap_init,
@@ -33,6 +34,7 @@ module dpd_seq #(
 
     output logic [3:0]              mu_shift,
     output logic [19:0]             floor_level,
+    output logic                    hold,
 
     output logic                    clear,
     output logic                    z_valid,
@@ -237,7 +239,7 @@ module dpd_seq #(
         end
     end
 
-    // Take the window settings with the window
+    // Take the window settings, with the hold request, with the window
     logic settings_clk;
 
     dpd_clkgate u_gate_settings (
@@ -252,10 +254,12 @@ module dpd_seq #(
             rd_win <= 1'b0;
             mu_shift <= '0;
             floor_level <= '0;
+            hold <= 1'b0;
         end else begin
             rd_win <= win_index;
             mu_shift <= cfg_mu_shift;
             floor_level <= cfg_floor;
+            hold <= cfg_hold;
         end
     end
 

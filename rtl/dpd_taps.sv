@@ -7,6 +7,7 @@ module dpd_taps #(
     input  logic                    rst_n,
     input  logic                    scan_en,
     input  logic [3:0]              mu_shift,
+    input  logic                    hold,
     input  logic [6:0]              newest_sign,
     input  logic                    hist_shift,
     input  logic [8*14-1:0]         h,
@@ -100,7 +101,7 @@ module dpd_taps #(
             sign_apply <= 1'b0;
             sign_group_q <= '0;
         end else begin
-            sign_apply <= sign_en && apply;
+            sign_apply <= sign_en && apply && !hold;
             sign_group_q <= sign_group;
         end
     end

@@ -59,6 +59,14 @@ top = "dpd_est_test_mode_tb"
 files = ["tb/dpd_est_tb_pkg.sv", "tb/ahb_master.sv", "tb/pair_source.sv", "tb/tap_sink.sv", "tb/dpd_est_test_mode_tb.sv"]
 plusargs = ["+test=test_mode", "+test=scan_enable"]
 
+# Adaptation hold: held and released windows against the model, the core reset in a
+# HOLD write's data phase, STATUS right behind HOLD and RELEASE, HOLD with START, the
+# fabric reset and the flag's commands
+[[extra_bench]]
+top = "dpd_est_hold_tb"
+files = ["tb/dpd_est_tb_pkg.sv", "tb/ahb_master.sv", "tb/pair_source.sv", "tb/tap_sink.sv", "tb/dpd_est_hold_tb.sv"]
+plusargs = ["+test=windows", "+test=fabric_reset", "+test=start", "+test=core_reset", "+test=status", "+test=flag"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
