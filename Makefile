@@ -24,7 +24,7 @@ KIT_DIR := build/kit
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dpd_est.v
 STAMPS := build/stamps
-FUNC_SDC := constraints/dpd_est_func.sdc
+FUNC_SDC := constraints/dpd_est_func_125.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 KIT_SOURCES := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

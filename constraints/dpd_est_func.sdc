@@ -1,7 +1,12 @@
 # dpd_est functional mode
 
 # Define the clocks
-create_clock -name clk -period 8.474 [get_ports clk]
+# The core clock runs at 118 MHz (8.474 ns) unless the file of a faster grade has set
+# ::dpd_core_period before it reads this one (dpd_est_func_125.sdc, 8.000 ns).
+if {![info exists ::dpd_core_period]} {
+    set ::dpd_core_period 8.474
+}
+create_clock -name clk -period $::dpd_core_period [get_ports clk]
 create_clock -name hclk -period 13.333 [get_ports hclk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -setup 0.40 [get_clocks hclk]
@@ -21,8 +26,9 @@ set core_clock [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
 
 # Budget the capture streams
-# Each tready is the registered room flag ANDed with both tvalid inputs. That
-# port-to-port path gets 8.474 - 3.4 - 3.4 - 0.25 = 1.42 ns from the budgets alone.
+# Each tready is the registered room flag ANDed with both tvalid inputs. Those four
+# port-to-port paths get 8.474 - 3.4 - 3.4 - 0.25 = 1.42 ns from the budgets alone at
+# 118 MHz, and 8.000 - 3.4 - 3.4 - 0.25 = 0.95 ns at 125 MHz.
 set capture_inputs [get_ports {s_fwd_tdata* s_fwd_tvalid s_fb_tdata* s_fb_tvalid}]
 set capture_outputs [get_ports {s_fwd_tready s_fb_tready}]
 set_input_delay {*}$core_clock -max 3.4 $capture_inputs

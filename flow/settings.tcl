@@ -11,7 +11,7 @@ proc setting {name default} {
 set design dpd_est
 set layout_dir [setting LAYOUT_DIR build/layout]
 set synth_netlist [setting SYNTH_NETLIST build/synth/dpd_est.v]
-set func_sdc [setting FUNC_SDC constraints/dpd_est_func.sdc]
+set func_sdc [setting FUNC_SDC constraints/dpd_est_func_125.sdc]
 set hook_dir [setting FLOW_HOOKS ""]
 file mkdir $layout_dir
 
