@@ -17,6 +17,7 @@
     "rtl/dpd_mult.sv",
     "rtl/dpd_mac_lane.sv",
     "rtl/dpd_dcd.sv",
+    "rtl/dpd_stream_slice.sv",
     "rtl/dpd_taps.sv",
     "rtl/dpd_seq.sv",
     "rtl/dpd_estimator.sv",

@@ -144,10 +144,14 @@ module dpd_taps #(
     logic               beat_load;
     logic [4:0]         stream_tap;
     logic [4:0]         read_group;
+    logic [47:0]        beat_data;
+    logic               beat_valid;
+    logic               beat_last;
+    logic               slice_ready;
 
     assign order_one = (beat[4:2] == 3'd0);
     assign beat_ready = !order_one || (term == 3'd6);
-    assign beat_load = stream_on && beat_ready && (!m_tap_tvalid || m_tap_tready);
+    assign beat_load = stream_on && beat_ready && (!beat_valid || slice_ready);
 
     // Read the term's tap, or the next beat's first tap while a beat waits
     always_comb begin
@@ -406,9 +410,9 @@ module dpd_taps #(
             beat <= '0;
             term <= '0;
             stream_done <= 1'b0;
-            m_tap_tdata <= '0;
-            m_tap_tvalid <= 1'b0;
-            m_tap_tlast <= 1'b0;
+            beat_data <= '0;
+            beat_valid <= 1'b0;
+            beat_last <= 1'b0;
         end else begin
             stream_done <= m_tap_tvalid && m_tap_tready && m_tap_tlast;
             if (stream_start) begin
@@ -423,14 +427,30 @@ module dpd_taps #(
                 term <= term + 3'd1;
             end
             if (beat_load) begin
-                m_tap_tdata <= {sat24(26'(w_im_q[0])), sat24(26'(w_re_q[0]))};
-                m_tap_tvalid <= 1'b1;
-                m_tap_tlast <= (beat == 5'd23);
-            end else if (m_tap_tready) begin
-                m_tap_tvalid <= 1'b0;
-                m_tap_tlast <= 1'b0;
+                beat_data <= {sat24(26'(w_im_q[0])), sat24(26'(w_re_q[0]))};
+                beat_valid <= 1'b1;
+                beat_last <= (beat == 5'd23);
+            end else if (slice_ready) begin
+                beat_valid <= 1'b0;
+                beat_last <= 1'b0;
             end
         end
     end
+
+    // Register the stream at the port
+    // The slice costs one cycle at the end of a window, and m_tap_tready reaches only
+    // its output register.
+    dpd_stream_slice #(
+        .WIDTH (49)
+    ) u_slice (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .s_data  ({beat_last, beat_data}),
+        .s_valid (beat_valid),
+        .s_ready (slice_ready),
+        .m_data  ({m_tap_tlast, m_tap_tdata}),
+        .m_valid (m_tap_tvalid),
+        .m_ready (m_tap_tready)
+    );
 
 endmodule
