@@ -6,6 +6,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 LANES ?= 1
 SIGNOFF_CONFIG := signoff/dpd_est.toml
+FAST_CONFIG := signoff/dpd_est_fast.toml
 
 # Read the design sources from design.json once it exists
 ifneq ($(wildcard design.json),)
@@ -53,9 +54,7 @@ include tools/equiv_seq.mk
 include tools/gram_unit.mk
 include tools/test_mode.mk
 include tools/dcd.mk
-include flow/hold_checks.mk
 include tools/hold_bench.mk
-include tools/hold_equiv.mk
 
 # Keep the released units for the unit tests and proofs
 # The copies in tests/cases/released are committed, so a clone without history runs
@@ -90,9 +89,6 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(wildcard design.json) $(SDC_FIL
 $(eval $(call content_stamp,equiv,$(EQ_NETLIST) $(RTL_FILES) $(EQ_SCRIPTS) $(STAMPS)/synth.stamp,LANES=$(LANES)))
 $(eval $(call content_stamp,derate,$(SYNTH_NETLIST) $(SDC_FILES) tests/derate_probe.tcl tests/derate_test.tcl $(STAMPS)/kit.stamp,derate))
 
-# Include the adaptation hold, whose stamps use the helper above
-include hold.mk
-
 # Make the graded kit copies
 $(STAMPS)/kit.done: $(STAMPS)/kit.stamp
 	tclsh scripts/grade.tcl $(KIT_DIR)
@@ -103,7 +99,7 @@ $(STAMPS)/equiv.stamp: $(LAST_STAGE) $(SYNTH_NETLIST)
 $(STAMPS)/derate.stamp: $(SYNTH_NETLIST)
 
 
-.PHONY: FORCE kit synth equiv unit-tests derate-test model-test bench early ci own-checks signoff clean
+.PHONY: FORCE kit synth equiv unit-tests derate-test model-test bench bench-fast early early-fast ci own-checks signoff clean
 
 FORCE:
 
@@ -132,9 +128,17 @@ bench: $(STAMPS)/kit.done
 early: $(LAST_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# Check the 125 MHz grade's lock, design and benches, and its early sign-off
+bench-fast: $(STAMPS)/kit.done
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_fast_bench
+
+early-fast: $(LAST_STAGE)
+	signoff run $(FAST_CONFIG) --early $(EARLY_INPUT) --out build/signoff_fast_early
+
 # Run the CI steps in order, stopping at the first failure
 ci:
 	$(MAKE) bench
+	$(MAKE) bench-fast
 	$(MAKE) model-test
 	$(MAKE) xcheck
 	$(MAKE) cdc-late
@@ -146,10 +150,9 @@ ci:
 	$(MAKE) derate-test
 	$(MAKE) place
 	$(MAKE) early
+	$(MAKE) early-fast
 	$(MAKE) equiv
 	$(MAKE) floorplan-check
-	$(MAKE) hold-sources
-	$(MAKE) hold-bench
 	$(MAKE) hold-bench-selftest
 
 # Run the unit tests of the redesigned units against the released ones
@@ -162,19 +165,17 @@ own-checks: layout-checks scan-flush unit-tests xcheck cdc-late cdc-race reset-r
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Both releases are signed off side by side, each into a log of its own that is
-# printed when both have ended.
+# The layout is built once and signed off in both grades side by side, each into a
+# log of its own that is printed when both have ended.
 signoff:
 	$(MAKE) $(LAYOUT_FINAL) views
 	status=0; \
-	$(MAKE) -k hold-build || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k hold-own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est.log 2>&1 & released=$$!; \
-	signoff run $(HOLD_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est_hold.log 2>&1 & hold=$$!; \
-	wait $$released || status=1; \
-	wait $$hold || status=1; \
-	cat build/signoff_dpd_est.log build/signoff_dpd_est_hold.log; \
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est_fast.log 2>&1 & fast=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est.log 2>&1 & base=$$!; \
+	wait $$fast || status=1; \
+	wait $$base || status=1; \
+	cat build/signoff_dpd_est_fast.log build/signoff_dpd_est.log; \
 	exit $$status
 
 clean:

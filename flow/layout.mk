@@ -313,3 +313,11 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	    grep "^check_models: " $(VIEWS_DIR)/check/models_$${name}_$$kind.log; \
 	done; done; exit $$failed
 	@echo "views-check: the views pass, and every wrong input fails as it must"
+
+# Setup slack by path group at a stage (REPORT_STAGE, the placed design by default)
+REPORT_STAGE ?= 6_place
+.PHONY: path-groups
+path-groups: $(LAYOUT_DIR)/$(REPORT_STAGE).odb
+	set -o pipefail; $(LAYOUT_ENV) REPORT_STAGE=$(REPORT_STAGE) $(PNR) scripts/path_groups.tcl \
+	    > $(LAYOUT_DIR)/path_groups_$(REPORT_STAGE).log 2>&1
+	grep "^path_groups: " $(LAYOUT_DIR)/path_groups_$(REPORT_STAGE).log | grep -v "worst path of"
