@@ -58,6 +58,7 @@ module dpd_capture (
     logic [31:0] write_fwd_q;
     logic [31:0] write_fb_q;
     logic [31:0] drops_q;
+    logic        drop_q;
 
     // Take only whole pairs
     always_ff @(posedge clk or negedge rst_n) begin
@@ -125,6 +126,7 @@ module dpd_capture (
             older_q <= 1'b0;
             owned_index_q <= 1'b0;
             fill_addr_q <= 10'd0;
+            drop_q <= 1'b0;
             drops_q <= 32'd0;
         end else begin
             // Check that the estimator claims one full window at a time
@@ -142,7 +144,10 @@ module dpd_capture (
             if (win_take) begin
                 owned_index_q <= win_index;
             end
-            if (pair && capture_enable && !filling && !start_ok) begin
+            // Count a dropped pair a cycle after it, to keep the stream ports out of
+            // the counter's carry chain
+            drop_q <= pair && capture_enable && !filling && !start_ok;
+            if (drop_q) begin
                 drops_q <= drops_q + 32'd1;
             end
         end
