@@ -225,3 +225,13 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 40,336 placed, 18 spares used
+   * - `R23 <r23-trial-125mhz.rst>`_
+     - 2f5bd41, 729d501, db09a1e
+     - trial of the 125 MHz grade: placement by path group, then routed and read by
+       sign-off at 8.000 ns after each RTL fix
+     - +0.323 / +3.384 (placed); -0.019, then +0.113 (sign-off, 125 MHz)
+     - 0.000
+     - +0.025, then +0.041 (fast)
+     - 0
+     - 0 (flow)
+     - 33,263 synthesized, 6,695 flops
