@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 118 MHz
+     - core clock, 125 MHz (118 MHz in the slower grade)
    * - ``rst_n``
      - in
      - 1
@@ -108,7 +108,7 @@ While estimation runs, pairs are written to the fill window, pair ``i`` of a win
 address ``i``. When the 1,024th pair of a window has been written, the window is full and
 is handed to the estimator, and the next pair starts the other window if it is free.
 While no window is free, pairs are taken and discarded, and each discarded pair
-increments the ``DROPS`` count. While estimation is stopped, pairs are taken and
+increments the ``DROPS`` count one cycle after it was taken. While estimation is stopped, pairs are taken and
 discarded without counting. A START command abandons a partly filled window and frees
 full windows that the estimator has not taken yet, so every window processed after a
 START holds pairs taken after it. The first pair taken in or after the cycle in which
@@ -124,7 +124,9 @@ until the beat is accepted. A beat for order ``k`` carries its value in units of
 2^-(19+k) for ``k >= 2`` and 2^-20 for ``k = 1``. With ``m_tap_tready`` high, beats 0 to
 3 come 6 cycles apart, because the block forms each order-1 value one term a cycle, and
 beats 4 to 23 follow in consecutive cycles, so the 24th beat comes 38 core cycles after
-the first.
+the first. The tap outputs come from a register slice, and ``m_tap_tready`` goes into that
+slice's registers only, so the stream adds no logic behind your ``m_tap_tready`` beyond
+one flop level (integration notes, section Port timing budgets).
 
 .. list-table:: Stream format
    :header-rows: 1
@@ -381,4 +383,4 @@ Figures
 The throughput is ``T = 24/LANES + 16`` core cycles a sample, 40 in this build of one
 lane. The window time, from the acceptance of the window's 1,024th pair to its first tap
 beat with the estimator idle, is at most ``1024 T + 328`` cycles (41,288 at one lane,
-29,000 at two).
+29,000 at two). Release 2.0 takes 41,064 cycles, 328.5 us at 125 MHz.

@@ -7,10 +7,11 @@ gain-normalized amplifier feedback ``z``, adapts the taps with a sign-data affin
 projection update of order 4, and streams the taps to the actuator after every window.
 Each sample's projection is solved by dichotomous coordinate descent (DCD) in 16 cycles.
 
-The block is one flat level on IHP SG13G2 with eight 512x32 single-port SRAMs. The core
-clock ``clk`` runs at 118 MHz at the slow corner (1.08 V, 125 C) under the long-life
-grade, and the AHB-Lite control port runs on the fabric clock ``hclk`` at 75 MHz,
-asynchronous to ``clk``. Ports, registers and the behaviour seen at them are in the
+The block is one flat level on IHP SG13G2 with eight 512x32 single-port SRAMs. Release
+2.0 serves two speed grades from one layout: the core clock ``clk`` runs at 125 MHz
+(8.000 ns), or at 118 MHz (8.474 ns) in the slower grade, at the slow corner (1.08 V,
+125 C) under the long-life timing grade. The AHB-Lite control port runs on the fabric
+clock ``hclk`` at 75 MHz, asynchronous to ``clk``. Ports, registers and the behaviour seen at them are in the
 interface description. This document gives the function
 bit-exactly, the schedule, the resets and crossings, and the physical plan.
 
@@ -376,17 +377,19 @@ Beat ``b = 0..23`` carries tap ``l = b`` (``l = 4(k-1) + m``), I in ``tdata[23:0
 in ``tdata[47:24]``. The AHB readback returns the unconverted ``w``.
 
 The tap unit forms each order-1 value one term a cycle in the adder of its update stage,
-which is idle while the taps stream. With ``m_tap_tready`` held high, beat 0 is accepted
-8 cycles after the stream starts, beats 0 to 3 follow one another 6 cycles apart, and
-beats 4 to 23 come in consecutive cycles, so the 24th beat is accepted 46 cycles after
-the stream starts. The unit relies on the sequencer to start a stream only when no
+which is idle while the taps stream. The beats leave through a register slice (a skid
+buffer of two words), so ``m_tap_tready`` reaches only the slice's output register and
+its skid flag, never the beat logic. With ``m_tap_tready`` held high, beat 0 is accepted
+9 cycles after the stream starts, beats 0 to 3 follow one another 6 cycles apart, and
+beats 4 to 23 come in consecutive cycles, so the 24th beat is accepted 47 cycles after
+the stream starts. ``stream_done`` follows the acceptance of the 24th beat at the port. The unit relies on the sequencer to start a stream only when no
 stream is in progress and when no tap update or TAP_INIT is still to be written, and to
 apply no update or TAP_INIT until ``stream_done``.
 
 4.6 Adaptation hold
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds a hold request, ``CMD`` bit 3 ``HOLD`` to set it and bit 4 ``RELEASE``
+Release 1.3 added a hold request, ``CMD`` bit 3 ``HOLD`` to set it and bit 4 ``RELEASE``
 to clear it (``RELEASE`` wins in one write), read as ``STATUS`` bit 4. The request is
 configuration. It lives in a fabric flag that ``hresetn`` clears and that every ``CMD``
 write ending OKAY loads, including one whose message is not sent because the core went
@@ -400,9 +403,10 @@ none of its slots and not its update-only pass change a tap: ``w(n) = w(n-1)``. 
 other step of the window runs as in sections 4.1 to 4.5, including the solver, ``P``
 and the stream, which carries the unchanged taps. ``TAP_INIT`` is not held.
 
-The core copy and the window copy have no reset. The fabric sends its whole
-configuration after either reset, and a window can start only after a ``START`` that
-comes in a later message, so each copy is loaded before it is read.
+Both copies are cleared by the core reset. Release 1.3 built them without a reset, which
+gives the same behaviour: the fabric sends its whole configuration after either reset,
+and a window can start only after a ``START`` that comes in a later message, so each copy
+is loaded before it is read. Every flop of the hold is on a scan chain.
 
 5. Schedule
 -----------
@@ -440,9 +444,10 @@ A window takes 1,024 slots, the update-only pass of ``24/LANES`` cycles and the 
 fill, so the window time is ``1024 T`` plus a fixed overhead. The specification allows
 at most 328 cycles of overhead, measured from the acceptance of the window's last pair
 to the first tap beat of that window when the estimator is idle. The stream starts
-``24/LANES`` cycles into the update-only pass, and its first beat follows 8 cycles later
-because the order-1 values are formed one term a cycle (section 4.5). At ``LANES = 1``
-the overhead is therefore 103 cycles, a window time of 41,063 cycles. The next window's
+``24/LANES`` cycles into the update-only pass, and its first beat follows 9 cycles later
+because the order-1 values are formed one term a cycle and the port's register slice
+adds one (section 4.5). At ``LANES = 1`` the overhead is therefore 104 cycles, a window
+time of 41,064 cycles, which takes 328.5 us at 125 MHz and 348.0 us at 118 MHz. The next window's
 first slot starts only after the 24th beat has been accepted.
 
 6. Resets and crossings
@@ -527,6 +532,12 @@ each side of each pair and the 120 um gateway, 1,906.56 um in all, so 107.52 um 
 for the gateway to grow to 227.52 um. The north strip needs 1,786.56 um. Between the
 strips the band is 836.06 um high. Each edge keeps the pin order of release 1.1
 (``flow/pin_plan.txt``), with each pin at its share of its band.
+
+Release 2.0 keeps this outline. Its netlist has 591,115 um2 of standard cells and 6,796
+flops, whose scan versions add 98,556 um2, so with the spares and the SRAMs it fills
+1,333,908 um2, 52.4% of the core as placed at the floorplan (run R24). At 52% it would
+ask for a core of 2026.08 x 1266.30 um. The feedback stream's ``tvalid`` and ``tready``
+moved next to the forward pair (design review DR-26), and no other pin moved.
 
 Spare cells for metal-only changes are placed in 34 clusters after global placement, 18
 on a grid over the band and 16 along the sequencer, the AHB-Lite register file and the
@@ -747,4 +758,7 @@ outline that 52% starting utilization gives at 1.6:1 (section 7), which is now f
 Release 1.0 to 1.1 used a die of 2088.48 x 1315.44 um and a core of 2068.32 x 1292.76 um.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test,
-and the floorplan keeps this outline whatever the synthesized area.
+and the floorplan keeps this outline whatever the synthesized area. Release 2.0 wrote the
+adaptation hold of release 1.3 into the RTL, added the tap stream's register slice
+(design review DR-27) and, for the 125 MHz grade, registers a dropped pair before the
+``DROPS`` counter adds it (run R23).
