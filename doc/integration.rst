@@ -43,7 +43,8 @@ Views
      - ``dpd_est.v``, ``dpd_est_pg.v``
      - the final netlist without and with supply connections, fill cells left out
    * - Constraints
-     - ``dpd_est_func.sdc``, ``dpd_est_shift.sdc``, ``dpd_est_common.sdc``
+     - ``dpd_est_func_125.sdc``, ``dpd_est_func.sdc``, ``dpd_est_shift.sdc``,
+       ``dpd_est_common.sdc``
      - the block's constraints with the port budgets given as numbers, reading no file
        outside the folder
    * - Scan chains
@@ -60,6 +61,10 @@ cell, since the model would otherwise count that cell into every arc. The functi
 constraints hold ``test_mode`` and ``scan_en`` at 0, so the models describe functional
 operation only. At the fast corner the cells are characterized at 1.32 V and -40 C and
 the SRAM at 1.32 V and -55 C, the nearest fast view that the PDK gives.
+
+Read ``dpd_est_func_125.sdc`` for the 125 MHz grade. It sets the core clock to 8.000 ns and
+reads ``dpd_est_func.sdc`` for everything else, which alone runs the core clock at 8.474 ns
+(118 MHz). The models serve both grades, because no arc of theirs depends on the period.
 
 Placement and routing blockage
 ------------------------------
@@ -145,6 +150,14 @@ release 1.2 every pin has moved: each keeps its share of its band, taken from th
 1.1 floorplan (``flow/pin_plan.txt``), on the nearest track at least 0.96 um from its
 neighbours. The south band is 54 um narrower, so the runs of pins at the minimum distance
 there close up toward its west end. The abstract gives every position.
+
+Release 2.0 moves one pair of pins. ``s_fb_tvalid`` and ``s_fb_tready`` leave the middle of
+the feedback band (y = 431.66 and 419.48 um in release 1.2) for its north end, where they
+sit next to ``s_fwd_tready`` and ``s_fwd_tvalid`` at y = 638.30 and 639.56 um, 1.26 um
+apart (design review DR-26). Both streams' ``tvalid`` and ``tready`` pins then lie within
+4 um, with the join gate and the four port buffers beside them, so every ``tvalid`` to
+``tready`` arc is short, the two that cross between the streams included. Every other
+pin keeps its side, band and order.
 
 .. list-table:: Bands of release 1.1 and 1.2
    :header-rows: 1
@@ -330,8 +343,8 @@ and the arrivals, and the constraints stop with an error when it is missing.
      - 0.333
 
 Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``, which are the
-registered room flag ANDed with both ``tvalid`` inputs. That port-to-port path has
-8.474 - 3.4 - 3.4 - 0.25 = 1.42 ns. ``rst_n`` is bounded at 8.0 ns without a hold check,
+registered room flag ANDed with both ``tvalid`` inputs. Each of the four port-to-port
+paths has 8.474 - 3.4 - 3.4 - 0.25 = 1.42 ns at 118 MHz and 0.95 ns at 125 MHz. ``rst_n`` is bounded at 8.0 ns without a hold check,
 because the core reset synchronizer absorbs its release. ``scan_in`` is bounded at 8.0 ns
 into the ``hclk`` chain heads, also without a hold check. In shift mode every port has
 10 ns of input and output delay against the 40 ns clock, ``rst_n`` is timed through the
@@ -385,9 +398,11 @@ derated from the block's own timing of each arc: every value of a table is multi
 the cell derate, less the amount by which that would overstate the arc's wire delay,
 which takes the net derate. Where cells and nets share one derate, as at typical and fast
 and in every hold model, the tables are simply scaled. ``make views-check`` times each
-model in a top level of its own, with the constraints' drive and load, and compares three
+model in a top level of its own, with the constraints' drive and load, and compares six
 arcs with the block's own timing at the same corner and derate: ``m_tap_tvalid`` from
-``clk``, ``s_fwd_tvalid`` to ``s_fwd_tready`` and ``hrdata[0]`` from ``hclk``. All six
+``clk``, the four ``tvalid`` to ``tready`` arcs of the capture streams and ``hrdata[0]``
+from ``hclk``. It also holds the block's four ``tvalid`` to ``tready`` arcs to the 0.95 ns
+budget of 125 MHz at every corner for setup, and to the 0.05 ns hold uncertainty for hold. All six
 models read between 0.8 and 3.6 ps above the block (run R19), and a model written without
 the grade in its delay arcs fails by up to 0.24 ns.
 

@@ -16,13 +16,13 @@ set corner_names {
     fast {fast fast_1p32V_m40C}
 }
 if {![dict exists $corner_names $corner] || $step ni {arrival timing setup hold plain}
-    || $mode ni {func shift}} {
+    || $mode ni {func func_125 shift}} {
     error "views: corner '$corner', step '$step' or mode '$mode' unknown"
 }
 lassign [dict get $corner_names $corner] role corner_name
 set ::env(SIGNOFF_ROLE) $role
 set ::env(SIGNOFF_CORNER) $corner_name
-set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_MODE) [expr {$mode eq "shift" ? "shift" : "func"}]
 set ::dpd_est_corner $role
 puts "views: $step, $mode mode at $corner_name"
 
@@ -93,12 +93,21 @@ proc worst_slack {delay clock} {
     }
     return [expr {[[lindex $worst 0] slack] * 1e9}]
 }
+
+# Record the clock periods as read, so that the views check sees each grade
 if {$step eq "timing"} {
+    set channel [open $views_dir/timing/$corner_name.$mode w]
     foreach clock {clk hclk} {
+        set period [get_property [get_clocks $clock] period]
+        puts $channel [format "period %s %.3f" $clock $period]
+        puts [format "views: %s %s %s period %.3f ns" $mode $corner $clock $period]
         foreach {delay label} {max setup min hold} {
-            puts [format "views: %s %s %s %s WNS %.3f ns" $mode $corner $clock $label [worst_slack $delay $clock]]
+            set slack [worst_slack $delay $clock]
+            puts $channel [format "slack %s %s %.3f" $clock $label $slack]
+            puts [format "views: %s %s %s %s WNS %.3f ns" $mode $corner $clock $label $slack]
         }
     }
+    close $channel
     report_checks -path_delay max -group_path_count 5 -format end
     report_checks -path_delay min -group_path_count 5 -format end
 }
@@ -120,7 +129,15 @@ proc arc_delay {delay from to} {
     set start [expr {$from in {clk hclk} ? 0.0 : [get_property [get_ports $from] arrival_${delay}_rise]}]
     return [expr {[$path arrival] * 1e9 - $start}]
 }
-set check_arcs {clk m_tap_tvalid s_fwd_tvalid s_fwd_tready hclk hrdata[0]}
+# The four tvalid to tready arcs include the two that cross between the streams.
+set check_arcs {
+    clk m_tap_tvalid
+    s_fwd_tvalid s_fwd_tready
+    s_fwd_tvalid s_fb_tready
+    s_fb_tvalid s_fwd_tready
+    s_fb_tvalid s_fb_tready
+    hclk hrdata[0]
+}
 if {$step eq "timing" && $mode eq "func"} {
     set channel [open $views_dir/timing/$corner_name.arcs w]
     foreach {from to} $check_arcs {

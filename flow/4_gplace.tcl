@@ -25,6 +25,67 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "gplace: $port_nets port nets kept on their buffers"
 
+# Hold the capture join where the two west pin groups meet
+# Each tready is the room flag ANDed with both tvalid inputs, and the feedback
+# pair sits next to the forward pair (design review DR-26). A small region there
+# takes the join gate and the four port buffers, so that every tvalid to tready
+# arc stays short, the two that cross between the streams included.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set join_cells {}
+set join_drivers {}
+set pin_ys {}
+foreach port {s_fwd_tvalid s_fb_tvalid s_fwd_tready s_fb_tready} {
+    set bterm [$block findBTerm $port]
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} {
+        puts "gplace: ERROR port $port has [llength $iterms] cell pins, not one buffer"
+        exit 1
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    lappend join_cells $buffer
+    set box [$bterm getBBox]
+    lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Follow a tready back through its buffers to the gate that drives it
+    # Synthesis drives one tready from the other through a buffer, which joins
+    # the spot too.
+    if {[string match *tready $port]} {
+        set driver $buffer
+        while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            if {$driver ne $buffer} {
+                lappend join_cells $driver
+            }
+            set output [[[$driver findITerm A] getNet] getFirstOutput]
+            if {$output eq "NULL"} {
+                puts "gplace: ERROR $port has no driving gate"
+                exit 1
+            }
+            set driver [$output getInst]
+        }
+        lappend join_drivers $driver
+    }
+}
+if {[lindex $join_drivers 0] ne [lindex $join_drivers 1]} {
+    puts "gplace: ERROR the tready ports end at two gates, [join [lmap inst $join_drivers {$inst getName}] { and }]"
+    exit 1
+}
+set join_gate [lindex $join_drivers 0]
+lappend join_cells $join_gate
+lassign $join_spot spot_width spot_height
+set spot_middle [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+set spot_box [list [[$block getCoreArea] xMin] [expr {$spot_middle - round($spot_height * $dbu / 2)}] \
+    [expr {[[$block getCoreArea] xMin] + round($spot_width * $dbu)}] [expr {$spot_middle + round($spot_height * $dbu / 2)}]]
+set region [odb::dbRegion_create $block capture_join]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$spot_box
+set group [odb::dbGroup_create $region capture_join]
+foreach inst $join_cells {
+    $group addInst $inst
+}
+puts [format "gplace: capture join %s and %d buffers held in (%.2f, %.2f) to (%.2f, %.2f)" \
+    [$join_gate getName] [expr {[llength $join_cells] - 1}] {*}[lmap value $spot_box {expr {$value / double($dbu)}}]]
+
 # Give every tied pin a tie cell for placement
 # Flops without a reset in the RTL have their reset pin tied high. The cells
 # are placed beside their pins and shared by location in detailed placement.
@@ -39,9 +100,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # The grid spreads clusters over the band between the strips. Each weighted unit
 # gets its cells sorted west to east and cut into equal groups, one cluster at
 # the centre of each group.
-set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set band_low 0
 set band_high 0

@@ -66,10 +66,11 @@ CHECK_FINISHED ?= $(LAYOUT_DIR)/10_finish.odb
 CHECK_CHANGE_PLAN ?=
 
 # Floorplan and scan targets
-# The check runs on the grid stage and on the placed design, then on two
-# wrong inputs, each of which it must fail with the expected items.
+# The check runs on the grid stage and on the placed design, then on wrong
+# inputs, each of which it must fail with the expected items.
 CHECK_LOG = $(LAYOUT_DIR)/check_floorplan
-floorplan-check: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) tests/cases/pin_plan_swapped.sed $(CHECK_CHANGE_PLAN)
+floorplan-check: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) tests/cases/pin_plan_swapped.sed \
+    tests/cases/floorplan_handshake_apart.sed $(CHECK_CHANGE_PLAN)
 	$(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(CHECK_FLOORPLAN_DEF) \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).floorplan.log 2>&1; status=$$?; \
 	    grep "^check_floorplan: " $(CHECK_LOG).floorplan.log | grep -v ": pass "; exit $$status
@@ -96,6 +97,11 @@ floorplan-check: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) tests/cases/pin_plan
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).pin_order.log 2>&1
 	grep -E "FAIL|pending$$" $(CHECK_LOG).pin_order.log
 	grep -q "FAIL pins/order: 1 edges .*east has m_tap_tready where the plan has m_tap_tvalid" $(CHECK_LOG).pin_order.log
+	sed -f tests/cases/floorplan_handshake_apart.sed $(CHECK_FLOORPLAN_DEF) > $(LAYOUT_DIR)/check_handshake_apart.def
+	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/check_handshake_apart.def \
+	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).handshake_apart.log 2>&1
+	grep -E "pins/handshake|pending$$" $(CHECK_LOG).handshake_apart.log
+	grep -q "FAIL pins/handshake" $(CHECK_LOG).handshake_apart.log
 	sed -f tests/cases/floorplan_wide_core.sed $(CHECK_FLOORPLAN_DEF) > $(LAYOUT_DIR)/check_wide_core.def
 	! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(LAYOUT_DIR)/check_wide_core.def \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).wide_core.log 2>&1
@@ -105,7 +111,9 @@ floorplan-check: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) tests/cases/pin_plan
 
 # Write the pin plan from a floorplan DEF
 # flow/pin_plan.txt was written so from the release 1.1 floorplan, which make
-# floorplan builds at commit 44fb9a3.
+# floorplan builds at commit 44fb9a3. Release 2.0 then moved the two lines of
+# s_fb_tvalid and s_fb_tready to the top of the feedback range (design review
+# DR-26), so a plan written again must carry that move.
 PLAN_SOURCE ?= $(PLAN_DEF)
 .PHONY: pin-plan
 pin-plan:
@@ -164,7 +172,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 FINISHED_LAYOUT := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final_pg.v final.gds)
-VIEW_SDC := $(addprefix $(VIEWS_DIR)/,dpd_est_common.sdc dpd_est_func.sdc dpd_est_shift.sdc)
+VIEW_SDC := $(addprefix $(VIEWS_DIR)/,dpd_est_common.sdc dpd_est_func.sdc dpd_est_func_125.sdc dpd_est_shift.sdc)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/dpd_est,.lef .v _pg.v .gds \
     $(foreach name,$(VIEW_NAMES),_$(name)_setup.lib _$(name)_hold.lib _$(name).spef) _scan.txt _spares.txt) $(VIEW_SDC)
 VIEW_SCRIPT = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) PYTHON_EXE=$(PYTHON_EXE)
@@ -185,9 +193,10 @@ $(VIEWS_DIR)/dpd_est_typ_1p20V_25C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scrip
 $(VIEWS_DIR)/dpd_est_fast_1p32V_m40C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scripts/scale_spef.py
 	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
 
-# One session a corner and step
+# One session a corner, step and mode
 # arrival measures the clock arrivals with the project's constraints, timing times
-# the block with the hand-off constraints, setup and hold write the two models.
+# the block with the hand-off constraints of each grade and of shift, setup and
+# hold write the two models.
 define view_step
 $(3) &: $(VIEWS_DIR)/dpd_est_$(2).spef $(LAYOUT_DIR)/final.odb flow/12_views.tcl flow/settings.tcl \
     scripts/derate_liberty.py $(4)
@@ -201,7 +210,8 @@ endef
 
 $(eval $(call view_step,slow,slow_1p08V_125C,$(VIEWS_DIR)/timing/slow_1p08V_125C.arrival $(VIEWS_DIR)/dpd_est.lef,$(SDC_FILES),arrival,func))
 $(foreach corner,typ fast,$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).arrival,$(SDC_FILES),arrival,func)))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).arcs,$(VIEW_SDC),timing,func)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).arcs $(VIEWS_DIR)/timing/$(call view_name,$(corner)).func,$(VIEW_SDC),timing,func)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).func_125,$(VIEW_SDC),timing,func_125)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).shift,$(VIEW_SDC),timing,shift)))
 $(foreach corner,$(VIEW_CORNERS),$(foreach kind,setup hold,$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/dpd_est_$(call view_name,$(corner))_$(kind).lib,$(VIEW_SDC),$(kind),func))))
 $(eval $(call view_step,slow,slow_1p08V_125C,$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib,$(VIEW_SDC),plain,func))
@@ -234,7 +244,7 @@ $(VIEWS_DIR)/dpd_est.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-VIEW_TIMING := $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/timing/$(name).arcs $(VIEWS_DIR)/timing/$(name).shift)
+VIEW_TIMING := $(foreach name,$(VIEW_NAMES),$(addprefix $(VIEWS_DIR)/timing/$(name).,arcs func func_125 shift))
 
 .PHONY: views views-check
 views: $(VIEW_FILES) $(VIEW_TIMING)
@@ -243,8 +253,10 @@ views: $(VIEW_FILES) $(VIEW_TIMING)
 # Check the views, then wrong inputs, each of which must fail with its items
 # The wrong inputs are a LEF without a pin, four wrong abstracts, the project's
 # own constraints, which need the sign-off helper, a model written without the
-# grade in its delay arcs, and arc delays that no grade gives, which the model
-# derating must refuse. Each model is timed against the block's own arcs.
+# grade in its delay arcs, arc delays that no grade gives, which the model
+# derating must refuse, a timing record of the 125 MHz constraints at the 118 MHz
+# period, and a block whose crossing tvalid to tready arc misses its budget. Each
+# model is timed against the block's own arcs.
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --tech-lef $(KIT_DIR)/sg13g2_tech.lef
 
 define views_bad_lef
@@ -280,7 +292,8 @@ pin-access-check: $(VIEWS_DIR)/dpd_est.lef scripts/check_pin_access.tcl flow/set
 	@echo "pin-access-check: every pin routes clean, the buried pin and the removed wire fail"
 
 MODEL_CHECK = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/check_models.tcl
-views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-access-check
+views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-access-check \
+    tests/cases/views_bad_crossing_arc.sed tests/cases/views_bad_grade.sed
 	$(VIEWS_CHECK)
 	$(VIEWS_CHECK) --write-bad-lef $(VIEWS_DIR)/check_bad.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_DIR)/check_bad.lef > $(VIEWS_DIR)/check_bad.log 2>&1
@@ -296,6 +309,12 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	grep "FAIL spare_grid_2_inv_1_1 is PLACED" $(VIEWS_DIR)/check_spare_free.log
 	! $(VIEWS_CHECK) --sdc-dir constraints > $(VIEWS_DIR)/check_bad_sdc.log 2>&1
 	grep "FAIL sdc: dpd_est_func.sdc holds at_mean_arrival" $(VIEWS_DIR)/check_bad_sdc.log
+	rm -rf $(VIEWS_DIR)/check/bad_grade && mkdir -p $(VIEWS_DIR)/check/bad_grade
+	cp $(VIEWS_DIR)/timing/*.func $(VIEWS_DIR)/timing/*.func_125 $(VIEWS_DIR)/timing/*.shift $(VIEWS_DIR)/check/bad_grade
+	sed -f tests/cases/views_bad_grade.sed $(VIEWS_DIR)/timing/slow_1p08V_125C.func_125 \
+	    > $(VIEWS_DIR)/check/bad_grade/slow_1p08V_125C.func_125
+	! $(VIEWS_CHECK) --timing-dir $(VIEWS_DIR)/check/bad_grade > $(VIEWS_DIR)/check_bad_grade.log 2>&1
+	grep "FAIL sdc/grades: func_125 at slow_1p08V_125C times clk at 8.474 ns, not 8.000" $(VIEWS_DIR)/check_bad_grade.log
 	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib \
 	    CHECK_ARCS=$(VIEWS_DIR)/timing/slow_1p08V_125C.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_plain.log 2>&1
 	grep "^check_models: FAIL" $(VIEWS_DIR)/check/models_plain.log
@@ -304,6 +323,13 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	! $(PYTHON_EXE) scripts/derate_liberty.py apply $(VIEWS_DIR)/arcs/dpd_est_slow_1p08V_125C_setup_underated.lib \
 	    $(VIEWS_DIR)/check/bad_arc.delays $(VIEWS_DIR)/check/bad_arc.lib > $(VIEWS_DIR)/check/bad_arc.log 2>&1
 	grep "FAIL arc m_tap_tvalid clk rising_edge late rise" $(VIEWS_DIR)/check/bad_arc.log
+	sed -f tests/cases/views_bad_crossing_arc.sed $(VIEWS_DIR)/timing/slow_1p08V_125C.arcs \
+	    > $(VIEWS_DIR)/check/bad_crossing.arcs
+	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/dpd_est_slow_1p08V_125C_setup.lib \
+	    CHECK_ARCS=$(VIEWS_DIR)/check/bad_crossing.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_bad_crossing.log 2>&1
+	grep "^check_models: FAIL s_fwd_tvalid to s_fb_tready" $(VIEWS_DIR)/check/models_bad_crossing.log
+	grep -q "FAIL s_fwd_tvalid to s_fb_tready: model .*, block 0.9990 ns" $(VIEWS_DIR)/check/models_bad_crossing.log
+	grep -q "FAIL s_fwd_tvalid to s_fb_tready: block 0.9990 ns, at most 0.950 ns" $(VIEWS_DIR)/check/models_bad_crossing.log
 	@failed=0; \
 	for corner in $(VIEW_CORNERS); do for kind in setup hold; do \
 	    name=$$(echo $(VIEW_NAMES) | tr ' ' '\n' | grep "^$$corner"); \

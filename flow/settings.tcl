@@ -127,6 +127,9 @@ set spare_clusters [expr {[lindex $spare_grid 0] * [lindex $spare_grid 1]
 
 # Placement
 set place_density 0.62
+# Width and height in um of the spot at the west core edge that holds the capture
+# join and its four port buffers, centred between the two tvalid and tready pairs
+set join_spot {20.0 15.12}
 set fanout_limit 8
 # Nets into these pins hold still in function and get planned fanout trees, each
 # buffer sized by the span of its group: the smallest buffer whose reach, in um,

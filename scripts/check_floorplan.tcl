@@ -23,6 +23,7 @@ set plan_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set plan_supply_layer TopMetal1
 set plan_forbidden_layers {TopMetal2 TopVia2}
 set plan_lockup sg13g2_dllrq_1
+set plan_handshake_span 5.0
 set plan_tie_high sg13g2_tiehi
 
 set passed 0
@@ -503,6 +504,24 @@ if {$plan_file ne ""} {
     }
     verdict [expr {[llength $order_faults] == 0}] pins/order \
         "[llength $order_faults] edges out of the order of $plan_file [lrange $order_faults 0 2]"
+}
+# Capture handshake pins together where the west groups meet
+# Both tready ports read both tvalid ports, so the four pins stay within a few
+# um of each other (design review DR-26).
+set handshake_ys {}
+foreach name {s_fb_tvalid s_fb_tready s_fwd_tready s_fwd_tvalid} {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [llength [$bterm getBPins]] > 0} {
+        set bbox [$bterm getBBox]
+        lappend handshake_ys [expr {([$bbox yMin] + [$bbox yMax]) / 2.0 / $dbu}]
+    }
+}
+if {[llength $handshake_ys] == 4} {
+    set span [expr {[tcl::mathfunc::max {*}$handshake_ys] - [tcl::mathfunc::min {*}$handshake_ys]}]
+    verdict [expr {$span <= $plan_handshake_span}] pins/handshake \
+        [format "tvalid and tready pins of both streams within %.2f um, at most %.1f" $span $plan_handshake_span]
+} else {
+    verdict 0 pins/handshake "[llength $handshake_ys] of the four tvalid and tready pins placed"
 }
 verdict [expr {[llength $supply_faults] == 0}] pins/supply \
     "[llength $supply_faults] supply pin shapes off $plan_supply_layer [lrange $supply_faults 0 2]"

@@ -14,7 +14,15 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODEL_KINDS = ["setup", "hold"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
-SDC_FILES = ["dpd_est_func.sdc", "dpd_est_shift.sdc", "dpd_est_common.sdc"]
+SDC_FILES = ["dpd_est_func.sdc", "dpd_est_func_125.sdc", "dpd_est_shift.sdc", "dpd_est_common.sdc"]
+# The 125 MHz file sets the core period and reads the 118 MHz file for the rest
+SDC_SOURCES = {"dpd_est_func_125.sdc": "dpd_est_func.sdc"}
+# Clock periods in ns that the block's timing must read from each set of constraints
+GRADES = {
+    "func": {"clk": 8.474, "hclk": 13.333},
+    "func_125": {"clk": 8.000, "hclk": 13.333},
+    "shift": {"clk": 40.0, "hclk": 40.0},
+}
 BAD_LEF_PIN = "hresp"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OBS_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -461,7 +469,11 @@ def check_sdc(views):
         except OSError as error:
             problems.append(str(error))
             continue
-        if name != "dpd_est_common.sdc":
+        if name in SDC_SOURCES:
+            source = re.escape(SDC_SOURCES[name])
+            if not re.search(rf"^source \[file join \[file dirname \[info script\]\] {source}\]$", text, re.M):
+                problems.append(f"{name} does not read {SDC_SOURCES[name]} beside it")
+        elif name != "dpd_est_common.sdc":
             for clock in ("clk", "hclk"):
                 if not re.search(rf"create_clock -name {clock} ", text):
                     problems.append(f"{name} defines no clock {clock}")
@@ -477,6 +489,27 @@ def check_sdc(views):
         print(f"check_views: the constraints source only each other and give the port budgets as numbers",
               flush=True)
     report("sdc", problems)
+
+
+def check_grades(timing):
+    """Compare the clock periods that the block's timing read from each set of constraints."""
+    problems = []
+    for corner in CORNERS:
+        for mode, periods in GRADES.items():
+            path = os.path.join(timing, f"{corner}.{mode}")
+            try:
+                text = read_text(path)
+            except OSError as error:
+                problems.append(str(error))
+                continue
+            read = {clock: float(value) for clock, value in re.findall(r"^period (\w+) ([\d.]+)$", text, re.M)}
+            for clock, period in periods.items():
+                if clock not in read:
+                    problems.append(f"{path} gives no period of {clock}")
+                elif abs(read[clock] - period) > 0.0005:
+                    problems.append(f"{mode} at {corner} times {clock} at {read[clock]:.3f} ns, not {period:.3f}")
+    shown = ", ".join(f"{mode} clk {periods['clk']:.3f}" for mode, periods in GRADES.items())
+    report("sdc/grades", problems, f"{shown} ns at each corner")
 
 
 def cell_pin_directions(path, masters):
@@ -639,6 +672,7 @@ def main():
     parser.add_argument("views", help="views folder")
     parser.add_argument("--lef", help="LEF to check in place of the folder's")
     parser.add_argument("--sdc-dir", help="folder of constraints to check in place of the folder's")
+    parser.add_argument("--timing-dir", help="folder of the block's timing records in place of the folder's")
     parser.add_argument("--spares", help="spare list to check in place of the folder's")
     parser.add_argument("--scan", help="scan chain list to check in place of the folder's")
     parser.add_argument("--cell-lef", default=os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2",
@@ -701,6 +735,7 @@ def main():
                 report(f"liberty/{os.path.basename(liberty)}", [str(error)])
         check_spef(os.path.join(args.views, f"{DESIGN}_{corner}.spef"), ports)
     check_sdc(args.sdc_dir or args.views)
+    check_grades(args.timing_dir or os.path.join(args.views, "timing"))
     check_spares(args.views, args.spares or os.path.join(args.views, f"{DESIGN}_spares.txt"),
                  args.scan or os.path.join(args.views, f"{DESIGN}_scan.txt"), args.cell_lef, ports)
 

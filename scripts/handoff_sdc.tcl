@@ -35,7 +35,7 @@ foreach {role corner} $corners {
 }
 
 # Rewrite each file, replacing what needs the sign-off helper or its variables
-foreach name {dpd_est_common dpd_est_func dpd_est_shift} {
+foreach name {dpd_est_common dpd_est_func dpd_est_func_125 dpd_est_shift} {
     set source [file join $source_dir $name.sdc]
     set lines [split [string trimright [read_file $source] \n] \n]
     set output [list "[lindex $lines 0], hand-off copy" "" \

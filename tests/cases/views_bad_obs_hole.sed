@@ -1,12 +1,12 @@
 # Wrong abstract for the views check
 # Cut two holes into the Metal3 obstruction. The notch at the west edge is the
-# shape of pin s_fb_tvalid (0 431.66 0.72 431.86) grown by the 0.21 um clearance,
+# shape of pin s_fb_tvalid (0 638.3 0.72 638.5) grown by the 0.21 um clearance,
 # which the check allows. The 10 um square at (1000, 600) must fail.
 /^  OBS$/,/^  END$/{
 /^    LAYER Metal3 ;$/{
 n
-s/^     RECT  0 0 2034\.24 1281\.42 ;$/     RECT  0 0 0.93 431.45 ;\
-     RECT  0 432.07 0.93 1281.42 ;\
+s/^     RECT  0 0 2034\.24 1281\.42 ;$/     RECT  0 0 0.93 638.09 ;\
+     RECT  0 638.71 0.93 1281.42 ;\
      RECT  0.93 0 1000 1281.42 ;\
      RECT  1000 0 1010 600 ;\
      RECT  1000 610 1010 1281.42 ;\
