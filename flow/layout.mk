@@ -160,6 +160,7 @@ tm2-check: $(CHECK_FINISHED)
 # Feed points of the supply nets, written into the sign-off configuration
 ir-sources: $(LAYOUT_DIR)/10_finish.odb
 	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est.toml
+	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est_fast.toml
 
 layout-checks: floorplan-check clock-tree-check tm2-check
 

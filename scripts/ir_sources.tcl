@@ -59,7 +59,7 @@ if {$units == 0 || $die_height == 0} {
 }
 
 # Place a feed point on each crossing
-set fragment [list $begin_marker "\[power\]"]
+set fragment [list $begin_marker]
 foreach net {VDD VSS} {
     set net_straps [lsort -real -index 0 [dict get $straps $net]]
     if {[llength $net_straps] == 0} {
@@ -84,6 +84,7 @@ foreach net {VDD VSS} {
 lappend fragment $end_marker
 
 # Replace the marked block in the configuration, or add it at the end
+# The block sits inside the [power] table, whose other keys stay above it.
 set channel [open $toml_file r]
 set lines [split [string trimright [read $channel] "\n"] "\n"]
 close $channel
@@ -92,7 +93,7 @@ set last [lsearch -exact $lines $end_marker]
 if {$first >= 0 && $last > $first} {
     set lines [lreplace $lines $first $last {*}$fragment]
 } elseif {$first < 0 && $last < 0} {
-    lappend lines "" {*}$fragment
+    lappend lines "" "\[power\]" {*}$fragment
 } else {
     puts stderr "ir_sources: $toml_file has only one of the two markers"
     exit 1

@@ -73,8 +73,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the six chains are stitched after global placement"
 
-# begin IR feed points, written by scripts/ir_sources.tcl from the final DEF
 [power]
+# Run the workload at the grade's period, since the bench defaults to 8.474 ns
+workload = "test=workload +period_ns=8.000"
+# begin IR feed points, written by scripts/ir_sources.tcl from the final DEF
 sources.VDD = [
     ["TopMetal1", 55.080, 25.000],
     ["TopMetal1", 115.080, 25.000],
