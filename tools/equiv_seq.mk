@@ -3,13 +3,18 @@
 SEQ_EQ_DIR = $(realpath build)/equiv_seq
 SEQ_EQ_LANES := 1
 
-# Write the released sequencer with a spare scan_en input, synthesize the candidate and write the job
+# Write the released sequencer with spare scan_en and cfg_hold inputs, synthesize the candidate and write the job
 # $(1) is the work folder and $(2) the candidate's source.
+# The released sequencer has no hold, so the proof leaves cfg_hold free and takes the
+# window copy of the hold off the ports of the candidate's netlist. The hold bench tests
+# that copy.
 define seq_proof_setup
 	rm -rf $(1)
 	mkdir -p $(1)/golden $(1)/ref $(1)/net
-	sed -e 's/^\(    input  logic  *\)rst_n,$$/&\n\1scan_en,/' tests/cases/released/dpd_seq.sv > $(1)/golden/dpd_seq_released.sv
-	[ "$$(grep -c 'scan_en\|dpd_seq_released' $(1)/golden/dpd_seq_released.sv)" -eq 2 ]
+	sed -e 's/^\(    input  logic  *\)rst_n,$$/&\n\1scan_en,/' \
+	    -e 's/^\(    input  logic  *\)\[19:0\]\( *\)cfg_floor,$$/&\n\1      \2cfg_hold,/' \
+	    tests/cases/released/dpd_seq.sv > $(1)/golden/dpd_seq_released.sv
+	[ "$$(grep -c 'scan_en\|cfg_hold\|dpd_seq_released' $(1)/golden/dpd_seq_released.sv)" -eq 3 ]
 	$(SYNTH) ref --top dpd_seq_released -G LANES=$(SEQ_EQ_LANES) \
 	    --lib $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(1)/golden/dpd_seq_released.sv \
@@ -18,7 +23,9 @@ define seq_proof_setup
 	    $(SYNTH) tools/synth_unit.tcl dpd_seq $(1)/unit rtl/dpd_clkgate.sv $(2) \
 	    > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E "^Note: \[FLOW-040\]" $(1)/synth.log
-	cp $(1)/unit/dpd_seq.v $(1)/net/
+	sed -e '/^module dpd_seq(/,/);$$/s/ hold,//' -e 's/^  output hold;$$/  wire hold;/' \
+	    $(1)/unit/dpd_seq.v > $(1)/net/dpd_seq.v
+	[ "$$(diff $(1)/unit/dpd_seq.v $(1)/net/dpd_seq.v | grep -c '^>')" -eq 2 ]
 	cp -r $(1)/unit/stages $(1)/stages
 	@golden_x=free; \
 	if grep -qE "^(x|undriven|full_case|parallel_case) " $(1)/ref/findings.txt; then golden_x=dont_care; fi; \

@@ -5,13 +5,13 @@ TAPS_UNIT_DIR := build/taps_unit
 TAPS_UNIT_GOLDEN := tests/cases/released/dpd_taps.sv
 TAPS_UNIT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 TAPS_UNIT_BENCH := tb/dpd_taps_unit_tb.sv
-TAPS_UNIT_FILES := rtl/dpd_clkgate.sv $(TAPS_UNIT_GOLDEN) \
+TAPS_UNIT_FILES := rtl/dpd_clkgate.sv rtl/dpd_stream_slice.sv $(TAPS_UNIT_GOLDEN) \
     -v $(TAPS_UNIT_KIT)/sg13g2_stdcell.v -v $(TAPS_UNIT_KIT)/sg13g2_udp.v
 TAPS_UNIT_RUNS := 1:1 1:2 1:3 1:4 1:5 1:6 1:7 1:8 2:1 2:2 3:1 3:2
 # Each stand-in is SCRIPT:FILE:WORD, with the script in tests/cases, the file that it breaks,
 # and a word that the first failure must contain.
 TAPS_UNIT_BAD := taps_unit_rounding:rtl/dpd_taps.sv:beat \
-    taps_unit_stall_beat:rtl/dpd_taps.sv:taken \
+    taps_unit_stall_beat:rtl/dpd_taps.sv:beat \
     taps_unit_lost_sum:rtl/dpd_taps.sv:beat \
     taps_unit_sign_row:rtl/dpd_taps.sv:operand \
     taps_unit_late_update:tb/dpd_taps_unit_tb.sv:assumption
