@@ -48,6 +48,7 @@ LAYOUT_FINAL ?= finish
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/taps_unit.mk
+include tools/slice_unit.mk
 include tools/lane.mk
 include tools/lane_proof.mk
 include tools/equiv_seq.mk
@@ -156,11 +157,11 @@ ci:
 	$(MAKE) hold-bench-selftest
 
 # Run the unit tests of the redesigned units against the released ones
-unit-tests: taps-unit taps-unit-selftest lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv
+unit-tests: taps-unit taps-unit-selftest slice-unit lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.
-own-checks: layout-checks scan-flush unit-tests xcheck cdc-late cdc-race reset-random bench-selftest derate-test views-check
+own-checks: layout-checks scan-flush unit-tests xcheck cdc-late cdc-race reset-random bench-selftest hold-bench-selftest derate-test views-check
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=

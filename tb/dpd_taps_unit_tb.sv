@@ -58,6 +58,7 @@ module dpd_taps_unit_tb #(
       .rst_n        (rst_n),
       .scan_en      (1'b0),
       .mu_shift     (mu_shift),
+      .hold         (1'b0),
       .newest_sign  (newest_sign),
       .hist_shift   (hist_shift),
       .h            (h),

@@ -1,5 +1,16 @@
 # Hold taken mid-window stand-in
 
-# Copy the hold request into the window in every cycle in dpd_seq.sv of the patched RTL,
-# not only when a window starts
-/^    \/\/ Take the hold request with the window$/,/^    end$/ s/if (take) begin/if (1'b1) begin/
+# Move the window copy of the hold request in dpd_seq.sv out from behind the settings
+# clock gate, so that it follows the core copy in every cycle and not only when a window
+# starts
+/^            hold <= 1'b0;$/d
+/^            hold <= cfg_hold;$/d
+/^    \/\/ Count the streamed windows$/i\
+    always_ff @(posedge clk or negedge rst_n) begin\
+        if (!rst_n) begin\
+            hold <= 1'b0;\
+        end else begin\
+            hold <= cfg_hold;\
+        end\
+    end\
+

@@ -1,2 +1,2 @@
-# Load the next beat while the sink stalls the current one
-s/assign beat_load = stream_on \&\& beat_ready \&\& (!m_tap_tvalid || m_tap_tready);/assign beat_load = stream_on \&\& beat_ready;/
+# Load the next beat into the slice input while the slice still holds the last one
+s/assign beat_load = stream_on \&\& beat_ready \&\& (!beat_valid || slice_ready);/assign beat_load = stream_on \&\& beat_ready;/
