@@ -9,8 +9,10 @@ run that covers it. Findings DR-13 to DR-16 came from a second reading of the pl
 the first fixes. Rows DR-17 to DR-21 record the area and power changes of release 1.1,
 each with its reason, the change and the check that covers it. No separate reading of
 the plan was made for them. Rows DR-22 to DR-25 are the cases found when the plan for the
-adaptation hold of release 1.3 was read against the release 1.2 layout. Bench runs are named
-by their ``+test`` argument, model tests by their pytest name.
+adaptation hold of release 1.3 was read against the release 1.2 layout. Rows DR-26 and DR-27
+are the cases found when the plan for the 125 MHz grade of release 2.0 was read against the
+sign-off reports of releases 1.0.1 and 1.1. Bench runs are named by their ``+test``
+argument, model tests by their pytest name.
 
 .. list-table::
    :header-rows: 1
@@ -252,5 +254,34 @@ by their ``+test`` argument, model tests by their pytest name.
      - medium
      - The spare list leaves out a spare whose inputs are off its cluster's tie net or
        whose output drives a net.
-     - the views check in ``make hold-own-checks``, which fails on a list that offers one
-       used spare (``spare_list_used.sed``)
+     - in release 1.3 (commit f44af35), the views check of the hold layout, which failed on
+       a list that offers one used spare; release 2.0 uses no spare, and ``make
+       views-check`` fails on a list that leaves a spare free to move
+       (``spare_list_free.sed``)
+   * - DR-26
+     - Each ``tready`` is the room flag and both ``tvalid``, so four port-to-port arcs
+       share the 0.95 ns that 125 MHz leaves between the 3.4 ns budgets. The views check
+       timed only ``s_fwd_tvalid`` to ``s_fwd_tready``, and ``s_fwd_tvalid`` to
+       ``s_fb_tready`` read 0.890 ns at 1.0.1, 0.09 ns longer, because the feedback pair
+       sat about 200 um down its half of the west edge, which puts the arc near 0.98 ns
+       by 1.1.
+     - medium
+     - The feedback ``tvalid`` and ``tready`` move next to the forward pair where the two
+       west pin groups meet, a region at the core edge there holds the join gate and the
+       four port buffers, and the integration notes list the move.
+     - sign-off's port-to-port paths of all four arcs at slow in both configurations; the
+       views check, which times all four arcs and fails on a model with a crossing arc
+       beyond 0.95 ns (``views_bad_crossing_arc.sed``); the floorplan check's
+       ``pins/handshake`` item, which fails with the pair apart
+       (``floorplan_handshake_apart.sed``)
+   * - DR-27
+     - ``m_tap_tready`` reaches about 110 enables and selects through the beat load. Sign-off
+       of 1.0.1 left +0.493 ns at 8.474 ns, about +0.02 ns at 8.000 ns, and the 2.0 trial
+       read +0.050 ns (run R23).
+     - medium
+     - A register slice (a skid buffer of two words) on the tap stream, so that
+       ``m_tap_tready`` goes only into the slice's output register and skid flag. It
+       costs one cycle a window and none a sample.
+     - sign-off slack of the ``m_tap_tready`` paths at slow (+0.964 ns at 125 MHz after
+       the slice, run R23); the locked bench's ``backpressure`` and ``handshake`` runs and
+       its window cycle figure (41,064); the slice's unit test, ``make slice-unit``
