@@ -2,12 +2,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 7_cts {slow fast}
+load_scenes 7_cts
 
 # Read the constraints behind the built tree
 set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+read_scene_timing
 
 # Keep signals and clocks on Metal2 to Metal5
 # TopMetal1 carries only the block grid, and Metal1 only the rails and cell pins.
@@ -36,9 +35,9 @@ source [file join [file dirname [info script]] fanout_trees.tcl]
 puts "grt: [size_fanout_trees [fanout_tree_insts] $tree_slew_margin] tree buffers sized up"
 # Free the test ports while slew is repaired, because case analysis makes their
 # nets constant to the repair while sign-off holds their pins to the slew limit
-unset_case_analysis [get_ports {scan_en test_mode}]
+in_each_mode {unset_case_analysis [get_ports {scan_en test_mode}]}
 repair_design -slew_margin 20
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+in_each_mode {set_case_analysis 0 [get_ports {scan_en test_mode}]}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # A hook may add options that only the router's repair takes.
 set hold_options {}
@@ -63,25 +62,29 @@ puts "grt: overflow 0"
 report_wire_length -summary -global_route
 
 # Report slack by clock and corner
+# Each corner's mode holds its own clocks, so a clock is found by name there.
 estimate_parasitics -global_routing
-foreach clock [all_clocks] {
-    set name [get_name $clock]
+foreach name [lmap clock [all_clocks] {get_name $clock}] {
     foreach {corner delay label} {slow max setup fast min hold} {
-        set paths [find_timing_paths -path_delay $delay -corner $corner -to $clock \
+        set_mode func_$corner
+        set clock [get_clocks $name]
+        set paths [find_timing_paths -path_delay $delay -scenes $corner -to $clock \
             -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
         set tns 0.0
         foreach path $paths {
             set tns [expr {$tns + [$path slack]}]
         }
-        set worst [find_timing_paths -path_delay $delay -corner $corner -to $clock \
+        set worst [find_timing_paths -path_delay $delay -scenes $corner -to $clock \
             -group_path_count 1 -sort_by_slack]
-        set wns [expr {[llength $worst] ? [[lindex $worst 0] slack] : 0.0}]
+        if {![llength $worst]} {
+            error "grt: no $label path to $name at $corner"
+        }
         puts [format "grt: %s %s %s WNS %.3f ns TNS %.3f ns, %d failing endpoints" \
-            $name $label $corner [expr {$wns * 1e9}] [expr {$tns * 1e9}] [llength $paths]]
+            $name $label $corner [expr {[[lindex $worst 0] slack] * 1e9}] [expr {$tns * 1e9}] [llength $paths]]
+        report_checks -path_delay $delay -scenes $corner -to $clock -format end -group_path_count 5
     }
-    report_checks -path_delay max -corner slow -to $clock -format end -group_path_count 5
-    report_checks -path_delay min -corner fast -to $clock -format end -group_path_count 5
 }
+set_mode func_slow
 report_design_area
 
 run_hook 8_grt

@@ -2,11 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 8_grt {slow fast}
-
-set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+load_stage 8_grt
 
 # Route on the global guides
 # The thread count is fixed so that runs beside this one keep their share.
@@ -36,33 +32,6 @@ set antenna_nets [check_antennas -report_file $layout_dir/9_route_antenna.rpt]
 puts [format "route: %d antenna nets" $antenna_nets]
 report_wire_length -summary -detailed_route
 
-# Save before extraction
-# Extraction drops the router's patches, so the database is written first.
+# Save the routed design
+# Its parasitics and timing come from flow/9_timing.tcl, one corner a session.
 save_stage 9_route
-
-# Report slack by clock and corner on extracted wires
-# Both corners read the same nominal extraction here. Sign-off extracts each
-# corner with its own RC, so these figures are estimates.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/9_route.spef
-read_spef -corner slow $layout_dir/9_route.spef
-read_spef -corner fast $layout_dir/9_route.spef
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    foreach {corner delay label} {slow max setup fast min hold} {
-        set paths [find_timing_paths -path_delay $delay -corner $corner -to $clock \
-            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-        set tns 0.0
-        foreach path $paths {
-            set tns [expr {$tns + [$path slack]}]
-        }
-        set worst [find_timing_paths -path_delay $delay -corner $corner -to $clock \
-            -group_path_count 1 -sort_by_slack]
-        set wns [expr {[llength $worst] ? [[lindex $worst 0] slack] : 0.0}]
-        puts [format "route: %s %s %s WNS %.3f ns TNS %.3f ns, %d failing endpoints" \
-            $name $label $corner [expr {$wns * 1e9}] [expr {$tns * 1e9}] [llength $paths]]
-    }
-    report_checks -path_delay max -corner slow -to $clock -format end -group_path_count 5
-    report_checks -path_delay min -corner fast -to $clock -format end -group_path_count 5
-}
-report_design_area

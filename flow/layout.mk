@@ -39,6 +39,31 @@ $(eval $(call layout_stage,11_eco,$(LAYOUT_DIR)/10_finish.odb))
 $(addprefix $(LAYOUT_DIR)/,$(addsuffix .def,$(LAYOUT_STAGES))): $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/6_place.v: $(LAYOUT_DIR)/6_place.odb ;
 
+# Extract the routed design as sign-off does, then time it one corner a session
+# The router's own extraction read about 8% more capacitance than sign-off's
+# nominal, and its timer counts a port budget's reference clock late at one end
+# of a path and early at the other, so the routed figures come from OpenROAD.
+ROUTE_CORNERS := slow fast
+ROUTE_SLACKS := $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_DIR)/9_route_$(corner).slacks)
+
+$(LAYOUT_DIR)/9_route_nominal.spef: $(LAYOUT_DIR)/9_route.def flow/12_extract.tcl flow/settings.tcl
+	@echo "layout: extract 9_route"
+	@$(LAYOUT_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl \
+	    > $(LAYOUT_DIR)/9_extract.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/9_extract.log; echo "layout: extraction of 9_route failed"; exit 1; }
+	@test -s $@ || { echo "layout: extraction of 9_route wrote no $@"; exit 1; }
+$(LAYOUT_DIR)/9_route_slow.spef: $(LAYOUT_DIR)/9_route_nominal.spef scripts/scale_spef.py
+	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
+$(LAYOUT_DIR)/9_route_fast.spef: $(LAYOUT_DIR)/9_route_nominal.spef scripts/scale_spef.py
+	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
+
+$(LAYOUT_DIR)/9_route_%.slacks: $(LAYOUT_DIR)/9_route_%.spef flow/9_timing.tcl flow/settings.tcl $(SDC_FILES)
+	@echo "layout: 9_route timing at $*"
+	@$(LAYOUT_ENV) TIMING_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/9_timing.tcl \
+	    > $(LAYOUT_DIR)/9_timing_$*.log 2>&1; status=$$?; \
+	    grep "^route: " $(LAYOUT_DIR)/9_timing_$*.log; \
+	    test $$status -eq 0 -a -s $@ || { tail -20 $(LAYOUT_DIR)/9_timing_$*.log; echo "layout: 9_route timing at $* failed"; exit 1; }
+
 .PHONY: floorplan scan pdn gplace stitch place cts grt route finish eco floorplan-check layout-picture \
     clock-tree-check tm2-check ir-sources layout-checks
 
@@ -50,8 +75,8 @@ stitch: $(LAYOUT_DIR)/5_stitch.odb
 place: $(LAYOUT_DIR)/6_place.odb
 cts: $(LAYOUT_DIR)/7_cts.odb
 grt: $(LAYOUT_DIR)/8_grt.odb
-route: $(LAYOUT_DIR)/9_route.odb
-finish: $(LAYOUT_DIR)/10_finish.odb
+route: $(LAYOUT_DIR)/9_route.odb $(ROUTE_SLACKS)
+finish: $(LAYOUT_DIR)/10_finish.odb $(ROUTE_SLACKS)
 eco: $(LAYOUT_DIR)/11_eco.odb
 
 # Stage files that the checks read

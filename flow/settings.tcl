@@ -170,9 +170,11 @@ set balance_rounds 8
 # the 0.6 ns limit.
 set sram_clock_advance 0.5
 set sram_clock_reach 0.52
-# Repair hold to 65 ps at the fast corner. At 50 ps, two layouts of release 1.2
-# kept 3 and 23 ps at sign-off, whose minimum RC reads up to 25 ps less hold than
-# the flow's own estimate after routing.
+# Repair hold to 65 ps at the fast corner. The repair at global route times
+# estimated wires, which read up to 66 ps more hold than sign-off's routed minimum
+# RC at the ends that sign-off reads under 80 ps (median 30 ps). The worst end at
+# sign-off was one that the estimate read at 107 ps, so a wider margin bought
+# cells and cost setup slack but gained no hold (run R24).
 set hold_margin 0.065
 
 # Libraries and a stage checkpoint, at the slow corner or at several
@@ -202,6 +204,64 @@ proc read_timing {} {
     read_sdc $::func_sdc
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells
+}
+
+# Sign-off role and corner name of each layout corner
+set corner_roles {
+    slow {slow slow_1p08V_125C}
+    fast {fast fast_1p32V_m40C}
+}
+
+proc set_corner_role {corner} {
+    lassign [dict get $::corner_roles $corner] role name
+    set ::env(SIGNOFF_ROLE) $role
+    set ::env(SIGNOFF_CORNER) $name
+    set ::SIGNOFF_ROLE $role
+    set ::SIGNOFF_CORNER $name
+}
+
+# Libraries and a checkpoint with one mode and scene a corner
+# Each corner reads the constraints in a mode of its own, because the SDC sets
+# the late derate by SIGNOFF_ROLE. With both corners in one mode, the slow
+# corner's 1.10 also delayed every capture clock at the fast corner, and hold
+# there read up to 28 ps less than sign-off.
+proc load_scenes {checkpoint} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs {
+        read_lef $lef
+    }
+    foreach corner [dict keys $::corner_roles] {
+        foreach lib [set ::${corner}_libs] {
+            read_liberty $lib
+        }
+    }
+    read_db $::layout_dir/$checkpoint.odb
+    foreach corner [dict keys $::corner_roles] {
+        set_mode func_$corner
+        define_scene $corner -mode func_$corner -liberty [set ::${corner}_libs]
+    }
+}
+
+proc read_scene_timing {} {
+    foreach corner [dict keys $::corner_roles] {
+        set_corner_role $corner
+        read_sdc -mode func_$corner $::func_sdc
+        set_mode func_$corner
+        set_propagated_clock [all_clocks]
+    }
+    set_corner_role slow
+    set_mode func_slow
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+# Run a command in every corner's mode
+proc in_each_mode {script} {
+    foreach corner [dict keys $::corner_roles] {
+        set_mode func_$corner
+        uplevel 1 $script
+    }
+    set_mode func_slow
 }
 
 proc save_stage {name} {

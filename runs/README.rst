@@ -235,3 +235,13 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0 (flow)
      - 33,263 synthesized, 6,695 flops
+   * - `R24 <r24-routed-hold-agreement.rst>`_
+     - b714698 with the run's changes
+     - release 2.0 at 8.000 ns, routed, the flow's routed timing against sign-off's slack
+       subset, hold margin trials
+     - -0.121 / +1.834
+     - -0.764 / 0.000
+     - +0.041 (fast)
+     - 0
+     - 0
+     - 41,433 placed

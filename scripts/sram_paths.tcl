@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner [setting REPORT_CORNER slow]
 set stage [setting REPORT_STAGE 9_route]
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
-if {![dict exists $corner_names $corner] || ![file exists $layout_dir/$stage.spef]} {
-    puts "sram_paths: FAIL corner '$corner' unknown or $layout_dir/$stage.spef missing"
+if {![dict exists $corner_names $corner] || ![file exists $layout_dir/${stage}_$corner.spef]} {
+    puts "sram_paths: FAIL corner '$corner' unknown or $layout_dir/${stage}_$corner.spef missing"
     exit 1
 }
 set ::env(SIGNOFF_CORNER) [dict get $corner_names $corner]
@@ -16,7 +16,7 @@ load_stage $stage $corner
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/$stage.spef
+read_spef $layout_dir/${stage}_$corner.spef
 set block [ord::get_db_block]
 puts "sram_paths: $layout_dir/$stage at $corner"
 
