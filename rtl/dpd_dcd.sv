@@ -238,6 +238,7 @@ module dpd_dcd (
     // Prepared operands of the current index, and the halved threshold of index 1
     logic [7:0]         select;
     logic [3:0]         step_scale;
+    logic [3:0]         step_scale_up;
     logic signed [21:0] column [8];
     logic signed [23:0] threshold;
     logic signed [23:0] threshold_half;
@@ -276,8 +277,10 @@ module dpd_dcd (
     always_ff @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
             step_scale <= 4'd0;
+            step_scale_up <= 4'd1;
         end else begin
             step_scale <= prep_scale;
+            step_scale_up <= prep_scale + 4'd1;
         end
     end
 
@@ -375,7 +378,8 @@ module dpd_dcd (
 
     // Scale the held column to the step, one place less for the halved amplitude
     // Each step rounds for itself at bit 9 of the shifted column.
-    assign step_shift = step_scale + 4'(!use_half);
+    // Pick the shift from two registers, so that no adder follows use_half
+    assign step_shift = use_half ? step_scale : step_scale_up;
 
     for (genvar row = 0; row < 8; row++) begin : g_step
         logic signed [33:0] scaled;

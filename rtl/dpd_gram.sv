@@ -69,12 +69,14 @@ module dpd_gram (
     logic       job_active_q;
     logic [4:0] job_q;
     logic [4:0] job_next;
-    logic [4:0] first_select_q;
+    logic [9:0] select_next;
+    logic [2:0][4:0] first_select_q;
     logic [4:0] second_select_q;
     logic       job_first_q;
     logic [3:0] job_keep_q;
 
     assign job_next = advance ? 5'd0 : job_q + 5'd1;
+    assign select_next = job_select(job_next);
 
     dpd_clkgate u_gate_job (
         .clk         (clk),
@@ -87,14 +89,17 @@ module dpd_gram (
         if (!rst_n) begin
             job_active_q <= 1'b0;
             job_q <= 5'd0;
-            first_select_q <= 5'd0;
+            first_select_q <= '0;
             second_select_q <= 5'd0;
             job_first_q <= 1'b0;
             job_keep_q <= 4'd0;
         end else begin
             job_active_q <= advance || job_q != 5'(JOBS - 1);
             job_q <= job_next;
-            {second_select_q, first_select_q} <= job_select(job_next);
+            // Keep a copy of the first select for each pair of terms, since one copy
+            // drove all 192 bits of the pick and its fanout took about 1 ns at 125 MHz
+            first_select_q <= {3{select_next[4:0]}};
+            second_select_q <= select_next[9:5];
             job_first_q <= job_starts_stream(job_next);
             job_keep_q <= job_keeps(job_next);
         end
@@ -108,8 +113,10 @@ module dpd_gram (
         terms = '0;
         signs = '0;
         for (int q = 0; q < 5; q++) begin
-            if (first_select_q[q]) begin
-                terms = terms | line_phi[q*192 +: 192];
+            for (int k = 0; k < 3; k++) begin
+                if (first_select_q[k][q]) begin
+                    terms[k*64 +: 64] = terms[k*64 +: 64] | line_phi[q*192 + k*64 +: 64];
+                end
             end
             if (second_select_q[q]) begin
                 signs = signs | line_sign[q*7 +: 7];

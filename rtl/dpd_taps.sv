@@ -162,7 +162,55 @@ module dpd_taps #(
         end
     end
 
-    assign read_group = stream_on ? 5'(stream_tap / LANES) : sign_group_q;
+    // Register the read group from the next stream position
+    // The group selects a 24-way read of the bank, so the stream counters' logic is
+    // kept out of that path. The register equals the group that the current
+    // position names in every cycle, reset included.
+    function automatic logic [4:0] group_at(input logic on, input logic [4:0] at_beat,
+                                            input logic [2:0] at_term, input logic [4:0] sign_at);
+        logic       ready;
+        logic [4:0] tap;
+        ready = (at_beat[4:2] != 3'd0) || (at_term == 3'd6);
+        tap = ready ? at_beat + 5'd1 : 5'({at_term, 2'b00}) + 5'(at_beat[1:0]);
+        return on ? 5'(tap / LANES) : sign_at;
+    endfunction
+
+    logic       stream_on_next;
+    logic [4:0] beat_next;
+    logic [2:0] term_next;
+    logic [4:0] read_group_q;
+    logic [6:2] conv_step_q;
+
+    always_comb begin
+        stream_on_next = stream_on;
+        beat_next = beat;
+        term_next = term;
+        if (stream_start) begin
+            stream_on_next = 1'b1;
+            beat_next = '0;
+            term_next = '0;
+        end else if (beat_load) begin
+            stream_on_next = (beat != 5'd23);
+            beat_next = beat + 5'd1;
+            term_next = 3'd1;
+        end else if (stream_on && !beat_ready) begin
+            term_next = term + 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_group_q <= '0;
+            conv_step_q <= '0;
+        end else begin
+            read_group_q <= group_at(stream_on_next, beat_next, term_next, sign_group);
+            for (int k = 2; k <= 6; k++) begin
+                conv_step_q[k] <= stream_on_next && beat_next[4:2] == 3'd0 && term_next == 3'(k - 1);
+            end
+        end
+    end
+
+    assign read_group = read_group_q;
 
     // Per lane: signs, increment D and the updated tap
     logic signed [23:0] load_re [LANES];
@@ -384,7 +432,7 @@ module dpd_taps #(
         conv_carry_re = 1'b0;
         conv_carry_im = 1'b0;
         for (int k = 2; k <= 6; k++) begin
-            if (stream_on && !beat_ready && term == 3'(k - 1)) begin
+            if (conv_step_q[k]) begin
                 conv_re = ~(25'(stream_re) >>> (k + 1));
                 conv_im = ~(25'(stream_im) >>> (k + 1));
                 conv_carry_re = !stream_re[k];
@@ -415,17 +463,9 @@ module dpd_taps #(
             beat_last <= 1'b0;
         end else begin
             stream_done <= m_tap_tvalid && m_tap_tready && m_tap_tlast;
-            if (stream_start) begin
-                stream_on <= 1'b1;
-                beat <= '0;
-                term <= '0;
-            end else if (beat_load) begin
-                stream_on <= (beat != 5'd23);
-                beat <= beat + 5'd1;
-                term <= 3'd1;
-            end else if (stream_on && !beat_ready) begin
-                term <= term + 3'd1;
-            end
+            stream_on <= stream_on_next;
+            beat <= beat_next;
+            term <= term_next;
             if (beat_load) begin
                 beat_data <= {sat24(26'(w_im_q[0])), sat24(26'(w_re_q[0]))};
                 beat_valid <= 1'b1;
