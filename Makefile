@@ -43,7 +43,7 @@ KIT_SOURCES := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 LAST_STAGE ?= $(if $(wildcard flow/layout.mk),place,synth)
 EQ_NETLIST ?= $(if $(wildcard flow/layout.mk),build/layout/6_place.v,$(SYNTH_NETLIST))
 EARLY_INPUT ?= $(if $(wildcard flow/layout.mk),build/layout/6_place.def,$(SYNTH_NETLIST))
-LAYOUT_FINAL ?= finish
+LAYOUT_FINAL ?= eco
 
 include tools/tools.mk
 include tools/xcheck.mk

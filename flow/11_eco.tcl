@@ -2,39 +2,38 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-load_stage 10_finish {slow fast}
+load_stage 10_finish slow
 
+# Time the slow corner on the routed parasitics
+# The parasitics are read before the constraints, so that the port budgets count
+# from the routed clock arrival, and again after them, since the constraints set
+# the port loads.
+set spef [setting ECO_SPEF $layout_dir/9_route_slow.spef]
+if {![file exists $spef]} {
+    puts "eco: ERROR no routed parasitics $spef"
+    exit 1
+}
+set_corner_role slow
 set ::clock_tree_built 1
+read_spef $spef
 read_timing
 set_propagated_clock [all_clocks]
+read_spef $spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Read the parasitics that sign-off extracted
-set spef_dir [setting ECO_SPEF_DIR build/signoff/dpd_est/parasitics]
-foreach {corner spef} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-    if {![file exists $spef_dir/$spef]} {
-        puts "eco: ERROR no sign-off parasitics $spef_dir/$spef"
-        exit 1
-    }
-    read_spef -corner $corner $spef_dir/$spef
-}
 
 proc report_slack {stage} {
     foreach clock [all_clocks] {
         set name [get_name $clock]
-        foreach {corner delay label} {slow max setup fast min hold} {
-            set paths [find_timing_paths -path_delay $delay -corner $corner -to $clock \
-                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-            set tns 0.0
-            foreach path $paths {
-                set tns [expr {$tns + [$path slack]}]
-            }
-            set worst [find_timing_paths -path_delay $delay -corner $corner -to $clock \
-                -group_path_count 1 -sort_by_slack]
-            set wns [expr {[llength $worst] ? [[lindex $worst 0] slack] : 0.0}]
-            puts [format "eco: %s %s %s %s WNS %.3f ns TNS %.3f ns, %d failing endpoints" \
-                $stage $name $label $corner [expr {$wns * 1e9}] [expr {$tns * 1e9}] [llength $paths]]
+        set paths [find_timing_paths -path_delay max -to $clock \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+        set tns 0.0
+        foreach path $paths {
+            set tns [expr {$tns + [$path slack]}]
         }
+        set worst [find_timing_paths -path_delay max -to $clock -group_path_count 1 -sort_by_slack]
+        set wns [expr {[llength $worst] ? [[lindex $worst 0] slack] : 0.0}]
+        puts [format "eco: %s %s setup slow WNS %.3f ns TNS %.3f ns, %d failing endpoints" \
+            $stage $name [expr {$wns * 1e9}] [expr {$tns * 1e9}] [llength $paths]]
     }
 }
 report_slack before
@@ -58,10 +57,10 @@ foreach inst [$block getInsts] {
         [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
 }
 
-# Repair the last slew, setup and hold misses
-# A hold margin just under zero repairs only the endpoints that miss. At zero
-# the repair also pads every endpoint that meets hold narrowly, which in a
-# clean round added over 600 buffers.
+# Repair the last slew and setup misses
+# Only new and resized cells may move in legalization, so the routed
+# neighbourhood stays as it was. Hold is judged afterwards at the fast corner in
+# a session of its own, since this session holds only the slow corner.
 remove_fillers
 global_route -start_incremental
 
@@ -70,13 +69,24 @@ global_route -start_incremental
 # them, while sign-off still holds their pins to the slew limit. The functional
 # values are set again before timing repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10
+repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin -0.001
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+            && [lrange [dict get $before [$inst getName]] 0 0] eq [list [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
+report_slack after
 
 # Clear the wires of every net whose pins were added, moved or removed
 set touched [dict create]
@@ -126,6 +136,19 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $layout_dir/11_eco_drc.rpt -verbose 1
 
+# Count the router's markers
+set markers 0
+if {[file exists $layout_dir/11_eco_drc.rpt]} {
+    set report [open $layout_dir/11_eco_drc.rpt r]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $report
+}
+puts [format "eco: %d DRC markers" $markers]
+
 # Repair antennas on the new wires
 set antenna_nets [check_antennas -report_file $layout_dir/11_eco_antenna.rpt]
 if {$antenna_nets > 0} {
@@ -159,12 +182,3 @@ exec $python $root/scripts/gds_merge.py \
     --top $design \
     --out $layout_dir/final.gds >@ stdout 2>@ stderr
 puts "eco: wrote $layout_dir/final.gds"
-
-# Report slack on a fresh extraction
-# Sign-off's parasitics no longer match the changed nets, so the nominal
-# extraction stands in for both corners until sign-off runs again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/11_eco.spef
-read_spef -corner slow $layout_dir/11_eco.spef
-read_spef -corner fast $layout_dir/11_eco.spef
-report_slack after

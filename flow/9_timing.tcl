@@ -2,8 +2,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set corner [setting TIMING_CORNER slow]
-set spef $layout_dir/9_route_$corner.spef
-set slack_file $layout_dir/9_route_$corner.slacks
+set stage [setting TIMING_STAGE 9_route]
+set prefix [dict get {9_route route 11_eco eco} $stage]
+set spef $layout_dir/${stage}_$corner.spef
+set slack_file $layout_dir/${stage}_$corner.slacks
 
 if {[catch {
     # Read the routed design and this corner's libraries
@@ -17,7 +19,7 @@ if {[catch {
     foreach lib [set ${corner}_libs] {
         read_liberty $lib
     }
-    read_def $layout_dir/9_route.def
+    read_def $layout_dir/$stage.def
     read_spef $spef
 
     set_corner_role $corner
@@ -41,8 +43,8 @@ if {[catch {
             if {![llength $worst]} {
                 error "no $label path to $name"
             }
-            puts [format "route: %s %s %s WNS %.3f ns TNS %.3f ns, %d failing endpoints" \
-                $name $label $corner [expr {[[lindex $worst 0] slack] * 1e9}] [expr {$tns * 1e9}] [llength $paths]]
+            puts [format "%s: %s %s %s WNS %.3f ns TNS %.3f ns, %d failing endpoints" \
+                $prefix $name $label $corner [expr {[[lindex $worst 0] slack] * 1e9}] [expr {$tns * 1e9}] [llength $paths]]
         }
         report_checks -path_delay max -to $clock -format end -group_path_count 5
         report_checks -path_delay min -to $clock -format end -group_path_count 5
@@ -63,8 +65,8 @@ if {[catch {
         error "no timed endpoint"
     }
     file rename -force $slack_file.new $slack_file
-    puts "route: $corner slack of $ends endpoints in $slack_file"
+    puts "$prefix: $corner slack of $ends endpoints in $slack_file"
 } message]} {
-    puts "route: ERROR $corner timing: $message"
+    puts "$prefix: ERROR $corner timing: $message"
     exit 1
 }

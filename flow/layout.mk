@@ -36,7 +36,7 @@ $(eval $(call layout_stage,9_route,$(LAYOUT_DIR)/8_grt.odb))
 $(eval $(call layout_stage,10_finish,$(LAYOUT_DIR)/9_route.odb scripts/gds_merge.py))
 $(eval $(call layout_stage,11_eco,$(LAYOUT_DIR)/10_finish.odb))
 
-$(addprefix $(LAYOUT_DIR)/,$(addsuffix .def,$(LAYOUT_STAGES))): $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+$(addprefix $(LAYOUT_DIR)/,$(addsuffix .def,$(LAYOUT_STAGES) 11_eco)): $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/6_place.v: $(LAYOUT_DIR)/6_place.odb ;
 
 # Extract the routed design as sign-off does, then time it one corner a session
@@ -44,25 +44,33 @@ $(LAYOUT_DIR)/6_place.v: $(LAYOUT_DIR)/6_place.odb ;
 # nominal, and its timer counts a port budget's reference clock late at one end
 # of a path and early at the other, so the routed figures come from OpenROAD.
 ROUTE_CORNERS := slow fast
+
+define routed_timing
+$(LAYOUT_DIR)/$(1)_nominal.spef: $(LAYOUT_DIR)/$(1).def flow/12_extract.tcl flow/settings.tcl
+	@echo "layout: extract $(1)"
+	@$$(LAYOUT_ENV) EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ $$(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl \
+	    > $(LAYOUT_DIR)/$(1)_extract.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/$(1)_extract.log; echo "layout: extraction of $(1) failed"; exit 1; }
+	@test -s $$@ || { echo "layout: extraction of $(1) wrote no $$@"; exit 1; }
+$(LAYOUT_DIR)/$(1)_slow.spef: $(LAYOUT_DIR)/$(1)_nominal.spef scripts/scale_spef.py
+	$$(PYTHON_EXE) scripts/scale_spef.py $$< $$@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
+$(LAYOUT_DIR)/$(1)_fast.spef: $(LAYOUT_DIR)/$(1)_nominal.spef scripts/scale_spef.py
+	$$(PYTHON_EXE) scripts/scale_spef.py $$< $$@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
+$(LAYOUT_DIR)/$(1)_%.slacks: $(LAYOUT_DIR)/$(1)_%.spef flow/9_timing.tcl flow/settings.tcl $$(SDC_FILES)
+	@echo "layout: $(1) timing at $$*"
+	@$$(LAYOUT_ENV) TIMING_STAGE=$(1) TIMING_CORNER=$$* $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) \
+	    flow/9_timing.tcl > $(LAYOUT_DIR)/$(1)_timing_$$*.log 2>&1; status=$$$$?; \
+	    grep -E "^(route|eco): " $(LAYOUT_DIR)/$(1)_timing_$$*.log; \
+	    test $$$$status -eq 0 -a -s $$@ || { tail -20 $(LAYOUT_DIR)/$(1)_timing_$$*.log; echo "layout: $(1) timing at $$* failed"; exit 1; }
+endef
+
+$(eval $(call routed_timing,9_route))
+$(eval $(call routed_timing,11_eco))
 ROUTE_SLACKS := $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_DIR)/9_route_$(corner).slacks)
+ECO_SLACKS := $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_DIR)/11_eco_$(corner).slacks)
 
-$(LAYOUT_DIR)/9_route_nominal.spef: $(LAYOUT_DIR)/9_route.def flow/12_extract.tcl flow/settings.tcl
-	@echo "layout: extract 9_route"
-	@$(LAYOUT_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl \
-	    > $(LAYOUT_DIR)/9_extract.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/9_extract.log; echo "layout: extraction of 9_route failed"; exit 1; }
-	@test -s $@ || { echo "layout: extraction of 9_route wrote no $@"; exit 1; }
-$(LAYOUT_DIR)/9_route_slow.spef: $(LAYOUT_DIR)/9_route_nominal.spef scripts/scale_spef.py
-	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
-$(LAYOUT_DIR)/9_route_fast.spef: $(LAYOUT_DIR)/9_route_nominal.spef scripts/scale_spef.py
-	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
-
-$(LAYOUT_DIR)/9_route_%.slacks: $(LAYOUT_DIR)/9_route_%.spef flow/9_timing.tcl flow/settings.tcl $(SDC_FILES)
-	@echo "layout: 9_route timing at $*"
-	@$(LAYOUT_ENV) TIMING_CORNER=$* $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/9_timing.tcl \
-	    > $(LAYOUT_DIR)/9_timing_$*.log 2>&1; status=$$?; \
-	    grep "^route: " $(LAYOUT_DIR)/9_timing_$*.log; \
-	    test $$status -eq 0 -a -s $@ || { tail -20 $(LAYOUT_DIR)/9_timing_$*.log; echo "layout: 9_route timing at $* failed"; exit 1; }
+# The ECO reads the routed slow parasitics
+$(LAYOUT_DIR)/11_eco.odb: $(LAYOUT_DIR)/9_route_slow.spef
 
 .PHONY: floorplan scan pdn gplace stitch place cts grt route finish eco floorplan-check layout-picture \
     clock-tree-check tm2-check ir-sources layout-checks
@@ -77,7 +85,7 @@ cts: $(LAYOUT_DIR)/7_cts.odb
 grt: $(LAYOUT_DIR)/8_grt.odb
 route: $(LAYOUT_DIR)/9_route.odb $(ROUTE_SLACKS)
 finish: $(LAYOUT_DIR)/10_finish.odb $(ROUTE_SLACKS)
-eco: $(LAYOUT_DIR)/11_eco.odb
+eco: $(LAYOUT_DIR)/11_eco.odb $(ECO_SLACKS)
 
 # Stage files that the checks read
 # A layout made from a released one by a metal-only change has no stages of its
@@ -87,7 +95,7 @@ CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_pdn.def
 CHECK_PLACED_DEF ?= $(LAYOUT_DIR)/6_place.def
 CHECK_ROUTED_DEF ?= $(LAYOUT_DIR)/9_route.def
 CHECK_NO_TREE_DEF ?= $(LAYOUT_DIR)/6_place.def
-CHECK_FINISHED ?= $(LAYOUT_DIR)/10_finish.odb
+CHECK_FINISHED ?= $(LAYOUT_DIR)/11_eco.odb
 CHECK_CHANGE_PLAN ?=
 
 # Floorplan and scan targets
@@ -183,7 +191,7 @@ tm2-check: $(CHECK_FINISHED)
 	@echo "tm2-check: the layout passes and the failing case fails"
 
 # Feed points of the supply nets, written into the sign-off configuration
-ir-sources: $(LAYOUT_DIR)/10_finish.odb
+ir-sources: $(CHECK_FINISHED)
 	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est.toml
 	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est_fast.toml
 

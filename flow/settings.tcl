@@ -177,6 +177,12 @@ set sram_clock_reach 0.52
 # cells and cost setup slack but gained no hold (run R24).
 set hold_margin 0.065
 
+# Timing ECO on the routed design
+# The ECO times the slow corner on the routed parasitics, which equal sign-off's,
+# so its margins only cover the rerouting of the nets that it touches.
+set eco_setup_margin 0.05
+set eco_slew_margin 10
+
 # Libraries and a stage checkpoint, at the slow corner or at several
 proc load_stage {checkpoint {corners slow}} {
     read_lef $::tech_lef
