@@ -8,4 +8,4 @@
         enable_late_q <= {enable_late_q[0], capture_enable};\
     end\
 
-s/if (pair && capture_enable && !filling && !start_ok) begin/if (pair \&\& (capture_enable || enable_late_q != 2'b00) \&\& !filling \&\& !start_ok) begin/
+s/drop_q <= pair && capture_enable && !filling && !start_ok;/drop_q <= pair \&\& (capture_enable || enable_late_q != 2'b00) \&\& !filling \&\& !start_ok;/
