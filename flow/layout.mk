@@ -321,7 +321,7 @@ pin-access-check: $(VIEWS_DIR)/dpd_est.lef scripts/check_pin_access.tcl flow/set
 	grep -q "srcs: net:s_fb_tvalid inst:u_dpd_est" $(ACCESS_DIR)/buried.drc.rpt
 	@echo "pin-access-check: wire removed from the routed top"
 	sed -f tests/cases/pin_access_cut_wire.sed $(ACCESS_DIR)/good.def > $(ACCESS_DIR)/cut_wire.def
-	! ACCESS_CASE=cut_wire ACCESS_DEF=$(ACCESS_DIR)/cut_wire.def $(PIN_ACCESS) > $(ACCESS_DIR)/cut_wire.log 2>&1
+	! ACCESS_CASE=cut_wire ACCESS_DEF=$(ACCESS_DIR)/cut_wire.def ACCESS_LEF=$< $(PIN_ACCESS) > $(ACCESS_DIR)/cut_wire.log 2>&1
 	grep "^pin_access: FAIL opens: .* s_fb_tvalid unrouted" $(ACCESS_DIR)/cut_wire.log
 	@echo "pin-access-check: every pin routes clean, the buried pin and the removed wire fail"
 
