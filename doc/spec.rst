@@ -533,9 +533,9 @@ for the gateway to grow to 227.52 um. The north strip needs 1,786.56 um. Between
 strips the band is 836.06 um high. Each edge keeps the pin order of release 1.1
 (``flow/pin_plan.txt``), with each pin at its share of its band.
 
-Release 2.0 keeps this outline. Its netlist has 591,115 um2 of standard cells and 6,796
-flops, whose scan versions add 98,556 um2, so with the spares and the SRAMs it fills
-1,333,908 um2, 52.4% of the core as placed at the floorplan (run R24). At 52% it would
+Release 2.0 keeps this outline. Its netlist has 591,182 um2 of standard cells and 6,820
+flops, whose scan versions add 98,948 um2, so with the spares and the SRAMs it asks for
+1,334,367 um2. The floorplan check reads 52.38% of the core at the floorplan (run R25). At 52% it would
 ask for a core of 2026.08 x 1266.30 um. The feedback stream's ``tvalid`` and ``tready``
 moved next to the forward pair (design review DR-26), and no other pin moved.
 
