@@ -6,10 +6,11 @@ eight 512x32 single-port SRAMs, two asynchronous clocks and six scan chains. You
 as a macro, feed its supply straps from the chip's TopMetal2 grid, and time it with a
 setup model and a hold model at each corner. ``make views`` writes every view from the
 finished layout into ``build/views``, and ``make views-check`` checks them. The figures in
-these notes come from the layout of run R19 (release 1.2), its sign-off with the kit's
-graded Liberty, and the views that ``make views`` wrote from it (the README names the
-commit). Release 1.3 changes that layout in metal only, and its section below gives what
-differs.
+these notes come from the layout of release 2.0 (runs R25 and R26), its sign-off with the
+kit's graded Liberty at 125 MHz and at 118 MHz, and the views that ``make views`` wrote from
+it (the README names the commit). Release 2.0 is a new build of every layer. The section
+Release 2.0 lists what changed for the chip since release 1.3, whose own section below is
+kept for the chips that use it.
 
 Views
 -----
@@ -80,14 +81,14 @@ Placement and routing blockage
    * - Core
      - 2014.08 x 1258.74 um, from (10.08, 11.34) to (2024.16, 1270.08) um
    * - Cells
-     - 40,336 placed cells, 408 of them spare cells, and 87,225 fill cells (run R19)
+     - 41,558 placed cells, 408 of them spare cells, and 87,549 fill cells (run R26)
    * - SRAMs
      - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um each
 
 .. figure:: img/dpd_est_layout_units.png
    :width: 100%
 
-   The placed layout of run R19, before the clock tree, with the standard cells coloured
+   The placed layout of release 2.0, before the clock tree, with the standard cells coloured
    by unit, made by ``scripts/layout_picture.tcl``. Grey cells were added by the layout
    (static net trees, repair buffers and tie cells), and each white mark is a cluster of
    spare cells.
@@ -203,7 +204,7 @@ y = 75 + 100k um. Each crossing of a line with a strap of its own net is a feed 
 which gives 429 ``VDD`` and 442 ``VSS`` points.
 
 The block's drop limit is 3% per rail, and sign-off measures it with these points only:
-0.048% on ``VDD`` (0.57 mV) and 0.052% on ``VSS`` (0.63 mV) in run R19. If your
+0.054% on ``VDD`` (0.65 mV) and 0.059% on ``VSS`` (0.70 mV) at 125 MHz in release 2.0. If your
 grid has a larger pitch or another offset, the block's drop figure no longer holds and the
 block must be measured again with your feed points. The limit is shared out between the
 levels, so your own drop down to the straps adds to the block's. Note that TopMetal2 lines
@@ -246,12 +247,12 @@ effect (section 6, Resets and crossings).
 Clock latency
 -------------
 
-The block's own clock check measures an insertion delay of 1.825 ns for ``clk`` at the
-slow corner, with a skew of 0.487 ns that counts the SRAM clock pins (run R19). The SRAM
-clock pins are the earliest sinks, at 1.338 ns, because the tree clocks them up to 0.5 ns
-ahead of the registers that launch into them to save hold delay at the SRAM inputs, but
-no more than 0.52 ns ahead of the latest tap. Sign-off reads a
-mean arrival of 1.922 ns at the port registers of ``clk``.
+The block's own clock check measures an insertion delay of 1.869 ns for ``clk`` at the
+slow corner, with a skew of 0.561 ns over 6,671 clock pins, the SRAM clock pins included
+(release 2.0). The tree clocks the SRAMs up to 0.5 ns ahead of the registers that launch
+into them to save hold delay at the SRAM inputs, but no more than 0.52 ns ahead of the
+latest tap. The earliest sink is a solver register at 1.309 ns. Sign-off reads a mean
+arrival of 1.985 ns at the port registers of ``clk``.
 
 Balance your clock tree against the ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs of the models. They are given with the models' derates, so take the maximum from the
@@ -268,20 +269,20 @@ larger for a maximum.
      - ``hclk`` min (hold model)
      - ``hclk`` max (setup model)
    * - slow
-     - 1.363
-     - 2.153
-     - 0.630
-     - 0.783
+     - 1.431
+     - 2.219
+     - 0.631
+     - 0.774
    * - typ
-     - 0.868
-     - 1.341
-     - 0.397
-     - 0.474
+     - 0.913
+     - 1.374
+     - 0.401
+     - 0.472
    * - fast
-     - 0.601
-     - 0.940
-     - 0.269
-     - 0.323
+     - 0.627
+     - 0.944
+     - 0.272
+     - 0.324
 
 Port timing budgets
 -------------------
@@ -333,14 +334,14 @@ and the arrivals, and the constraints stop with an error when it is missing.
      - ``clk``
      - ``hclk``
    * - slow
-     - 2.086
-     - 0.821
+     - 2.154
+     - 0.828
    * - typical
-     - 1.288
-     - 0.494
+     - 1.324
+     - 0.502
    * - fast
-     - 0.889
-     - 0.333
+     - 0.911
+     - 0.340
 
 Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``, which are the
 registered room flag ANDed with both ``tvalid`` inputs. Each of the four port-to-port
@@ -402,43 +403,52 @@ model in a top level of its own, with the constraints' drive and load, and compa
 arcs with the block's own timing at the same corner and derate: ``m_tap_tvalid`` from
 ``clk``, the four ``tvalid`` to ``tready`` arcs of the capture streams and ``hrdata[0]``
 from ``hclk``. It also holds the block's four ``tvalid`` to ``tready`` arcs to the 0.95 ns
-budget of 125 MHz at every corner for setup, and to the 0.05 ns hold uncertainty for hold. All six
-models read between 0.8 and 3.6 ps above the block (run R19), and a model written without
-the grade in its delay arcs fails by up to 0.24 ns.
+budget of 125 MHz at every corner for setup, and to the 0.05 ns hold uncertainty for
+hold. Every compared arc of the six models reads between 0.1 ps below and 3.7 ps above the
+block (release 2.0), and a model written without the grade in its delay arcs fails by up
+to 0.25 ns.
 
 Sign-off times the block with the same graded kit Liberty that the layout and the views
-read, and gives these worst slacks, ports included (run R19). They are the block's aged
-margins.
+read, and gives these worst slacks, ports included (release 2.0). They are the block's aged
+margins. Hold and shift do not depend on the core clock's period, so the two grades share
+those columns.
 
 .. list-table:: Worst slack at sign-off (ns)
    :header-rows: 1
 
    * - Mode and corner
-     - Setup
+     - Setup at 125 MHz
+     - Setup at 118 MHz
      - Hold
    * - func, slow
-     - +0.348
-     - +0.168
+     - +0.058
+     - +0.532
+     - +0.154
    * - func, typical
-     - +0.930
+     - +0.594
+     - +1.068
      - +0.116
    * - func, fast
-     - +1.096
-     - +0.040
+     - +0.710
+     - +1.184
+     - +0.045
    * - shift, slow
-     - +18.911
-     - +0.168
+     - +19.069
+     - +19.069
+     - +0.154
    * - shift, typical
-     - +19.256
+     - +19.289
+     - +19.289
      - +0.116
    * - shift, fast
-     - +19.401
-     - +0.040
+     - +19.389
+     - +19.389
+     - +0.045
 
-The aged setup margin of the core clock is therefore +0.348 ns at slow and the hold margin
-+0.040 ns at fast. The worst setup path runs from a sign register of the basis
-generator's line into the projection unit's sum, and the worst hold path from
-``scan_in[5]`` into the scan data pin of the first flop of chain 5.
+The aged setup margin of the core clock is therefore +0.058 ns at slow at 125 MHz and
++0.532 ns at 118 MHz, and the hold margin +0.045 ns at fast. The worst setup paths at
+125 MHz end in the tap unit's bank and in the lane's tap operands, and the last of them
+were closed by the timing ECO on the routed layout (run R25).
 
 In shift mode you need no timing model. The chip's scan connections are timed against the
 shift constraints' budgets (10 ns in and out of the 40 ns clock), which the block meets
@@ -447,12 +457,12 @@ with the slack above, and the tester's 25 MHz leaves the chip side the same room
 Scan and test mode
 ------------------
 
-The block has six scan chains of 1,115 to 1,116 flops each, 6,691 flops in all. The chain
+The block has six scan chains of 1,136 to 1,137 flops each, 6,820 flops in all. The chain
 list ``dpd_est_scan.txt`` gives, for every chain, its ports and length, its flops in order
 from ``scan_in`` to ``scan_out`` with the clock and reset of each, and the place of each
-lockup latch. Only chain 3 changes clock: its flops 1 to 155 (every ``hclk`` flop of the block) are clocked by ``hclk``
-and flops 156 to 1,115 by ``clk``, with the lockup latch ``scan_lockup_3``
-(``sg13g2_dllrq_1``, gated by ``hclk``) between flops 155 and 156. Every other chain stays
+lockup latch. Only chain 3 changes clock: its flops 1 to 157 (every ``hclk`` flop of the block) are
+clocked by ``hclk`` and flops 158 to 1,136 by ``clk``, with the lockup latch
+``scan_lockup_3`` (``sg13g2_dllrq_1``, gated by ``hclk``) between flops 157 and 158. Every other chain stays
 on ``clk``. The scan flush takes each chain's length from the list and shifts a single 1
 and a random pattern through the final netlist, so the lengths in the list hold for the
 netlist that you receive. The SRAMs are not on the chains.
@@ -514,6 +524,50 @@ To take a spare cell in a metal-only change, work on the routed database of the 
    every net whose pins changed, end the incremental route and run the detailed router.
    Placement, fill and the base layers stay as they are.
 6. Prove the patched netlist equal to the changed RTL, and run sign-off on the result.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new build of every layer from the RTL, with the adaptation hold of
+release 1.3 written into it, closed at 125 MHz and signed off again at 118 MHz. Outline,
+macro places, grid, supply pins and the spare plan are those of release 1.2. A chip that
+used release 1.3 sees these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Change
+     - What you see
+   * - Speed grades
+     - ``dpd_est_func_125.sdc`` constrains the core clock at 8.000 ns and
+       ``dpd_est_func.sdc`` at 8.474 ns, with the same budgets. The timing models serve
+       both. The aged margins are given above for each grade.
+   * - Feedback handshake pins
+     - ``s_fb_tvalid`` and ``s_fb_tready`` moved from the middle of the feedback band
+       (y = 431.66 and 419.48 um) to its north end (y = 638.30 and 639.56 um), next to the
+       forward pair (design review DR-26). No other pin moved. The worst ``tvalid`` to
+       ``tready`` arc keeps +0.350 ns at slow against its 0.95 ns at 125 MHz, and the two
+       arcs that cross between the streams are no longer than the two within a stream.
+   * - Tap stream register slice
+     - ``m_tap_tdata``, ``m_tap_tvalid`` and ``m_tap_tlast`` come from a two-word
+       register slice, and ``m_tap_tready`` enters only its output register and skid flag
+       (DR-27). Its path keeps +1.446 ns at slow and 125 MHz. The first beat of each
+       stream comes one cycle later, so a window takes 41,064 cycles, 328.5 us at 125 MHz.
+       The stream protocol and the beat spacing are unchanged.
+   * - ``DROPS``
+     - A dropped pair is counted one core cycle after it was taken. A register read
+       crosses to the core and back over several cycles, so no read sees the difference.
+   * - Adaptation hold
+     - The same registers and behaviour as release 1.3, now with its core and window copies
+       cleared by the core reset. Its four flops are on the scan chains, which hold 6,820
+       flops in all, and all 408 spare cells are free again.
+   * - Netlist and layout
+     - 41,558 placed cells against 40,336, the hold, the slice and the registers that
+       shorten the 125 MHz paths included. Every cell position differs from release 1.3.
+
+Release 1.3 stays buildable from its release commit, f44af35, which holds the files that
+its section below names.
 
 Release 1.3: adaptation hold
 ----------------------------
