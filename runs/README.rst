@@ -245,3 +245,13 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 41,433 placed
+   * - `R25 <r25-closure-125mhz.rst>`_
+     - db09a1e to 9ff5ab3
+     - closure at 125 MHz: RTL for the misses that equal timing showed, then the timing
+       ECO on the routed database; sign-off subsets and every own check
+     - -0.118, then +0.058 after the ECO (sign-off, 125 MHz); +0.532 at 118 MHz
+     - 0.000
+     - +0.045 (fast)
+     - 0
+     - 0 (flow)
+     - 41,558 placed
