@@ -269,8 +269,9 @@ argument, model tests by their pytest name.
      - The feedback ``tvalid`` and ``tready`` move next to the forward pair where the two
        west pin groups meet, a region at the core edge there holds the join gate and the
        four port buffers, and the integration notes list the move.
-     - sign-off's port-to-port paths of all four arcs at slow in both configurations; the
-       views check, which times all four arcs and fails on a model with a crossing arc
+     - sign-off's port-to-port paths of all four arcs at slow in both configurations (run
+       R26: the worst arc 0.600 ns at 125 MHz, the crossing arcs no longer than the
+       same-stream arcs); the views check, which times all four arcs and fails on a model with a crossing arc
        beyond 0.95 ns (``views_bad_crossing_arc.sed``); the floorplan check's
        ``pins/handshake`` item, which fails with the pair apart
        (``floorplan_handshake_apart.sed``)
@@ -282,6 +283,6 @@ argument, model tests by their pytest name.
      - A register slice (a skid buffer of two words) on the tap stream, so that
        ``m_tap_tready`` goes only into the slice's output register and skid flag. It
        costs one cycle a window and none a sample.
-     - sign-off slack of the ``m_tap_tready`` paths at slow (+0.964 ns at 125 MHz after
-       the slice, run R23); the locked bench's ``backpressure`` and ``handshake`` runs and
+     - sign-off slack of the ``m_tap_tready`` paths at slow (+0.050 ns before and +0.964 ns
+       after the slice in run R23, +1.446 ns in release 2.0, run R26); the locked bench's ``backpressure`` and ``handshake`` runs and
        its window cycle figure (41,064); the slice's unit test, ``make slice-unit``
