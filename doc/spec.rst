@@ -535,9 +535,10 @@ strips the band is 836.06 um high. Each edge keeps the pin order of release 1.1
 
 Release 2.0 keeps this outline. Its netlist has 591,182 um2 of standard cells and 6,820
 flops, whose scan versions add 98,948 um2, so with the spares and the SRAMs it asks for
-1,334,367 um2. The floorplan check reads 52.38% of the core at the floorplan (run R25). At 52% it would
-ask for a core of 2026.08 x 1266.30 um. The feedback stream's ``tvalid`` and ``tready``
-moved next to the forward pair (design review DR-26), and no other pin moved.
+1,334,367 um2. The floorplan check reads 52.38% of the core at the floorplan (run R25),
+within its band of 51.5 to 52.5%. At 52% the netlist would ask for a core of 2026.08 x
+1266.30 um. The feedback stream's ``tvalid`` and ``tready`` moved next to the forward pair
+(design review DR-26), and no other pin moved.
 
 Spare cells for metal-only changes are placed in 34 clusters after global placement, 18
 on a grid over the band and 16 along the sequencer, the AHB-Lite register file and the
