@@ -255,3 +255,13 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0 (flow)
      - 41,558 placed
+   * - `R26 <r26-release-2.0.rst>`_
+     - 63ef354
+     - release 2.0, fresh clone, one layout signed off as dpd_est_fast and dpd_est, SIGNOFF
+       PASS for both, lock compared, every own check passed
+     - +0.058 at 125 MHz, +0.532 at 118 MHz (sign-off)
+     - 0.000
+     - +0.045 (fast)
+     - 0
+     - 0
+     - 41,558 placed

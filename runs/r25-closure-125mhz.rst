@@ -111,11 +111,16 @@ at six and at eight threads with the same result.
 Own checks
 ----------
 
-``make views own-checks`` on that layout failed two items, both in the checks, not the
-design. The bench self-test's ``drops_late.sed`` no longer matched the registered drop,
-so the bench passed on its copy; the script now widens the registered drop and the
-``commands`` run fails again (commit 48919f6). The pin access test's cut wire case read
-the default views folder (commit 43ccd70). With both fixed, every own check passes. The
+``make views own-checks`` on that layout failed three items, all in the checks' own
+wrong inputs, not in the design. The bench self-test's ``drops_late.sed`` no longer
+matched the registered drop, so the bench passed on its copy; the script now widens the
+registered drop and the ``commands`` run fails again (commit 48919f6). The pin access
+test's cut wire case read the default views folder (commit 43ccd70). The scan flush
+self-test's ``scan_chains_moved_lockup.sed`` still moved chain 3's lockup latch from
+between flops 155 and 156, where 1.3 had it; chain 3 now begins with 157 ``hclk`` flops,
+so the script matched nothing and the chain check passed the list (commit 63ef354; this
+one was first read in the release run's log, run R26). With the three fixed, every own
+check passes. The
 clock tree check reads the routed stage; run on the ECO's layout as well, it gave the
 same figures (insertion 1.869 ns, skew 0.561 ns, tree slew 0.127 ns, trunk 100% of
 108,424 um), since the ECO touches no clock net.

@@ -5,59 +5,146 @@ of 1,024 pairs of the forward reference and the gain-normalized amplifier feedba
 the 24 taps of a memory polynomial (six orders, four delays) by a sign-data affine
 projection update of order 4 solved by dichotomous coordinate descent, and streams the
 taps to the actuator after every window. AHB-Lite registers on a 75 MHz fabric clock set
-the step size and regularization floor and read back status and taps. The block is one
-flat level on IHP SG13G2 with eight 512x32 SRAMs, closed for a 118 MHz core clock at the
-slow corner under a long-life grade (5% late derate beyond OCV).
+the step size, the regularization floor and the adaptation hold, and read back status and
+taps. The block is one flat level on IHP SG13G2 with eight 512x32 SRAMs. Release 2.0 is
+closed for a 125 MHz core clock at the slow corner under a long-life grade (5% late
+derate beyond OCV), and the same layout is signed off again at 118 MHz, so one part
+serves both speed grades.
 
 ![Placed layout with the cells coloured by unit: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
-The picture shows the placed layout of runs R19 and R20 (release 1.2), before the clock
-tree, with the standard cells coloured by unit and each cluster of spare cells marked in
-white.
+The picture shows the placed layout of release 2.0 (run R26), before the clock tree, with
+the standard cells coloured by unit and each cluster of spare cells marked in white. It
+is written by `make layout-picture`.
 
-## Release 1.3
+## Release 2.0
 
-Release 1.3 adds an adaptation hold: `CMD` bit 3 `HOLD` keeps the taps while the block
-goes on capturing, estimating, tracking `ERRPOW` and streaming, and bit 4 `RELEASE` ends
-it (interface description, Adaptation hold). It is made as a metal-only change of the
-routed release 1.2 database: 18 of the 408 spare cells and two placed cells are
-reconnected, no cell is added, removed, moved or resized, and only Via1 to Via4 and
-Metal2 to Metal5 differ from the 1.2 GDS. The change is a patch to the RTL and the model
-in `eco/`, a change plan in `flow/hold_change.txt` and one layout stage,
-`flow/13_hold.tcl`. Its configuration is `signoff/dpd_est_hold.toml` (`dpd_est_hold`),
-with the limits of `dpd_est`, the 1.2 layout as the frozen start and the hold bench beside
-the locked bench. The integration notes give the cells, nets and masks.
+Release 2.0 is a new all-layer build with the function of release 1.3, closed with the
+core clock at 8.000 ns. Its configuration `signoff/dpd_est_fast.toml` (`dpd_est_fast`)
+includes the locked limits of the 125 MHz grade, and `signoff/dpd_est.toml` (`dpd_est`)
+signs off the same layout at 118 MHz. Against release 1.3 it changes:
 
-Release 1.2 stays as released and buildable: its RTL, constraints and layout scripts are
-unchanged, and `make signoff` rebuilds its layout bit for bit before it starts the change
-(`make hold-start-check` holds the checksum). `make signoff` signs off both releases.
+- The adaptation hold is ordinary RTL and model code now, with a core reset on its copies
+  and every one of its flops on a scan chain (interface description, Adaptation hold).
+- The tap stream leaves through a register slice, so `m_tap_tready` enters one flop level
+  (design review DR-27). A window takes one cycle more, 41,064 in all.
+- `s_fb_tvalid` and `s_fb_tready` sit next to the forward pair, with the capture join and
+  the four port buffers beside them (DR-26). No other pin moved.
+- For 125 MHz the RTL registers a dropped pair before the `DROPS` counter adds it, keeps
+  the tap unit's read group and conversion step in registers, copies the projection
+  unit's term select three times and picks the solver's step shift from two registers
+  (runs R23 and R25). Each change is cycle-exact, and the benches and the equivalence
+  check cover it.
+- The flow times the routed layout one corner a session with sign-off's parasitics, so
+  its hold equals sign-off's at every endpoint (run R24), and a timing ECO on the routed
+  database closes the last setup misses (run R25).
+
+The integration notes list every change that the chip sees, with the aged margins at
+both clocks.
+
+Release 2.0 is commit 63ef354. A fresh clone of it, built with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
+files, gave **SIGNOFF PASS** for `dpd_est_fast` at 125 MHz and for `dpd_est` at 118 MHz
+from one layout, with the locked limits, benches and vectors compared in both, and every
+own check passed (run R26, 4,352 s). The 2.0 figures below come from R26. Run R23 gives the
+trial through placement by path group, R24 the flow's routed timing against sign-off's,
+and R25 the closure. `.ci/run` on a clean clone of commit 9ff5ab3, which differs from the
+release only in documents and in one wrong input of the scan flush self-test, which CI
+does not run, passed with an empty `HOME` in 32 minutes at 4 threads.
+
+Closed for 2.0: setup, hold and transition limits at both grades in both modes, the four
+`tvalid` to `tready` arcs within the 0.95 ns of 125 MHz, the `m_tap_tready` path behind the
+slice, the trunk, insertion and skew, IR drop, the window cycle bound, the hand-off views
+for both grades (GDS, abstract, setup and hold models at each corner with the grade in
+their arcs, parasitics at each RC, constraints for `func` at 125 and 118 MHz and for
+`shift`, chain list, spare list), each checked by `make views-check`. The flow's hold after
+routing equals sign-off's at every endpoint (run R24).
+
+Open in `signoff/pending`, for every release:
+
+- `placed_cells`: 41,558 placed cells, 408 of them spares, against about 32,000 planned.
+  The specification's size section gives the plan by unit and what sets each unit's cost.
+- `lane_equiv`: the equivalence checker's proof of the three-multiplier lane against the
+  released lane ends undecided (70 compare points open after 1,800 s). A second method,
+  `make lane-proof`, proves the two lanes equal at their ports in every cycle, with the
+  multipliers cut and paired on equal operands and the product identity proved in eight
+  steps (Testbench, section Lane proof). It passes in about 30 s and fails on a wrapped
+  pre-sum, but it joins its identity steps to the product functions by a written
+  argument, models the clock gate from its Liberty function and starts from equal
+  accumulators, so the item stays listed. `make lane-unit` runs both lanes side by side on
+  corner, full-scale and random operands.
+
+Weak points that pass: the setup margin at 125 MHz is +0.058 ns, and it rests on the
+timing ECO, since the layout before it misses by 0.158 ns; the clock skew of 0.561 ns is
+within 0.04 ns of its limit; utilization at the floorplan is 52.38% against a ceiling of
+52.5%, so the next change that adds about 45 scan flops needs the band or the outline
+revisited.
+
+| Target | Limit | Release 1.2 (R19) | Release 1.3 (R22) | Release 2.0 (R26) |
+|---|---|---|---|---|
+| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.000 ns (2.0), 8.474 ns | +0.348 ns at 118 MHz | +0.348 ns at 118 MHz | +0.058 ns at 125 MHz, +0.532 ns at 118 MHz, TNS 0 |
+| Setup at typical and fast | as above | +0.930, +1.096 ns | +0.930, +1.096 ns | +0.594, +0.710 ns at 125 MHz; +1.068, +1.184 ns at 118 MHz |
+| Hold, every mode and corner, 50 ps uncertainty | 0 | +0.040 ns (fast) | +0.039 ns (fast) | +0.045 ns (fast), +0.116 (typical), +0.154 (slow) |
+| Shift mode (both clocks 40 ns) | 40 ns | setup +18.911 ns, hold +0.040 ns | setup +18.911 ns, hold +0.039 ns | setup +19.069 ns, hold +0.045 ns |
+| `tvalid` to `tready`, worst of four arcs, slow | 0.95 ns at 125 MHz | not timed at 125 MHz | not timed at 125 MHz | 0.600 ns (slack +0.350) |
+| `m_tap_tready` into the block, slow, 125 MHz | slack 0 | about +0.02 ns (DR-27) | as 1.2 | +1.446 ns |
+| Core insertion delay at slow (own check) | 2.7 ns | 1.825 ns | 1.825 ns | 1.869 ns |
+| Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.487 ns | 0.487 ns | 0.561 ns |
+| Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.127 ns at slow | 0.127 ns at slow | 0.127 ns at slow |
+| Clock-pin slew at typical (sign-off) | 150 ps | 94 ps | 94 ps | 82 ps |
+| Data transition | 0.6 ns | 0.489 ns at slow | 0.580 ns at slow | 0.484 ns at slow |
+| Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 107,387 um | 100.00% of 107,387 um | 100.00% of 108,424 um |
+| Static IR drop | 3% | 0.048% VDD, 0.052% VSS | 0.048% VDD, 0.052% VSS | 0.054% VDD, 0.059% VSS at 125 MHz |
+| Power, workload, typical | | 26.02 mW at 118 MHz | 26.04 mW at 118 MHz | 28.07 mW at 125 MHz, 26.55 mW at 118 MHz |
+| Placed cells | about 32,000 planned | 40,336 with 408 spares (open) | 40,336, 18 spares used (open) | 41,558 with 408 spares (open) |
+| Utilization at floorplan | 52% (band 51.5 to 52.5%) | 51.85% | as 1.2 | 52.38% |
+| Window time at `LANES = 1` | 41,288 cycles | 41,063 (348.0 us at 118 MHz) | 41,063 | 41,064, 328.5 us at 125 MHz |
+| Mutants caught | 85% and 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (28 of 30 by the locked bench alone) |
+| Coverage | 90% lines and branches | 99.7%, 99.0% | 99.7%, 99.0% | 100% lines, 99.4% branches (99.7%, 99.0% by the locked bench alone) |
+| DRC, LVS | 0 | 0 markers, LVS passes | 0 markers, LVS passes | 0 markers, LVS passes |
+
+Why the 2.0 figures moved against 1.3:
+
+- Setup: the core clock is 0.474 ns shorter. At 118 MHz the same layout keeps +0.532 ns,
+  0.184 ns more than 1.2, because every stage of the flow repairs to 8.000 ns.
+- Hold rose from +0.039 to +0.045 ns at fast: the global route repair now times the fast
+  corner with its own derate, and the routed hold figure equals sign-off's (run R24).
+- Insertion and skew rose by 0.044 and 0.074 ns: 125 more clock pins (the hold, the slice
+  and the timing registers) and a new placement; the earliest sink is now a solver
+  register at 1.309 ns rather than an SRAM clock pin.
+- Data transition fell to 0.484 ns: 1.3's worst was the hop of its metal-only change, and
+  2.0 repairs slew again in its ECO.
+- IR drop and power rose with the clock: 28.07 mW at 125 MHz is 7.8% above 1.3 at 118 MHz;
+  at 118 MHz 2.0 takes 26.55 mW, 2% above 1.3, for 1,222 more cells.
+- Placed cells rose by 1,222 and utilization at the floorplan by 0.53 points: the hold and
+  its scan flops, the 49-bit slice with its skid register, 24 flops that shorten the
+  125 MHz paths, and repair at 8.000 ns.
+- The window takes one cycle more, for the slice.
 
 ![Release 1.3 change: the spare cells used, in green, and the nets that the change routed, in yellow, between the AHB-Lite register file at the south gateway and the tap unit's update enable](doc/img/dpd_est_hold_change.png)
 
-The picture shows the changed layout of runs R21 and R22 around the change, written by `make
-hold-picture`: the 20 cells that the change rewires and the 34 nets that it joins them to.
+## Releases 1.3 and 1.2
 
-Release 1.3 is commit f44af35. A fresh clone of it, built with
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
-files, rebuilt the 1.2 layout bit for bit and gave **SIGNOFF PASS** for both `dpd_est` and
-`dpd_est_hold`, with the locked limits, bench and vectors compared, and every own check
-passed on both layouts (run R22, 4,905 s). The 1.3 figures below come from R22. Run R21
-records the change plan and its trials. `.ci/run` on a clean clone of commit 9a093bb,
-which adds only the hold equivalence target and the picture target, passed in 32 minutes.
+Release 1.3 added the adaptation hold to the routed release 1.2 database as a metal-only
+change: 18 of the 408 spare cells and two placed cells were reconnected, and only Via1 to
+Via4 and Metal2 to Metal5 differ from the 1.2 GDS (picture above, run R22). Release 1.3
+is commit f44af35 and release 1.2 commit b152177. Both build from commit f44af35, which
+holds the change stages that 2.0 no longer carries. Clone the repository, check out that
+commit beside the locked files, copy the locked files in, and build both:
 
-Closed for 1.3: the hold's function, tested by the hold bench against the model (six runs,
-each failing on a faulty copy of the RTL), with the locked bench passing unchanged on the
-patched RTL; equivalence of the changed layout with the changed 1.2 netlist and the rtl
-check against the patched RTL in sign-off, and the equivalence checker's proof against the
-patched RTL (`make hold-equiv`); the frozen check with no cell added, removed, moved or
-resized; the used spares left out of the spare list; every own check on the changed
-layout. The open items below hold for both releases. Two things differ from a new
-design: a fresh synthesis of the patched RTL maps the lane differently from 1.2 (run R21),
-so `files.synth` is the synthesized 1.2 netlist with the change written in, and the four
-flops of the hold are on no scan chain, as a metal-only change cannot give them scan
-inputs.
+    git clone <repository> dpd_est-1.3
+    cd dpd_est-1.3
+    git checkout f44af35
+    rsync -rl --exclude pending <locked files>/ .
+    make signoff THREADS=8
 
-## Release 1.2
+`<locked files>` is the folder of locked limits, benches and vectors that the releases
+were signed off against. `make signoff` there rebuilds the 1.2 layout bit for bit, makes
+the 1.3 change on it and signs off `dpd_est` and `dpd_est_hold` side by side (run R22,
+4,905 s). The locked `signoff/dpd_est_hold.limits.toml` stays in this repository, as the
+lock needs it.
+
+### Release 1.2
 
 Release 1.2 is commit b152177. A fresh clone of it, built with
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
@@ -66,7 +153,7 @@ limits, bench and vectors compared, and every own check passed, the views check 
 lane proof included (run R20, 3,817 s). `.ci/run` on a clean clone of the same commit
 with an empty `HOME` passed in 28 minutes at 4 threads.
 
-The figures in the 1.2 column below come from run R19, built in the working checkout at
+The figures in the 1.2 column above come from run R19, built in the working checkout at
 commit 7ab5bd6 by `make signoff THREADS=8 SIGNOFF_FLAGS=--record`. It gave **SIGNOFF
 PASS** with the locked limits, bench and vectors compared, and every own check passed,
 the views check included. The commits after it add the lane proof (`make lane-proof`,
@@ -96,28 +183,6 @@ Release 1.1 stays buildable from commit 44fb9a3 (run R18 gives its figures), and
 released, while `make ci` needs commit 3b736b5 or later, because at aa22585 the bench ran
 before the graded kit was made.
 
-Closed: derated setup and hold and the transition limits in both modes, the trunk
-script with insertion delay and skew within target, the cycle count of the netlist, the
-starting utilization, and the hand-off views (GDS, abstract, setup and hold timing models
-at each corner with the grade in their arcs, parasitics at maximum, nominal and minimum
-RC, self-contained constraints for both modes, the scan chain list and the spare cell
-list), each checked by `make views-check`, which also routes every signal pin of the
-abstract from a chip-side top level. The integration notes give the aged margins.
-
-Open in `signoff/pending`:
-
-- `placed_cells`: 40,336 placed cells, 408 of them spares, against about 32,000 planned.
-  The specification's size section gives the plan by unit and what sets each unit's cost.
-- `lane_equiv`: the equivalence checker's proof of the three-multiplier lane against the
-  released lane ends undecided (70 compare points open after 1,800 s). A second method,
-  `make lane-proof`, proves the two lanes equal at their ports in every cycle, with the
-  multipliers cut and paired on equal operands and the product identity proved in eight
-  steps (Testbench, section Lane proof). It passes in about 30 s and fails on a wrapped
-  pre-sum, but it joins its identity steps to the product functions by a written
-  argument, models the clock gate from its Liberty function and starts from equal
-  accumulators, so the item stays listed. `make lane-unit` runs both lanes side by side on
-  corner, full-scale and random operands.
-
 The locked bench alone catches 28 of the 30 mutants that sign-off draws, against 29 in
 release 1.0.1. The new survivor, a stuck bit of a kept `G` value in the projection
 unit, is caught by the test mode bench, which sign-off runs as an extra bench, because
@@ -127,50 +192,6 @@ shows them.
 The RTL was frozen at commit c13a24d with `LANES = 1`. Release 1.1 changed five of its
 units. Release 1.2 keeps the RTL of release 1.1 and fixes the outline that 52% gives.
 
-| Target | Limit | Release 1.1 (R18) | Release 1.2 (R19) | Release 1.3 (R22) |
-|---|---|---|---|---|
-| Core clock setup, slow 1.08 V 125 C, 1.10 late derate | 8.474 ns | WNS +0.165 ns, TNS 0 | WNS +0.348 ns, TNS 0 | WNS +0.348 ns, TNS 0 |
-| Setup at typical and fast | 8.474 ns | +0.901 ns, +1.079 ns | +0.930 ns, +1.096 ns | +0.930 ns, +1.096 ns |
-| Hold, every mode and corner, 50 ps uncertainty | 0 | worst +0.033 ns (fast) | worst +0.040 ns (fast) | worst +0.039 ns (fast) |
-| Shift mode (both clocks 40 ns) | 40 ns | setup +18.861 ns, hold +0.033 ns | setup +18.911 ns, hold +0.040 ns | setup +18.911 ns, hold +0.039 ns |
-| Core insertion delay at slow (own check) | 2.7 ns | 1.897 ns | 1.825 ns | 1.825 ns |
-| Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.560 ns | 0.487 ns | 0.487 ns |
-| Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.127 ns at slow | 0.127 ns at slow | 0.127 ns at slow |
-| Clock-pin slew at typical (sign-off) | 150 ps | 94 ps | 94 ps | 94 ps |
-| Data transition | 0.6 ns | 0.463 ns at slow | 0.489 ns at slow | 0.580 ns at slow |
-| Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 108,190 um | 100.00% of 107,387 um | 100.00% of 107,387 um |
-| Static IR drop | 3% | 0.059% on VDD (0.71 mV), 0.044% on VSS | 0.048% on VDD (0.57 mV), 0.052% on VSS (0.63 mV) | 0.048% on VDD, 0.052% on VSS |
-| DRC, LVS | 0 | 0 markers, LVS passes | 0 markers, LVS passes with the spares | 0 markers, LVS passes |
-| Window time at `LANES = 1` | 1024 x 40 + 328 = 41,288 cycles | 41,063 | 41,063 | 41,063 |
-| Outline (goal) | die at most 2,747,300 um2, 1.6:1 | die 2088.48 x 1315.44 um, core 2068.32 x 1292.76 um | die 2034.24 x 1281.42 um, core 2014.08 x 1258.74 um | as 1.2 |
-| Utilization at floorplan | 52% | 49.2% (open), 52.1% after routing | 51.85% at the grid stage, 55.4% after routing | as 1.2 |
-| Placed cells | about 32,000 planned | 39,875 (open) | 40,336 with 408 spares (open) | 40,336, 18 spares used (open) |
-| Tie cells, hold cells | | 547, 497 | 534, 615 | as 1.2 |
-| Timing models against the block's own arcs (views check) | 10 ps | at most 10.7 ps (open) | at most 3.6 ps | within 10 ps (views check) |
-| Abstract pin access, chip-side route of 219 pins (views check) | 0 opens, 0 violations | 0, 0 | 0, 0 | 0, 0 |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (28 by the locked bench alone), 18 of 20 | 29 of 30 (28 by the locked bench alone), 18 of 20 | 29 of 30, 18 of 20 (hold bench catches the one drawn in the change) |
-| Coverage | 90% lines and branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches | 99.7% lines, 99.0% branches |
-| Power, workload at 118 MHz, typical | | 25.88 mW | 26.02 mW | 26.04 mW |
-
-Release 1.2 keeps or betters every figure of release 1.1 but four. Power rose by
-0.14 mW (0.5%): the sign-off report gives 7.24 mW in the clock tree, 13.23 mW in the
-flops and 5.52 mW in the logic, against 7.21, 13.20 and 5.45 mW, which follows the 118
-more hold cells and 44 more repair buffers of the new placement, while the spares draw
-0.1 uW. Data transition rose from 0.463 to 0.489 ns, at the input of a repair buffer on a
-long wire of the new placement. The VSS drop rose from 0.044% to 0.052%, at a clock buffer
-of the lane, with one strap fewer on the narrower die. Placed cells rose by 461: the 408
-spares and the 118 hold cells for the 65 ps hold margin, less 65 elsewhere. Release
-1.0.1's figures are in run R14.
-
-Release 1.3 keeps every figure of release 1.2 but three. Hold at fast fell by 0.3 ps
-and at slow by 7 ps, because the input budget is referenced to a register near the mean
-clock arrival and the two new clock sinks moved that choice to a register 7 ps earlier.
-The worst data transition rose from 0.489 to 0.580 ns, at the input of the multiplexer
-that gates the tap unit's update enable, which the unit's `a22oi_1` drives over 316 um,
-within the 0.6 ns limit by 20 ps. Power rose by 25 uW with the four new flops and wires.
-
-The run table and the record of each run are in `runs/`.
-
 ## Using the repository
 
 You need the installed `signoff` command, which is the project's sign-off, and the tools
@@ -178,26 +199,23 @@ named in `tools/README.rst`, which says which tool runs each step. The test comm
 
     make ci
 
-which `.ci/run` calls. It runs the bench with the coverage and mutant checks, the
-reference model's tests, the four-state simulation, the reset runs with late-resolving
+which `.ci/run` calls. It runs the bench with the coverage and mutant checks, the 125 MHz
+configuration's lock, design and bench checks, the reference model's tests, the four-state simulation, the reset runs with late-resolving
 and with steered synchronizers, the reset runs from a random start state, the bench's
 self-test on faulty copies of the RTL, the unit tests and proofs of the redesigned units
 against their released versions (`make unit-tests`), synthesis, the derate test, the layout through
 detailed placement, the early sign-off on the placed design, the equivalence check of
-the placed netlist against the RTL, and the floorplan check. `make signoff` rebuilds
-everything to GDS and the hand-off views, runs the project's own checks (floorplan,
-clock tree, TopMetal2 spacing, scan flush, four-state run, late-resolution, steered and
-random-start resets, bench self-test, unit tests, derate, views) and then the full
-sign-off. `make
+the placed netlist against the RTL, the floorplan check and the hold bench's self-test;
+the early sign-off runs for both grades. `make signoff` rebuilds everything to GDS and the
+hand-off views, runs the project's own checks (floorplan, clock tree, TopMetal2 spacing,
+scan flush, four-state run, late-resolution, steered and random-start resets, bench and
+hold bench self-tests, unit tests, derate, views) and then signs the one layout off as
+`dpd_est_fast` and as `dpd_est` side by side, each into a log of its own in `build/`. `make
 signoff SIGNOFF_FLAGS=--record` also records the figures in `runs/signoff.csv`. `make
 views` writes the hand-off views, which `doc/integration.rst` describes.
 
-For release 1.3, `make signoff` then checks that the rebuilt layout is that of release
-1.2, patches copies of the RTL and the model (`make hold-sources`), writes the changed
-netlist (`make hold-synth`), makes the layout change (`make hold-eco`), runs the own checks
-on the changed layout and the patched RTL (`make hold-own-checks`, views in
-`build/views_hold`) and signs off `dpd_est` and `dpd_est_hold` side by side. `make ci` also
-runs the hold configuration's lock, design and bench checks on the patched RTL.
+`make path-groups` reports setup slack by path group at a stage (the placed design unless
+`REPORT_STAGE` names another), as run R23 used it.
 
 | Folder | Contents |
 |---|---|
@@ -205,11 +223,10 @@ runs the hold configuration's lock, design and bench checks on the patched RTL.
 | `tb/` | self-checking testbench, test mode bench, unit tests and the four-state check |
 | `model/` | bit-exact reference model, its tests and the vector generator |
 | `tests/cases/` | generated vectors, the checks' negative inputs and the released units |
-| `constraints/` | SDC for the functional and the scan shift mode |
+| `constraints/` | SDC for the functional mode at 118 and at 125 MHz and for the scan shift mode |
 | `flow/` | one layout script per stage |
 | `scripts/` | the project's own checks and the grade script |
 | `tools/` | tool commands, synthesis script, versions |
-| `eco/` | the release 1.3 change to the RTL and the model, as patches |
-| `signoff/` | sign-off configurations of both releases and the specification's limits |
+| `signoff/` | sign-off configurations of both grades and the specification's limits |
 | `doc/` | specification, interface description, design review |
 | `runs/` | run table and records |
