@@ -119,11 +119,13 @@ Why the 2.0 figures moved against 1.3:
 - Placed cells rose by 1,222 and utilization at the floorplan by 0.53 points: the hold and
   its scan flops, the 49-bit slice with its skid register, 24 flops that shorten the
   125 MHz paths, and repair at 8.000 ns.
+- The clock pin slew at typical fell from 94 to 82 ps and the trunk grew by 1,037 um, both
+  with the new placement of the tree's leaves and taps.
 - The window takes one cycle more, for the slice.
 
-![Release 1.3 change: the spare cells used, in green, and the nets that the change routed, in yellow, between the AHB-Lite register file at the south gateway and the tap unit's update enable](doc/img/dpd_est_hold_change.png)
-
 ## Releases 1.3 and 1.2
+
+![Release 1.3 change: the spare cells used, in green, and the nets that the change routed, in yellow, between the AHB-Lite register file at the south gateway and the tap unit's update enable](doc/img/dpd_est_hold_change.png)
 
 Release 1.3 added the adaptation hold to the routed release 1.2 database as a metal-only
 change: 18 of the 408 spare cells and two placed cells were reconnected, and only Via1 to
