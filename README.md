@@ -48,9 +48,9 @@ files, gave **SIGNOFF PASS** for `dpd_est_fast` at 125 MHz and for `dpd_est` at 
 from one layout, with the locked limits, benches and vectors compared in both, and every
 own check passed (run R26, 4,352 s). The 2.0 figures below come from R26. Run R23 gives the
 trial through placement by path group, R24 the flow's routed timing against sign-off's,
-and R25 the closure. `.ci/run` on a clean clone of commit 9ff5ab3, which differs from the
-release only in documents and in one wrong input of the scan flush self-test, which CI
-does not run, passed with an empty `HOME` in 32 minutes at 4 threads.
+and R25 the closure. `.ci/run` on clean clones with an empty `HOME` passed at commit
+cf648be, which adds only documents and run records to the release, in 29 minutes at 4
+threads, and before the release at commit 9ff5ab3 in 32 minutes.
 
 Closed for 2.0: setup, hold and transition limits at both grades in both modes, the four
 `tvalid` to `tready` arcs within the 0.95 ns of 125 MHz, the `m_tap_tready` path behind the
