@@ -1,7 +1,11 @@
 #!/usr/bin/env tclsh
 # Equivalence job for eqcheck
 
-lassign $argv work_dir netlist stages_dir kit_dir threads
+lassign $argv work_dir netlist stages_dir kit_dir threads sram_master
+if {$sram_master eq ""} {
+    puts stderr "eqcheck job: usage WORK_DIR NETLIST STAGES_DIR KIT_DIR THREADS SRAM_MASTER"
+    exit 1
+}
 foreach path [list $work_dir/ref/ref.v $work_dir/ref/ref.v.boxes $work_dir/ref/findings.txt $netlist $stages_dir $kit_dir] {
     if {![file exists $path]} {
         puts stderr "eqcheck job: missing $path"
@@ -68,7 +72,7 @@ puts $channel "input_paths:
   - \['net/dpd_est.v', 'ref/ref.v.boxes'\]
 verilog_design1_top: 'dpd_est'
 verilog_design2_top: 'dpd_est'
-liberty_files: \['$kit/sg13g2_stdcell_slow_1p08V_125C.lib', '$kit/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib'\]
+liberty_files: \['$kit/sg13g2_stdcell_slow_1p08V_125C.lib', '$kit/${sram_master}_slow_1p08V_125C.lib'\]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true

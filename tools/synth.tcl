@@ -11,11 +11,12 @@ file mkdir $out_dir
 set_thread_count $::env(THREADS)
 
 # Read the graded kit, SRAM last
+set sram_master $::env(SRAM_MASTER)
 read_lef $kit_dir/sg13g2_tech.lef
 read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+read_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
 read_liberty $kit_dir/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit_dir/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit_dir/${sram_master}_slow_1p08V_125C.lib
 
 # Bar cells that synthesis must leave alone
 # Scan flops are swapped in after the floorplan, and one used here as a mux could
