@@ -5,35 +5,56 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 LANES ?= 1
+
+# Choose the part: the released dpd_est, or the four-memory derivative with
+# VARIANT=m4, which builds in a folder of its own and shares the graded kit
+VARIANT ?=
+ifeq ($(VARIANT),m4)
+DESIGN_JSON := design_m4.json
+BUILD_DIR := build/m4
+SIGNOFF_CONFIG := signoff/dpd_est_m4.toml
+FUNC_SDC := constraints/dpd_est_m4_func.sdc
+SDC_FILES := $(addprefix constraints/,dpd_est_common.sdc dpd_est_func.sdc dpd_est_func_125.sdc \
+    dpd_est_m4_func.sdc dpd_est_shift.sdc)
+SRAM_MASTER := RM_IHPSG13_1P_1024x32_c2_bm_bist
+LAYOUT_CONFIG := dpd_est_m4
+else ifeq ($(VARIANT),)
+DESIGN_JSON := design.json
+BUILD_DIR := build
 SIGNOFF_CONFIG := signoff/dpd_est.toml
 FAST_CONFIG := signoff/dpd_est_fast.toml
-
-# Read the design sources from design.json once it exists
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
-ifeq ($(strip $(RTL_FILES)),)
-$(error design.json names no RTL files)
-endif
+FUNC_SDC := constraints/dpd_est_func_125.sdc
+SDC_FILES := $(filter-out constraints/dpd_est_m4_%,$(sort $(wildcard constraints/*.sdc)))
+SRAM_MASTER := RM_IHPSG13_1P_512x32_c2_bm_bist
+LAYOUT_CONFIG := dpd_est
 else
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
-RTL_INCLUDE :=
+$(error VARIANT is empty for dpd_est or m4 for dpd_est_m4, not '$(VARIANT)')
+endif
+
+# Read the design sources from the design description
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDE := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error $(DESIGN_JSON) names no RTL files)
 endif
 
 # Name the build folders and inputs
+# The graded kit and its stamps sit in build/ for both parts.
 KIT_DIR := build/kit
-SYNTH_DIR := build/synth
+KIT_STAMPS := build/stamps
+SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dpd_est.v
-STAMPS := build/stamps
-FUNC_SDC := constraints/dpd_est_func_125.sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+STAMPS := $(BUILD_DIR)/stamps
+LAYOUT_DIR := $(BUILD_DIR)/layout
+VIEWS_DIR := $(BUILD_DIR)/views
 KIT_SOURCES := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist, \
+        sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib \
+        sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib \
+        sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib) \
     sg13g2_stdcell/lef/sg13g2_tech.lef)
 
 # Include the layout stages
@@ -41,8 +62,8 @@ KIT_SOURCES := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
 
 # Choose the last stage that CI runs, with its netlist and layout
 LAST_STAGE ?= $(if $(wildcard flow/layout.mk),place,synth)
-EQ_NETLIST ?= $(if $(wildcard flow/layout.mk),build/layout/6_place.v,$(SYNTH_NETLIST))
-EARLY_INPUT ?= $(if $(wildcard flow/layout.mk),build/layout/6_place.def,$(SYNTH_NETLIST))
+EQ_NETLIST ?= $(if $(wildcard flow/layout.mk),$(LAYOUT_DIR)/6_place.v,$(SYNTH_NETLIST))
+EARLY_INPUT ?= $(if $(wildcard flow/layout.mk),$(LAYOUT_DIR)/6_place.def,$(SYNTH_NETLIST))
 LAYOUT_FINAL ?= eco
 
 include tools/tools.mk
@@ -79,23 +100,23 @@ released-units:
 # A stamp file is rewritten only when the hash of its inputs changes, so stages
 # rerun on content and not on file dates.
 define content_stamp
-$(STAMPS)/$(1).stamp: FORCE
-	@mkdir -p $(STAMPS)
+$(or $(4),$(STAMPS))/$(1).stamp: FORCE
+	@mkdir -p $(or $(4),$(STAMPS))
 	@{ echo '$(3)'; sha256sum $(2); } > $$@.new || { rm -f $$@.new; echo "stamp: an input of $(1) is missing"; exit 1; }
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
-$(eval $(call content_stamp,kit,scripts/grade.tcl $(KIT_SOURCES),grade))
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(wildcard design.json) $(SDC_FILES) tools/synth.tcl $(STAMPS)/kit.stamp,LANES=$(LANES) RTL_INCLUDE=$(RTL_INCLUDE)))
+$(eval $(call content_stamp,kit,scripts/grade.tcl $(KIT_SOURCES),grade,$(KIT_STAMPS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(DESIGN_JSON) $(SDC_FILES) tools/synth.tcl $(KIT_STAMPS)/kit.stamp,LANES=$(LANES) RTL_INCLUDE=$(RTL_INCLUDE)))
 $(eval $(call content_stamp,equiv,$(EQ_NETLIST) $(RTL_FILES) $(EQ_SCRIPTS) $(STAMPS)/synth.stamp,LANES=$(LANES)))
-$(eval $(call content_stamp,derate,$(SYNTH_NETLIST) $(SDC_FILES) tests/derate_probe.tcl tests/derate_test.tcl $(STAMPS)/kit.stamp,derate))
+$(eval $(call content_stamp,derate,$(SYNTH_NETLIST) $(SDC_FILES) tests/derate_probe.tcl tests/derate_test.tcl $(KIT_STAMPS)/kit.stamp,derate))
 
 # Make the graded kit copies
-$(STAMPS)/kit.done: $(STAMPS)/kit.stamp
+$(KIT_STAMPS)/kit.done: $(KIT_STAMPS)/kit.stamp
 	tclsh scripts/grade.tcl $(KIT_DIR)
 	touch $@
 
-$(STAMPS)/synth.stamp: $(STAMPS)/kit.done
+$(STAMPS)/synth.stamp: $(KIT_STAMPS)/kit.done
 $(STAMPS)/equiv.stamp: $(LAST_STAGE) $(SYNTH_NETLIST)
 $(STAMPS)/derate.stamp: $(SYNTH_NETLIST)
 
@@ -106,7 +127,7 @@ FORCE:
 
 .DELETE_ON_ERROR:
 
-kit: $(STAMPS)/kit.done
+kit: $(KIT_STAMPS)/kit.done
 
 synth: $(SYNTH_NETLIST)
 
@@ -123,14 +144,14 @@ model-test:
 	python3 -m pytest -q model
 
 # Grade the kit first, because the sign-off corners read its copies
-bench: $(STAMPS)/kit.done
+bench: $(KIT_STAMPS)/kit.done
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 early: $(LAST_STAGE)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 # Check the 125 MHz grade's lock, design and benches, and its early sign-off
-bench-fast: $(STAMPS)/kit.done
+bench-fast: $(KIT_STAMPS)/kit.done
 	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff_fast_bench
 
 early-fast: $(LAST_STAGE)

@@ -77,8 +77,13 @@ puts [format "floorplan: core %.2f x %.2f um (%.3f:1), %.1f%% filled" $core_widt
 set sram [$db findMaster $sram_master]
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
-set north_needed [expr {4 * $macro_width + 3 * 2 * $macro_halo}]
-set south_needed [expr {4 * $macro_width + 2 * 2 * $macro_halo + 2 * $macro_halo + $gateway_width}]
+if {$layout_config eq "dpd_est_m4"} {
+    set north_needed [expr {2 * $macro_width + 3 * $macro_halo}]
+    set south_needed [expr {$north_needed + $macro_halo + $gateway_width}]
+} else {
+    set north_needed [expr {4 * $macro_width + 3 * 2 * $macro_halo}]
+    set south_needed [expr {4 * $macro_width + 2 * 2 * $macro_halo + 2 * $macro_halo + $gateway_width}]
+}
 puts [format "floorplan: north strip needs %.2f um, south strip %.2f um" $north_needed $south_needed]
 if {$south_needed > $core_width || $north_needed > $core_width} {
     puts "floorplan: ERROR the macro strips do not fit the core width"
@@ -113,35 +118,57 @@ foreach inst $macros {
     dict set banks $stream $index $inst
 }
 
-# North strip, forward banks with pins facing south
-# Place the banks exactly on the site grid. Their pins lie off the routing
-# tracks in any position, so snapping to tracks gains nothing.
-set pitch [expr {$macro_width + 2 * $macro_halo}]
-set strip_x [expr {$core_llx + round(($core_width - $north_needed) / 2.0 / $site_width) * $site_width}]
-set north_y [expr {$core_ury - $macro_height}]
-for {set index 0} {$index < 4} {incr index} {
-    set inst [dict get $banks fwd $index]
-    place_macro -macro_name [$inst getName] -orientation R0 -exact \
-        -location [list [expr {$strip_x + $index * $pitch}] $north_y]
-}
+if {$layout_config eq "dpd_est_m4"} {
+    # Pair each stream's banks at the west end of its edge
+    # Forward banks face south from the north edge, feedback banks face north
+    # from the south edge, both in window order from the west.
+    set pitch [expr {$macro_width + 2 * $macro_halo}]
+    set north_y [expr {$core_ury - $macro_height}]
+    for {set index 0} {$index < 2} {incr index} {
+        set x [expr {$core_llx + $index * $pitch}]
+        place_macro -macro_name [[dict get $banks fwd $index] getName] -orientation R0 -exact \
+            -location [list $x $north_y]
+        place_macro -macro_name [[dict get $banks fb $index] getName] -orientation MX -exact \
+            -location [list $x $core_lly]
+    }
+    foreach inst $macros {
+        $inst setPlacementStatus FIRM
+    }
 
-# South strip, feedback banks mirrored, split by the gateway
-set south_x [list \
-    $core_llx \
-    [expr {$core_llx + $pitch}] \
-    [expr {$core_urx - $macro_width - $pitch}] \
-    [expr {$core_urx - $macro_width}]]
-for {set index 0} {$index < 4} {incr index} {
-    set inst [dict get $banks fb $index]
-    place_macro -macro_name [$inst getName] -orientation MX -exact \
-        -location [list [lindex $south_x $index] $core_lly]
-}
-foreach inst $macros {
-    $inst setPlacementStatus FIRM
-}
+    # Open the gateway east of the feedback pair
+    set gateway_left [expr {[[[dict get $banks fb 1] getBBox] xMax] / double($dbu) + $macro_halo}]
+    set gateway_right [expr {$gateway_left + $gateway_width}]
+} else {
+    # North strip, forward banks with pins facing south
+    # Place the banks exactly on the site grid. Their pins lie off the routing
+    # tracks in any position, so snapping to tracks gains nothing.
+    set pitch [expr {$macro_width + 2 * $macro_halo}]
+    set strip_x [expr {$core_llx + round(($core_width - $north_needed) / 2.0 / $site_width) * $site_width}]
+    set north_y [expr {$core_ury - $macro_height}]
+    for {set index 0} {$index < 4} {incr index} {
+        set inst [dict get $banks fwd $index]
+        place_macro -macro_name [$inst getName] -orientation R0 -exact \
+            -location [list [expr {$strip_x + $index * $pitch}] $north_y]
+    }
 
-set gateway_left [expr {[[[dict get $banks fb 1] getBBox] xMax] / double($dbu) + $macro_halo}]
-set gateway_right [expr {[[[dict get $banks fb 2] getBBox] xMin] / double($dbu) - $macro_halo}]
+    # South strip, feedback banks mirrored, split by the gateway
+    set south_x [list \
+        $core_llx \
+        [expr {$core_llx + $pitch}] \
+        [expr {$core_urx - $macro_width - $pitch}] \
+        [expr {$core_urx - $macro_width}]]
+    for {set index 0} {$index < 4} {incr index} {
+        set inst [dict get $banks fb $index]
+        place_macro -macro_name [$inst getName] -orientation MX -exact \
+            -location [list [lindex $south_x $index] $core_lly]
+    }
+    foreach inst $macros {
+        $inst setPlacementStatus FIRM
+    }
+
+    set gateway_left [expr {[[[dict get $banks fb 1] getBBox] xMax] / double($dbu) + $macro_halo}]
+    set gateway_right [expr {[[[dict get $banks fb 2] getBBox] xMin] / double($dbu) - $macro_halo}]
+}
 puts [format "floorplan: south gateway %.2f to %.2f um, %.2f um wide" \
     $gateway_left $gateway_right [expr {$gateway_right - $gateway_left}]]
 

@@ -5,8 +5,19 @@ FLOW_HOOKS ?= tools/hooks
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 LAYOUT_STAGES := 1_floorplan 2_scan 3_pdn 4_gplace 5_stitch 6_place 7_cts 8_grt 9_route 10_finish
+LAYOUT_CONFIG ?= dpd_est
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
-    KIT_DIR=$(KIT_DIR) FLOW_HOOKS=$(FLOW_HOOKS)
+    KIT_DIR=$(KIT_DIR) FLOW_HOOKS=$(FLOW_HOOKS) LAYOUT_CONFIG=$(LAYOUT_CONFIG)
+
+# Settings and pin plan of the part
+# The derivative's settings file changes only what differs from the released part.
+ifeq ($(LAYOUT_CONFIG),dpd_est_m4)
+LAYOUT_SETTINGS := flow/settings.tcl flow/settings_m4.tcl
+PIN_PLAN := flow/pin_plan_m4.txt
+else
+LAYOUT_SETTINGS := flow/settings.tcl
+PIN_PLAN := flow/pin_plan.txt
+endif
 
 LAST_STAGE := place
 EQ_NETLIST := $(LAYOUT_DIR)/6_place.v
@@ -14,7 +25,7 @@ EARLY_INPUT := $(LAYOUT_DIR)/6_place.def
 
 # One stage: its script reads the previous checkpoint and writes its own
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl $(3) $(wildcard $(FLOW_HOOKS)/$(1)*.tcl)
+$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl $(LAYOUT_SETTINGS) $(3) $(wildcard $(FLOW_HOOKS)/$(1)*.tcl)
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
@@ -24,7 +35,7 @@ $(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl flow/settings.tcl $(3) $(wildcard $(F
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(SDC_FILES) $(STAMPS)/kit.done flow/pin_plan.txt))
+$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(SDC_FILES) $(KIT_STAMPS)/kit.done $(PIN_PLAN)))
 $(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_gplace,$(LAYOUT_DIR)/3_pdn.odb))
@@ -46,7 +57,7 @@ $(LAYOUT_DIR)/6_place.v: $(LAYOUT_DIR)/6_place.odb ;
 ROUTE_CORNERS := slow fast
 
 define routed_timing
-$(LAYOUT_DIR)/$(1)_nominal.spef: $(LAYOUT_DIR)/$(1).def flow/12_extract.tcl flow/settings.tcl
+$(LAYOUT_DIR)/$(1)_nominal.spef: $(LAYOUT_DIR)/$(1).def flow/12_extract.tcl $(LAYOUT_SETTINGS)
 	@echo "layout: extract $(1)"
 	@$$(LAYOUT_ENV) EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ $$(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl \
 	    > $(LAYOUT_DIR)/$(1)_extract.log 2>&1 \
@@ -56,7 +67,7 @@ $(LAYOUT_DIR)/$(1)_slow.spef: $(LAYOUT_DIR)/$(1)_nominal.spef scripts/scale_spef
 	$$(PYTHON_EXE) scripts/scale_spef.py $$< $$@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
 $(LAYOUT_DIR)/$(1)_fast.spef: $(LAYOUT_DIR)/$(1)_nominal.spef scripts/scale_spef.py
 	$$(PYTHON_EXE) scripts/scale_spef.py $$< $$@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
-$(LAYOUT_DIR)/$(1)_%.slacks: $(LAYOUT_DIR)/$(1)_%.spef flow/9_timing.tcl flow/settings.tcl $$(SDC_FILES)
+$(LAYOUT_DIR)/$(1)_%.slacks: $(LAYOUT_DIR)/$(1)_%.spef flow/9_timing.tcl $(LAYOUT_SETTINGS) $$(SDC_FILES)
 	@echo "layout: $(1) timing at $$*"
 	@$$(LAYOUT_ENV) TIMING_STAGE=$(1) TIMING_CORNER=$$* $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) \
 	    flow/9_timing.tcl > $(LAYOUT_DIR)/$(1)_timing_$$*.log 2>&1; status=$$$$?; \
@@ -215,7 +226,7 @@ $(FINISHED_LAYOUT):
 	@echo "views: $@ is missing, run make finish first"; exit 1
 
 # Extract the nominal parasitics as sign-off does, then scale them per corner
-$(VIEWS_DIR)/dpd_est_nominal.spef: $(LAYOUT_DIR)/final.def flow/12_extract.tcl flow/settings.tcl
+$(VIEWS_DIR)/dpd_est_nominal.spef: $(LAYOUT_DIR)/final.def flow/12_extract.tcl $(LAYOUT_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: extract"
 	@$(VIEW_SCRIPT) $(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl > $(VIEWS_DIR)/12_extract.log 2>&1 \
@@ -232,7 +243,7 @@ $(VIEWS_DIR)/dpd_est_fast_1p32V_m40C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scr
 # the block with the hand-off constraints of each grade and of shift, setup and
 # hold write the two models.
 define view_step
-$(3) &: $(VIEWS_DIR)/dpd_est_$(2).spef $(LAYOUT_DIR)/final.odb flow/12_views.tcl flow/settings.tcl \
+$(3) &: $(VIEWS_DIR)/dpd_est_$(2).spef $(LAYOUT_DIR)/final.odb flow/12_views.tcl $(LAYOUT_SETTINGS) \
     scripts/derate_liberty.py $(4)
 	@mkdir -p $(VIEWS_DIR)/timing
 	@echo "views: $(1) $(5) $(6)"
@@ -255,7 +266,7 @@ $(VIEW_SDC) &: $(SDC_FILES) scripts/handoff_sdc.tcl $(foreach name,$(VIEW_NAMES)
 	tclsh scripts/handoff_sdc.tcl constraints $(VIEWS_DIR)
 
 # Trace the scan chains through the final netlist
-$(VIEWS_DIR)/dpd_est_scan.txt: $(LAYOUT_DIR)/final.v scripts/scan_chains.tcl flow/settings.tcl
+$(VIEWS_DIR)/dpd_est_scan.txt: $(LAYOUT_DIR)/final.v scripts/scan_chains.tcl $(LAYOUT_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: scan chains of $<"
 	@$(LAYOUT_ENV) SCAN_NETLIST=$< SCAN_LIST=$@ $(PNR) scripts/scan_chains.tcl > $(VIEWS_DIR)/scan_chains.log 2>&1 \
@@ -307,7 +318,7 @@ ACCESS_DIR = $(VIEWS_DIR)/access
 PIN_ACCESS = $(LAYOUT_ENV) ACCESS_DIR=$(ACCESS_DIR) $(PNR) scripts/check_pin_access.tcl
 
 .PHONY: pin-access-check
-pin-access-check: $(VIEWS_DIR)/dpd_est.lef scripts/check_pin_access.tcl flow/settings.tcl \
+pin-access-check: $(VIEWS_DIR)/dpd_est.lef scripts/check_pin_access.tcl $(LAYOUT_SETTINGS) \
     tests/cases/views_bad_pin_buried.sed tests/cases/pin_access_cut_wire.sed
 	@mkdir -p $(ACCESS_DIR)
 	@echo "pin-access-check: abstract $<"

@@ -9,6 +9,7 @@ proc setting {name default} {
 }
 
 set design dpd_est
+set layout_config [setting LAYOUT_CONFIG dpd_est]
 set layout_dir [setting LAYOUT_DIR build/layout]
 set synth_netlist [setting SYNTH_NETLIST build/synth/dpd_est.v]
 set func_sdc [setting FUNC_SDC constraints/dpd_est_func_125.sdc]
@@ -182,6 +183,13 @@ set hold_margin 0.065
 # so its margins only cover the rerouting of the nets that it touches.
 set eco_setup_margin 0.05
 set eco_slew_margin 10
+
+# Settings of the four-memory derivative
+if {$layout_config eq "dpd_est_m4"} {
+    source [file join [file dirname [info script]] settings_m4.tcl]
+} elseif {$layout_config ne "dpd_est"} {
+    error "settings: LAYOUT_CONFIG must be dpd_est or dpd_est_m4, not '$layout_config'"
+}
 
 # Libraries and a stage checkpoint, at the slow corner or at several
 proc load_stage {checkpoint {corners slow}} {

@@ -11,15 +11,18 @@ if {![info exists env(PDK_ROOT)]} {
 set kit [file join $env(PDK_ROOT) ihp-sg13g2 libs.ref]
 set cell_lib [file join $kit sg13g2_stdcell lib]
 set sram_lib [file join $kit sg13g2_sram lib]
-set sram RM_IHPSG13_1P_512x32_c2_bm_bist
-
 set liberty_files [list \
     $cell_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $cell_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $sram_lib/${sram}_slow_1p08V_125C.lib \
-    $sram_lib/${sram}_typ_1p20V_25C.lib \
-    $sram_lib/${sram}_fast_1p32V_m55C.lib]
+    $cell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+
+# Add the SRAMs of the released part and of the four-memory derivative
+foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} {
+    lappend liberty_files \
+        $sram_lib/${sram}_slow_1p08V_125C.lib \
+        $sram_lib/${sram}_typ_1p20V_25C.lib \
+        $sram_lib/${sram}_fast_1p32V_m55C.lib
+}
 set tech_lef [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
 
 proc read_file {path} {
