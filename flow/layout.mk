@@ -9,15 +9,15 @@ LAYOUT_CONFIG ?= dpd_est
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
     KIT_DIR=$(KIT_DIR) FLOW_HOOKS=$(FLOW_HOOKS) LAYOUT_CONFIG=$(LAYOUT_CONFIG)
 
-# Settings and pin plan of the part
-# The derivative's settings file changes only what differs from the released part.
+# Settings of the part
+# The derivative's settings file changes only what differs from the released
+# part. Both parts place their pins from one plan, each along its own edges.
 ifeq ($(LAYOUT_CONFIG),dpd_est_m4)
 LAYOUT_SETTINGS := flow/settings.tcl flow/settings_m4.tcl
-PIN_PLAN := flow/pin_plan_m4.txt
 else
 LAYOUT_SETTINGS := flow/settings.tcl
-PIN_PLAN := flow/pin_plan.txt
 endif
+PIN_PLAN := flow/pin_plan.txt
 
 LAST_STAGE := place
 EQ_NETLIST := $(LAYOUT_DIR)/6_place.v
@@ -168,6 +168,7 @@ pin-plan:
 # Picture of the placed design
 layout-picture: $(LAYOUT_DIR)/6_place.def
 	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_place.def PICTURE_PNG=$(LAYOUT_DIR)/placed.png \
+	    PICTURE_SRAM=$(SRAM_MASTER) \
 	    $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | grep -E "^picture|Error"
 	test -s $(LAYOUT_DIR)/placed.png
 

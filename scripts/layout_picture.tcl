@@ -12,7 +12,10 @@ file delete $png_file
 puts "picture: reading $def_file"
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+# Read the SRAM of the part, eight banks of 512 words or four of 1024
+set sram_master [expr {[info exists ::env(PICTURE_SRAM)] ? $::env(PICTURE_SRAM) : "RM_IHPSG13_1P_512x32_c2_bm_bist"}]
+set bank_count [expr {[string match *_1024x32_* $sram_master] ? 4 : 8}]
+read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
 read_def $def_file
 
 # Give each unit a highlight group and a legend colour
@@ -129,8 +132,8 @@ proc draw_picture {} {
     set line [expr {1.8 * $text_size * $um_per_px}]
 
     # Label the banks
-    if {[llength $banks] != 8} {
-        error "picture: expected 8 SRAM banks, found [llength $banks]"
+    if {[llength $banks] != $::bank_count} {
+        error "picture: expected $::bank_count SRAM banks, found [llength $banks]"
     }
     foreach inst $banks {
         set path [split [string map {\\ {}} [$inst getName]] .]

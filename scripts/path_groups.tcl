@@ -24,8 +24,8 @@ if {$stage in {6_place}} {
 puts "path_groups: $layout_dir/$stage at slow, [get_name [get_clocks clk]] period [get_property [get_clocks clk] period] ns"
 
 # Name the group of a path by its ends
-# Ports and crossings come first, then the SRAM outputs, then the unit of the
-# endpoint register.
+# Ports and crossings come first, then the SRAM outputs and inputs, then the
+# unit of the endpoint register.
 set unit_groups {
     solver     {*u_estimator?u_dcd?*}
     lane       {*u_estimator?g_lane*}
@@ -56,8 +56,12 @@ proc path_group {path_end} {
     if {$start_port ne "" || $end_port ne ""} { return other_ports }
     if {$end_clock ne "" && [get_name $end_clock] eq "hclk"} { return ahb }
     set start_inst [get_property $start instance]
-    if {$start_inst ne "" && [get_property [get_property $start_inst liberty_cell] is_memory]} {
+    if {$start_inst ne "" && [string match RM_IHPSG13_* [get_property $start_inst ref_name]]} {
         return sram_read
+    }
+    set end_inst [get_property $end instance]
+    if {$end_inst ne "" && [string match RM_IHPSG13_* [get_property $end_inst ref_name]]} {
+        return sram_inputs
     }
     foreach {group pattern} $::unit_groups {
         if {[string match $pattern $end_name]} { return $group }
@@ -84,9 +88,29 @@ foreach path_end $path_ends {
     }
 }
 
+# Collect the SRAM reads apart
+# The select into a read register is often the worst path to it, so the reads
+# are found from the macros themselves.
+set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+if {[llength $macros]} {
+    set read_ends [find_timing_paths -path_delay max -from $macros -group_path_count 1000000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+    dict set count sram_read [llength $read_ends]
+    dict set failing sram_read 0
+    foreach path_end $read_ends {
+        set slack [get_property $path_end slack]
+        if {$slack < 0} {
+            dict incr failing sram_read
+        }
+        if {![dict exists $worst sram_read] || $slack < [lindex [dict get $worst sram_read] 0]} {
+            dict set worst sram_read [list $slack $path_end]
+        }
+    }
+}
+
 # Report each group with its worst path
 set order {solver lane projection basis taps sequencer store capture sram_read
-    capture_ports tap_ports other_ports ahb crossings other}
+    sram_inputs capture_ports tap_ports other_ports ahb crossings other}
 foreach group $order {
     if {![dict exists $count $group]} continue
     lassign [dict get $worst $group] slack path_end
