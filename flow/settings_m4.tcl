@@ -16,10 +16,11 @@ set fast_libs [list \
     $graded_dir/${sram_master}_fast_1p32V_m55C.lib]
 
 # Floorplan
-# The outline comes from the netlist at 52% and 1.6:1. Each stream's two banks
-# sit side by side in the west half, forward on the north edge and feedback on
-# the south edge, and the gateway lies east of the feedback pair.
-set frozen_core {}
+# Keep the outline that the first derivative netlist gave at 52% and 1.6:1 (run
+# R27). Each stream's two banks sit side by side in the west half, forward on
+# the north edge and feedback on the south edge, and the gateway lies east of
+# the feedback pair.
+set frozen_core {1941.60 1213.38}
 set bank_pairs west
 set gateway_width 227.52
 
