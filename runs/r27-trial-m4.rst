@@ -17,10 +17,10 @@ Outline and cells
 
    * - Figure
      - dpd_est_m4 (this run)
-     - Release 2.0 (R23, R26)
+     - Release 2.0 (R26)
    * - Synthesized cells, registers
      - 32,656, 6,378
-     - 33,263, 6,695
+     - 33,488, 6,820
    * - Cells at placement (before the clock tree)
      - 37,291
      - not recorded
@@ -38,9 +38,9 @@ Outline and cells
      - 408 in 34 clusters
 
 The die is 181,863 um2 (7.0%) smaller than 2.0's. The macros take 560,731 um2 against
-637,759 um2, and the store loses the 317 output register bits of the eight bank
-wrappers, so the derivative has 317 fewer registers than 2.0. The outline is now frozen
-in ``flow/settings_m4.tcl``.
+637,759 um2, and the stores hold 442 fewer register bits: four bank wrappers of 45 bits
+against eight of 77, since a 1024x32 bank has no output register. The outline is now
+frozen in ``flow/settings_m4.tcl``.
 
 Placed design by path group
 ---------------------------
