@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Slack is at the slow corner with the 1.10 late
 derate, in ns; placement figures use ideal clocks. Area is the standard-cell area in
-um2 (macros add 637,759 um2). The record of each run gives the paths and the reasoning.
+um2 (macros add 637,759 um2, or 560,731 um2 in the four-memory derivative ``dpd_est_m4``). The record of each run gives the paths and the reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +265,12 @@ um2 (macros add 637,759 um2). The record of each run gives the paths and the rea
      - 0
      - 0
      - 41,558 placed
+   * - `R27 <r27-trial-m4.rst>`_
+     - 726def2
+     - dpd_est_m4 trial: placement, then routed and ECO in the flow
+     - +0.449 placed; +0.056 after the routed ECO (flow)
+     - 0.000
+     - +0.016 (fast, flow)
+     - 0
+     - 0
+     - 32,656 synthesized, 37,291 placed
