@@ -15,6 +15,9 @@ clock ``hclk`` at 75 MHz, asynchronous to ``clk``. Ports, registers and the beha
 interface description. This document gives the function
 bit-exactly, the schedule, the resets and crossings, and the physical plan.
 
+The four-memory derivative ``dpd_est_m4`` (section 10) differs from release 2.0 only in
+its sample stores and its outline.
+
 The reference model, written in Python, is the executable form of sections 2 to 4. Where
 this text and the model disagree, the disagreement is a fault in one of them.
 
@@ -763,3 +766,67 @@ and the floorplan keeps this outline whatever the synthesized area. Release 2.0 
 adaptation hold of release 1.3 into the RTL, added the tap stream's register slice
 (design review DR-27) and, for the 125 MHz grade, registers a dropped pair before the
 ``DROPS`` counter adds it (run R23).
+
+10. Four-memory derivative
+--------------------------
+
+``dpd_est_m4`` is a derivative of release 2.0 for a chip that takes fewer, larger
+memories. It has the same function, ports, registers, schedule and 125 MHz grade, and its
+top module is ``dpd_est``. Only the sample store and the bank wrapper differ (``rtl/m4``):
+each stream has two ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` banks, and window ``w`` is bank
+``w``. The design description ``design_m4.json`` names the files, and ``make VARIANT=m4``
+builds the derivative in ``build/m4``.
+
+The 1024x32 macro's clock to ``A_DOUT`` is 7.25 ns at slow in the kit's Liberty, about
+7.98 ns under the late derate, which is more than a cycle leaves. The read therefore
+takes two cycles, and the store keeps 2.0's timing at its read port by giving the macro
+the cycle of 2.0's bank output register:
+
+.. list-table:: A read issued in cycle ``t``
+   :header-rows: 1
+
+   * - Edge
+     - Release 2.0
+     - ``dpd_est_m4``
+   * - ``t+1``
+     - the bank registers address and controls
+     - the bank registers address and controls
+   * - ``t+2``
+     - the macro is read
+     - the macro is read
+   * - ``t+3``
+     - the bank's output register takes ``A_DOUT``
+     - nothing (``A_DOUT`` settles)
+   * - ``t+4``
+     - the store's read register takes the selected bank
+     - the store's read register takes ``A_DOUT`` of the selected bank
+
+The read data appear four cycles after ``rd_en`` in both, so the sequencer and the
+window time (41,064 cycles) are those of 2.0. The path from a macro's clock to the 64
+read registers of the two stores is a multicycle path of two cycles for setup, with
+hold checked at the access edge.
+
+This holds only while no bank is read or written in the cycle after its read, because
+``A_DOUT`` changes at every read or write-through (the kit's behavioural model and
+datasheet), and the timer, whose Liberty arc has no condition, cannot see a second
+access. The rule holds in the design for two reasons. The sequencer reads a stream at
+most once in five cycles (a feedback read waits for its word, and a forward read comes
+once a slot). Capture writes only the window that it fills, and the estimator reads only
+a window that capture has handed over. The store asserts the rule in every simulation,
+and a formal proof covers the store's bank enables with capture and the sequencer
+driving them. A change that reads or writes a bank in the cycle after its read breaks
+the exception.
+
+The outline is sized as in section 7. The derivative's netlist has 565,663 um2 of
+standard cells and 6,378 flops, whose scan versions add 92,455 um2. With 384 spare cells
+(6,096 um2) and the four SRAMs (560,731 um2) it fills 1,224,945 um2, which at 52% and
+1.6:1 gives a core of 1941.60 x 1213.38 um and a die of 1961.76 x 1236.06 um
+(2,424,853 um2, 7.0% less than 2.0). The two forward banks sit side by side at the west
+end of the north edge (R0) and the two feedback banks at the west end of the south edge
+(MX), 40 um apart within a pair. The band between the pairs is 500.46 um high and holds
+capture, the basis generator and part of the projection unit. The lanes, the solver and
+the tap unit sit in the macro-free east half, with the tap unit at the east edge. The
+gateway starts at the feedback pair's halo and is 227.52 um wide, as in 2.0. Each edge
+keeps 2.0's pin order, with every pin at its share of its new range, so the four
+capture handshake pins stay together. The spare plan keeps the cell kinds, with 32
+clusters (16 on an 8 by 2 grid over the band) for a die about 7% smaller.
