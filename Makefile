@@ -77,6 +77,7 @@ include tools/gram_unit.mk
 include tools/test_mode.mk
 include tools/dcd.mk
 include tools/hold_bench.mk
+include tools/store_m4_unit.mk
 
 # Keep the released units for the unit tests and proofs
 # The copies in tests/cases/released are committed, so a clone without history runs
@@ -178,7 +179,9 @@ ci:
 	$(MAKE) hold-bench-selftest
 
 # Run the unit tests of the redesigned units against the released ones
-unit-tests: taps-unit taps-unit-selftest slice-unit lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv
+# The derivative adds its sample store beside the store of release 2.0.
+unit-tests: taps-unit taps-unit-selftest slice-unit lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv \
+    $(if $(filter m4,$(VARIANT)),store-m4-unit)
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.
