@@ -11,8 +11,10 @@ each with its reason, the change and the check that covers it. No separate readi
 the plan was made for them. Rows DR-22 to DR-25 are the cases found when the plan for the
 adaptation hold of release 1.3 was read against the release 1.2 layout. Rows DR-26 and DR-27
 are the cases found when the plan for the 125 MHz grade of release 2.0 was read against the
-sign-off reports of releases 1.0.1 and 1.1. Bench runs are named by their ``+test``
-argument, model tests by their pytest name.
+sign-off reports of releases 1.0.1 and 1.1. Rows DR-28 and DR-29 are the cases found when
+the plan for the four-memory derivative ``dpd_est_m4`` was read against the released 2.0
+sources and run records, its locked limits and the kit's views of the 1024x32 SRAM. Bench
+runs are named by their ``+test`` argument, model tests by their pytest name.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +288,38 @@ argument, model tests by their pytest name.
      - sign-off slack of the ``m_tap_tready`` paths at slow (+0.050 ns before and +0.964 ns
        after the slice in run R23, +1.446 ns in release 2.0, run R26); the locked bench's ``backpressure`` and ``handshake`` runs and
        its window cycle figure (41,064); the slice's unit test, ``make slice-unit``
+   * - DR-28
+     - CI took 29 to 32 minutes at four threads for 2.0 alone, against a 20-minute aim, and a
+       second synthesis, placement, bench and early sign-off add about 8 to 15 minutes. The
+       plan's list for the derivative also left out the equivalence check of its placed
+       netlist and the floorplan and scan check, which a new floorplan needs most.
+     - medium
+     - The derivative's chain (lock, design and bench checks, synthesis, placement, early
+       sign-off, equivalence of the placed netlist, floorplan and scan check) runs beside
+       2.0's in its own build folder, sharing the graded kit, with no step dropped and
+       every step timed.
+     - ``.ci/run`` on a clean clone with each step timed (README); a derivative netlist with
+       one swapped gate fails its equivalence check, and a derivative floorplan with a bank
+       off its edge fails the floorplan check
+   * - DR-29
+     - The plan gave the multicycle path a reason from a Liberty ``when`` on the clock to
+       output arc, but the only ``A_DOUT`` arc of each 1024x32 Liberty file is a rising
+       edge arc from ``A_CLK`` with no condition. The timer launches ``A_DOUT`` at every
+       edge, so with setup 2 and hold 1 it never judges the edge between access and
+       capture, and a later change that touches the bank in that cycle would pass timing.
+     - medium
+     - The reason of the exception rests on the kit's behavioural model and datasheet (the
+       output changes only on a read or a write-through) and says what breaks it. The store
+       asserts that no bank is read or written in the cycle after its read, and a formal
+       proof covers the store's bank enables, where capture's writes meet the reads.
+     - the store's assertion in every bench run, which fails 11 of the locked bench's 12
+       runs on a store that repeats each read one cycle later
+       (``store_repeat_read.sed``, ``make store-m4-repeat-read``); the store's formal
+       proof and its self-test on the same store; ``make store-m4-unit``; sign-off's
+       exceptions check, which lists the one multicycle path with its reason
+
+The same reading noted that the plan expected less skew in the derivative from fewer far
+sinks. Release 2.0's skew of 0.561 ns is set on purpose by SRAM clock taps that lead the
+registers launching into the macros by about 0.5 ns, for the macro inputs' hold, so the
+derivative keeps that lead and reads about the same skew (0.527 ns in run R27). A smaller
+lead would cost hold cells in front of the macros.
