@@ -15,8 +15,16 @@ set corner_names {
     typ {typical typ_1p20V_25C}
     fast {fast fast_1p32V_m40C}
 }
+
+# Name the constraints of each mode
+# The derivative has the 125 MHz grade alone, with its two-cycle SRAM reads.
+if {$layout_config eq "dpd_est_m4"} {
+    set mode_files {func dpd_est_m4_func shift dpd_est_shift}
+} else {
+    set mode_files {func dpd_est_func func_125 dpd_est_func_125 shift dpd_est_shift}
+}
 if {![dict exists $corner_names $corner] || $step ni {arrival timing setup hold plain}
-    || $mode ni {func func_125 shift}} {
+    || ![dict exists $mode_files $mode]} {
     error "views: corner '$corner', step '$step' or mode '$mode' unknown"
 }
 lassign [dict get $corner_names $corner] role corner_name
@@ -54,7 +62,8 @@ if {$corner eq "slow" && $step eq "arrival"} {
 # it had by then.
 read_spef $spef
 set ::clock_tree_built 1
-set sdc_file [expr {$step eq "arrival" ? "constraints/dpd_est_$mode.sdc" : "$views_dir/dpd_est_$mode.sdc"}]
+set sdc_name [dict get $mode_files $mode]
+set sdc_file [expr {$step eq "arrival" ? "constraints/$sdc_name.sdc" : "$views_dir/$sdc_name.sdc"}]
 if {$step in {setup hold plain}} {
     set ::timing_view 1
 }

@@ -109,19 +109,46 @@ CHECK_NO_TREE_DEF ?= $(LAYOUT_DIR)/6_place.def
 CHECK_FINISHED ?= $(LAYOUT_DIR)/11_eco.odb
 CHECK_CHANGE_PLAN ?=
 
+# Wrong inputs and views of each part
+# The derivative's wrong inputs differ from the released part's where they name
+# its SRAM, outline or constraints. It has the 125 MHz grade alone, so its
+# hand-off constraints hold one functional file, which carries the two-cycle
+# SRAM reads and the lines of both grade files that it reads.
+ifeq ($(LAYOUT_CONFIG),dpd_est_m4)
+CASE_SUFFIX := _m4
+PART_CASES := $(addprefix tests/cases/,floorplan_bad_layout_m4.sed floorplan_bank_off_edge_m4.sed \
+    floorplan_bank_lost_m4.sed floorplan_narrow_gateway_m4.tcl views_bad_multicycle_m4.sed \
+    views_bad_pin_edge_m4.sed views_bad_obs_hole_m4.sed)
+VIEW_MODES := func shift
+GRADE_MODE := func
+HANDOFF_SDC := dpd_est_common dpd_est_m4_func dpd_est_shift
+HANDOFF_SDC_ARGS := $(HANDOFF_SDC)
+BAD_SDC_FILE := dpd_est_shift.sdc
+VIEWS_PART := --part dpd_est_m4
+else
+CASE_SUFFIX :=
+PART_CASES :=
+VIEW_MODES := func func_125 shift
+GRADE_MODE := func_125
+HANDOFF_SDC := dpd_est_common dpd_est_func dpd_est_func_125 dpd_est_shift
+HANDOFF_SDC_ARGS :=
+BAD_SDC_FILE := dpd_est_func.sdc
+VIEWS_PART :=
+endif
+
 # Floorplan and scan targets
 # The check runs on the grid stage and on the placed design, then on wrong
 # inputs, each of which it must fail with the expected items.
 CHECK_LOG = $(LAYOUT_DIR)/check_floorplan
 floorplan-check: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) tests/cases/pin_plan_swapped.sed \
-    tests/cases/floorplan_handshake_apart.sed $(CHECK_CHANGE_PLAN)
+    tests/cases/floorplan_handshake_apart.sed $(CHECK_CHANGE_PLAN) $(PART_CASES)
 	$(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(CHECK_FLOORPLAN_DEF) \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).floorplan.log 2>&1; status=$$?; \
 	    grep "^check_floorplan: " $(CHECK_LOG).floorplan.log | grep -v ": pass "; exit $$status
 	$(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_CHANGE_PLAN=$(CHECK_CHANGE_PLAN) \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).placed.log 2>&1; status=$$?; \
 	    grep "^check_floorplan: " $(CHECK_LOG).placed.log | grep -v ": pass "; exit $$status
-	sed -f tests/cases/floorplan_bad_layout.sed $(CHECK_PLACED_DEF) > $(LAYOUT_DIR)/check_bad_layout.def
+	sed -f tests/cases/floorplan_bad_layout$(CASE_SUFFIX).sed $(CHECK_PLACED_DEF) > $(LAYOUT_DIR)/check_bad_layout.def
 	! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/check_bad_layout.def CHECK_CHANGE_PLAN=$(CHECK_CHANGE_PLAN) \
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bad_layout.log 2>&1
 	grep -E "FAIL macros/fb_[0-3]|FAIL scan/chain_[0-5]|FAIL spares/|pending$$" $(CHECK_LOG).bad_layout.log
@@ -151,7 +178,30 @@ floorplan-check: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) tests/cases/pin_plan
 	    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).wide_core.log 2>&1
 	grep -E "utilization/start|outline/aspect|pending$$" $(CHECK_LOG).wide_core.log
 	grep -q "FAIL utilization/start" $(CHECK_LOG).wide_core.log
+	$(if $(CASE_SUFFIX),$(floorplan_part_cases))
 	@echo "floorplan-check: placed design passes, and the wrong inputs fail as expected"
+
+# Wrong inputs of the derivative alone
+# The wrong layout must also fail the spare count. A bank moved off its core edge,
+# a bank removed and a gateway under 120 um must each fail their own item.
+define floorplan_part_cases
+grep -q "FAIL spares/count: 383 spare cells, plan 384 in 32 clusters" $(CHECK_LOG).bad_layout.log
+sed -f tests/cases/floorplan_bank_off_edge_m4.sed $(CHECK_PLACED_DEF) > $(LAYOUT_DIR)/check_bank_off_edge.def
+! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/check_bank_off_edge.def CHECK_CHANGE_PLAN=$(CHECK_CHANGE_PLAN) \
+    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bank_off_edge.log 2>&1
+grep -E "FAIL macros/|pending$$" $(CHECK_LOG).bank_off_edge.log
+grep -q "FAIL macros/fb_1: MX at (466.72, 61.34), 50.00 um off the south core edge" $(CHECK_LOG).bank_off_edge.log
+sed -f tests/cases/floorplan_bank_lost_m4.sed $(CHECK_PLACED_DEF) > $(LAYOUT_DIR)/check_bank_lost.def
+! $(LAYOUT_ENV) CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/check_bank_lost.def CHECK_CHANGE_PLAN=$(CHECK_CHANGE_PLAN) \
+    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).bank_lost.log 2>&1
+grep -E "FAIL macros/|pending$$" $(CHECK_LOG).bank_lost.log
+grep -q "FAIL macros/count: 3 banks of 3 macros" $(CHECK_LOG).bank_lost.log
+! $(LAYOUT_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(CHECK_FLOORPLAN_DEF) \
+    CHECK_SETTINGS=tests/cases/floorplan_narrow_gateway_m4.tcl \
+    $(PNR) scripts/check_floorplan.tcl > $(CHECK_LOG).narrow_gateway.log 2>&1
+grep -E "gateway|pending$$" $(CHECK_LOG).narrow_gateway.log
+grep -q "FAIL macros/gateway: 903.36 to 1003.36 um, 100.00 um east of the feedback pair" $(CHECK_LOG).narrow_gateway.log
+endef
 
 # Write the pin plan from a floorplan DEF
 # flow/pin_plan.txt was written so from the release 1.1 floorplan, which make
@@ -204,8 +254,12 @@ tm2-check: $(CHECK_FINISHED)
 
 # Feed points of the supply nets, written into the sign-off configuration
 ir-sources: $(CHECK_FINISHED)
+ifeq ($(LAYOUT_CONFIG),dpd_est_m4)
+	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est_m4.toml
+else
 	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est.toml
 	tclsh scripts/ir_sources.tcl $(LAYOUT_DIR)/final.def signoff/dpd_est_fast.toml
+endif
 
 layout-checks: floorplan-check clock-tree-check tm2-check
 
@@ -218,7 +272,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 view_name = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 FINISHED_LAYOUT := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final_pg.v final.gds)
-VIEW_SDC := $(addprefix $(VIEWS_DIR)/,dpd_est_common.sdc dpd_est_func.sdc dpd_est_func_125.sdc dpd_est_shift.sdc)
+VIEW_SDC := $(addprefix $(VIEWS_DIR)/,$(addsuffix .sdc,$(HANDOFF_SDC)))
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/dpd_est,.lef .v _pg.v .gds \
     $(foreach name,$(VIEW_NAMES),_$(name)_setup.lib _$(name)_hold.lib _$(name).spef) _scan.txt _spares.txt) $(VIEW_SDC)
 VIEW_SCRIPT = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) PYTHON_EXE=$(PYTHON_EXE)
@@ -257,14 +311,14 @@ endef
 $(eval $(call view_step,slow,slow_1p08V_125C,$(VIEWS_DIR)/timing/slow_1p08V_125C.arrival $(VIEWS_DIR)/dpd_est.lef,$(SDC_FILES),arrival,func))
 $(foreach corner,typ fast,$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).arrival,$(SDC_FILES),arrival,func)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).arcs $(VIEWS_DIR)/timing/$(call view_name,$(corner)).func,$(VIEW_SDC),timing,func)))
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).func_125,$(VIEW_SDC),timing,func_125)))
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(filter func_125,$(VIEW_MODES)),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).func_125,$(VIEW_SDC),timing,func_125))))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/timing/$(call view_name,$(corner)).shift,$(VIEW_SDC),timing,shift)))
 $(foreach corner,$(VIEW_CORNERS),$(foreach kind,setup hold,$(eval $(call view_step,$(corner),$(call view_name,$(corner)),$(VIEWS_DIR)/dpd_est_$(call view_name,$(corner))_$(kind).lib,$(VIEW_SDC),$(kind),func))))
 $(eval $(call view_step,slow,slow_1p08V_125C,$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib,$(VIEW_SDC),plain,func))
 
 # Write the hand-off constraints with the port budgets as numbers
 $(VIEW_SDC) &: $(SDC_FILES) scripts/handoff_sdc.tcl $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/timing/$(name).arrival)
-	tclsh scripts/handoff_sdc.tcl constraints $(VIEWS_DIR)
+	tclsh scripts/handoff_sdc.tcl constraints $(VIEWS_DIR)$(if $(HANDOFF_SDC_ARGS), $(HANDOFF_SDC_ARGS))
 
 # Trace the scan chains through the final netlist
 $(VIEWS_DIR)/dpd_est_scan.txt: $(LAYOUT_DIR)/final.v scripts/scan_chains.tcl $(LAYOUT_SETTINGS)
@@ -290,7 +344,7 @@ $(VIEWS_DIR)/dpd_est.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-VIEW_TIMING := $(foreach name,$(VIEW_NAMES),$(addprefix $(VIEWS_DIR)/timing/$(name).,arcs func func_125 shift))
+VIEW_TIMING := $(foreach name,$(VIEW_NAMES),$(addprefix $(VIEWS_DIR)/timing/$(name).,arcs $(VIEW_MODES)))
 
 .PHONY: views views-check
 views: $(VIEW_FILES) $(VIEW_TIMING)
@@ -303,7 +357,7 @@ views: $(VIEW_FILES) $(VIEW_TIMING)
 # derating must refuse, a timing record of the 125 MHz constraints at the 118 MHz
 # period, and a block whose crossing tvalid to tready arc misses its budget. Each
 # model is timed against the block's own arcs.
-VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --tech-lef $(KIT_DIR)/sg13g2_tech.lef
+VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --tech-lef $(KIT_DIR)/sg13g2_tech.lef$(if $(VIEWS_PART), $(VIEWS_PART))
 
 define views_bad_lef
 @echo "views-check: wrong abstract $(1)"
@@ -339,28 +393,29 @@ pin-access-check: $(VIEWS_DIR)/dpd_est.lef scripts/check_pin_access.tcl $(LAYOUT
 
 MODEL_CHECK = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/check_models.tcl
 views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-access-check \
-    tests/cases/views_bad_crossing_arc.sed tests/cases/views_bad_grade.sed
+    tests/cases/views_bad_crossing_arc.sed tests/cases/views_bad_grade.sed $(PART_CASES)
 	$(VIEWS_CHECK)
 	$(VIEWS_CHECK) --write-bad-lef $(VIEWS_DIR)/check_bad.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_DIR)/check_bad.lef > $(VIEWS_DIR)/check_bad.log 2>&1
 	grep "FAIL lef/pins" $(VIEWS_DIR)/check_bad.log
-	$(call views_bad_lef,pin_edge,lef/pin_edges)
+	$(call views_bad_lef,pin_edge$(CASE_SUFFIX),lef/pin_edges)
 	$(call views_bad_lef,pin_layer,lef/pin_layers lef/signal_top_metal)
 	$(call views_bad_lef,supply_layer,lef/supplies lef/top_metal2)
-	$(call views_bad_lef,obs_hole,lef/obs/Metal3)
-	grep -q "FAIL lef/obs/Metal3: 100.000 um2 open away" $(VIEWS_DIR)/check_bad_obs_hole.log
+	$(call views_bad_lef,obs_hole$(CASE_SUFFIX),lef/obs/Metal3)
+	grep -q "FAIL lef/obs/Metal3: 100.000 um2 open away" $(VIEWS_DIR)/check_bad_obs_hole$(CASE_SUFFIX).log
 	sed -f tests/cases/spare_list_free.sed $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/check_spare_free.def
 	! tclsh scripts/spare_list.tcl $(VIEWS_DIR)/check_spare_free.def $(CELL_LEF) $(VIEWS_DIR)/check_spare_free.txt \
 	    > $(VIEWS_DIR)/check_spare_free.log 2>&1
 	grep "FAIL spare_grid_2_inv_1_1 is PLACED" $(VIEWS_DIR)/check_spare_free.log
 	! $(VIEWS_CHECK) --sdc-dir constraints > $(VIEWS_DIR)/check_bad_sdc.log 2>&1
-	grep "FAIL sdc: dpd_est_func.sdc holds at_mean_arrival" $(VIEWS_DIR)/check_bad_sdc.log
+	grep "FAIL sdc: $(BAD_SDC_FILE) holds at_mean_arrival" $(VIEWS_DIR)/check_bad_sdc.log
+	$(if $(CASE_SUFFIX),$(views_bad_multicycle))
 	rm -rf $(VIEWS_DIR)/check/bad_grade && mkdir -p $(VIEWS_DIR)/check/bad_grade
-	cp $(VIEWS_DIR)/timing/*.func $(VIEWS_DIR)/timing/*.func_125 $(VIEWS_DIR)/timing/*.shift $(VIEWS_DIR)/check/bad_grade
-	sed -f tests/cases/views_bad_grade.sed $(VIEWS_DIR)/timing/slow_1p08V_125C.func_125 \
-	    > $(VIEWS_DIR)/check/bad_grade/slow_1p08V_125C.func_125
+	cp $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/timing/*.$(mode)) $(VIEWS_DIR)/check/bad_grade
+	sed -f tests/cases/views_bad_grade.sed $(VIEWS_DIR)/timing/slow_1p08V_125C.$(GRADE_MODE) \
+	    > $(VIEWS_DIR)/check/bad_grade/slow_1p08V_125C.$(GRADE_MODE)
 	! $(VIEWS_CHECK) --timing-dir $(VIEWS_DIR)/check/bad_grade > $(VIEWS_DIR)/check_bad_grade.log 2>&1
-	grep "FAIL sdc/grades: func_125 at slow_1p08V_125C times clk at 8.474 ns, not 8.000" $(VIEWS_DIR)/check_bad_grade.log
+	grep "FAIL sdc/grades: $(GRADE_MODE) at slow_1p08V_125C times clk at 8.474 ns, not 8.000" $(VIEWS_DIR)/check_bad_grade.log
 	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib \
 	    CHECK_ARCS=$(VIEWS_DIR)/timing/slow_1p08V_125C.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_plain.log 2>&1
 	grep "^check_models: FAIL" $(VIEWS_DIR)/check/models_plain.log
@@ -385,6 +440,20 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	    grep "^check_models: " $(VIEWS_DIR)/check/models_$${name}_$$kind.log; \
 	done; done; exit $$failed
 	@echo "views-check: the views pass, and every wrong input fails as it must"
+
+# The derivative's project constraints, and its hand-off copy without one of the
+# two-cycle reads, must each fail
+define views_bad_multicycle
+grep "FAIL sdc: dpd_est_m4_func.sdc defines no clock clk" $(VIEWS_DIR)/check_bad_sdc.log
+grep "FAIL sdc: dpd_est_func.sdc is in the folder" $(VIEWS_DIR)/check_bad_sdc.log
+rm -rf $(VIEWS_DIR)/check/bad_multicycle && mkdir -p $(VIEWS_DIR)/check/bad_multicycle
+cp $(VIEW_SDC) $(VIEWS_DIR)/check/bad_multicycle
+sed -f tests/cases/views_bad_multicycle_m4.sed $(VIEWS_DIR)/dpd_est_m4_func.sdc \
+    > $(VIEWS_DIR)/check/bad_multicycle/dpd_est_m4_func.sdc
+! $(VIEWS_CHECK) --sdc-dir $(VIEWS_DIR)/check/bad_multicycle > $(VIEWS_DIR)/check_bad_multicycle.log 2>&1
+grep "FAIL sdc/multicycle: 1 of [0-9]* command lines of constraints/dpd_est_m4_func.sdc missing" \
+    $(VIEWS_DIR)/check_bad_multicycle.log
+endef
 
 # Setup slack by path group at a stage (REPORT_STAGE, the placed design by default)
 REPORT_STAGE ?= 6_place

@@ -43,7 +43,12 @@ if {![dict exists $corner_names $corner] || $mode ni {func shift} || $stage ni {
     puts "check_clock_tree: FAIL setup: mode '$mode', corner '$corner', stage '$stage' or items '$items' unknown"
     exit 1
 }
-set sdc_file [file join [file dirname $func_sdc] dpd_est_$mode.sdc]
+# Read the derivative's own functional constraints, since it has no 118 MHz grade
+if {$layout_config eq "dpd_est_m4" && $mode eq "func"} {
+    set sdc_file $func_sdc
+} else {
+    set sdc_file [file join [file dirname $func_sdc] dpd_est_$mode.sdc]
+}
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) [dict get $corner_names $corner]
 set ::env(SIGNOFF_ROLE) [dict get $corner_roles $corner]

@@ -26,6 +26,18 @@ set plan_lockup sg13g2_dllrq_1
 set plan_handshake_span 5.0
 set plan_tie_high sg13g2_tiehi
 
+# Banks and spare clusters of each part
+# The derivative holds two banks a stream, in pairs at the west ends of the north
+# and south edges, and two grid clusters fewer than the released part.
+if {$layout_config eq "dpd_est_m4"} {
+    set plan_stream_banks 2
+    set plan_spare_clusters 32
+} else {
+    set plan_stream_banks 4
+    set plan_spare_clusters 34
+}
+set plan_banks [expr {2 * $plan_stream_banks}]
+
 set passed 0
 set failed 0
 proc verdict {ok item detail} {
@@ -216,9 +228,9 @@ if {$plan_file ne "" && $stage ne "floorplan"} {
 }
 
 if {$stage ne "floorplan"} {
-    set spare_expected [expr {$spare_clusters * ([tcl::mathop::+ {*}[dict values $spare_mix]] + $spare_ties)}]
+    set spare_expected [expr {$plan_spare_clusters * ([tcl::mathop::+ {*}[dict values $spare_mix]] + $spare_ties)}]
     verdict [expr {[llength $spares] == $spare_expected}] spares/count \
-        "[llength $spares] spare cells, plan $spare_expected in $spare_clusters clusters"
+        "[llength $spares] spare cells, plan $spare_expected in $plan_spare_clusters clusters"
     set loose {}
     set untied {}
     set driving {}
@@ -302,7 +314,8 @@ set bank_count 0
 dict for {stream indexes} $banks {
     incr bank_count [dict size $indexes]
 }
-verdict [expr {$bank_count == 8 && [llength $macros] == 8}] macros/count "$bank_count banks of [llength $macros] macros"
+verdict [expr {$bank_count == $plan_banks && [llength $macros] == $plan_banks}] macros/count \
+    "$bank_count banks of [llength $macros] macros"
 
 proc box {inst} {
     set bbox [$inst getBBox]
@@ -312,37 +325,82 @@ proc box {inst} {
 lassign [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
     [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]] core_llx core_lly core_urx core_ury
 
-# North strip: forward banks at the north edge, pins facing south
-set previous_right -1e9
-for {set index 0} {$index < 4 && $bank_count == 8} {incr index} {
-    set inst [dict get $banks fwd $index]
-    lassign [box $inst] llx lly urx ury
-    set ok [expr {[$inst getOrient] eq "R0" && abs($ury - $core_ury) < $tolerance
-        && $llx > $previous_right && $llx >= $core_llx - $tolerance && $urx <= $core_urx + $tolerance}]
-    verdict $ok macros/fwd_$index "[$inst getOrient] at ($llx, $lly)"
-    set previous_right $urx
-}
-
-# South strip: feedback banks mirrored at the south edge, split by the gateway
-set previous_right -1e9
-for {set index 0} {$index < 4 && $bank_count == 8} {incr index} {
-    set inst [dict get $banks fb $index]
-    lassign [box $inst] llx lly urx ury
-    set ok [expr {[$inst getOrient] eq "MX" && abs($lly - $core_lly) < $tolerance
-        && $llx > $previous_right && $llx >= $core_llx - $tolerance && $urx <= $core_urx + $tolerance}]
-    verdict $ok macros/fb_$index "[$inst getOrient] at ($llx, $lly)"
-    set previous_right $urx
-}
-if {$bank_count == 8} {
-    set gateway_left [expr {[lindex [box [dict get $banks fb 1]] 2] + $plan_halo}]
-    set gateway_right [expr {[lindex [box [dict get $banks fb 2]] 0] - $plan_halo}]
+if {$layout_config eq "dpd_est_m4"} {
+    # Pairs at the west ends: forward banks on the north edge in R0, feedback
+    # banks mirrored on the south edge, each pair within the west half
     set middle [expr {($core_llx + $core_urx) / 2}]
-    verdict [expr {$gateway_right - $gateway_left >= $plan_gateway
-        && $gateway_left < $middle && $gateway_right > $middle}] macros/gateway \
-        [format "%.2f to %.2f um, %.2f um clear" $gateway_left $gateway_right [expr {$gateway_right - $gateway_left}]]
+    foreach {stream orient edge} {fwd R0 north fb MX south} {
+        set previous_right ""
+        for {set index 0} {$index < $plan_stream_banks && $bank_count == $plan_banks} {incr index} {
+            set inst [dict get $banks $stream $index]
+            lassign [box $inst] llx lly urx ury
+            set edge_gap [expr {$edge eq "north" ? $core_ury - $ury : $lly - $core_lly}]
+            if {$previous_right eq ""} {
+                set west_ok [expr {abs($llx - $core_llx) < $tolerance}]
+            } else {
+                set west_ok [expr {$llx >= $previous_right + 2 * $plan_halo - $tolerance && $urx <= $middle}]
+            }
+            verdict [expr {[$inst getOrient] eq $orient && abs($edge_gap) < $tolerance && $west_ok}] \
+                macros/${stream}_$index \
+                [format "%s at (%.2f, %.2f), %.2f um off the %s core edge" [$inst getOrient] $llx $lly $edge_gap $edge]
+            set previous_right $urx
+        }
+    }
+
+    # Gateway east of the feedback pair, clear of every bank
+    if {$bank_count == $plan_banks} {
+        lassign [box [dict get $banks fb 1]] - - pair_right pair_top
+        set gateway_left [expr {$pair_right + $plan_halo}]
+        set gateway_right [expr {$gateway_left + $gateway_width}]
+        set blocked {}
+        foreach inst $macros {
+            lassign [box $inst] llx lly urx ury
+            if {$llx - $plan_halo < $gateway_right - $tolerance && $urx + $plan_halo > $gateway_left + $tolerance
+                && $lly - $plan_halo < $pair_top + $plan_halo - $tolerance} {
+                lappend blocked [$inst getName]
+            }
+        }
+        verdict [expr {$gateway_width >= $plan_gateway && $gateway_right <= $core_urx + $tolerance
+            && [llength $blocked] == 0}] macros/gateway \
+            [format "%.2f to %.2f um, %.2f um east of the feedback pair, %d bank halos in it%s" \
+                $gateway_left $gateway_right $gateway_width [llength $blocked] [join [linsert $blocked 0 ""] " "]]
+    } else {
+        set gateway_left 0
+        set gateway_right 0
+    }
 } else {
-    set gateway_left 0
-    set gateway_right 0
+    # North strip: forward banks at the north edge, pins facing south
+    set previous_right -1e9
+    for {set index 0} {$index < 4 && $bank_count == 8} {incr index} {
+        set inst [dict get $banks fwd $index]
+        lassign [box $inst] llx lly urx ury
+        set ok [expr {[$inst getOrient] eq "R0" && abs($ury - $core_ury) < $tolerance
+            && $llx > $previous_right && $llx >= $core_llx - $tolerance && $urx <= $core_urx + $tolerance}]
+        verdict $ok macros/fwd_$index "[$inst getOrient] at ($llx, $lly)"
+        set previous_right $urx
+    }
+
+    # South strip: feedback banks mirrored at the south edge, split by the gateway
+    set previous_right -1e9
+    for {set index 0} {$index < 4 && $bank_count == 8} {incr index} {
+        set inst [dict get $banks fb $index]
+        lassign [box $inst] llx lly urx ury
+        set ok [expr {[$inst getOrient] eq "MX" && abs($lly - $core_lly) < $tolerance
+            && $llx > $previous_right && $llx >= $core_llx - $tolerance && $urx <= $core_urx + $tolerance}]
+        verdict $ok macros/fb_$index "[$inst getOrient] at ($llx, $lly)"
+        set previous_right $urx
+    }
+    if {$bank_count == 8} {
+        set gateway_left [expr {[lindex [box [dict get $banks fb 1]] 2] + $plan_halo}]
+        set gateway_right [expr {[lindex [box [dict get $banks fb 2]] 0] - $plan_halo}]
+        set middle [expr {($core_llx + $core_urx) / 2}]
+        verdict [expr {$gateway_right - $gateway_left >= $plan_gateway
+            && $gateway_left < $middle && $gateway_right > $middle}] macros/gateway \
+            [format "%.2f to %.2f um, %.2f um clear" $gateway_left $gateway_right [expr {$gateway_right - $gateway_left}]]
+    } else {
+        set gateway_left 0
+        set gateway_right 0
+    }
 }
 
 # Keep-outs: halos, and the gaps between banks of a strip
@@ -353,7 +411,7 @@ foreach inst $macros {
         [expr {$urx + $plan_halo}] [expr {$ury + $plan_halo}] "halo of [$inst getName]"]
 }
 foreach stream [dict keys $banks] {
-    for {set index 0} {$index < 3} {incr index} {
+    for {set index 0} {$index < $plan_stream_banks - 1 && $bank_count == $plan_banks} {incr index} {
         if {$stream eq "fb" && $index == 1} continue
         lassign [box [dict get $banks $stream $index]] - lly urx ury
         lassign [box [dict get $banks $stream [expr {$index + 1}]]] llx
@@ -397,7 +455,7 @@ if {$stage ne "floorplan"} {
 }
 
 # Bank wrapper registers before their macro's pin edge
-if {$stage ne "floorplan" && $bank_count == 8} {
+if {$stage ne "floorplan" && $bank_count == $plan_banks} {
     dict for {stream indexes} $banks {
         dict for {index macro} $indexes {
             lassign [box $macro] llx lly urx ury

@@ -14,14 +14,33 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODEL_KINDS = ["setup", "hold"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
-SDC_FILES = ["dpd_est_func.sdc", "dpd_est_func_125.sdc", "dpd_est_shift.sdc", "dpd_est_common.sdc"]
-# The 125 MHz file sets the core period and reads the 118 MHz file for the rest
-SDC_SOURCES = {"dpd_est_func_125.sdc": "dpd_est_func.sdc"}
-# Clock periods in ns that the block's timing must read from each set of constraints
-GRADES = {
-    "func": {"clk": 8.474, "hclk": 13.333},
-    "func_125": {"clk": 8.000, "hclk": 13.333},
-    "shift": {"clk": 40.0, "hclk": 40.0},
+# Constraints of each part, and the clock periods in ns that the block's timing
+# must read from each set of them
+PARTS = {
+    "dpd_est": {
+        "sdc_files": ["dpd_est_func.sdc", "dpd_est_func_125.sdc", "dpd_est_shift.sdc", "dpd_est_common.sdc"],
+        # The 125 MHz file sets the core period and reads the 118 MHz file for the rest
+        "sdc_sources": {"dpd_est_func_125.sdc": "dpd_est_func.sdc"},
+        "absent_sdc": [],
+        "carried_sdc": {},
+        "grades": {
+            "func": {"clk": 8.474, "hclk": 13.333},
+            "func_125": {"clk": 8.000, "hclk": 13.333},
+            "shift": {"clk": 40.0, "hclk": 40.0},
+        },
+    },
+    # The derivative has the 125 MHz grade alone. Its functional file holds the lines of
+    # both grade files and must carry every command of its own, the two-cycle SRAM reads.
+    "dpd_est_m4": {
+        "sdc_files": ["dpd_est_m4_func.sdc", "dpd_est_shift.sdc", "dpd_est_common.sdc"],
+        "sdc_sources": {},
+        "absent_sdc": ["dpd_est_func.sdc", "dpd_est_func_125.sdc"],
+        "carried_sdc": {"dpd_est_m4_func.sdc": ("multicycle", "set_multicycle_path")},
+        "grades": {
+            "func": {"clk": 8.000, "hclk": 13.333},
+            "shift": {"clk": 40.0, "hclk": 40.0},
+        },
+    },
 }
 BAD_LEF_PIN = "hresp"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -460,19 +479,22 @@ def check_spef(path, ports):
     report(f"spef/{os.path.basename(path)}", problems)
 
 
-def check_sdc(views):
+def check_sdc(views, part):
     problems = []
-    for name in SDC_FILES:
+    for name in part["absent_sdc"]:
+        if os.path.exists(os.path.join(views, name)):
+            problems.append(f"{name} is in the folder, a grade that this part does not have")
+    for name in part["sdc_files"]:
         path = os.path.join(views, name)
         try:
             text = read_text(path)
         except OSError as error:
             problems.append(str(error))
             continue
-        if name in SDC_SOURCES:
-            source = re.escape(SDC_SOURCES[name])
+        if name in part["sdc_sources"]:
+            source = re.escape(part["sdc_sources"][name])
             if not re.search(rf"^source \[file join \[file dirname \[info script\]\] {source}\]$", text, re.M):
-                problems.append(f"{name} does not read {SDC_SOURCES[name]} beside it")
+                problems.append(f"{name} does not read {part['sdc_sources'][name]} beside it")
         elif name != "dpd_est_common.sdc":
             for clock in ("clk", "hclk"):
                 if not re.search(rf"create_clock -name {clock} ", text):
@@ -489,13 +511,44 @@ def check_sdc(views):
         print(f"check_views: the constraints source only each other and give the port budgets as numbers",
               flush=True)
     report("sdc", problems)
+    for name, (label, command) in part["carried_sdc"].items():
+        check_carried(views, name, f"sdc/{label}", command)
 
 
-def check_grades(timing):
+def check_carried(views, name, item, command):
+    """Find every command line of the project's constraints file, in order, in its hand-off copy."""
+    try:
+        source = read_text(os.path.join(ROOT, "constraints", name))
+        lines = read_text(os.path.join(views, name)).splitlines()
+    except OSError as error:
+        report(item, [str(error)])
+        return
+    wanted = [line for line in source.splitlines()
+              if line.strip() and not line.lstrip().startswith("#") and not line.startswith("source ")]
+    problems = []
+    if not any(line.startswith(command) for line in wanted):
+        problems.append(f"constraints/{name} holds no {command}")
+    missing = []
+    position = 0
+    for line in wanted:
+        if line in lines[position:]:
+            position = lines.index(line, position) + 1
+        else:
+            missing.append(line)
+    if missing:
+        problems.append(f"{len(missing)} of {len(wanted)} command lines of constraints/{name} missing or "
+                        f"out of order, first '{missing[0][:80]}'")
+    paths = sum(1 for line in wanted if line.startswith(command))
+    report(item, problems, f"{paths} {command} and {len(wanted) - paths} other command lines of "
+           f"constraints/{name} in order")
+
+
+def check_grades(timing, part):
     """Compare the clock periods that the block's timing read from each set of constraints."""
     problems = []
+    grades = part["grades"]
     for corner in CORNERS:
-        for mode, periods in GRADES.items():
+        for mode, periods in grades.items():
             path = os.path.join(timing, f"{corner}.{mode}")
             try:
                 text = read_text(path)
@@ -508,7 +561,7 @@ def check_grades(timing):
                     problems.append(f"{path} gives no period of {clock}")
                 elif abs(read[clock] - period) > 0.0005:
                     problems.append(f"{mode} at {corner} times {clock} at {read[clock]:.3f} ns, not {period:.3f}")
-    shown = ", ".join(f"{mode} clk {periods['clk']:.3f}" for mode, periods in GRADES.items())
+    shown = ", ".join(f"{mode} clk {periods['clk']:.3f}" for mode, periods in grades.items())
     report("sdc/grades", problems, f"{shown} ns at each corner")
 
 
@@ -685,7 +738,10 @@ def main():
                         help="layout settings with the pin layers")
     parser.add_argument("--floorplan", default=os.path.join(ROOT, "flow", "1_floorplan.tcl"),
                         help="floorplan script that assigns the pin edges")
+    parser.add_argument("--part", choices=sorted(PARTS), default=DESIGN,
+                        help="part whose constraints and grades the views hold")
     args = parser.parse_args()
+    part = PARTS[args.part]
     lef = args.lef or os.path.join(args.views, f"{DESIGN}.lef")
 
     if args.write_bad_lef:
@@ -734,8 +790,8 @@ def main():
             except OSError as error:
                 report(f"liberty/{os.path.basename(liberty)}", [str(error)])
         check_spef(os.path.join(args.views, f"{DESIGN}_{corner}.spef"), ports)
-    check_sdc(args.sdc_dir or args.views)
-    check_grades(args.timing_dir or os.path.join(args.views, "timing"))
+    check_sdc(args.sdc_dir or args.views, part)
+    check_grades(args.timing_dir or os.path.join(args.views, "timing"), part)
     check_spares(args.views, args.spares or os.path.join(args.views, f"{DESIGN}_spares.txt"),
                  args.scan or os.path.join(args.views, f"{DESIGN}_scan.txt"), args.cell_lef, ports)
 

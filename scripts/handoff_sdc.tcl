@@ -1,11 +1,15 @@
 #!/usr/bin/env tclsh
 # Hand-off constraints
 
-if {$argc != 2} {
-    puts stderr "usage: tclsh scripts/handoff_sdc.tcl CONSTRAINTS_DIR VIEWS_DIR"
+if {$argc < 2} {
+    puts stderr "usage: tclsh scripts/handoff_sdc.tcl CONSTRAINTS_DIR VIEWS_DIR \[NAME ...\]"
     exit 1
 }
 lassign $argv source_dir views_dir
+set names [lrange $argv 2 end]
+if {[llength $names] == 0} {
+    set names {dpd_est_common dpd_est_func dpd_est_func_125 dpd_est_shift}
+}
 set corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
 
 proc read_file {path} {
@@ -34,14 +38,24 @@ foreach {role corner} $corners {
     lappend table "    $role {clk [dict get $arrivals clk] hclk [dict get $arrivals hclk]}"
 }
 
-# Rewrite each file, replacing what needs the sign-off helper or its variables
-foreach name {dpd_est_common dpd_est_func dpd_est_func_125 dpd_est_shift} {
-    set source [file join $source_dir $name.sdc]
-    set lines [split [string trimright [read_file $source] \n] \n]
-    set output [list "[lindex $lines 0], hand-off copy" "" \
-        "# Written by scripts/handoff_sdc.tcl from $name.sdc and the finished layout's" \
-        "# clock arrivals. It reads no file outside this folder."]
+# Rewrite one file, replacing what needs the sign-off helper or its variables
+# A file that reads a constraints file outside the hand-off set takes its lines in
+# place of the source command, so that the set reads no other grade's file.
+proc handoff_lines {source_dir name names} {
+    set lines [split [string trimright [read_file [file join $source_dir $name.sdc]] \n] \n]
+    set output {}
+    set read [list $name.sdc]
     foreach line [lrange $lines 1 end] {
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\w+)\.sdc\]$} $line -> other]
+                && $other ni $names} {
+            lassign [handoff_lines $source_dir $other $names] inner inner_read
+            while {[lindex $inner 0] eq ""} {
+                set inner [lrange $inner 1 end]
+            }
+            lappend output "# From $other.sdc" {*}$inner
+            lappend read {*}$inner_read
+            continue
+        }
         if {$line eq "source /opt/signoff/sdc.tcl"} {
             continue
         }
@@ -70,6 +84,20 @@ foreach name {dpd_est_common dpd_est_func dpd_est_func_125 dpd_est_shift} {
         }
         lappend output $line
     }
+    return [list $output $read]
+}
+
+foreach name $names {
+    set title [lindex [split [read_file [file join $source_dir $name.sdc]] \n] 0]
+    lassign [handoff_lines $source_dir $name $names] lines read
+    if {[llength $read] == 1} {
+        set header [list "# Written by scripts/handoff_sdc.tcl from $name.sdc and the finished layout's" \
+            "# clock arrivals. It reads no file outside this folder."]
+    } else {
+        set header [list "# Written by scripts/handoff_sdc.tcl from [join $read {, }]" \
+            "# and the finished layout's clock arrivals. It reads no file outside this folder."]
+    }
+    set output [list "$title, hand-off copy" "" {*}$header {*}$lines]
 
     # State the arrivals where the shared file sets the derates
     if {$name eq "dpd_est_common"} {

@@ -1,0 +1,2 @@
+# Derivative settings with a gateway narrower than the plan
+set gateway_width 100.0
