@@ -525,6 +525,82 @@ To take a spare cell in a metal-only change, work on the routed database of the 
    Placement, fill and the base layers stay as they are.
 6. Prove the patched netlist equal to the changed RTL, and run sign-off on the result.
 
+Four-memory derivative ``dpd_est_m4``
+------------------------------------
+
+``dpd_est_m4`` is a derivative of release 2.0 with four 1024x32 SRAMs in place of the
+eight 512x32. Its function, ports, registers, port budgets and 125 MHz grade are those of
+2.0, and its top module is ``dpd_est``, so the same instance can take either part. Build
+its views with ``make VARIANT=m4 views``, which writes them under the same names into
+``build/m4/views``, and check them with ``make VARIANT=m4 views-check``. The figures below
+come from its layout in run R28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 2.0
+     - ``dpd_est_m4``
+   * - Die, um
+     - 2034.24 x 1281.42 (2,606,716 um2)
+     - 1961.76 x 1236.06 (2,424,853 um2)
+   * - Core, um
+     - 2014.08 x 1258.74
+     - 1941.60 x 1213.38
+   * - SRAMs
+     - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - four ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (416.64 x 336.46 um)
+   * - Forward banks, lower left corners
+     - four along the north edge
+     - (10.08, 888.26) and (466.72, 888.26) um, R0
+   * - Feedback banks, lower left corners
+     - two each side of the gateway on the south edge
+     - (10.08, 11.34) and (466.72, 11.34) um, MX
+   * - Functional constraints
+     - ``dpd_est_func_125.sdc`` (125 MHz), ``dpd_est_func.sdc`` (118 MHz)
+     - ``dpd_est_m4_func.sdc`` (125 MHz only, with the internal multicycle path)
+   * - Scan chains
+     - six of 1,136 to 1,137 flops
+     - six of 1,063 flops, 6,378 in all
+   * - Spare cells
+     - 408 in 34 clusters
+     - 384 in 32 clusters, the same cell kinds
+
+Every pin keeps its side and its place in the order of its edge, and lies at the same
+share of its range, so only the positions along the shorter west and east ranges move.
+The four capture handshake pins stay together where the two west groups meet.
+
+.. list-table:: Pin spans of release 2.0 and of the derivative
+   :header-rows: 1
+
+   * - Pins
+     - Release 2.0
+     - ``dpd_est_m4``
+   * - ``s_fwd_*`` (west)
+     - y = 640.82 to 1043.38 um
+     - y = 618.14 to 868.24 um
+   * - ``s_fb_*`` (west)
+     - y = 241.40 to 639.76 um
+     - y = 379.16 to 617.92 um
+   * - ``s_fwd_tvalid``, ``s_fwd_tready``, ``s_fb_tready``, ``s_fb_tvalid``
+     - y = 642.18, 640.92, 639.66, 638.40 um
+     - y = 619.50, 618.24, 617.82, 616.56 um
+   * - ``m_tap_*`` (east)
+     - y = 624.02 to 728.38 um
+     - y = 608.06 to 675.04 um
+   * - south gateway
+     - x = 903.26 to 1130.98 um
+     - x = 903.26 to 1130.98 um (the same positions)
+
+The SRAM read of the derivative takes two core cycles inside the block, because the
+1024x32 macro's clock to output is longer than a cycle at the slow corner. The store
+keeps four cycles from read request to data, as in 2.0, so nothing changes at the ports
+and the window still takes 41,064 cycles. The multicycle path in ``dpd_est_m4_func.sdc``
+runs from the four macros' clock pins to the 64 read registers of the two stores only.
+It lies inside the block, and the timing models hold only arcs from and to the ports,
+so you need it only if you time the block flat. Its reason is given in the file.
+
 Release 2.0
 -----------
 
