@@ -1,7 +1,7 @@
 # Hold bench self-test
 
 HOLD_BENCH_FILES := tb/dpd_est_tb_pkg.sv tb/ahb_master.sv tb/pair_source.sv tb/tap_sink.sv tb/dpd_est_hold_tb.sv
-HOLD_BENCH_DIR := build/hold_bench
+HOLD_BENCH_DIR := $(BUILD_DIR)/hold_bench
 HOLD_BENCH_RUNS := windows fabric_reset start core_reset status flag
 HOLD_BENCH_SIM = $(SIM) sim --top dpd_est_hold_tb --threads $(THREADS) --seed 1 -nospecify $(HOLD_BENCH_FILES)
 # Each stand-in is SCRIPT:FILE:RUN, with the script in tests/cases, the file in the RTL
@@ -21,7 +21,7 @@ hold-bench-sim: $(HOLD_BENCH_FILES)
 	@failed=0; \
 	for run in $(HOLD_BENCH_RUNS); do \
 	    log=$(HOLD_BENCH_DIR)/$$run.log; start=$$(date +%s); \
-	    $(HOLD_BENCH_SIM) $(RTL_FILES) $(XCHECK_MODELS) +test=$$run +seed=1 +period_ns=8.474 > $$log 2>&1; \
+	    $(HOLD_BENCH_SIM) $(RTL_FILES) $(XCHECK_MODELS) +test=$$run +seed=1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; last=$$(tail -n 1 $$log); \
 	    echo "hold-bench-sim: $$run: $$last ($$(( $$(date +%s) - start )) s)"; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -m 3 "^FAIL" $$log; failed=1; fi; \
@@ -43,7 +43,7 @@ hold-bench-selftest: hold-bench-sim
 	        echo "hold-bench-selftest: $(RTL_DIR)/$$file.sv is not among the RTL files"; failed=1; continue; \
 	    fi; \
 	    start=$$(date +%s); \
-	    $(HOLD_BENCH_SIM) $$rtl $(XCHECK_MODELS) +test=$$run +seed=1 +period_ns=8.474 > $$dir/run.log 2>&1; \
+	    $(HOLD_BENCH_SIM) $$rtl $(XCHECK_MODELS) +test=$$run +seed=1 +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
 	    if grep -qx "BENCH FAIL" $$dir/run.log; then \
 	        echo "hold-bench-selftest: $$script failed $$run as it must ($$(( $$(date +%s) - start )) s)"; \
 	        grep -m 1 "^FAIL" $$dir/run.log; \

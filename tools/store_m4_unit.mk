@@ -1,6 +1,6 @@
 # Derivative sample store unit test and the locked bench on a faulty store
 
-STORE_M4_UNIT_DIR := build/store_m4_unit
+STORE_M4_UNIT_DIR := $(BUILD_DIR)/store_m4_unit
 STORE_M4_UNIT_BENCH := tb/dpd_store_m4_unit_tb.sv
 STORE_M4_UNIT_RTL := rtl/m4/dpd_sample_store.sv rtl/m4/dpd_sram_bank.sv
 STORE_M4_UNIT_512 := $(STORE_M4_UNIT_DIR)/dpd_sample_store_512.sv $(STORE_M4_UNIT_DIR)/dpd_sram_bank_512.sv
@@ -78,7 +78,7 @@ store-m4-unit: store-m4-unit-selftest
 # once with the store that repeats each read, which must fail. The repeated read takes
 # the held address of the same bank, so the kit's model returns the same word, and only
 # the store's assertion can show it. Each failure is reported by kind.
-STORE_M4_REPEAT_DIR := build/store_m4_repeat
+STORE_M4_REPEAT_DIR := $(BUILD_DIR)/store_m4_repeat
 STORE_M4_REPEAT_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design_m4.json"))["bench"]["plusargs"]))')
 STORE_M4_REPEAT_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design_m4.json"))["clocks"][0]["period_ns"])')
 STORE_M4_REPEAT_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_m4.json"))["files"]))')
@@ -136,3 +136,36 @@ store-m4-repeat-read:
 	if [ $$error -ne 0 ]; then exit 1; fi; \
 	if [ $$failed_runs -eq 0 ]; then echo "store-m4-repeat-read: the locked bench passes the repeat-read store"; exit 1; fi; \
 	echo "store-m4-repeat-read: the locked bench fails the repeat-read store as it must"
+
+# Run the locked bench with the pin check bound into every macro of the derivative
+# The workload run must pass on the derivative's RTL and fail on the bank wrapper whose
+# address register loads while its macro idles, which no port of the block shows.
+STORE_M4_PINS_DIR := $(BUILD_DIR)/store_m4_pins
+STORE_M4_PINS_CHECK := tb/dpd_sram_pin_check.sv
+
+.PHONY: store-m4-pins
+store-m4-pins:
+	$(if $(filter rtl/m4/dpd_sram_bank.sv,$(STORE_M4_REPEAT_RTL)),,$(error store-m4-pins: design_m4.json names no rtl/m4/dpd_sram_bank.sv))
+	@mkdir -p $(STORE_M4_PINS_DIR)
+	sed -f tests/cases/store_bank_address_idle.sed rtl/m4/dpd_sram_bank.sv > $(STORE_M4_PINS_DIR)/dpd_sram_bank.sv
+	[ "$$(diff rtl/m4/dpd_sram_bank.sv $(STORE_M4_PINS_DIR)/dpd_sram_bank.sv | grep -c '^>')" -eq 1 ]
+	@echo "store-m4-pins: workload run at $(STORE_M4_REPEAT_PERIOD) ns with the pin check, on the RTL"
+	@start=$$(date +%s); \
+	$(STORE_M4_REPEAT_SIM) $(STORE_M4_PINS_CHECK) $(STORE_M4_REPEAT_RTL) +test=workload +period_ns=$(STORE_M4_REPEAT_PERIOD) \
+	    > $(STORE_M4_PINS_DIR)/rtl.log 2>&1; status=$$?; last=$$(tail -n 1 $(STORE_M4_PINS_DIR)/rtl.log); \
+	echo "store-m4-pins: RTL: $$last ($$(( $$(date +%s) - start )) s)"; \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q "^ERROR" $(STORE_M4_PINS_DIR)/rtl.log; then \
+	    grep -m 3 -E "^FAIL|^ERROR" $(STORE_M4_PINS_DIR)/rtl.log; exit 1; \
+	fi
+	@echo "store-m4-pins: the same run on the bank wrapper that loads its address while idle, expected to fail"
+	@start=$$(date +%s); \
+	rtl=$$(echo " $(STORE_M4_REPEAT_RTL) " | sed "s| rtl/m4/dpd_sram_bank.sv | $(STORE_M4_PINS_DIR)/dpd_sram_bank.sv |"); \
+	$(STORE_M4_REPEAT_SIM) $(STORE_M4_PINS_CHECK) $$rtl +test=workload +period_ns=$(STORE_M4_REPEAT_PERIOD) \
+	    > $(STORE_M4_PINS_DIR)/idle_address.log 2>&1; status=$$?; \
+	echo "store-m4-pins: idle address: $$(grep -c 'at an edge without an access' $(STORE_M4_PINS_DIR)/idle_address.log) pin errors ($$(( $$(date +%s) - start )) s)"; \
+	grep -m 1 "at an edge without an access" $(STORE_M4_PINS_DIR)/idle_address.log; \
+	if [ $$status -ne 0 ] && grep -q "A_ADDR moved .* at an edge without an access" $(STORE_M4_PINS_DIR)/idle_address.log; then \
+	    echo "store-m4-pins: the idle address failed as it must"; \
+	else \
+	    echo "store-m4-pins: the pin check passed an address register that loads while idle"; exit 1; \
+	fi

@@ -1,6 +1,6 @@
 # Test mode bench in the simulator
 
-TEST_MODE_DIR := build/test_mode
+TEST_MODE_DIR := $(BUILD_DIR)/test_mode
 TEST_MODE_RUNS := test_mode scan_enable
 TEST_MODE_BENCH := tb/dpd_est_tb_pkg.sv tb/ahb_master.sv tb/pair_source.sv tb/tap_sink.sv \
     tb/dpd_est_test_mode_tb.sv
@@ -17,7 +17,7 @@ test-mode-selftest:
 	@echo "test-mode: window counter gate without test enable, expected to fail"
 	@$(SIM) $(TEST_MODE_FLAGS) $(TEST_MODE_BENCH) \
 	    $(patsubst rtl/dpd_seq.sv,$(TEST_MODE_DIR)/bad/dpd_seq.sv,$(RTL_FILES)) $(XCHECK_MODELS) \
-	    +test=scan_enable +period_ns=8.474 > $(TEST_MODE_DIR)/selftest.log 2>&1; \
+	    +test=scan_enable +period_ns=$(BENCH_PERIOD) > $(TEST_MODE_DIR)/selftest.log 2>&1; \
 	    grep -m 2 -E "^FAIL|^BENCH" $(TEST_MODE_DIR)/selftest.log; \
 	    if [ "$$(tail -n 1 $(TEST_MODE_DIR)/selftest.log)" = "BENCH FAIL" ]; then \
 	        echo "test-mode: the untested gate failed as it must"; \
@@ -30,7 +30,7 @@ test-mode: test-mode-selftest
 	@failed=0; \
 	for run in $(TEST_MODE_RUNS); do \
 	    $(SIM) $(TEST_MODE_FLAGS) $(TEST_MODE_BENCH) $(RTL_FILES) $(XCHECK_MODELS) \
-	        +test=$$run +period_ns=8.474 > $(TEST_MODE_DIR)/$$run.log 2>&1; \
+	        +test=$$run +period_ns=$(BENCH_PERIOD) > $(TEST_MODE_DIR)/$$run.log 2>&1; \
 	    status=$$?; last=$$(tail -n 1 $(TEST_MODE_DIR)/$$run.log); \
 	    echo "test-mode: $$run: $$last"; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \

@@ -2,16 +2,22 @@
 
 SIM ?= poppy
 THREADS ?= 4
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := $(BUILD_DIR)/xcheck
 XCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 XCHECK_BENCH := tb/dpd_est_tb_pkg.sv tb/ahb_master.sv tb/pair_source.sv tb/tap_sink.sv tb/xcheck_tb.sv
-XCHECK_MODELS := $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+XCHECK_MODELS := $(XCHECK_KIT)/sg13g2_sram/verilog/$(SRAM_MASTER).v \
     $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     -v $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     -v $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 XCHECK_FLAGS := sim --top xcheck_tb --threads $(THREADS) --seed 1 -nospecify
 # Take the file that a self-test breaks from the folder of the RTL files
 RTL_DIR ?= $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
+
+# Run the benches at the core clock of the part's design description
+BENCH_PERIOD := $(shell python3 -c 'import json; print("%.3f" % json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+ifeq ($(BENCH_PERIOD),)
+$(error $(DESIGN_JSON) gives no core clock period for the benches)
+endif
 
 .PHONY: xcheck xcheck-selftest
 
@@ -49,7 +55,7 @@ bench-four-state:
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed 1 -nospecify $(BENCH_FILES) \
-	        $(RTL_FILES) $(XCHECK_MODELS) +test=$$run +period_ns=8.474 > $(XCHECK_DIR)/bench_$$run.log 2>&1; \
+	        $(RTL_FILES) $(XCHECK_MODELS) +test=$$run +period_ns=$(BENCH_PERIOD) > $(XCHECK_DIR)/bench_$$run.log 2>&1; \
 	    status=$$?; last=$$(tail -n 1 $(XCHECK_DIR)/bench_$$run.log); \
 	    echo "bench-four-state: $$run: $$last"; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
@@ -78,7 +84,7 @@ bench-selftest:
 	    fi; \
 	    rtl=$$(echo " $(RTL_FILES) " | sed "s| $(RTL_DIR)/$$file.sv | $$dir/$$file.sv |"); \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed 1 -nospecify $(BENCH_FILES) $$rtl \
-	        $(XCHECK_MODELS) +test=$$run +seed=1 +period_ns=8.474 > $$dir/run.log 2>&1; \
+	        $(XCHECK_MODELS) +test=$$run +seed=1 +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
 	    if grep -qx "BENCH FAIL" $$dir/run.log; then \
 	        echo "bench-selftest: $$script failed $$run as it must"; grep -m 1 "^FAIL" $$dir/run.log; \
 	    else \
@@ -98,7 +104,7 @@ cdc-late: cdc-late-selftest
 	@failed=0; \
 	for run in $(LATE_RUNS); do for seed in $(LATE_SEEDS); do \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
-	        $(LATE_RTL) $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=8.474 \
+	        $(LATE_RTL) $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=$(BENCH_PERIOD) \
 	        > $(XCHECK_DIR)/late_$${run}_$$seed.log 2>&1; \
 	    status=$$?; last=$$(tail -n 1 $(XCHECK_DIR)/late_$${run}_$$seed.log); \
 	    echo "cdc-late: $$run seed $$seed: $$last"; \
@@ -116,7 +122,7 @@ cdc-late-selftest:
 	for seed in $(LATE_SEEDS); do \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
 	        $(filter-out $(RTL_DIR)/dpd_cdc_start.sv,$(LATE_RTL)) $(XCHECK_DIR)/late_bad/dpd_cdc_start.sv $(XCHECK_MODELS) \
-	        +test=commands +seed=$$seed +period_ns=8.474 > $(XCHECK_DIR)/late_bad_$$seed.log 2>&1; \
+	        +test=commands +seed=$$seed +period_ns=$(BENCH_PERIOD) > $(XCHECK_DIR)/late_bad_$$seed.log 2>&1; \
 	    status=$$?; last=$$(tail -n 1 $(XCHECK_DIR)/late_bad_$$seed.log); \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=$$((failed + 1)); fi; \
 	done; \
@@ -140,7 +146,7 @@ cdc-race: cdc-race-selftest
 	for run in $(RACE_RUNS); do for seed in $(RACE_SEEDS); do \
 	    log=$(XCHECK_DIR)/race_$${run}_$$seed.log; start=$$(date +%s); \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
-	        $(LATE_RTL) $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=8.474 $(RACE_STEER) \
+	        $(LATE_RTL) $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=$(BENCH_PERIOD) $(RACE_STEER) \
 	        > $$log 2>&1; \
 	    status=$$?; last=$$(tail -n 1 $$log); \
 	    echo "cdc-race: $$run seed $$seed: $$last ($$(( $$(date +%s) - start )) s)"; \
@@ -166,7 +172,7 @@ cdc-race-selftest:
 	    for seed in $(RACE_SEEDS); do \
 	        log=$(RACE_BAD)/$${instance}_$$seed.log; \
 	        $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify $(BENCH_FILES) \
-	            $$rtl $(XCHECK_MODELS) +test=reset_race +seed=$$seed +period_ns=8.474 $(RACE_STEER) \
+	            $$rtl $(XCHECK_MODELS) +test=reset_race +seed=$$seed +period_ns=$(BENCH_PERIOD) $(RACE_STEER) \
 	            > $$log 2>&1; \
 	        last=$$(tail -n 1 $$log); \
 	        echo "cdc-race: $$instance seed $$seed: $$last"; \
@@ -195,7 +201,7 @@ reset-random: reset-random-selftest
 	    log=$(XCHECK_DIR)/random_$${run}_$$seed.log; start=$$(date +%s); \
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify \
 	        --two-state=random:$$seed --two-state-module dpd_est $(BENCH_FILES) $(RTL_FILES) \
-	        $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=8.474 > $$log 2>&1; \
+	        $(XCHECK_MODELS) +test=$$run +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    status=$$?; last=$$(tail -n 1 $$log); \
 	    echo "reset-random: $$run seed $$seed: $$last ($$(( $$(date +%s) - start )) s)"; \
 	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep -m 1 "^FAIL" $$log; failed=1; fi; \
@@ -218,7 +224,7 @@ reset-random-selftest:
 	    $(SIM) sim --top dpd_est_tb --threads $(THREADS) --seed $$seed -nospecify \
 	        --two-state=random:$$seed --two-state-module dpd_est $(BENCH_FILES) \
 	        $(filter-out $(RTL_DIR)/dpd_ahb.sv,$(RTL_FILES)) $(RANDOM_BAD)/dpd_ahb.sv $(XCHECK_MODELS) \
-	        +test=fabric_reset +seed=$$seed +period_ns=8.474 > $$log 2>&1; \
+	        +test=fabric_reset +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    last=$$(tail -n 1 $$log); \
 	    echo "reset-random: lost TAP_Q reset, seed $$seed: $$last"; \
 	    grep -m 1 "^FAIL" $$log; \
@@ -231,7 +237,7 @@ reset-random-selftest:
 # The rules take the finished layout as it stands and never rebuild it, since
 # a rebuild takes minutes and other checks may be reading the same folder.
 SCAN_LAYOUT := $(or $(LAYOUT_DIR),build/layout)
-SCAN_DIR := build/scan_flush
+SCAN_DIR := $(BUILD_DIR)/scan_flush
 SCAN_FLAGS := sim --top scan_flush_tb --threads $(THREADS) --seed 1 -nospecify --timescale 1ns/1ps \
     tb/scan_flush_tb.sv
 SCAN_LIST = $(or $(VIEWS_DIR),build/views)/dpd_est_scan.txt
@@ -260,7 +266,7 @@ scan-flush-selftest: $(SCAN_LAYOUT)/final.v $(SCAN_STITCH_LOG) $(SCAN_LIST)
 	fi
 	@echo "scan-flush: tracing the chains of the cut netlist, expected to fail"
 	@rm -f $(SCAN_DIR)/cut_chains.txt
-	@! env LAYOUT_DIR=$(SCAN_LAYOUT) KIT_DIR=$(KIT_DIR) SCAN_NETLIST=$(SCAN_DIR)/final_cut.v \
+	@! env LAYOUT_DIR=$(SCAN_LAYOUT) LAYOUT_CONFIG=$(LAYOUT_CONFIG) KIT_DIR=$(KIT_DIR) SCAN_NETLIST=$(SCAN_DIR)/final_cut.v \
 	    SCAN_LIST=$(SCAN_DIR)/cut_chains.txt $(PNR) scripts/scan_chains.tcl > $(SCAN_DIR)/cut_chains.log 2>&1
 	@grep "FAIL" $(SCAN_DIR)/cut_chains.log | cut -c 1-160
 	@grep -q "^scan_chains: FAIL chain [0-5]: .* reaches no scan data pin" $(SCAN_DIR)/cut_chains.log
