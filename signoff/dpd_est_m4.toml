@@ -67,6 +67,14 @@ top = "dpd_est_hold_tb"
 files = ["tb/dpd_est_tb_pkg.sv", "tb/ahb_master.sv", "tb/pair_source.sv", "tb/tap_sink.sv", "tb/dpd_est_hold_tb.sv"]
 plusargs = ["+test=windows", "+test=fabric_reset", "+test=start", "+test=core_reset", "+test=status", "+test=flag"]
 
+# Sample store SRAM pins: the locked bench's workload run with a check bound into every
+# macro, which fails when address or data move at an edge that starts no access. An
+# address register that loads while its macro idles changes no port.
+[[extra_bench]]
+top = "dpd_est_tb"
+files = ["tb/dpd_est_tb_pkg.sv", "tb/ahb_master.sv", "tb/pair_source.sv", "tb/tap_sink.sv", "tb/dpd_est_tb.sv", "tb/dpd_sram_pin_check.sv"]
+plusargs = ["+test=workload"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
