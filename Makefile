@@ -72,6 +72,7 @@ include tools/taps_unit.mk
 include tools/slice_unit.mk
 include tools/lane.mk
 include tools/lane_proof.mk
+include tools/store_m4_proof.mk
 include tools/equiv_seq.mk
 include tools/gram_unit.mk
 include tools/test_mode.mk
