@@ -79,6 +79,7 @@ include tools/test_mode.mk
 include tools/dcd.mk
 include tools/hold_bench.mk
 include tools/store_m4_unit.mk
+include tools/equiv_selftest.mk
 
 # Keep the released units for the unit tests and proofs
 # The copies in tests/cases/released are committed, so a clone without history runs
@@ -150,7 +151,7 @@ bench: $(KIT_STAMPS)/kit.done
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 early: $(LAST_STAGE)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD_DIR)/signoff_early
 
 # Check the 125 MHz grade's lock, design and benches, and its early sign-off
 bench-fast: $(KIT_STAMPS)/kit.done
@@ -159,50 +160,164 @@ bench-fast: $(KIT_STAMPS)/kit.done
 early-fast: $(LAST_STAGE)
 	signoff run $(FAST_CONFIG) --early $(EARLY_INPUT) --out build/signoff_fast_early
 
-# Run the CI steps in order, stopping at the first failure
+# Check the derivative's lock, design and bench, and its early sign-off
+M4_DIR := build/m4
+M4_CONFIG := signoff/dpd_est_m4.toml
+
+bench-m4: $(KIT_STAMPS)/kit.done
+	signoff run $(M4_CONFIG) --only lock,design,bench -j $(THREADS) --out $(M4_DIR)/signoff_bench
+
+early-m4: $(M4_DIR)/layout/6_place.def
+	signoff run $(M4_CONFIG) --early $< --out $(M4_DIR)/signoff_early
+
+# Make the derivative's targets beside release 2.0's
+# Every make that reads the graded kit rewrites its stamp, and two makes that do so
+# at once can remove each other's new stamp. The derivative's makes therefore take
+# the kit as it stands, and the kit is made before both parts start.
+M4_MAKE = $(MAKE) VARIANT=m4 -o $(KIT_STAMPS)/kit.stamp
+
+# Run make on the targets $(2) into the log $(3), and report the result and time as $(1)
+define timed_make
+step_start=$$(date +%s); \
+if $(MAKE) $(2) >> $(3) 2>&1; then result=passed; else result=FAILED; fi; \
+echo "$(1) $$result in $$(( $$(date +%s) - step_start )) s" | tee -a $(3); \
+[ $$result = passed ]
+endef
+
+# Run the CI chain $(1) with the make arguments $(2) into the log $(3), stopping at the first failure
+define ci_chain
+( mkdir -p $(dir $(3)); : > $(3); chain_start=$$(date +%s); \
+  for step in $(4); do \
+      $(call timed_make,ci $(1): $$step,$(2) $$step,$(3)) || { \
+          echo "ci $(1): chain FAILED at $$step after $$(( $$(date +%s) - chain_start )) s" | tee -a $(3); exit 1; }; \
+  done; \
+  echo "ci $(1): chain passed in $$(( $$(date +%s) - chain_start )) s" | tee -a $(3) )
+endef
+
+# Run the CI chains side by side
+# Release 2.0's bench with its coverage and mutant checks is the longest step, so it
+# runs in a chain of its own with half the threads. The rest of 2.0's steps and the
+# derivative's chain share the other half. Each chain stops at its own first failure,
+# and every log is printed when all have ended.
+CI_BENCH_STEPS := bench bench-fast
+CI_STEPS := model-test xcheck cdc-late cdc-race reset-random bench-selftest unit-tests \
+    synth derate-test place early early-fast equiv floorplan-check hold-bench-selftest
+CI_M4_STEPS := bench-m4 synth place early-m4 equiv equiv-selftest floorplan-check
+CI_BENCH_THREADS := $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
+CI_M4_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
+CI_THREADS := $(shell echo $$(( $(THREADS) - $(CI_BENCH_THREADS) - $(CI_M4_THREADS) > 1 ? \
+    $(THREADS) - $(CI_BENCH_THREADS) - $(CI_M4_THREADS) : 1 )))
+CI_BENCH_LOG := build/ci_bench.log
+CI_LOG := build/ci.log
+CI_M4_LOG := $(M4_DIR)/ci.log
+
 ci:
-	$(MAKE) bench
-	$(MAKE) bench-fast
-	$(MAKE) model-test
-	$(MAKE) xcheck
-	$(MAKE) cdc-late
-	$(MAKE) cdc-race
-	$(MAKE) reset-random
-	$(MAKE) bench-selftest
-	$(MAKE) unit-tests
-	$(MAKE) synth
-	$(MAKE) derate-test
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) early-fast
-	$(MAKE) equiv
-	$(MAKE) floorplan-check
-	$(MAKE) hold-bench-selftest
+	$(if $(VARIANT),$(error ci: run it without VARIANT, it runs both parts))
+	@echo "ci: 2.0 bench at $(CI_BENCH_THREADS) threads into $(CI_BENCH_LOG), 2.0 at $(CI_THREADS) into $(CI_LOG)," \
+	    "dpd_est_m4 at $(CI_M4_THREADS) into $(CI_M4_LOG)"
+	@start=$$(date +%s); \
+	$(MAKE) kit || exit 1; \
+	kit_time="ci: kit made in $$(( $$(date +%s) - start )) s"; \
+	echo "$$kit_time"; \
+	$(call ci_chain,2.0 bench,-o $(KIT_STAMPS)/kit.stamp THREADS=$(CI_BENCH_THREADS),$(CI_BENCH_LOG),$(CI_BENCH_STEPS)) & bench=$$!; \
+	$(call ci_chain,2.0,-o $(KIT_STAMPS)/kit.stamp THREADS=$(CI_THREADS),$(CI_LOG),$(CI_STEPS)) & release=$$!; \
+	$(call ci_chain,m4,VARIANT=m4 -o $(KIT_STAMPS)/kit.stamp THREADS=$(CI_M4_THREADS),$(CI_M4_LOG),$(CI_M4_STEPS)) & derivative=$$!; \
+	status=0; \
+	wait $$bench || status=1; \
+	wait $$release || status=1; \
+	wait $$derivative || status=1; \
+	cat $(CI_BENCH_LOG) $(CI_LOG) $(CI_M4_LOG); \
+	echo "ci: step times"; \
+	echo "$$kit_time"; \
+	grep -h "^ci [.0-9a-z m]*: " $(CI_BENCH_LOG) $(CI_LOG) $(CI_M4_LOG); \
+	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # Run the unit tests of the redesigned units against the released ones
-# The derivative adds its sample store beside the store of release 2.0.
-unit-tests: taps-unit taps-unit-selftest slice-unit lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv \
-    $(if $(filter m4,$(VARIANT)),store-m4-unit)
+unit-tests: taps-unit taps-unit-selftest slice-unit lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.
 own-checks: layout-checks scan-flush unit-tests xcheck cdc-late cdc-race reset-random bench-selftest hold-bench-selftest derate-test views-check
 
+# Own checks of the derivative, run on its finished layout and views
+# The store's unit test, its run of the locked bench on the repeat-read store, its
+# SRAM pin check and its proof concern the derivative alone, so they run here.
+OWN_CHECKS_M4 := layout-checks scan-flush xcheck cdc-late cdc-race reset-random bench-selftest test-mode \
+    hold-bench-selftest derate-test views-check equiv-selftest store-m4-unit store-m4-repeat-read store-m4-pins \
+    store-m4-proof
+
+.PHONY: own-checks-m4 bench-m4 early-m4 release-2.0-check release-2.0-check-selftest
+own-checks-m4:
+	$(M4_MAKE) -k $(OWN_CHECKS_M4)
+
+# Release 2.0's final DEF
+# The digest is the one of run R26, and a rebuild of release 2.0 must give it exactly.
+RELEASE_DEF := build/layout/final.def
+RELEASE_DEF_SHA256 := 94511a8ab45ffb9c63b33bda810da50e22add8f0c5346c491c2b2371a2e80fba
+RELEASE_CHECK_DIR := build/release_check
+
+# Compare the digest of the DEF $(1) with the release's
+define release_digest
+test -s $(1) || { echo "release-2.0-check: $(1) is missing"; exit 1; }; \
+digest=$$(sha256sum $(1) | cut -d ' ' -f 1); \
+echo "release-2.0-check: $(1) has sha256 $$digest"; \
+[ "$$digest" = "$(RELEASE_DEF_SHA256)" ]
+endef
+
+# Check that a copy with one filler cell mirrored fails the comparison
+release-2.0-check-selftest: tests/cases/release_def_mirrored.sed
+	$(if $(VARIANT),$(error release-2.0-check: run it without VARIANT, on release 2.0))
+	@mkdir -p $(RELEASE_CHECK_DIR)
+	sed -f $< $(RELEASE_DEF) > $(RELEASE_CHECK_DIR)/mirrored.def
+	[ "$$(diff $(RELEASE_DEF) $(RELEASE_CHECK_DIR)/mirrored.def | grep -c '^>')" -eq 1 ]
+	@echo "release-2.0-check: DEF with one filler cell mirrored, expected to fail"
+	@if ( $(call release_digest,$(RELEASE_CHECK_DIR)/mirrored.def) ); then \
+	    echo "release-2.0-check: the changed DEF passed"; exit 1; \
+	fi
+	@echo "release-2.0-check: the changed DEF failed as it must"
+
+release-2.0-check: release-2.0-check-selftest
+	@$(call release_digest,$(RELEASE_DEF))
+	@echo "release-2.0-check: $(RELEASE_DEF) is the release 2.0 layout of run R26"
+
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_M4_LOG := $(M4_DIR)/derivative.log
 
-# The layout is built once and signed off in both grades side by side, each into a
-# log of its own that is printed when both have ended.
+# Build, check and sign off release 2.0 and the derivative side by side
+# Release 2.0 runs in the foreground and signs off in both grades at once, while the
+# derivative builds, runs its own checks and signs off beside it, so that at most
+# three runs of THREADS each go at once. Every log is printed when all have ended.
 signoff:
-	$(MAKE) $(LAYOUT_FINAL) views
+	$(if $(VARIANT),$(error signoff: run it without VARIANT, it signs off both parts))
+	$(MAKE) kit
+	@mkdir -p $(M4_DIR)
+	@rm -f $(M4_DIR)/signoff_dpd_est_m4.log; \
+	: > $(SIGNOFF_M4_LOG); \
+	( $(call timed_make,signoff: dpd_est_m4 build,VARIANT=m4 -o $(KIT_STAMPS)/kit.stamp $(LAYOUT_FINAL) views,$(SIGNOFF_M4_LOG)) || exit 1; \
+	  status=0; \
+	  $(call timed_make,signoff: dpd_est_m4 own checks,own-checks-m4,$(SIGNOFF_M4_LOG)) || status=1; \
+	  echo "signoff: dpd_est_m4 signing off into $(M4_DIR)/signoff_dpd_est_m4.log" | tee -a $(SIGNOFF_M4_LOG); \
+	  signoff run $(M4_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(M4_DIR)/signoff_dpd_est_m4.log 2>&1 || status=1; \
+	  exit $$status ) & derivative=$$!; \
 	status=0; \
-	$(MAKE) -k own-checks || status=1; \
-	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est_fast.log 2>&1 & fast=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est.log 2>&1 & base=$$!; \
-	wait $$fast || status=1; \
-	wait $$base || status=1; \
-	cat build/signoff_dpd_est_fast.log build/signoff_dpd_est.log; \
+	if $(MAKE) $(LAYOUT_FINAL) views; then \
+	    $(MAKE) release-2.0-check || status=1; \
+	    $(MAKE) -k own-checks || status=1; \
+	    signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est_fast.log 2>&1 & fast=$$!; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est.log 2>&1 & base=$$!; \
+	    wait $$fast || status=1; \
+	    wait $$base || status=1; \
+	    cat build/signoff_dpd_est_fast.log build/signoff_dpd_est.log; \
+	else \
+	    echo "signoff: release 2.0 did not build, so it is neither checked nor signed off"; status=1; \
+	fi; \
+	wait $$derivative || status=1; \
+	cat $(SIGNOFF_M4_LOG); \
+	if [ -e $(M4_DIR)/signoff_dpd_est_m4.log ]; then cat $(M4_DIR)/signoff_dpd_est_m4.log; \
+	else echo "signoff: dpd_est_m4 did not build, so it is neither checked nor signed off"; fi; \
 	exit $$status
 
 clean:
-	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(STAMPS) build/equiv build/derate_test build/layout build/signoff
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(STAMPS) build/equiv build/derate_test build/layout build/signoff build/m4
