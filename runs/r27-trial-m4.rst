@@ -99,7 +99,7 @@ two cycles and 6.3 ns to spare, so it no longer sets the ceiling of the grade as
 Floorplan
 ---------
 
-.. image:: ../doc/img/dpd_est_m4_trial_placed.png
+.. image:: ../doc/img/dpd_est_m4_layout.png
    :width: 640
 
 The two forward banks sit side by side at the west end of the north edge and the two
