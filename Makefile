@@ -196,13 +196,15 @@ endef
 
 # Run the CI chains side by side
 # Release 2.0's bench with its coverage and mutant checks is the longest step, so it
-# runs in a chain of its own with half the threads. The rest of 2.0's steps and the
-# derivative's chain share the other half. Each chain stops at its own first failure,
-# and every log is printed when all have ended.
-CI_BENCH_STEPS := bench bench-fast
-CI_STEPS := model-test xcheck cdc-late cdc-race reset-random bench-selftest unit-tests \
-    synth derate-test place early early-fast equiv floorplan-check hold-bench-selftest
+# runs in a chain of its own with half the threads, followed by the crossing runs.
+# The rest of 2.0's steps and the derivative's chain share the other half, and 2.0's
+# random-start reset runs follow the derivative's chain, which is the shortest. Each
+# chain stops at its own first failure, and every log is printed when all have ended.
+CI_BENCH_STEPS := bench bench-fast cdc-late cdc-race
+CI_STEPS := model-test xcheck bench-selftest unit-tests synth derate-test place early early-fast equiv \
+    floorplan-check hold-bench-selftest
 CI_M4_STEPS := bench-m4 synth place early-m4 equiv equiv-selftest floorplan-check
+CI_LATE_STEPS := reset-random
 CI_BENCH_THREADS := $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 CI_M4_THREADS := $(shell echo $$(( $(THREADS) / 4 > 1 ? $(THREADS) / 4 : 1 )))
 CI_THREADS := $(shell echo $$(( $(THREADS) - $(CI_BENCH_THREADS) - $(CI_M4_THREADS) > 1 ? \
@@ -210,26 +212,30 @@ CI_THREADS := $(shell echo $$(( $(THREADS) - $(CI_BENCH_THREADS) - $(CI_M4_THREA
 CI_BENCH_LOG := build/ci_bench.log
 CI_LOG := build/ci.log
 CI_M4_LOG := $(M4_DIR)/ci.log
+CI_LATE_LOG := build/ci_late.log
 
 ci:
 	$(if $(VARIANT),$(error ci: run it without VARIANT, it runs both parts))
 	@echo "ci: 2.0 bench at $(CI_BENCH_THREADS) threads into $(CI_BENCH_LOG), 2.0 at $(CI_THREADS) into $(CI_LOG)," \
-	    "dpd_est_m4 at $(CI_M4_THREADS) into $(CI_M4_LOG)"
+	    "dpd_est_m4 and then 2.0's reset runs at $(CI_M4_THREADS) into $(CI_M4_LOG) and $(CI_LATE_LOG)"
 	@start=$$(date +%s); \
 	$(MAKE) kit || exit 1; \
 	kit_time="ci: kit made in $$(( $$(date +%s) - start )) s"; \
 	echo "$$kit_time"; \
 	$(call ci_chain,2.0 bench,-o $(KIT_STAMPS)/kit.stamp THREADS=$(CI_BENCH_THREADS),$(CI_BENCH_LOG),$(CI_BENCH_STEPS)) & bench=$$!; \
 	$(call ci_chain,2.0,-o $(KIT_STAMPS)/kit.stamp THREADS=$(CI_THREADS),$(CI_LOG),$(CI_STEPS)) & release=$$!; \
-	$(call ci_chain,m4,VARIANT=m4 -o $(KIT_STAMPS)/kit.stamp THREADS=$(CI_M4_THREADS),$(CI_M4_LOG),$(CI_M4_STEPS)) & derivative=$$!; \
+	( late=0; \
+	  $(call ci_chain,m4,VARIANT=m4 -o $(KIT_STAMPS)/kit.stamp THREADS=$(CI_M4_THREADS),$(CI_M4_LOG),$(CI_M4_STEPS)) || late=1; \
+	  $(call ci_chain,2.0 late,-o $(KIT_STAMPS)/kit.stamp THREADS=$(CI_M4_THREADS),$(CI_LATE_LOG),$(CI_LATE_STEPS)) || late=1; \
+	  exit $$late ) & derivative=$$!; \
 	status=0; \
 	wait $$bench || status=1; \
 	wait $$release || status=1; \
 	wait $$derivative || status=1; \
-	cat $(CI_BENCH_LOG) $(CI_LOG) $(CI_M4_LOG); \
+	cat $(CI_BENCH_LOG) $(CI_LOG) $(CI_M4_LOG) $(CI_LATE_LOG); \
 	echo "ci: step times"; \
 	echo "$$kit_time"; \
-	grep -h "^ci [.0-9a-z m]*: " $(CI_BENCH_LOG) $(CI_LOG) $(CI_M4_LOG); \
+	grep -h "^ci [.0-9a-z m]*: " $(CI_BENCH_LOG) $(CI_LOG) $(CI_M4_LOG) $(CI_LATE_LOG); \
 	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
