@@ -601,6 +601,43 @@ runs from the four macros' clock pins to the 64 read registers of the two stores
 It lies inside the block, and the timing models hold only arcs from and to the ports,
 so you need it only if you time the block flat. Its reason is given in the file.
 
+The derivative's own clock check measures an insertion delay of 1.820 ns for ``clk`` at
+the slow corner and a skew of 0.480 ns over 6,225 clock pins, the four SRAM clock pins
+included, which are the earliest sinks at 1.339 ns. Its SRAM taps keep 2.0's lead of up to
+0.5 ns on the registers that launch into the macros, for the macro inputs' hold. Sign-off
+reads a mean arrival of 1.885 ns at the port registers of ``clk``. Balance your tree
+against these model arcs:
+
+.. list-table:: Clock tree arcs of ``dpd_est_m4`` (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min (hold model)
+     - ``clk`` max (setup model)
+     - ``hclk`` min (hold model)
+     - ``hclk`` max (setup model)
+   * - slow
+     - 1.351
+     - 2.133
+     - 0.601
+     - 0.735
+   * - typ
+     - 0.869
+     - 1.330
+     - 0.379
+     - 0.448
+   * - fast
+     - 0.605
+     - 0.931
+     - 0.258
+     - 0.306
+
+The aged setup margin of the derivative's core clock is +0.056 ns at slow at 125 MHz,
++0.600 ns at typical and +0.715 ns at fast, and its hold margin +0.016 ns at fast, +0.070
+ns at typical and +0.097 ns at slow, the same in both modes. In shift mode its setup margin
+is +19.066 ns. As in 2.0, the last setup misses were closed by the timing ECO on the
+routed layout (run R28).
+
 Release 2.0
 -----------
 

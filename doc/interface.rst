@@ -2,7 +2,9 @@ dpd_est interface
 =================
 
 This is what you see at the ports of ``dpd_est`` and in its registers. The arithmetic
-behind the taps is in the specification.
+behind the taps is in the specification. The four-memory derivative ``dpd_est_m4`` has the
+same ports, registers, timing at the ports and behaviour, cycle for cycle, so all of this
+document holds for it too.
 
 Ports
 -----
