@@ -298,9 +298,11 @@ runs are named by their ``+test`` argument, model tests by their pytest name.
        sign-off, equivalence of the placed netlist, floorplan and scan check) runs beside
        2.0's in its own build folder, sharing the graded kit, with no step dropped and
        every step timed.
-     - ``.ci/run`` on a clean clone with each step timed (README); a derivative netlist with
-       one swapped gate fails its equivalence check, and a derivative floorplan with a bank
-       off its edge fails the floorplan check
+     - ``.ci/run`` on a clean clone with each step timed: 1,140 s at eight threads in three
+       chains, the derivative's 590 s (run R28); a derivative netlist with one swapped gate
+       fails its equivalence check (``make VARIANT=m4 equiv-selftest``), and a derivative
+       floorplan with a bank off its edge fails the floorplan check
+       (``floorplan_bank_off_edge_m4.sed``)
    * - DR-29
      - The plan gave the multicycle path a reason from a Liberty ``when`` on the clock to
        output arc, but the only ``A_DOUT`` arc of each 1024x32 Liberty file is a rising
@@ -315,8 +317,9 @@ runs are named by their ``+test`` argument, model tests by their pytest name.
      - the store's assertion in every bench run, which fails 11 of the locked bench's 12
        runs on a store that repeats each read one cycle later
        (``store_repeat_read.sed``, ``make store-m4-repeat-read``); the store's formal
-       proof and its self-test on the same store; ``make store-m4-unit``; sign-off's
-       exceptions check, which lists the one multicycle path with its reason
+       proof and its self-test on the same store (``make store-m4-proof``);
+       ``make store-m4-unit``; sign-off's exceptions check, which lists the multicycle path
+       with its reason and asks for the project's proof (run R28)
 
 The same reading noted that the plan expected less skew in the derivative from fewer far
 sinks. Release 2.0's skew of 0.561 ns is set on purpose by SRAM clock taps that lead the

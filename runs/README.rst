@@ -274,3 +274,14 @@ um2 (macros add 637,759 um2, or 560,731 um2 in the four-memory derivative ``dpd_
      - 0
      - 0
      - 32,656 synthesized, 37,291 placed
+   * - `R28 <r28-release-3.0.rst>`_
+     - cec0b81
+     - release 3.0, fresh clone: 2.0 rebuilt bit for bit and signed off as dpd_est_fast and
+       dpd_est, dpd_est_m4 signed off (rerun alone after the kernel stopped it for memory),
+       SIGNOFF PASS for all three, lock compared, every own check passed
+     - dpd_est_m4 +0.056 (sign-off); 2.0 as R26
+     - 0.000
+     - +0.016 (fast)
+     - 0
+     - 0
+     - 39,467 placed

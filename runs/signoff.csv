@@ -47,3 +47,20 @@ dpd_est_hold,synth_cells,32716
 dpd_est_hold,timed_endpoints,35035
 dpd_est_hold,window_cycle_excess,103
 dpd_est_hold,wire_length_um,2.28579e+06
+dpd_est_m4,bench_lanes,1
+dpd_est_m4,bench_window_cycles,41064
+dpd_est_m4,cell_area_um2,732660
+dpd_est_m4,core_area_um2,2.3559e+06
+dpd_est_m4,die_area_um2,2.42485e+06
+dpd_est_m4,excepted_endpoints,581
+dpd_est_m4,exceptions,17
+dpd_est_m4,hold_slack_ns,0.016274
+dpd_est_m4,max_delays_ns,8
+dpd_est_m4,multicycles,3
+dpd_est_m4,period_ns,8
+dpd_est_m4,power_mw,26.3288
+dpd_est_m4,setup_slack_ns,0.05623
+dpd_est_m4,synth_cells,32656
+dpd_est_m4,timed_endpoints,33609
+dpd_est_m4,window_cycle_excess,104
+dpd_est_m4,wire_length_um,1.95946e+06

@@ -6,16 +6,118 @@ the 24 taps of a memory polynomial (six orders, four delays) by a sign-data affi
 projection update of order 4 solved by dichotomous coordinate descent, and streams the
 taps to the actuator after every window. AHB-Lite registers on a 75 MHz fabric clock set
 the step size, the regularization floor and the adaptation hold, and read back status and
-taps. The block is one flat level on IHP SG13G2 with eight 512x32 SRAMs. Release 2.0 is
+taps. The block is one flat level on IHP SG13G2. Release 2.0, with eight 512x32 SRAMs, is
 closed for a 125 MHz core clock at the slow corner under a long-life grade (5% late
 derate beyond OCV), and the same layout is signed off again at 118 MHz, so one part
-serves both speed grades.
+serves both speed grades. Release 3.0 adds the derivative `dpd_est_m4`, with four
+1024x32 SRAMs on a die 7% smaller, the same function, ports and 125 MHz grade, and keeps
+release 2.0 as released.
 
 ![Placed layout with the cells coloured by unit: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
 The picture shows the placed layout of release 2.0 (run R26), before the clock tree, with
 the standard cells coloured by unit and each cluster of spare cells marked in white. It
-is written by `make layout-picture`.
+is written by `make layout-picture`. The derivative's picture is in its section below.
+
+## Release 3.0: the four-memory derivative `dpd_est_m4`
+
+![Placed layout of dpd_est_m4: two forward banks at the west end of the north edge, two feedback banks below them at the south edge, the lanes, solver and tap unit in the east half](doc/img/dpd_est_m4_layout.png)
+
+`dpd_est_m4` has the function, ports, registers, port budgets and 125 MHz grade of
+release 2.0, and its top module is `dpd_est`, so the locked bench, the test-mode bench and
+the hold bench run against it unchanged. Only the sample store and the bank wrapper
+differ (`rtl/m4`, specification section 10): each stream keeps window `w` in bank `w`, a
+1024x32 SRAM, whose clock to output of about 7.98 ns at slow under the derate takes two
+cycles. The store gives the macro the cycle of 2.0's bank output register, so read data
+still come four cycles after the request and a window still takes 41,064 cycles. The
+multicycle path from the macros to the 64 read registers holds only while no bank is read
+or written in the cycle after its read (design review DR-29). The store asserts that rule
+in every simulation, `make store-m4-proof` proves it on the stores' bank enables with
+capture, the sequencer and the basis driving them, and a store that repeats each read one
+cycle later fails the assertion, the proof and the locked bench. `make store-m4-unit` runs
+the derivative's store beside 2.0's on the same requests. Its configuration is
+`signoff/dpd_est_m4.toml` (`dpd_est_m4`) with the locked `signoff/dpd_est_m4.limits.toml`,
+its design description `design_m4.json`, and `make VARIANT=m4` builds it in `build/m4`.
+
+The outline is the one that 52% gives at 1.6:1 for the derivative's netlist: a core of
+1941.60 x 1213.38 um and a die of 1961.76 x 1236.06 um, 2,424,853 um2 against 2,606,716
+um2 for 2.0 (7.0% less, goal at most 2,490,000 um2). Each stream's two banks sit side by
+side at the west end of their edge, forward on the north edge and feedback on the south
+edge, with capture, the basis generator and part of the projection unit in the band
+between them, and the lanes, the solver and the tap unit in the macro-free east half (run
+R27, which gives the trial through placement by path group). The east half did not crowd
+(40% of its rows filled against 43% in the band), so the pairs stayed at the west ends.
+Every pin keeps 2.0's side and order, at its share of its new range, with the four
+capture handshake pins together (DR-26). The integration notes give the pin spans against
+2.0.
+
+Release 3.0 is commit cec0b81. A fresh clone of it, built with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
+files, rebuilt release 2.0's layout bit for bit (final DEF sha256 94511a8a..., which `make
+release-2.0-check` holds), gave **SIGNOFF PASS** for `dpd_est_fast` and `dpd_est` with
+the lock compared and the figures of R26, and passed every own check on both layouts (run
+R28, 6,733 s). The derivative's sign-off in that run was stopped by the kernel's
+out-of-memory killer, because a second full run shared the machine, so it was run again
+alone in the same clone with the same command, and gave **SIGNOFF PASS** for `dpd_est_m4`
+with the lock compared (2,420 s). The derivative's figures below come from R28.
+`.ci/run` on a clean clone with an empty `HOME` passed at commit f5d64e6 in 19 minutes at
+eight threads, in three chains side by side (2.0's bench chain 1,139 s, the rest of 2.0
+919 s, the derivative's chain 590 s followed by 2.0's reset runs 435 s), with the
+derivative's sign-off running beside it. Later commits change only documents and run
+records, except 53e6bb3, which rebalanced the CI chains and leaves `make signoff` as
+released.
+
+| Target | Limit | Release 2.0 (R26) | `dpd_est_m4` (R28) |
+|---|---|---|---|
+| Die | 2,606,800 um2 (2.0), 2,490,000 um2 (derivative) | 2,606,716 um2 | 2,424,853 um2, 7.0% less |
+| Utilization at floorplan | 52% (band 51.5 to 52.5%) | 52.38% | 51.74% |
+| Core clock setup, slow 1.08 V 125 C, 1.10 late derate, 125 MHz | 0 | +0.058 ns | +0.056 ns, TNS 0 |
+| Setup at typical and fast | 0 | +0.594, +0.710 ns | +0.600, +0.715 ns |
+| Hold, every mode and corner | 0 | +0.045 ns (fast), +0.116 (typical), +0.154 (slow) | +0.016 ns (fast), +0.070 (typical), +0.097 (slow) |
+| Shift mode (both clocks 40 ns) | 0 | setup +19.069 ns, hold +0.045 ns | setup +19.066 ns, hold +0.016 ns |
+| Core insertion delay at slow (own check) | 2.7 ns | 1.869 ns | 1.820 ns |
+| Core skew at slow, SRAM clock pins included (own check) | 0.6 ns | 0.561 ns | 0.480 ns |
+| Clock-tree pin slew, every corner and mode (own check) | 0.3 ns | 0.127 ns at slow | 0.127 ns at slow |
+| Clock-pin slew at typical (sign-off) | 150 ps | 82 ps | 76 ps |
+| Data transition | 0.6 ns | 0.484 ns at slow | 0.430 ns at slow |
+| Trunk wire on Metal4 and Metal5 at double width (own check) | 100% | 100.00% of 108,424 um | 100.00% of 97,760 um |
+| Static IR drop | 3% | 0.054% VDD, 0.059% VSS | 0.061% VDD, 0.045% VSS |
+| Power, workload, typical, 125 MHz | | 28.07 mW | 26.33 mW |
+| Placed cells | about 32,000 planned | 41,558 with 408 spares (open) | 39,467 with 384 spares (open) |
+| Window time at `LANES = 1` | 41,288 cycles | 41,064 | 41,064 |
+| Mutants caught | 85% and 70% | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
+| Coverage | 90% lines and branches | 100%, 99.4% | 100%, 99.4% |
+| DRC, LVS | 0 | 0 markers, LVS passes | 0 markers, LVS passes |
+
+Why the derivative's figures differ from 2.0's:
+
+- Die and utilization: four 1024x32 macros take 560,731 um2 against 637,759 um2, and the
+  stores hold 442 fewer register bits (no output register at a 1024x32 bank), so the
+  outline computed at 52% is 7.0% smaller. The floorplan check reads 51.74% at the grid
+  stage against 52.0% that the floorplan stage sized for.
+- Setup: the SRAM read no longer limits the grade, and the worst paths are 2.0's, the
+  projection unit's term select and the tap unit's read group, which the routed timing ECO
+  closes as in 2.0 (before it, -0.294 ns at 20 endpoints). A placement region that held
+  the projection unit together cut the failing endpoints to 6 but raised the skew to
+  0.741 ns and left hold failing at fast, so it was dropped (run R28 record).
+- Hold at fast fell to +0.016 ns: the same 65 ps repair margin on a different placement;
+  the flow's routed hold equals sign-off's, as in 2.0.
+- Insertion and skew fell: four SRAM clock pins instead of eight, all in the west half,
+  with 2.0's 0.5 ns lead of the SRAM taps kept for the macro inputs' hold (151 hold cells
+  there).
+- Trunk, power and placed cells fell with the smaller outline, the four fewer macros and
+  the 442 fewer register bits. The IR drop moved with the grid's feed points on the new
+  outline.
+- Mutants: one more control mutant is caught, a bank's address register loading while the
+  SRAM idles, by a check bound into every 1024x32 macro that the derivative's
+  configuration runs with the locked bench's workload.
+
+Open in `signoff/pending` for both parts: `placed_cells` (39,467 in the derivative) and
+`lane_equiv`, described below. Weak points that pass: the derivative's setup margin of
++0.056 ns rests on the timing ECO, as 2.0's does; its hold at fast keeps +0.016 ns; the
+locked bench sees the repeat-read store only through the store's assertion, since the
+repeated read returns the same word in a simulation without delays; the clock tree check
+reads the routed stage before the ECO, for both parts.
 
 ## Release 2.0
 
@@ -201,34 +303,46 @@ named in `tools/README.rst`, which says which tool runs each step. The test comm
 
     make ci
 
-which `.ci/run` calls. It runs the bench with the coverage and mutant checks, the 125 MHz
-configuration's lock, design and bench checks, the reference model's tests, the four-state simulation, the reset runs with late-resolving
-and with steered synchronizers, the reset runs from a random start state, the bench's
-self-test on faulty copies of the RTL, the unit tests and proofs of the redesigned units
-against their released versions (`make unit-tests`), synthesis, the derate test, the layout through
-detailed placement, the early sign-off on the placed design, the equivalence check of
-the placed netlist against the RTL, the floorplan check and the hold bench's self-test;
-the early sign-off runs for both grades. `make signoff` rebuilds everything to GDS and the
-hand-off views, runs the project's own checks (floorplan, clock tree, TopMetal2 spacing,
-scan flush, four-state run, late-resolution, steered and random-start resets, bench and
-hold bench self-tests, unit tests, derate, views) and then signs the one layout off as
-`dpd_est_fast` and as `dpd_est` side by side, each into a log of its own in `build/`. `make
-signoff SIGNOFF_FLAGS=--record` also records the figures in `runs/signoff.csv`. `make
-views` writes the hand-off views, which `doc/integration.rst` describes.
+which `.ci/run` calls with up to eight threads. It runs three chains side by side, each
+step timed and logged in `build/`: release 2.0's bench with the coverage and mutant
+checks, the 125 MHz configuration's lock, design and bench checks and the runs with
+late-resolving and steered synchronizers; the reference model's tests, the four-state
+simulation, the bench's self-test on faulty copies of the RTL, the unit tests and proofs
+of the redesigned units against their released versions (`make unit-tests`), synthesis,
+the derate test, the layout through detailed placement, the early sign-off of both
+grades on the placed design, the equivalence check of the placed netlist against the
+RTL, the floorplan check and the hold bench's self-test; and the derivative's lock,
+design and bench checks, synthesis, placement, early sign-off, equivalence check with
+its self-test on a netlist with one gate swapped, and floorplan check, followed by 2.0's
+reset runs from a random start state.
+
+`make signoff` rebuilds both parts to GDS and their hand-off views. It fails unless
+release 2.0's final DEF is the one of run R26 (`make release-2.0-check`), runs each part's
+own checks (floorplan, clock tree, TopMetal2 spacing, scan flush, four-state run,
+late-resolution, steered and random-start resets, bench and hold bench self-tests, derate,
+views, and for 2.0 the unit tests, for the derivative its store tests and proof), and
+signs off `dpd_est_fast`, `dpd_est` and `dpd_est_m4`, each into a log of its own in
+`build/` and `build/m4/`. `make signoff SIGNOFF_FLAGS=--record` also records the figures in
+`runs/signoff.csv`. `make views` writes the hand-off views, which `doc/integration.rst`
+describes. Put `VARIANT=m4` on any build or check target to run it for the derivative in
+`build/m4` (for example `make VARIANT=m4 eco views-check`).
 
 `make path-groups` reports setup slack by path group at a stage (the placed design unless
-`REPORT_STAGE` names another), as run R23 used it.
+`REPORT_STAGE` names another), as runs R23 and R27 used it.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `dpd_est` |
-| `tb/` | self-checking testbench, test mode bench, unit tests and the four-state check |
+| `rtl/` | SystemVerilog, one module per file, top `dpd_est`; `rtl/m4/` the derivative's store and bank wrapper |
+| `tb/` | self-checking testbench, test mode bench, unit tests, proofs and the four-state check |
 | `model/` | bit-exact reference model, its tests and the vector generator |
 | `tests/cases/` | generated vectors, the checks' negative inputs and the released units |
-| `constraints/` | SDC for the functional mode at 118 and at 125 MHz and for the scan shift mode |
-| `flow/` | one layout script per stage |
+| `constraints/` | SDC for the functional mode at 118 and at 125 MHz, the derivative's functional mode, and the scan shift mode |
+| `flow/` | one layout script per stage, with the derivative's settings in `flow/settings_m4.tcl` |
 | `scripts/` | the project's own checks and the grade script |
 | `tools/` | tool commands, synthesis script, versions |
-| `signoff/` | sign-off configurations of both grades and the specification's limits |
-| `doc/` | specification, interface description, design review |
+| `signoff/` | sign-off configurations of both grades and of the derivative, and the specification's limits |
+| `doc/` | specification, interface description, integration notes, design review |
 | `runs/` | run table and records |
+
+`design.json` and `design_m4.json` describe the RTL and bench of release 2.0 and of the
+derivative.
