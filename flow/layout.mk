@@ -104,7 +104,7 @@ eco: $(LAYOUT_DIR)/11_eco.odb $(ECO_SLACKS)
 # keeps, and at its change plan.
 CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/3_pdn.def
 CHECK_PLACED_DEF ?= $(LAYOUT_DIR)/6_place.def
-CHECK_ROUTED_DEF ?= $(LAYOUT_DIR)/9_route.def
+CHECK_ROUTED_DEF ?= $(LAYOUT_DIR)/final.def
 CHECK_NO_TREE_DEF ?= $(LAYOUT_DIR)/6_place.def
 CHECK_FINISHED ?= $(LAYOUT_DIR)/11_eco.odb
 CHECK_CHANGE_PLAN ?=
@@ -222,11 +222,12 @@ layout-picture: $(LAYOUT_DIR)/6_place.def
 	    $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | grep -E "^picture|Error"
 	test -s $(LAYOUT_DIR)/placed.png
 
-# Clock tree targets on the routed layout
-# Insertion delay, skew and tree slew run in each mode and corner; latency only at
-# slow, where the targets stand. Two wrong layouts must fail.
+# Clock tree targets on the final layout
+# The check reads the layout after the routed ECO and fill, which the GDS and sign-off
+# read. Tree slew runs in each mode and corner, insertion delay, skew and trunk at
+# slow, where the targets stand. Three wrong layouts must fail.
 CLOCK_LOG = $(LAYOUT_DIR)/check_clock
-clock-tree-check: $(CHECK_ROUTED_DEF)
+clock-tree-check: $(CHECK_FINISHED)
 	@failed=0; \
 	for mode in func shift; do for corner in slow typ fast; do \
 	    items="slew"; [ $$corner = slow ] && items="latency slew trunk"; \
@@ -239,10 +240,15 @@ clock-tree-check: $(CHECK_ROUTED_DEF)
 	! $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/check_clock_bad.def CHECK_STAGE=routed CHECK_ITEMS=trunk \
 	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).bad_route.log 2>&1
 	grep -E "FAIL" $(CLOCK_LOG).bad_route.log
+	sed -f tests/cases/clock_tree_trunk_low$(CASE_SUFFIX).sed $(CHECK_ROUTED_DEF) > $(LAYOUT_DIR)/check_clock_low.def
+	[ "$$(diff $(CHECK_ROUTED_DEF) $(LAYOUT_DIR)/check_clock_low.def | grep -c '^>')" -eq 1 ]
+	! $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/check_clock_low.def CHECK_STAGE=routed CHECK_ITEMS=trunk \
+	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).trunk_low.log 2>&1
+	grep -E "FAIL trunk/wire" $(CLOCK_LOG).trunk_low.log
 	! $(LAYOUT_ENV) CHECK_DEF=$(CHECK_NO_TREE_DEF) CHECK_STAGE=placed \
 	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).no_tree.log 2>&1
 	grep -cE "FAIL" $(CLOCK_LOG).no_tree.log
-	@echo "clock-tree-check: routed layout passes, both wrong inputs fail as expected"
+	@echo "clock-tree-check: the final layout passes, the three wrong inputs fail as expected"
 
 # TopMetal2 spacing on the GDS, and its failing case
 tm2-check: $(CHECK_FINISHED)
