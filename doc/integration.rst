@@ -63,9 +63,10 @@ constraints hold ``test_mode`` and ``scan_en`` at 0, so the models describe func
 operation only. At the fast corner the cells are characterized at 1.32 V and -40 C and
 the SRAM at 1.32 V and -55 C, the nearest fast view that the PDK gives.
 
-Read ``dpd_est_func_125.sdc`` for the 125 MHz grade. It sets the core clock to 8.000 ns and
-reads ``dpd_est_func.sdc`` for everything else, which alone runs the core clock at 8.474 ns
-(118 MHz). The models serve both grades, because no arc of theirs depends on the period.
+Read ``dpd_est_func_125.sdc`` for the 125 MHz grade and ``dpd_est_func.sdc`` for the 118 MHz
+grade. Each holds the whole functional constraints of its grade, with the core clock
+period given once in its ``create_clock``, and reads only ``dpd_est_common.sdc``. The
+models serve both grades, because no arc of theirs depends on the period.
 
 Placement and routing blockage
 ------------------------------
@@ -787,7 +788,10 @@ input that it writes or that the repository keeps in ``tests/cases``.
      - every port of the block, the supply pins, and the three arcs within 10 ps of the
        block's own timing
    * - Constraints
-     - clocks defined, no file sourced from outside the views, budgets as numbers
+     - every clock created once, at the period that the sign-off configuration of its
+       grade gives (and the design description, for the grade that it describes), no
+       frequency, period, configuration or constraints file of another grade named, no
+       file read but ``dpd_est_common.sdc``, budgets as numbers
    * - Scan chains
      - the scan flush reads the lengths from the list, and the list agrees with the
        stitching

@@ -113,7 +113,8 @@ CHECK_CHANGE_PLAN ?=
 # The derivative's wrong inputs differ from the released part's where they name
 # its SRAM, outline or constraints. It has the 125 MHz grade alone, so its
 # hand-off constraints hold one functional file, which carries the two-cycle
-# SRAM reads and the lines of both grade files that it reads.
+# SRAM reads. Every functional hand-off file holds the whole constraints of its
+# own grade, and GRADE_SDC is the one of 125 MHz.
 ifeq ($(LAYOUT_CONFIG),dpd_est_m4)
 CASE_SUFFIX := _m4
 PART_CASES := $(addprefix tests/cases/,floorplan_bad_layout_m4.sed floorplan_bank_off_edge_m4.sed \
@@ -121,6 +122,7 @@ PART_CASES := $(addprefix tests/cases/,floorplan_bad_layout_m4.sed floorplan_ban
     views_bad_pin_edge_m4.sed views_bad_obs_hole_m4.sed)
 VIEW_MODES := func shift
 GRADE_MODE := func
+GRADE_SDC := dpd_est_m4_func
 HANDOFF_SDC := dpd_est_common dpd_est_m4_func dpd_est_shift
 HANDOFF_SDC_ARGS := $(HANDOFF_SDC)
 BAD_SDC_FILE := dpd_est_shift.sdc
@@ -130,6 +132,7 @@ CASE_SUFFIX :=
 PART_CASES :=
 VIEW_MODES := func func_125 shift
 GRADE_MODE := func_125
+GRADE_SDC := dpd_est_func_125
 HANDOFF_SDC := dpd_est_common dpd_est_func dpd_est_func_125 dpd_est_shift
 HANDOFF_SDC_ARGS :=
 BAD_SDC_FILE := dpd_est_func.sdc
@@ -358,11 +361,12 @@ views: $(VIEW_FILES) $(VIEW_TIMING)
 
 # Check the views, then wrong inputs, each of which must fail with its items
 # The wrong inputs are a LEF without a pin, four wrong abstracts, the project's
-# own constraints, which need the sign-off helper, a model written without the
-# grade in its delay arcs, arc delays that no grade gives, which the model
-# derating must refuse, a timing record of the 125 MHz constraints at the 118 MHz
-# period, and a block whose crossing tvalid to tready arc misses its budget. Each
-# model is timed against the block's own arcs.
+# own constraints, which need the sign-off helper and read one grade's file from
+# another's, a model written without the grade in its delay arcs, arc delays that
+# no grade gives, which the model derating must refuse, a timing record of the
+# 125 MHz constraints at the 118 MHz period, the 125 MHz hand-off constraints with
+# the core clock at the 118 MHz period, and a block whose crossing tvalid to tready
+# arc misses its budget. Each model is timed against the block's own arcs.
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) --tech-lef $(KIT_DIR)/sg13g2_tech.lef$(if $(VIEWS_PART), $(VIEWS_PART))
 
 define views_bad_lef
@@ -399,7 +403,7 @@ pin-access-check: $(VIEWS_DIR)/dpd_est.lef scripts/check_pin_access.tcl $(LAYOUT
 
 MODEL_CHECK = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/check_models.tcl
 views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-access-check \
-    tests/cases/views_bad_crossing_arc.sed tests/cases/views_bad_grade.sed $(PART_CASES)
+    tests/cases/views_bad_crossing_arc.sed tests/cases/views_bad_grade.sed tests/cases/views_bad_period.sed $(PART_CASES)
 	$(VIEWS_CHECK)
 	$(VIEWS_CHECK) --write-bad-lef $(VIEWS_DIR)/check_bad.lef
 	! $(VIEWS_CHECK) --lef $(VIEWS_DIR)/check_bad.lef > $(VIEWS_DIR)/check_bad.log 2>&1
@@ -415,6 +419,8 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	grep "FAIL spare_grid_2_inv_1_1 is PLACED" $(VIEWS_DIR)/check_spare_free.log
 	! $(VIEWS_CHECK) --sdc-dir constraints > $(VIEWS_DIR)/check_bad_sdc.log 2>&1
 	grep "FAIL sdc: $(BAD_SDC_FILE) holds at_mean_arrival" $(VIEWS_DIR)/check_bad_sdc.log
+	grep "FAIL sdc/own_grade: $(GRADE_SDC).sdc names " $(VIEWS_DIR)/check_bad_sdc.log
+	$(if $(CASE_SUFFIX),,grep "FAIL sdc/periods: dpd_est_func.sdc writes the period 8.474 3 times" $(VIEWS_DIR)/check_bad_sdc.log)
 	$(if $(CASE_SUFFIX),$(views_bad_multicycle))
 	rm -rf $(VIEWS_DIR)/check/bad_grade && mkdir -p $(VIEWS_DIR)/check/bad_grade
 	cp $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/timing/*.$(mode)) $(VIEWS_DIR)/check/bad_grade
@@ -422,6 +428,13 @@ views-check: views $(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib pin-acce
 	    > $(VIEWS_DIR)/check/bad_grade/slow_1p08V_125C.$(GRADE_MODE)
 	! $(VIEWS_CHECK) --timing-dir $(VIEWS_DIR)/check/bad_grade > $(VIEWS_DIR)/check_bad_grade.log 2>&1
 	grep "FAIL sdc/grades: $(GRADE_MODE) at slow_1p08V_125C times clk at 8.474 ns, not 8.000" $(VIEWS_DIR)/check_bad_grade.log
+	rm -rf $(VIEWS_DIR)/check/bad_period && mkdir -p $(VIEWS_DIR)/check/bad_period
+	cp $(VIEW_SDC) $(VIEWS_DIR)/check/bad_period
+	sed -f tests/cases/views_bad_period.sed $(VIEWS_DIR)/$(GRADE_SDC).sdc > $(VIEWS_DIR)/check/bad_period/$(GRADE_SDC).sdc
+	[ "$$(diff $(VIEWS_DIR)/$(GRADE_SDC).sdc $(VIEWS_DIR)/check/bad_period/$(GRADE_SDC).sdc | grep -c '^>')" -eq 1 ]
+	! $(VIEWS_CHECK) --sdc-dir $(VIEWS_DIR)/check/bad_period > $(VIEWS_DIR)/check_bad_period.log 2>&1
+	grep "FAIL sdc/periods: $(GRADE_SDC).sdc creates clk at 8.474 ns, not 8.000" $(VIEWS_DIR)/check_bad_period.log
+	grep "FAIL sdc/own_grade: $(GRADE_SDC).sdc holds 8.474" $(VIEWS_DIR)/check_bad_period.log
 	! CHECK_CORNER=slow CHECK_KIND=setup CHECK_MODEL=$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib \
 	    CHECK_ARCS=$(VIEWS_DIR)/timing/slow_1p08V_125C.arcs $(MODEL_CHECK) > $(VIEWS_DIR)/check/models_plain.log 2>&1
 	grep "^check_models: FAIL" $(VIEWS_DIR)/check/models_plain.log

@@ -2,9 +2,11 @@
 
 import argparse
 import fnmatch
+import json
 import os
 import re
 import sys
+import tomllib
 from collections import Counter
 
 import klayout.db as kdb
@@ -14,32 +16,34 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODEL_KINDS = ["setup", "hold"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
-# Constraints of each part, and the clock periods in ns that the block's timing
-# must read from each set of them
+# Hand-off constraints of each part
+# Each file names the mode of its timing record, and the mode and sign-off
+# configurations whose clocks it must create. The shared file creates no clock. The
+# part's design description must give the periods of its design_config.
+SHARED_SDC = "dpd_est_common.sdc"
 PARTS = {
     "dpd_est": {
-        "sdc_files": ["dpd_est_func.sdc", "dpd_est_func_125.sdc", "dpd_est_shift.sdc", "dpd_est_common.sdc"],
-        # The 125 MHz file sets the core period and reads the 118 MHz file for the rest
-        "sdc_sources": {"dpd_est_func_125.sdc": "dpd_est_func.sdc"},
+        "design_config": "signoff/dpd_est.toml",
+        "sdc_files": {
+            "dpd_est_func.sdc": ("func", "func", ["signoff/dpd_est.toml"]),
+            "dpd_est_func_125.sdc": ("func_125", "func", ["signoff/dpd_est_fast.toml"]),
+            "dpd_est_shift.sdc": ("shift", "shift", ["signoff/dpd_est.toml", "signoff/dpd_est_fast.toml"]),
+            SHARED_SDC: None,
+        },
         "absent_sdc": [],
         "carried_sdc": {},
-        "grades": {
-            "func": {"clk": 8.474, "hclk": 13.333},
-            "func_125": {"clk": 8.000, "hclk": 13.333},
-            "shift": {"clk": 40.0, "hclk": 40.0},
-        },
     },
-    # The derivative has the 125 MHz grade alone. Its functional file holds the lines of
-    # both grade files and must carry every command of its own, the two-cycle SRAM reads.
+    # The derivative has the 125 MHz grade alone. Its functional file must carry every
+    # command of its own, the two-cycle SRAM reads.
     "dpd_est_m4": {
-        "sdc_files": ["dpd_est_m4_func.sdc", "dpd_est_shift.sdc", "dpd_est_common.sdc"],
-        "sdc_sources": {},
+        "design_config": "signoff/dpd_est_m4.toml",
+        "sdc_files": {
+            "dpd_est_m4_func.sdc": ("func", "func", ["signoff/dpd_est_m4.toml"]),
+            "dpd_est_shift.sdc": ("shift", "shift", ["signoff/dpd_est_m4.toml"]),
+            SHARED_SDC: None,
+        },
         "absent_sdc": ["dpd_est_func.sdc", "dpd_est_func_125.sdc"],
         "carried_sdc": {"dpd_est_m4_func.sdc": ("multicycle", "set_multicycle_path")},
-        "grades": {
-            "func": {"clk": 8.000, "hclk": 13.333},
-            "shift": {"clk": 40.0, "hclk": 40.0},
-        },
     },
 }
 BAD_LEF_PIN = "hresp"
@@ -491,24 +495,22 @@ def check_sdc(views, part):
         except OSError as error:
             problems.append(str(error))
             continue
-        if name in part["sdc_sources"]:
-            source = re.escape(part["sdc_sources"][name])
-            if not re.search(rf"^source \[file join \[file dirname \[info script\]\] {source}\]$", text, re.M):
-                problems.append(f"{name} does not read {part['sdc_sources'][name]} beside it")
-        elif name != "dpd_est_common.sdc":
+        if name != SHARED_SDC:
             for clock in ("clk", "hclk"):
                 if not re.search(rf"create_clock -name {clock} ", text):
                     problems.append(f"{name} defines no clock {clock}")
 
-        # Refuse a file or helper from outside the views
+        # Refuse a file or helper from outside the views, and any other grade's file
         for match in re.finditer(r"^\s*source\s+(.+)$", text, re.M):
             if "[info script]" not in match.group(1):
                 problems.append(f"{name} sources {match.group(1).strip()}")
+            elif not match.group(1).strip().endswith(f" {SHARED_SDC}]"):
+                problems.append(f"{name} reads {match.group(1).strip()}, not only {SHARED_SDC}")
         for word in ("at_mean_arrival", "/opt/", "SIGNOFF_", "-reference_pin"):
             if word in text:
                 problems.append(f"{name} holds {word}")
     if not problems:
-        print(f"check_views: the constraints source only each other and give the port budgets as numbers",
+        print(f"check_views: the constraints read only {SHARED_SDC} and give the port budgets as numbers",
               flush=True)
     report("sdc", problems)
     for name, (label, command) in part["carried_sdc"].items():
@@ -543,12 +545,19 @@ def check_carried(views, name, item, command):
            f"constraints/{name} in order")
 
 
-def check_grades(timing, part):
+def check_grades(timing, part, periods):
     """Compare the clock periods that the block's timing read from each set of constraints."""
     problems = []
-    grades = part["grades"]
-    for corner in CORNERS:
-        for mode, periods in grades.items():
+    shown = []
+    for name, spec in part["sdc_files"].items():
+        if spec is None:
+            continue
+        mode = spec[0]
+        if name not in periods:
+            problems.append(f"no period to compare for {mode}, see sdc/periods")
+            continue
+        shown.append(f"{mode} clk {periods[name].get('clk', float('nan')):.3f}")
+        for corner in CORNERS:
             path = os.path.join(timing, f"{corner}.{mode}")
             try:
                 text = read_text(path)
@@ -556,13 +565,196 @@ def check_grades(timing, part):
                 problems.append(str(error))
                 continue
             read = {clock: float(value) for clock, value in re.findall(r"^period (\w+) ([\d.]+)$", text, re.M)}
-            for clock, period in periods.items():
+            for clock, period in periods[name].items():
                 if clock not in read:
                     problems.append(f"{path} gives no period of {clock}")
                 elif abs(read[clock] - period) > 0.0005:
                     problems.append(f"{mode} at {corner} times {clock} at {read[clock]:.3f} ns, not {period:.3f}")
-    shown = ", ".join(f"{mode} clk {periods['clk']:.3f}" for mode, periods in grades.items())
-    report("sdc/grades", problems, f"{shown} ns at each corner")
+    report("sdc/grades", problems, f"{', '.join(shown)} ns at each corner")
+
+
+def read_toml(path):
+    with open(os.path.join(ROOT, path), "rb") as stream:
+        return tomllib.load(stream)
+
+
+def config_clocks(path, mode):
+    """Return the clock periods in ns that a sign-off configuration and its limits give in a mode."""
+    config = read_toml(path)
+    includes = config.get("include", [])
+    clocks = list(config.get("timing", {}).get("clock", []))
+    for include in [includes] if isinstance(includes, str) else includes:
+        clocks += read_toml(include).get("timing", {}).get("clock", [])
+    periods = {}
+    for clock in clocks:
+        if mode in clock.get("modes", []):
+            if clock["name"] in periods:
+                raise ValueError(f"{path} gives two periods of {clock['name']} in {mode}")
+            periods[clock["name"]] = float(clock["period_ns"])
+    if not periods:
+        raise ValueError(f"{path} gives no clock in {mode}")
+    return config, periods
+
+
+def grade_periods(part):
+    """Return the periods that each hand-off file must create, with their sources, and any disagreement."""
+    problems = []
+    periods = {}
+    sources = {}
+    for name, spec in part["sdc_files"].items():
+        if spec is None:
+            continue
+        mode, config_mode, configs = spec
+        for path in configs:
+            try:
+                config, clocks = config_clocks(path, config_mode)
+            except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+                problems.append(f"{path}: {error}")
+                continue
+            if periods.setdefault(name, clocks) != clocks:
+                problems.append(f"{' and '.join(configs)} give {name} different clocks")
+            sources.setdefault(name, []).append(path)
+
+            # The bench's workload must run at the configuration's own core period
+            workload = re.search(r"\+period_ns=([\d.]+)", config.get("power", {}).get("workload", ""))
+            if config_mode == "func" and workload and abs(float(workload.group(1)) - clocks.get("clk", 0)) > 0.0005:
+                problems.append(f"{path} runs the workload at {workload.group(1)} ns, "
+                                f"its limits time clk at {clocks.get('clk')}")
+
+    # Compare the design description with the configuration that it describes
+    design_config = part["design_config"]
+    try:
+        design_path = read_toml(design_config)["design"]
+        design = json.loads(read_text(os.path.join(ROOT, design_path)))
+        _, clocks = config_clocks(design_config, "func")
+        given = {clock["port"]: float(clock["period_ns"]) for clock in design["clocks"]}
+    except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+        problems.append(f"no design periods: {error}")
+        return periods, sources, problems
+    if set(given) != set(clocks) or any(abs(given[clock] - clocks[clock]) > 0.0005 for clock in given):
+        problems.append(f"{design_path} gives {given}, {design_config} times {clocks}")
+    for name, spec in part["sdc_files"].items():
+        if spec is not None and design_config in spec[2] and spec[1] == "func":
+            sources.setdefault(name, []).append(design_path)
+    return periods, sources, problems
+
+
+def read_clocks(name, text):
+    """Return each clock that a constraints file creates with its period, and the lines not understood."""
+    values = {}
+    for variable, value in re.findall(r"^\s*set\s+(?:::)?(\w+)\s+(\S+)\s*$", text, re.M):
+        values.setdefault(variable, []).append(value)
+    clocks = {}
+    stated = Counter()
+    unparsed = []
+    for line in text.splitlines():
+        if "create_clock" not in line or line.lstrip().startswith("#"):
+            continue
+        match = re.fullmatch(r"create_clock -name (\w+) -period (\S+) \[get_ports (\w+)\]", line.strip())
+        if not match:
+            unparsed.append(f"{name}: unparsed '{line.strip()[:80]}'")
+            continue
+        clock, value = match.group(1), match.group(2)
+        if value.startswith("$"):
+            variable = value.lstrip("$").lstrip(":")
+            if len(values.get(variable, [])) != 1:
+                unparsed.append(f"{name}: {clock} takes {value}, which the file sets {len(values.get(variable, []))} times")
+                continue
+            value = values[variable][0]
+        try:
+            period = float(value)
+        except ValueError:
+            unparsed.append(f"{name}: {clock} has the period '{value}'")
+            continue
+        if clock in clocks:
+            unparsed.append(f"{name}: creates {clock} twice")
+        clocks[clock] = period
+        stated[value] += 1
+    return clocks, stated, unparsed
+
+
+def check_periods(views, part, periods, sources, problems):
+    """Compare every clock of the hand-off constraints with the part's configurations and design description."""
+    problems = list(problems)
+    shown = []
+    for name, spec in part["sdc_files"].items():
+        if spec is None:
+            continue
+        try:
+            text = read_text(os.path.join(views, name))
+        except OSError as error:
+            problems.append(str(error))
+            continue
+        clocks, stated, unparsed = read_clocks(name, text)
+        problems += unparsed
+        wanted = periods.get(name)
+        if wanted is None:
+            problems.append(f"{name} has no period to compare with")
+            continue
+        for clock, period in sorted(wanted.items()):
+            if clock not in clocks:
+                problems.append(f"{name} creates no clock {clock}")
+            elif abs(clocks[clock] - period) > 0.0005:
+                problems.append(f"{name} creates {clock} at {clocks[clock]:.3f} ns, not {period:.3f} ns from "
+                                f"{' and '.join(sources.get(name, []))}")
+        for clock in sorted(set(clocks) - set(wanted)):
+            problems.append(f"{name} creates {clock}, which no configuration of its mode has")
+
+        # State each period once, in the command that uses it
+        for value, count in sorted(stated.items()):
+            found = len(re.findall(rf"(?<![\w.]){re.escape(value)}(?!\w|\.\d)", text))
+            if found != count:
+                problems.append(f"{name} writes the period {value} {found} times, in {count} clock commands")
+        shown.append(f"{name} " + " ".join(f"{clock} {period:.3f}" for clock, period in sorted(clocks.items())))
+    report("sdc/periods", problems, f"{'; '.join(shown)} ns, as the configurations and design description give")
+
+
+def check_own_grade(views, part, periods):
+    """Refuse a frequency, period, configuration or constraints file of another grade in any hand-off file."""
+    grades = {}
+    configs = set()
+    for other in PARTS.values():
+        for name, spec in other["sdc_files"].items():
+            if spec is not None:
+                configs.update(spec[2])
+                if spec[1] == "func":
+                    grades[name] = spec[2]
+    problems = []
+    for name, spec in part["sdc_files"].items():
+        try:
+            text = read_text(os.path.join(views, name))
+        except OSError as error:
+            problems.append(str(error))
+            continue
+        own = periods.get(name, {})
+        own_configs = spec[2] if spec else []
+        allowed = {round(1000.0 / period) for period in own.values()}
+        for mention in re.findall(r"(\d+(?:\.\d+)?) MHz", text):
+            if float(mention) not in allowed:
+                problems.append(f"{name} names {mention} MHz")
+
+        # Periods of the other grades
+        for other, other_configs in grades.items():
+            for config in other_configs:
+                try:
+                    _, clocks = config_clocks(config, "func")
+                except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+                    problems.append(f"{config}: {error}")
+                    continue
+                for clock, period in clocks.items():
+                    value = f"{period:.3f}"
+                    if all(abs(period - mine) > 0.0005 for mine in own.values()) \
+                            and re.search(rf"(?<![\w.]){re.escape(value)}(?!\w|\.\d)", text):
+                        problems.append(f"{name} holds {value}, the {clock} period of {config}")
+
+        # Names of the other grades and parts
+        words = [os.path.splitext(os.path.basename(config))[0] for config in configs - set(own_configs)]
+        words = [word for word in words if word != DESIGN] + [other for other in grades if other != name]
+        for word in sorted(set(words)):
+            if re.search(rf"(?<![\w.]){re.escape(word)}(?![\w])", text):
+                problems.append(f"{name} names {word}")
+    report("sdc/own_grade", sorted(set(problems)), "each file names no other grade's frequency, period, "
+           "configuration or constraints file")
 
 
 def cell_pin_directions(path, masters):
@@ -790,8 +982,12 @@ def main():
             except OSError as error:
                 report(f"liberty/{os.path.basename(liberty)}", [str(error)])
         check_spef(os.path.join(args.views, f"{DESIGN}_{corner}.spef"), ports)
-    check_sdc(args.sdc_dir or args.views, part)
-    check_grades(args.timing_dir or os.path.join(args.views, "timing"), part)
+    sdc_dir = args.sdc_dir or args.views
+    check_sdc(sdc_dir, part)
+    periods, sources, period_problems = grade_periods(part)
+    check_periods(sdc_dir, part, periods, sources, period_problems)
+    check_own_grade(sdc_dir, part, periods)
+    check_grades(args.timing_dir or os.path.join(args.views, "timing"), part, periods)
     check_spares(args.views, args.spares or os.path.join(args.views, f"{DESIGN}_spares.txt"),
                  args.scan or os.path.join(args.views, f"{DESIGN}_scan.txt"), args.cell_lef, ports)
 

@@ -38,24 +38,85 @@ foreach {role corner} $corners {
     lappend table "    $role {clk [dict get $arrivals clk] hclk [dict get $arrivals hclk]}"
 }
 
+# Keep the shared file apart and inline every other file that a constraints file reads
+set shared_names {dpd_est_common}
+
+# Drop the comments that choose a grade, since each hand-off file holds one grade
+set grade_comments {
+    "# The core clock runs at 118 MHz (8.474 ns) unless the file of a faster grade has set"
+    "# ::dpd_core_period before it reads this one (dpd_est_func_125.sdc, 8.000 ns)."
+    "# Run the core clock at 8.000 ns; every other constraint is that of the 118 MHz grade"
+    "# Read the constraints of the 125 MHz grade"
+}
+
 # Rewrite one file, replacing what needs the sign-off helper or its variables
-# A file that reads a constraints file outside the hand-off set takes its lines in
-# place of the source command, so that the set reads no other grade's file.
-proc handoff_lines {source_dir name names} {
+# The core period is the first one set, as Tcl takes it when the file of a grade sets
+# it before it reads the file with the default. It goes into create_clock as a number.
+proc handoff_lines {source_dir name} {
+    global shared_names grade_comments core_period
     set lines [split [string trimright [read_file [file join $source_dir $name.sdc]] \n] \n]
     set output {}
     set read [list $name.sdc]
+    set in_default 0
     foreach line [lrange $lines 1 end] {
+        if {$in_default} {
+            if {[regexp {^    set ::dpd_core_period ([0-9.]+)$} $line -> period]} {
+                if {$core_period eq ""} {
+                    set core_period $period
+                }
+            } elseif {$line eq "\}"} {
+                set in_default 0
+            } else {
+                fail "$name.sdc has '$line' where the default core period is set"
+            }
+            continue
+        }
         if {[regexp {^source \[file join \[file dirname \[info script\]\] (\w+)\.sdc\]$} $line -> other]
-                && $other ni $names} {
-            lassign [handoff_lines $source_dir $other $names] inner inner_read
+                && $other ni $shared_names} {
+            lassign [handoff_lines $source_dir $other] inner inner_read
             while {[lindex $inner 0] eq ""} {
                 set inner [lrange $inner 1 end]
             }
-            lappend output "# From $other.sdc" {*}$inner
+            lappend output {*}$inner
             lappend read {*}$inner_read
             continue
         }
+        if {[regexp {^set ::dpd_core_period ([0-9.]+)$} $line -> period]} {
+            if {$core_period eq ""} {
+                set core_period $period
+            }
+            continue
+        }
+        if {$line eq "if \{!\[info exists ::dpd_core_period\]\} \{"} {
+            set in_default 1
+            continue
+        }
+        if {$line in $grade_comments} {
+            continue
+        }
+        if {[string first {$::dpd_core_period} $line] >= 0} {
+            if {$core_period eq ""} {
+                fail "$name.sdc uses the core period before any file sets it"
+            }
+            lappend output [string map [list {$::dpd_core_period} $core_period] $line]
+            continue
+        }
+
+        # State the port-to-port time of this grade alone
+        if {[regexp {^# port-to-port paths get [0-9.]+ - ([0-9.]+) - ([0-9.]+) - ([0-9.]+) = [0-9.]+ ns from the budgets alone at$} \
+                $line -> input output_budget uncertainty]} {
+            if {$core_period eq ""} {
+                fail "$name.sdc budgets the capture streams before any file sets the core period"
+            }
+            set left [format %.2f [expr {$core_period - $input - $output_budget - $uncertainty}]]
+            lappend output "# port-to-port paths get $left ns from the budgets alone, the core period less" \
+                "# $input + $output_budget + $uncertainty ns."
+            continue
+        }
+        if {[regexp {^# [0-9]+ MHz, and [0-9.]+ - .* ns at [0-9]+ MHz\.$} $line]} {
+            continue
+        }
+
         if {$line eq "source /opt/signoff/sdc.tcl"} {
             continue
         }
@@ -84,18 +145,27 @@ proc handoff_lines {source_dir name names} {
         }
         lappend output $line
     }
+    if {$in_default} {
+        fail "$name.sdc does not close the default core period"
+    }
     return [list $output $read]
 }
 
 foreach name $names {
     set title [lindex [split [read_file [file join $source_dir $name.sdc]] \n] 0]
-    lassign [handoff_lines $source_dir $name $names] lines read
+    set core_period ""
+    lassign [handoff_lines $source_dir $name] lines read
     if {[llength $read] == 1} {
         set header [list "# Written by scripts/handoff_sdc.tcl from $name.sdc and the finished layout's" \
             "# clock arrivals. It reads no file outside this folder."]
     } else {
-        set header [list "# Written by scripts/handoff_sdc.tcl from [join $read {, }]" \
+        set header [list "# Written by scripts/handoff_sdc.tcl from $name.sdc with the files that it reads" \
             "# and the finished layout's clock arrivals. It reads no file outside this folder."]
+    }
+
+    # Name the grade in the title of a functional file
+    if {$core_period ne "" && ![string match "*MHz*" $title]} {
+        append title " at the [expr {round(1000.0 / $core_period)}] MHz grade"
     }
     set output [list "$title, hand-off copy" "" {*}$header {*}$lines]
 
@@ -108,9 +178,19 @@ foreach name $names {
 
     # Refuse anything that still needs this machine or the sign-off variables
     set text [join $output \n]
-    foreach pattern {at_mean_arrival /opt/ SIGNOFF_ {$core_clock} {$fabric_clock}} {
+    foreach pattern {at_mean_arrival /opt/ SIGNOFF_ {$core_clock} {$fabric_clock} dpd_core_period} {
         if {[string first $pattern $text] >= 0} {
             fail "$name.sdc still holds '$pattern'"
+        }
+    }
+
+    # Refuse a frequency of another grade
+    if {$core_period ne ""} {
+        set own [expr {round(1000.0 / $core_period)}]
+        foreach {mention frequency} [regexp -all -inline {([0-9]+) MHz} $text] {
+            if {$frequency != $own} {
+                fail "$name.sdc at $core_period ns still names $mention"
+            }
         }
     }
     set target [file join $views_dir $name.sdc]
