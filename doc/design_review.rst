@@ -178,8 +178,10 @@ runs are named by their ``+test`` argument, model tests by their pytest name.
        full-scale and random operands with core resets in between, and fails with the
        pre-sum wrapped at 16 bits (``lane_presum_wrap.sed``); every bench run against
        the model; ``make xcheck``; ``make lane-proof``, which proves the lane equal to
-       the released lane at its ports and fails on the wrapped pre-sum. The equivalence
-       checker's proof (``make lane-equiv``) ends undecided.
+       the released lane at its ports and fails on the wrapped pre-sum; ``make
+       lane-proof-reset``, which proves the same from reset with the product identity
+       proved on the module that the harness reads. The equivalence checker's proof
+       (``make lane-equiv``) ends undecided.
    * - DR-19
      - The projection unit stores twelve ``G`` values (456 flops), of which six are formed
        again from the line in every slot, and the sequencer holds eleven register groups
