@@ -72,6 +72,7 @@ include tools/taps_unit.mk
 include tools/slice_unit.mk
 include tools/lane.mk
 include tools/lane_proof.mk
+include tools/lane_reset_proof.mk
 include tools/store_m4_proof.mk
 include tools/equiv_seq.mk
 include tools/gram_unit.mk
@@ -240,7 +241,7 @@ ci:
 	exit $$status
 
 # Run the unit tests of the redesigned units against the released ones
-unit-tests: taps-unit taps-unit-selftest slice-unit lane-unit lane-proof equiv-seq gram-unit test-mode dcd-unit dcd-equiv
+unit-tests: taps-unit taps-unit-selftest slice-unit lane-unit lane-proof lane-proof-reset equiv-seq gram-unit test-mode dcd-unit dcd-equiv
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.
