@@ -202,7 +202,7 @@ endef
 # random-start reset runs follow the derivative's chain, which is the shortest. Each
 # chain stops at its own first failure, and every log is printed when all have ended.
 CI_BENCH_STEPS := bench bench-fast cdc-late cdc-race
-CI_STEPS := model-test xcheck bench-selftest unit-tests synth derate-test place early early-fast equiv \
+CI_STEPS := model-test signoff-steps-selftest xcheck bench-selftest unit-tests synth derate-test place early early-fast equiv \
     floorplan-check hold-bench-selftest
 CI_M4_STEPS := bench-m4 synth place early-m4 equiv equiv-selftest floorplan-check
 CI_LATE_STEPS := reset-random
@@ -245,7 +245,8 @@ unit-tests: taps-unit taps-unit-selftest slice-unit lane-unit lane-proof lane-pr
 
 # Rebuild to GDS, then run the project's own checks and the sign-off command
 # Both run even when the other fails, so that one run shows every miss.
-own-checks: layout-checks scan-flush unit-tests xcheck cdc-late cdc-race reset-random bench-selftest hold-bench-selftest derate-test views-check
+own-checks: layout-checks scan-flush unit-tests xcheck cdc-late cdc-race reset-random bench-selftest hold-bench-selftest derate-test views-check \
+    signoff-steps-selftest
 
 # Own checks of the derivative, run on its finished layout and views
 # The store's unit test, its run of the locked bench on the repeat-read store, its
@@ -254,77 +255,93 @@ OWN_CHECKS_M4 := layout-checks scan-flush xcheck cdc-late cdc-race reset-random 
     hold-bench-selftest derate-test views-check equiv-selftest store-m4-unit store-m4-repeat-read store-m4-pins \
     store-m4-proof
 
-.PHONY: own-checks-m4 bench-m4 early-m4 release-2.0-check release-2.0-check-selftest
+.PHONY: own-checks-m4 bench-m4 early-m4 release-2.0-check
 own-checks-m4:
 	$(M4_MAKE) -k $(OWN_CHECKS_M4)
 
-# Release 2.0's final DEF
-# The digest is the one of run R26, and a rebuild of release 2.0 must give it exactly.
-RELEASE_DEF := build/layout/final.def
+# Released final DEFs
+# Release 2.0's digest is the one of run R26 and the derivative's the one of release
+# 3.0's run R28. A rebuild of either part must give its digest exactly.
+ifeq ($(VARIANT),m4)
+RELEASE_PART := the derivative's release 3.0 layout of run R28
+RELEASE_DEF_SHA256 := 4657899573ec43d3c28390c90f37d1742bdc357c11964e8f3a041aca858cc05d
+else
+RELEASE_PART := the release 2.0 layout of run R26
 RELEASE_DEF_SHA256 := 94511a8ab45ffb9c63b33bda810da50e22add8f0c5346c491c2b2371a2e80fba
-RELEASE_CHECK_DIR := build/release_check
+endif
+RELEASE_DEF := $(LAYOUT_DIR)/final.def
+RELEASE_CHECK_DIR := $(BUILD_DIR)/release_check
+
+.PHONY: release-check release-check-selftest
 
 # Compare the digest of the DEF $(1) with the release's
 define release_digest
-test -s $(1) || { echo "release-2.0-check: $(1) is missing"; exit 1; }; \
+test -s $(1) || { echo "release-check: $(1) is missing"; exit 1; }; \
 digest=$$(sha256sum $(1) | cut -d ' ' -f 1); \
-echo "release-2.0-check: $(1) has sha256 $$digest"; \
+echo "release-check: $(1) has sha256 $$digest"; \
 [ "$$digest" = "$(RELEASE_DEF_SHA256)" ]
 endef
 
 # Check that a copy with one filler cell mirrored fails the comparison
-release-2.0-check-selftest: tests/cases/release_def_mirrored.sed
-	$(if $(VARIANT),$(error release-2.0-check: run it without VARIANT, on release 2.0))
+release-check-selftest: tests/cases/release_def_mirrored.sed
 	@mkdir -p $(RELEASE_CHECK_DIR)
 	sed -f $< $(RELEASE_DEF) > $(RELEASE_CHECK_DIR)/mirrored.def
 	[ "$$(diff $(RELEASE_DEF) $(RELEASE_CHECK_DIR)/mirrored.def | grep -c '^>')" -eq 1 ]
-	@echo "release-2.0-check: DEF with one filler cell mirrored, expected to fail"
+	@echo "release-check: DEF with one filler cell mirrored, expected to fail"
 	@if ( $(call release_digest,$(RELEASE_CHECK_DIR)/mirrored.def) ); then \
-	    echo "release-2.0-check: the changed DEF passed"; exit 1; \
+	    echo "release-check: the changed DEF passed"; exit 1; \
 	fi
-	@echo "release-2.0-check: the changed DEF failed as it must"
+	@echo "release-check: the changed DEF failed as it must"
 
-release-2.0-check: release-2.0-check-selftest
+release-check: release-check-selftest
 	@$(call release_digest,$(RELEASE_DEF))
-	@echo "release-2.0-check: $(RELEASE_DEF) is the release 2.0 layout of run R26"
+	@echo "release-check: $(RELEASE_DEF) is $(RELEASE_PART)"
 
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+# Keep the earlier name of release 2.0's check
+release-2.0-check:
+	$(if $(VARIANT),$(error release-2.0-check: run it without VARIANT, on release 2.0))
+	$(MAKE) release-check
+
+# Build, check and sign off release 2.0 and the derivative
+# The steps run side by side while the peaks measured for them fit the memory budget,
+# by default 80% of the machine's memory. SIGNOFF_MEMORY_GB sets another budget and
+# SIGNOFF_SERIAL=1 runs one step at a time. With SIGNOFF_FLAGS=--record the three
+# sign-offs run one after another, so that only one writes runs/signoff.csv at a time.
+# Each step's time and peak memory go to build/signoff_steps/memory.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_M4_LOG := $(M4_DIR)/derivative.log
+SIGNOFF_MEMORY_GB ?=
+SIGNOFF_SERIAL ?=
+SIGNOFF_STEPS ?= scripts/signoff_steps.txt
+SIGNOFF_STEPS_DIR := build/signoff_steps
 
-# Build, check and sign off release 2.0 and the derivative side by side
-# Release 2.0 runs in the foreground and signs off in both grades at once, while the
-# derivative builds, runs its own checks and signs off beside it, so that at most
-# three runs of THREADS each go at once. Every log is printed when all have ended.
 signoff:
 	$(if $(VARIANT),$(error signoff: run it without VARIANT, it signs off both parts))
 	$(MAKE) kit
-	@mkdir -p $(M4_DIR)
-	@rm -f $(M4_DIR)/signoff_dpd_est_m4.log; \
-	: > $(SIGNOFF_M4_LOG); \
-	( $(call timed_make,signoff: dpd_est_m4 build,VARIANT=m4 -o $(KIT_STAMPS)/kit.stamp $(LAYOUT_FINAL) views,$(SIGNOFF_M4_LOG)) || exit 1; \
-	  status=0; \
-	  $(call timed_make,signoff: dpd_est_m4 own checks,own-checks-m4,$(SIGNOFF_M4_LOG)) || status=1; \
-	  echo "signoff: dpd_est_m4 signing off into $(M4_DIR)/signoff_dpd_est_m4.log" | tee -a $(SIGNOFF_M4_LOG); \
-	  signoff run $(M4_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(M4_DIR)/signoff_dpd_est_m4.log 2>&1 || status=1; \
-	  exit $$status ) & derivative=$$!; \
-	status=0; \
-	if $(MAKE) $(LAYOUT_FINAL) views; then \
-	    $(MAKE) release-2.0-check || status=1; \
-	    $(MAKE) -k own-checks || status=1; \
-	    signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est_fast.log 2>&1 & fast=$$!; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff_dpd_est.log 2>&1 & base=$$!; \
-	    wait $$fast || status=1; \
-	    wait $$base || status=1; \
-	    cat build/signoff_dpd_est_fast.log build/signoff_dpd_est.log; \
-	else \
-	    echo "signoff: release 2.0 did not build, so it is neither checked nor signed off"; status=1; \
-	fi; \
-	wait $$derivative || status=1; \
-	cat $(SIGNOFF_M4_LOG); \
-	if [ -e $(M4_DIR)/signoff_dpd_est_m4.log ]; then cat $(M4_DIR)/signoff_dpd_est_m4.log; \
-	else echo "signoff: dpd_est_m4 did not build, so it is neither checked nor signed off"; fi; \
+	@rm -rf $(SIGNOFF_STEPS_DIR); mkdir -p $(SIGNOFF_STEPS_DIR)
+	MAKE='$(MAKE)' THREADS=$(THREADS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' python3 scripts/run_steps.py \
+	    $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_DIR)/memory.csv \
+	    $(if $(SIGNOFF_MEMORY_GB),--budget-gb $(SIGNOFF_MEMORY_GB)) $(if $(SIGNOFF_SERIAL),--serial) \
+	    $(if $(filter --record,$(SIGNOFF_FLAGS)),--record); \
+	status=$$?; \
+	for log in $(SIGNOFF_STEPS_DIR)/signoff*.log; do echo "signoff: $$log"; cat $$log; done; \
+	cat $(SIGNOFF_STEPS_DIR)/memory.csv; \
 	exit $$status
+
+# Check that the scheduler fails sign-offs without a pass and skips what needs a failed step
+SIGNOFF_STEPS_SELFTEST := build/signoff_steps_selftest
+
+.PHONY: signoff-steps-selftest
+signoff-steps-selftest: tests/cases/signoff_steps_broken.txt
+	@rm -rf $(SIGNOFF_STEPS_SELFTEST); mkdir -p $(SIGNOFF_STEPS_SELFTEST)
+	@echo "signoff-steps-selftest: a killed, a silent and an open sign-off and a failed build, expected to fail"
+	! python3 scripts/run_steps.py $< $(SIGNOFF_STEPS_SELFTEST)/memory.csv --record > $(SIGNOFF_STEPS_SELFTEST)/run.log 2>&1
+	grep "^run_steps: killed FAILED in [0-9]* s (exit 137, " $(SIGNOFF_STEPS_SELFTEST)/run.log
+	grep "^run_steps: silent FAILED in [0-9]* s (exit 0, last line: PASS  lock)" $(SIGNOFF_STEPS_SELFTEST)/run.log
+	grep "^run_steps: open FAILED in [0-9]* s (exit 0, last line: SIGNOFF OPEN" $(SIGNOFF_STEPS_SELFTEST)/run.log
+	grep "^run_steps: after_built not run" $(SIGNOFF_STEPS_SELFTEST)/run.log
+	grep "^run_steps: passed passed in " $(SIGNOFF_STEPS_SELFTEST)/run.log
+	grep "^run_steps: 1 of 6 steps passed" $(SIGNOFF_STEPS_SELFTEST)/run.log
+	@echo "signoff-steps-selftest: each failed as it must"
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(STAMPS) build/equiv build/derate_test build/layout build/signoff build/m4
