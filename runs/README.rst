@@ -285,3 +285,14 @@ um2 (macros add 637,759 um2, or 560,731 um2 in the four-memory derivative ``dpd_
      - 0
      - 0
      - 39,467 placed
+   * - `R29 <r29-memory-and-time.rst>`_
+     - d00eb0f
+     - time and peak memory of every step of make signoff at eight threads: three
+       sign-offs on R28's build and a fresh build with own checks of both parts, SIGNOFF
+       PASS for all three, both final DEFs at their released digests
+     - as R26 and R28
+     - 0.000
+     - as R26 and R28
+     - 0
+     - 0
+     - as R26 and R28
