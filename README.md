@@ -11,13 +11,55 @@ closed for a 125 MHz core clock at the slow corner under a long-life grade (5% l
 derate beyond OCV), and the same layout is signed off again at 118 MHz, so one part
 serves both speed grades. Release 3.0 adds the derivative `dpd_est_m4`, with four
 1024x32 SRAMs on a die 7% smaller, the same function, ports and 125 MHz grade, and keeps
-release 2.0 as released.
+release 2.0 as released. Release 3.0.1 keeps both layouts and closes the checks around
+them: the clock tree targets on the final layouts, one `make signoff` run that signs off
+every configuration, hand-off constraints per grade and the lane's equivalence proof.
 
 ![Placed layout with the cells coloured by unit: forward banks along the north edge, feedback banks along the south edge around the gateway](doc/img/dpd_est_layout.png)
 
 The picture shows the placed layout of release 2.0 (run R26), before the clock tree, with
 the standard cells coloured by unit and each cluster of spare cells marked in white. It
 is written by `make layout-picture`. The derivative's picture is in its section below.
+
+## Release 3.0.1
+
+Release 3.0.1 moves no layout. `make signoff` holds each part's final DEF to its released
+digest (`make release-check`): 2.0 to run R26's 94511a8a... and the derivative to run
+R28's 46578995..., each with a self-test that mirrors one filler cell of a copy and must
+fail. Against release 3.0 it changes:
+
+- The clock tree check reads each part's final layout, after the routed timing ECO and
+  the fill, which the GDS and sign-off read, in both modes and at all three corners. A
+  third wrong input moves one trunk piece from Metal4 down to Metal2 in a copy of the
+  final DEF, and the trunk share fails on it. The figures equal those of the routed
+  stage before the ECO (table below), because the ECO resizes and adds cells on data
+  nets only and changes no clock net.
+- `make signoff` runs its steps side by side while the peaks measured for them fit a
+  memory budget, by default 80% of the machine's memory (37.8 of 47.2 GB here), which
+  leaves 9.4 GB for the system and the page cache. Run R29 measured every step at eight
+  threads: a sign-off peaks at 12.3 to 13.5 GB and takes at least about 40 minutes,
+  a build 1.5 GB, the own checks 1.0 to 2.6 GB. So the builds and own checks of both
+  parts run together, two sign-offs side by side and the third after them.
+  `SIGNOFF_SERIAL=1` runs one step at a time and `SIGNOFF_MEMORY_GB` sets another budget.
+  With `SIGNOFF_FLAGS=--record` the sign-offs run one after another, so only one writes
+  `runs/signoff.csv` at a time. Each step's time and peak go to
+  `build/signoff_steps/memory.csv`, and a sign-off that ends without SIGNOFF PASS fails
+  the run with its name and log.
+- Each functional hand-off constraints file holds its own grade alone, with the core
+  period once in its `create_clock`: `dpd_est_func.sdc` at 118 MHz and
+  `dpd_est_func_125.sdc` at 125 MHz for 2.0, `dpd_est_m4_func.sdc` at 125 MHz with the
+  multicycle path and its reason for the derivative. `make views-check` compares every
+  `create_clock` with the sign-off configuration of its grade and the design
+  description, and refuses another grade's frequency or period in a file. The models,
+  abstracts and parasitics are byte-identical to 3.0's.
+- `make lane-proof-reset` proves the lane equal to the released lane from reset, with the
+  product identity proved on the module that the harness reads and the clock gate model
+  compared with the kit's cell (Testbench, section Lane proof from reset). It runs with
+  the unit tests, so `lane_equiv` has left the pending list.
+
+Open in `signoff/pending`: `placed_cells` (41,558 in 2.0, 39,467 in the derivative,
+against about 32,000 planned). Every other figure of both parts is the one of release
+3.0 below (R26 for 2.0, R28 for the derivative), since neither layout changed.
 
 ## Release 3.0: the four-memory derivative `dpd_est_m4`
 
@@ -112,12 +154,13 @@ Why the derivative's figures differ from 2.0's:
   SRAM idles, by a check bound into every 1024x32 macro that the derivative's
   configuration runs with the locked bench's workload.
 
-Open in `signoff/pending` for both parts: `placed_cells` (39,467 in the derivative) and
-`lane_equiv`, described below. Weak points that pass: the derivative's setup margin of
+At release 3.0, `placed_cells` (39,467 in the derivative) and `lane_equiv` were open;
+release 3.0.1 closes `lane_equiv`. Weak points that pass: the derivative's setup margin of
 +0.056 ns rests on the timing ECO, as 2.0's does; its hold at fast keeps +0.016 ns; the
 locked bench sees the repeat-read store only through the store's assertion, since the
-repeated read returns the same word in a simulation without delays; the clock tree check
-reads the routed stage before the ECO, for both parts.
+repeated read returns the same word in a simulation without delays. At release 3.0 the
+clock tree check read the routed stage before the ECO; release 3.0.1 reads the final
+layouts and finds the same figures.
 
 ## Release 2.0
 
@@ -166,15 +209,19 @@ Open in `signoff/pending`, for every release:
 
 - `placed_cells`: 41,558 placed cells, 408 of them spares, against about 32,000 planned.
   The specification's size section gives the plan by unit and what sets each unit's cost.
-- `lane_equiv`: the equivalence checker's proof of the three-multiplier lane against the
-  released lane ends undecided (70 compare points open after 1,800 s). A second method,
-  `make lane-proof`, proves the two lanes equal at their ports in every cycle, with the
-  multipliers cut and paired on equal operands and the product identity proved in eight
-  steps (Testbench, section Lane proof). It passes in about 30 s and fails on a wrapped
-  pre-sum, but it joins its identity steps to the product functions by a written
-  argument, models the clock gate from its Liberty function and starts from equal
-  accumulators, so the item stays listed. `make lane-unit` runs both lanes side by side on
-  corner, full-scale and random operands.
+- `lane_equiv`, open up to release 3.0: the equivalence checker's proof of the
+  three-multiplier lane against the released lane ends undecided (70 compare points open
+  after 1,800 s), because the lane's three products and the released lane's four meet
+  only at the accumulators. A second method, `make lane-proof`, proves the two lanes
+  equal at their ports in every cycle, but it joins its identity steps to the product
+  functions by a written argument, models the clock gate from its Liberty function and
+  starts from equal accumulators. The third, `make lane-proof-reset`, starts from reset,
+  proves the identity on the module that the harness reads and compares the gate model
+  with the kit's cell by simulation, and passes (run R30), so release 3.0.1 takes the
+  item off the list. It compares RTL with RTL with `scan_en` low, its last identity step
+  rests on the solver's ring simplifier, and the soundness of its cut points is a written
+  argument. `make lane-unit` runs both lanes side by side on corner, full-scale and
+  random operands.
 
 Weak points that pass: the setup margin at 125 MHz is +0.058 ns, and it rests on the
 timing ECO, since the layout before it misses by 0.158 ns; the clock skew of 0.561 ns is
@@ -316,14 +363,18 @@ design and bench checks, synthesis, placement, early sign-off, equivalence check
 its self-test on a netlist with one gate swapped, and floorplan check, followed by 2.0's
 reset runs from a random start state.
 
-`make signoff` rebuilds both parts to GDS and their hand-off views. It fails unless
-release 2.0's final DEF is the one of run R26 (`make release-2.0-check`), runs each part's
-own checks (floorplan, clock tree, TopMetal2 spacing, scan flush, four-state run,
-late-resolution, steered and random-start resets, bench and hold bench self-tests, derate,
-views, and for 2.0 the unit tests, for the derivative its store tests and proof), and
-signs off `dpd_est_fast`, `dpd_est` and `dpd_est_m4`, each into a log of its own in
-`build/` and `build/m4/`. `make signoff SIGNOFF_FLAGS=--record` also records the figures in
-`runs/signoff.csv`. `make views` writes the hand-off views, which `doc/integration.rst`
+`make signoff` rebuilds both parts to GDS and their hand-off views. It fails unless each
+part's final DEF is the released one (`make release-check`, 2.0 to run R26 and the
+derivative to run R28), runs each part's own checks (floorplan, clock tree, TopMetal2
+spacing, scan flush, four-state run, late-resolution, steered and random-start resets,
+bench and hold bench self-tests, derate, views, and for 2.0 the unit tests and the
+scheduler's self-test, for the derivative its store tests and proof), and signs off
+`dpd_est_fast`, `dpd_est` and `dpd_est_m4`. The steps run side by side within a memory
+budget, as the section on release 3.0.1 describes, and each writes a log of its own in
+`build/signoff_steps/`. The budget counts only the steps' own measured peaks, so on a
+machine that carries other runs, give a smaller `SIGNOFF_MEMORY_GB` or `SIGNOFF_SERIAL=1`.
+`make signoff SIGNOFF_FLAGS=--record` also records the figures in `runs/signoff.csv`, one
+sign-off after another. `make views` writes the hand-off views, which `doc/integration.rst`
 describes. Put `VARIANT=m4` on any build or check target to run it for the derivative in
 `build/m4` (for example `make VARIANT=m4 eco views-check`).
 
