@@ -251,7 +251,7 @@ Clock latency
 The block's own clock check reads the final layout, after the routed timing ECO and the
 fill, which the GDS and sign-off read. It measures an insertion delay of 1.869 ns for
 ``clk`` at the slow corner, with a skew of 0.561 ns over 6,671 clock pins, the SRAM clock
-pins included (release 2.0, on the layout of run R28). These equal the figures of the
+pins included (release 2.0, run R30). These equal the figures of the
 routed stage before the ECO, because the ECO resizes and adds cells on data nets only and
 changes no clock net. The tree clocks the SRAMs up to 0.5 ns ahead of the registers that launch
 into them to save hold delay at the SRAM inputs, but no more than 0.52 ns ahead of the
@@ -605,7 +605,7 @@ runs from the four macros' clock pins to the 64 read registers of the two stores
 It lies inside the block, and the timing models hold only arcs from and to the ports,
 so you need it only if you time the block flat. Its reason is given in the file.
 
-The derivative's own clock check, on its final layout, measures an insertion delay of
+The derivative's own clock check, on its final layout (run R30), measures an insertion delay of
 1.820 ns for ``clk`` at the slow corner and a skew of 0.480 ns over 6,225 clock pins, the
 four SRAM clock pins included, which are the earliest sinks at 1.339 ns. These too equal
 the routed stage's before the ECO. Its SRAM taps keep 2.0's lead of up to

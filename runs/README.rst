@@ -296,3 +296,14 @@ um2 (macros add 637,759 um2, or 560,731 um2 in the four-memory derivative ``dpd_
      - 0
      - 0
      - as R26 and R28
+   * - `R30 <r30-release-3.0.1.rst>`_
+     - 482d184
+     - release 3.0.1, fresh clone, one make signoff: both final DEFs at their released
+       digests, every own check passed, SIGNOFF PASS for dpd_est_m4, dpd_est_fast and
+       dpd_est in the one run, lock compared; clock tree read on the final layouts
+     - dpd_est_m4 +0.056, 2.0 +0.058 (sign-off)
+     - 0.000
+     - +0.016 (derivative, fast), +0.045 (2.0, fast)
+     - 0
+     - 0
+     - 39,467 and 41,558 placed
