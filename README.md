@@ -32,14 +32,15 @@ fail. Against release 3.0 it changes:
   the fill, which the GDS and sign-off read, in both modes and at all three corners. A
   third wrong input moves one trunk piece from Metal4 down to Metal2 in a copy of the
   final DEF, and the trunk share fails on it. The figures equal those of the routed
-  stage before the ECO (table below), because the ECO resizes and adds cells on data
+  stage before the ECO (table below, run R30), because the ECO resizes and adds cells on data
   nets only and changes no clock net.
 - `make signoff` runs its steps side by side while the peaks measured for them fit a
   memory budget, by default 80% of the machine's memory (37.8 of 47.2 GB here), which
-  leaves 9.4 GB for the system and the page cache. Run R29 measured every step at eight
-  threads: a sign-off peaks at 12.3 to 13.5 GB and takes at least about 40 minutes,
-  a build 1.5 GB, the own checks 1.0 to 2.6 GB. So the builds and own checks of both
-  parts run together, two sign-offs side by side and the third after them.
+  leaves 9.4 GB for the system and the page cache. Runs R29 and R30 measured every step
+  at eight threads: a sign-off peaks at 12.3 to 14.4 GB and takes at least about 36
+  minutes, a build 1.6 GB, the own checks 0.9 to 2.6 GB (table below). So the builds and
+  own checks of both parts run together, two sign-offs side by side and the third after
+  them.
   `SIGNOFF_SERIAL=1` runs one step at a time and `SIGNOFF_MEMORY_GB` sets another budget.
   With `SIGNOFF_FLAGS=--record` the sign-offs run one after another, so only one writes
   `runs/signoff.csv` at a time. Each step's time and peak go to
@@ -57,9 +58,51 @@ fail. Against release 3.0 it changes:
   compared with the kit's cell (Testbench, section Lane proof from reset). It runs with
   the unit tests, so `lane_equiv` has left the pending list.
 
+Release 3.0.1 is commit 482d184. A fresh clone of it, built with
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty `build/` beside the locked
+files with no other run on the machine, held both final DEFs at their released digests,
+passed every own check of both parts and gave **SIGNOFF PASS** for `dpd_est_m4`,
+`dpd_est_fast` and `dpd_est` in that one run, with the lock compared and the figures of
+R26 and R28 unchanged (run R30, 9,008 s). The machine's memory in use peaked at 15.05 GB
+and the largest single process at 5.13 GB. The figures of this section come from R30.
+Later commits change only documents, run records and the measured peaks in
+`scripts/signoff_steps.txt`, which leave the order of the steps unchanged. `.ci/run` on a
+clean clone of commit 482d184 with an empty `HOME` passed in 854 s (14 minutes) at eight
+threads, after run R30, in the same three chains with the scheduler's self-test and the
+lane proof from reset added.
+
+| Clock tree (own check) | Limit | 2.0, routed stage (R26) | 2.0, final layout (R30) | Derivative, routed stage (R28) | Derivative, final layout (R30) |
+|---|---|---|---|---|---|
+| Core insertion delay at slow | 2.7 ns | 1.869 ns | 1.869 ns | 1.820 ns | 1.820 ns |
+| Core skew at slow, SRAM clock pins included | 0.6 ns | 0.561 ns | 0.561 ns | 0.480 ns | 0.480 ns |
+| Tree pin slew, every mode and corner | 0.3 ns | 0.127 ns at slow | 0.127 ns at slow | 0.127 ns at slow | 0.127 ns at slow |
+| Trunk on Metal4 and Metal5 at double width | 100% | 100.00% of 108,424 um | 100.00% of 108,424 um | 100.00% of 97,760 um | 100.00% of 97,760 um |
+
+| Step of `make signoff`, eight threads | Time alone (R30) | Peak (R30) | Peak sharing the machine (R29) |
+|---|---|---|---|
+| Build of 2.0, of the derivative | 343 s, 323 s | 1.52 GB, 1.59 GB | 1.50 GB, 1.54 GB |
+| Own checks of 2.0, of the derivative | 1,141 s, 835 s | 2.12 GB, 0.93 GB | 2.60 GB, 1.01 GB |
+| Sign-off `dpd_est_m4` | 2,175 s | 12.69 GB | 13.52 GB |
+| Sign-off `dpd_est_fast` | 2,974 s | 12.60 GB | 12.31 GB |
+| Sign-off `dpd_est` | 2,688 s | 14.38 GB | 12.25 GB |
+
+A peak is the summed memory of the step's processes, sampled once a second. In R30 the
+sign-offs ran one after another for `--record` and the two own-check steps beside them at
+first. At the default budget, the builds and own checks run together, two sign-offs side
+by side (26.3 GB planned) and the third after one of them, so a run without `--record`
+plans at most about 29 GB.
+
 Open in `signoff/pending`: `placed_cells` (41,558 in 2.0, 39,467 in the derivative,
 against about 32,000 planned). Every other figure of both parts is the one of release
 3.0 below (R26 for 2.0, R28 for the derivative), since neither layout changed.
+
+Weak points of release 3.0.1: the peaks are sampled once a second, hold for this machine
+at eight threads, and a sign-off alone peaked 2.1 GB higher than beside other runs; the
+budget counts only the steps' own peaks, not other runs on the machine. The lane proof
+from reset compares RTL with RTL with `scan_en` low, and its last identity step rests on
+the solver's ring simplifier. The layout stages rerun when an input is newer than their
+output, not when its content changes, so a build copied under a newer checkout repeats
+them (the synthesis and kit stages use content stamps).
 
 ## Release 3.0: the four-memory derivative `dpd_est_m4`
 
