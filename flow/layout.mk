@@ -23,29 +23,59 @@ LAST_STAGE := place
 EQ_NETLIST := $(LAYOUT_DIR)/6_place.v
 EARLY_INPUT := $(LAYOUT_DIR)/6_place.def
 
+# Stamp each step's inputs by content
+# A step reruns when the content of an input changes, or the value of a setting
+# that its last run read, and not on a file date. The stamp is written only when
+# that content changes. A step that sources the settings records what it reads in
+# its .reads file, and after the run its stamp takes that record but keeps its
+# date, so that the new record alone does not rerun the step.
+LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_GDS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    sg13g2_sram/gds/$(SRAM_MASTER).gds)
+write_stamp = { echo '$(3)' && sha256sum $(2) && $(LAYOUT_ENV) tclsh scripts/setting_values.tcl $(LAYOUT_STAMPS)/$(1).reads; } \
+    > $(4) || { rm -f $(4); echo "stamp: cannot stamp $(1), an input is missing or unreadable"; exit 1; }
+keep_reads = $(call write_stamp,$(1),$(2),$(3),$(LAYOUT_STAMPS)/$(1).stamp.new); \
+    touch -r $(LAYOUT_STAMPS)/$(1).stamp $(LAYOUT_STAMPS)/$(1).stamp.new; \
+    mv $(LAYOUT_STAMPS)/$(1).stamp.new $(LAYOUT_STAMPS)/$(1).stamp
+reads_env = LAYOUT_READS=$(LAYOUT_STAMPS)/$(1).reads
+
+# Stamp of the step $(1) over the files $(2) and the command text $(3)
+define step_stamp
+$(LAYOUT_STAMPS)/$(1).stamp: FORCE $(2)
+	@mkdir -p $(LAYOUT_STAMPS)
+	@$$(call write_stamp,$(1),$(2),$(3),$$@.new)
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
 # One stage: its script reads the previous checkpoint and writes its own
+LAYOUT_COMMAND = $(LAYOUT_ENV)
+STAGE_INPUTS = flow/$(1).tcl $(wildcard $(FLOW_HOOKS)/$(1)*.tcl) $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl
+
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb: $(2) flow/$(1).tcl $(LAYOUT_SETTINGS) $(3) $(wildcard $(FLOW_HOOKS)/$(1)*.tcl)
+$(call step_stamp,$(1),$(2) $(STAGE_INPUTS),$(LAYOUT_COMMAND))
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_STAMPS)/$(1).stamp
 	@mkdir -p $(LAYOUT_DIR)
 	@echo "layout: $(1)"
 	@start=$$$$(date +%s); \
-	$$(LAYOUT_ENV) $$(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+	$$(call reads_env,$(1)) $$(LAYOUT_ENV) $$(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
 	    || { tail -40 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }; \
 	grep -E "^[a-z_]+: " $(LAYOUT_DIR)/$(1).log | grep -v "^read \|^wrote "; \
 	echo "layout: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+	@$$(call keep_reads,$(1),$(2) $(STAGE_INPUTS),$(LAYOUT_COMMAND))
 endef
 
-$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(SDC_FILES) $(KIT_STAMPS)/kit.done $(PIN_PLAN)))
+$(eval $(call layout_stage,1_floorplan,$(SYNTH_NETLIST) $(KIT_STAMPS)/kit.done $(PIN_PLAN)))
 $(eval $(call layout_stage,2_scan,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_gplace,$(LAYOUT_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,5_stitch,$(LAYOUT_DIR)/4_gplace.odb))
-$(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_stitch.odb,flow/fanout_trees.tcl))
+$(eval $(call layout_stage,6_place,$(LAYOUT_DIR)/5_stitch.odb flow/fanout_trees.tcl))
 $(eval $(call layout_stage,7_cts,$(LAYOUT_DIR)/6_place.odb))
-$(eval $(call layout_stage,8_grt,$(LAYOUT_DIR)/7_cts.odb,flow/fanout_trees.tcl))
+$(eval $(call layout_stage,8_grt,$(LAYOUT_DIR)/7_cts.odb flow/fanout_trees.tcl))
 $(eval $(call layout_stage,9_route,$(LAYOUT_DIR)/8_grt.odb))
-$(eval $(call layout_stage,10_finish,$(LAYOUT_DIR)/9_route.odb scripts/gds_merge.py))
-$(eval $(call layout_stage,11_eco,$(LAYOUT_DIR)/10_finish.odb))
+$(eval $(call layout_stage,10_finish,$(LAYOUT_DIR)/9_route.odb scripts/gds_merge.py $(KIT_GDS)))
+$(eval $(call layout_stage,11_eco,$(LAYOUT_DIR)/10_finish.odb $(LAYOUT_DIR)/9_route_slow.spef scripts/gds_merge.py $(KIT_GDS)))
 
 $(addprefix $(LAYOUT_DIR)/,$(addsuffix .def,$(LAYOUT_STAGES) 11_eco)): $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 $(LAYOUT_DIR)/6_place.v: $(LAYOUT_DIR)/6_place.odb ;
@@ -54,34 +84,46 @@ $(LAYOUT_DIR)/6_place.v: $(LAYOUT_DIR)/6_place.odb ;
 # The router's own extraction read about 8% more capacitance than sign-off's
 # nominal, and its timer counts a port budget's reference clock late at one end
 # of a path and early at the other, so the routed figures come from OpenROAD.
+# The ECO reads the routed slow parasitics.
 ROUTE_CORNERS := slow fast
 
+EXTRACT_INPUTS = $(LAYOUT_DIR)/$(1).def flow/12_extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
 define routed_timing
-$(LAYOUT_DIR)/$(1)_nominal.spef: $(LAYOUT_DIR)/$(1).def flow/12_extract.tcl $(LAYOUT_SETTINGS)
+$(call step_stamp,$(1)_extract,$(EXTRACT_INPUTS),$(LAYOUT_COMMAND))
+$(LAYOUT_DIR)/$(1)_nominal.spef: $(LAYOUT_STAMPS)/$(1)_extract.stamp
 	@echo "layout: extract $(1)"
-	@$$(LAYOUT_ENV) EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ $$(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl \
-	    > $(LAYOUT_DIR)/$(1)_extract.log 2>&1 \
+	@$$(call reads_env,$(1)_extract) $$(LAYOUT_ENV) EXTRACT_DEF=$(LAYOUT_DIR)/$(1).def EXTRACT_SPEF=$$@ \
+	    $$(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl > $(LAYOUT_DIR)/$(1)_extract.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/$(1)_extract.log; echo "layout: extraction of $(1) failed"; exit 1; }
 	@test -s $$@ || { echo "layout: extraction of $(1) wrote no $$@"; exit 1; }
-$(LAYOUT_DIR)/$(1)_slow.spef: $(LAYOUT_DIR)/$(1)_nominal.spef scripts/scale_spef.py
-	$$(PYTHON_EXE) scripts/scale_spef.py $$< $$@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
-$(LAYOUT_DIR)/$(1)_fast.spef: $(LAYOUT_DIR)/$(1)_nominal.spef scripts/scale_spef.py
-	$$(PYTHON_EXE) scripts/scale_spef.py $$< $$@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
-$(LAYOUT_DIR)/$(1)_%.slacks: $(LAYOUT_DIR)/$(1)_%.spef flow/9_timing.tcl $(LAYOUT_SETTINGS) $$(SDC_FILES)
-	@echo "layout: $(1) timing at $$*"
-	@$$(LAYOUT_ENV) TIMING_STAGE=$(1) TIMING_CORNER=$$* $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) \
-	    flow/9_timing.tcl > $(LAYOUT_DIR)/$(1)_timing_$$*.log 2>&1; status=$$$$?; \
-	    grep -E "^(route|eco): " $(LAYOUT_DIR)/$(1)_timing_$$*.log; \
-	    test $$$$status -eq 0 -a -s $$@ || { tail -20 $(LAYOUT_DIR)/$(1)_timing_$$*.log; echo "layout: $(1) timing at $$* failed"; exit 1; }
+	@$$(call keep_reads,$(1)_extract,$(EXTRACT_INPUTS),$(LAYOUT_COMMAND))
+$(call step_stamp,$(1)_scale,$(LAYOUT_DIR)/$(1)_nominal.spef scripts/scale_spef.py)
+$(LAYOUT_DIR)/$(1)_slow.spef: $(LAYOUT_STAMPS)/$(1)_scale.stamp
+	$$(PYTHON_EXE) scripts/scale_spef.py $(LAYOUT_DIR)/$(1)_nominal.spef $$@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
+$(LAYOUT_DIR)/$(1)_fast.spef: $(LAYOUT_STAMPS)/$(1)_scale.stamp
+	$$(PYTHON_EXE) scripts/scale_spef.py $(LAYOUT_DIR)/$(1)_nominal.spef $$@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
 endef
 
-$(eval $(call routed_timing,9_route))
-$(eval $(call routed_timing,11_eco))
+TIMING_INPUTS = $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1)_$(2).spef flow/9_timing.tcl $(SDC_FILES) $(PLATFORM_DIR)/setRC.tcl
+TIMING_COMMAND = $(LAYOUT_COMMAND) TIMING_STAGE=$(1) TIMING_CORNER=$(2)
+
+define routed_corner
+$(call step_stamp,$(1)_timing_$(2),$(TIMING_INPUTS),$(TIMING_COMMAND))
+$(LAYOUT_DIR)/$(1)_$(2).slacks: $(LAYOUT_STAMPS)/$(1)_timing_$(2).stamp
+	@echo "layout: $(1) timing at $(2)"
+	@$$(call reads_env,$(1)_timing_$(2)) $$(LAYOUT_ENV) TIMING_STAGE=$(1) TIMING_CORNER=$(2) \
+	    $$(OPENROAD) -no_init -no_splash -exit -threads $$(THREADS) \
+	    flow/9_timing.tcl > $(LAYOUT_DIR)/$(1)_timing_$(2).log 2>&1; status=$$$$?; \
+	    grep -E "^(route|eco): " $(LAYOUT_DIR)/$(1)_timing_$(2).log; \
+	    test $$$$status -eq 0 -a -s $$@ || { tail -20 $(LAYOUT_DIR)/$(1)_timing_$(2).log; echo "layout: $(1) timing at $(2) failed"; exit 1; }
+	@$$(call keep_reads,$(1)_timing_$(2),$(TIMING_INPUTS),$(TIMING_COMMAND))
+endef
+
+$(foreach stage,9_route 11_eco,$(eval $(call routed_timing,$(stage))) \
+    $(foreach corner,$(ROUTE_CORNERS),$(eval $(call routed_corner,$(stage),$(corner)))))
 ROUTE_SLACKS := $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_DIR)/9_route_$(corner).slacks)
 ECO_SLACKS := $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_DIR)/11_eco_$(corner).slacks)
-
-# The ECO reads the routed slow parasitics
-$(LAYOUT_DIR)/11_eco.odb: $(LAYOUT_DIR)/9_route_slow.spef
 
 .PHONY: floorplan scan pdn gplace stitch place cts grt route finish eco floorplan-check layout-picture \
     clock-tree-check tm2-check ir-sources layout-checks
@@ -288,33 +330,44 @@ VIEW_SCRIPT = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) PYTHON_EXE=$(PYTHON_EXE)
 
 $(FINISHED_LAYOUT):
 	@echo "views: $@ is missing, run make finish first"; exit 1
+$(eval $(call step_stamp,final,$(FINISHED_LAYOUT)))
+FINAL_STAMP := $(LAYOUT_STAMPS)/final.stamp
+VIEW_EXTRACT_INPUTS := $(FINAL_STAMP) flow/12_extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Extract the nominal parasitics as sign-off does, then scale them per corner
-$(VIEWS_DIR)/dpd_est_nominal.spef: $(LAYOUT_DIR)/final.def flow/12_extract.tcl $(LAYOUT_SETTINGS)
+$(eval $(call step_stamp,views_extract,$(VIEW_EXTRACT_INPUTS),$(VIEW_SCRIPT)))
+$(VIEWS_DIR)/dpd_est_nominal.spef: $(LAYOUT_STAMPS)/views_extract.stamp
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: extract"
-	@$(VIEW_SCRIPT) $(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl > $(VIEWS_DIR)/12_extract.log 2>&1 \
+	@$(call reads_env,views_extract) $(VIEW_SCRIPT) $(OPENROAD) -no_init -no_splash -exit flow/12_extract.tcl \
+	    > $(VIEWS_DIR)/12_extract.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/12_extract.log; echo "views: extraction failed"; exit 1; }
-$(VIEWS_DIR)/dpd_est_slow_1p08V_125C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scripts/scale_spef.py
-	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
-$(VIEWS_DIR)/dpd_est_typ_1p20V_25C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scripts/scale_spef.py
-	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 1.0 --note "nominal extraction"
-$(VIEWS_DIR)/dpd_est_fast_1p32V_m40C.spef: $(VIEWS_DIR)/dpd_est_nominal.spef scripts/scale_spef.py
-	$(PYTHON_EXE) scripts/scale_spef.py $< $@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
+	@$(call keep_reads,views_extract,$(VIEW_EXTRACT_INPUTS),$(VIEW_SCRIPT))
+$(eval $(call step_stamp,views_scale,$(VIEWS_DIR)/dpd_est_nominal.spef scripts/scale_spef.py))
+$(VIEWS_DIR)/dpd_est_slow_1p08V_125C.spef: $(LAYOUT_STAMPS)/views_scale.stamp
+	$(PYTHON_EXE) scripts/scale_spef.py $(VIEWS_DIR)/dpd_est_nominal.spef $@ --cap 1.12 --note "nominal extraction, capacitance x1.12 for max RC"
+$(VIEWS_DIR)/dpd_est_typ_1p20V_25C.spef: $(LAYOUT_STAMPS)/views_scale.stamp
+	$(PYTHON_EXE) scripts/scale_spef.py $(VIEWS_DIR)/dpd_est_nominal.spef $@ --cap 1.0 --note "nominal extraction"
+$(VIEWS_DIR)/dpd_est_fast_1p32V_m40C.spef: $(LAYOUT_STAMPS)/views_scale.stamp
+	$(PYTHON_EXE) scripts/scale_spef.py $(VIEWS_DIR)/dpd_est_nominal.spef $@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
 
 # One session a corner, step and mode
 # arrival measures the clock arrivals with the project's constraints, timing times
 # the block with the hand-off constraints of each grade and of shift, setup and
 # hold write the two models.
+VIEW_STEP_INPUTS = $(VIEWS_DIR)/dpd_est_$(2).spef $(FINAL_STAMP) flow/12_views.tcl scripts/derate_liberty.py $(4)
+VIEW_STEP_COMMAND = $(VIEW_SCRIPT) VIEW_CORNER=$(1) VIEW_STEP=$(5) VIEW_MODE=$(6)
+
 define view_step
-$(3) &: $(VIEWS_DIR)/dpd_est_$(2).spef $(LAYOUT_DIR)/final.odb flow/12_views.tcl $(LAYOUT_SETTINGS) \
-    scripts/derate_liberty.py $(4)
+$(call step_stamp,views_$(1)_$(5)_$(6),$(VIEW_STEP_INPUTS),$(VIEW_STEP_COMMAND))
+$(3) &: $(LAYOUT_STAMPS)/views_$(1)_$(5)_$(6).stamp
 	@mkdir -p $(VIEWS_DIR)/timing
 	@echo "views: $(1) $(5) $(6)"
-	@$$(VIEW_SCRIPT) VIEW_CORNER=$(1) VIEW_STEP=$(5) VIEW_MODE=$(6) $$(PNR) flow/12_views.tcl \
-	    > $(VIEWS_DIR)/12_views.$(1).$(5).$(6).log 2>&1 \
+	@$$(call reads_env,views_$(1)_$(5)_$(6)) $$(VIEW_SCRIPT) VIEW_CORNER=$(1) VIEW_STEP=$(5) VIEW_MODE=$(6) \
+	    $$(PNR) flow/12_views.tcl > $(VIEWS_DIR)/12_views.$(1).$(5).$(6).log 2>&1 \
 	    || { tail -30 $(VIEWS_DIR)/12_views.$(1).$(5).$(6).log; echo "views: $(1) $(5) $(6) failed"; exit 1; }
 	@grep -E "^views: |WARNING" $(VIEWS_DIR)/12_views.$(1).$(5).$(6).log | grep -v "^views: wrote\|^views: read\|^views: $(5),"
+	@$$(call keep_reads,views_$(1)_$(5)_$(6),$(VIEW_STEP_INPUTS),$(VIEW_STEP_COMMAND))
 endef
 
 $(eval $(call view_step,slow,slow_1p08V_125C,$(VIEWS_DIR)/timing/slow_1p08V_125C.arrival $(VIEWS_DIR)/dpd_est.lef,$(SDC_FILES),arrival,func))
@@ -326,22 +379,28 @@ $(foreach corner,$(VIEW_CORNERS),$(foreach kind,setup hold,$(eval $(call view_st
 $(eval $(call view_step,slow,slow_1p08V_125C,$(VIEWS_DIR)/check/dpd_est_slow_1p08V_125C_plain.lib,$(VIEW_SDC),plain,func))
 
 # Write the hand-off constraints with the port budgets as numbers
-$(VIEW_SDC) &: $(SDC_FILES) scripts/handoff_sdc.tcl $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/timing/$(name).arrival)
+VIEW_SDC_INPUTS := $(SDC_FILES) scripts/handoff_sdc.tcl $(foreach name,$(VIEW_NAMES),$(VIEWS_DIR)/timing/$(name).arrival)
+$(eval $(call step_stamp,views_sdc,$(VIEW_SDC_INPUTS),$(HANDOFF_SDC_ARGS)))
+$(VIEW_SDC) &: $(LAYOUT_STAMPS)/views_sdc.stamp
 	tclsh scripts/handoff_sdc.tcl constraints $(VIEWS_DIR)$(if $(HANDOFF_SDC_ARGS), $(HANDOFF_SDC_ARGS))
 
 # Trace the scan chains through the final netlist
-$(VIEWS_DIR)/dpd_est_scan.txt: $(LAYOUT_DIR)/final.v scripts/scan_chains.tcl $(LAYOUT_SETTINGS)
+SCAN_COMMAND := $(LAYOUT_ENV) SCAN_NETLIST=$(LAYOUT_DIR)/final.v SCAN_LIST=$(VIEWS_DIR)/dpd_est_scan.txt
+$(eval $(call step_stamp,views_scan,$(FINAL_STAMP) scripts/scan_chains.tcl,$(SCAN_COMMAND)))
+$(VIEWS_DIR)/dpd_est_scan.txt: $(LAYOUT_STAMPS)/views_scan.stamp
 	@mkdir -p $(VIEWS_DIR)
-	@echo "views: scan chains of $<"
-	@$(LAYOUT_ENV) SCAN_NETLIST=$< SCAN_LIST=$@ $(PNR) scripts/scan_chains.tcl > $(VIEWS_DIR)/scan_chains.log 2>&1 \
+	@echo "views: scan chains of $(LAYOUT_DIR)/final.v"
+	@$(call reads_env,views_scan) $(SCAN_COMMAND) $(PNR) scripts/scan_chains.tcl > $(VIEWS_DIR)/scan_chains.log 2>&1 \
 	    || { grep "^scan_chains: " $(VIEWS_DIR)/scan_chains.log | cut -c 1-200; echo "views: scan chains failed"; exit 1; }
 	@grep "^scan_chains: " $(VIEWS_DIR)/scan_chains.log
+	@$(call keep_reads,views_scan,$(FINAL_STAMP) scripts/scan_chains.tcl,$(SCAN_COMMAND))
 
 # List the spare cells of the finished layout
 CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-$(VIEWS_DIR)/dpd_est_spares.txt: $(LAYOUT_DIR)/final.def scripts/spare_list.tcl
+$(eval $(call step_stamp,views_spares,$(FINAL_STAMP) scripts/spare_list.tcl $(CELL_LEF)))
+$(VIEWS_DIR)/dpd_est_spares.txt: $(LAYOUT_STAMPS)/views_spares.stamp
 	@mkdir -p $(VIEWS_DIR)
-	tclsh scripts/spare_list.tcl $< $(CELL_LEF) $@
+	tclsh scripts/spare_list.tcl $(LAYOUT_DIR)/final.def $(CELL_LEF) $@
 
 $(VIEWS_DIR)/dpd_est.v: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(VIEWS_DIR)

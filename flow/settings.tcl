@@ -1,5 +1,8 @@
 # Layout settings
 
+# Names known before the settings
+set settings_before [list [info globals] [info procs] [array get ::env]]
+
 # Paths
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -298,4 +301,56 @@ proc run_hook {name} {
         puts "hook $name"
         source $::hook_dir/$name.tcl
     }
+}
+
+# Settings that a session reads
+# A layout step reruns when a setting that its last run read changes value. With
+# LAYOUT_READS set, the session writes each variable, procedure and environment
+# entry of this file to that file when it is first used, and then drops the trace
+# to keep loops fast.
+proc list_settings {before} {
+    lassign $before globals procs environment
+    set names {}
+    foreach name [info globals] {
+        if {$name ni $globals && $name ne "settings_before"} {
+            lappend names [list variable $name]
+        }
+    }
+    foreach name [info procs] {
+        if {$name ni $procs && $name ne "list_settings"} {
+            lappend names [list procedure $name]
+        }
+    }
+    foreach {name value} [array get ::env] {
+        if {![dict exists $environment $name] || [dict get $environment $name] ne $value} {
+            lappend names [list environment $name]
+        }
+    }
+    return [lsort $names]
+}
+
+set settings_names [list_settings $settings_before]
+unset settings_before
+
+proc record_read {kind name args} {
+    puts $::settings_record "$kind $name"
+    flush $::settings_record
+    switch $kind {
+        variable { trace remove variable ::$name read [list record_read $kind $name] }
+        environment { trace remove variable ::env($name) read [list record_read $kind $name] }
+        procedure { trace remove execution $name enter [list record_read $kind $name] }
+    }
+}
+
+if {[info exists ::env(LAYOUT_READS)] && $::env(LAYOUT_READS) ne ""} {
+    set settings_record [open $::env(LAYOUT_READS) w]
+    foreach setting $settings_names {
+        lassign $setting kind name
+        switch $kind {
+            variable { trace add variable ::$name read [list record_read $kind $name] }
+            environment { trace add variable ::env($name) read [list record_read $kind $name] }
+            procedure { trace add execution $name enter [list record_read $kind $name] }
+        }
+    }
+    unset setting kind name
 }
