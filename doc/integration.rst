@@ -8,9 +8,9 @@ setup model and a hold model at each corner. ``make views`` writes every view fr
 finished layout into ``build/views``, and ``make views-check`` checks them. The figures in
 these notes come from the layout of release 2.0 (runs R25 and R26), its sign-off with the
 kit's graded Liberty at 125 MHz and at 118 MHz, and the views that ``make views`` wrote from
-it (the README names the commit). Release 2.0 is a new build of every layer. The section
-Release 2.0 lists what changed for the chip since release 1.3, whose own section below is
-kept for the chips that use it.
+it (Releases, section Release 2.0, names the commit). Release 2.0 is a new build of
+every layer. The section Release 2.0 lists what changed for the chip since release 1.3,
+whose own section below is kept for the chips that use it.
 
 Views
 -----
@@ -82,11 +82,12 @@ Placement and routing blockage
    * - Core
      - 2014.08 x 1258.74 um, from (10.08, 11.34) to (2024.16, 1270.08) um
    * - Cells
-     - 41,558 placed cells, 408 of them spare cells, and 87,549 fill cells (run R26)
+     - 41,550 placed cells without the SRAMs, 408 of them spare cells, and 87,549 fill
+       cells (run R26 for the fill, R30 for the placed cells)
    * - SRAMs
      - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 x 191.34 um each
 
-.. figure:: img/dpd_est_layout_units.png
+.. figure:: img/dpd_est_layout.png
    :width: 100%
 
    The placed layout of release 2.0, before the clock tree, with the standard cells coloured
@@ -530,7 +531,7 @@ To take a spare cell in a metal-only change, work on the routed database of the 
 6. Prove the patched netlist equal to the changed RTL, and run sign-off on the result.
 
 Four-memory derivative ``dpd_est_m4``
-------------------------------------
+--------------------------------------
 
 ``dpd_est_m4`` is a derivative of release 2.0 with four 1024x32 SRAMs in place of the
 eight 512x32. Its function, ports, registers, port budgets and 125 MHz grade are those of
@@ -681,7 +682,8 @@ used release 1.3 sees these changes:
        cleared by the core reset. Its four flops are on the scan chains, which hold 6,820
        flops in all, and all 408 spare cells are free again.
    * - Netlist and layout
-     - 41,558 placed cells against 40,336, the hold, the slice and the registers that
+     - 41,558 placed cells as the finish stage counts them, the eight SRAMs included
+       (41,550 in sign-off's count), against 40,336, the hold, the slice and the registers that
        shorten the 125 MHz paths included. Every cell position differs from release 1.3.
 
 Release 1.3 stays buildable from its release commit, f44af35, which holds the files that

@@ -261,11 +261,18 @@ pin-plan:
 	    2>&1 | grep "^pin_plan: "
 
 # Picture of the placed design
+# The documents show this file, which the placed stage of the released layout
+# draws again byte for byte.
+ifeq ($(LAYOUT_CONFIG),dpd_est_m4)
+LAYOUT_PICTURE ?= doc/img/dpd_est_m4_layout.png
+else
+LAYOUT_PICTURE ?= doc/img/dpd_est_layout.png
+endif
 layout-picture: $(LAYOUT_DIR)/6_place.def
-	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_place.def PICTURE_PNG=$(LAYOUT_DIR)/placed.png \
+	set -o pipefail; QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/6_place.def PICTURE_PNG=$(LAYOUT_PICTURE) \
 	    PICTURE_SRAM=$(SRAM_MASTER) \
 	    $(OPENROAD) -no_init -exit scripts/layout_picture.tcl 2>&1 | grep -E "^picture|Error"
-	test -s $(LAYOUT_DIR)/placed.png
+	test -s $(LAYOUT_PICTURE)
 
 # Clock tree targets on the final layout
 # The check reads the layout after the routed ECO and fill, which the GDS and sign-off

@@ -167,6 +167,6 @@ The lock was compared in all three (3 of 3 items each). Every figure equals R26'
 
 ``--record`` wrote ``runs/signoff.csv`` once a sign-off, and the file came out unchanged.
 
-Not run or unchecked: CI ran separately, after this run (README). The release checks
-ended within a second, before the first sample, so their tree peak is not known; their
-largest process was 0.11 GB.
+Not run or unchecked: CI ran separately, after this run (Releases, section Release
+3.0.1). The release checks ended within a second, before the first sample, so their tree
+peak is not known; their largest process was 0.11 GB.
