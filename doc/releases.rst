@@ -19,7 +19,7 @@ files in and run the sign-off:
 
 ``<locked files>`` is the folder of locked limits, benches and vectors that the releases
 were signed off against. ``SIGNOFF_FLAGS=--record`` also writes the figures into
-``runs/signoff.csv``, as runs R20, R26, R28 and R30 did. Releases 1.2 and 1.3 build together from
+``runs/signoff.csv``, as runs R20, R26, R28, R30 and R31 did. Releases 1.2 and 1.3 build together from
 one commit (section Release 1.3).
 
 Release 3.0.2
@@ -44,6 +44,59 @@ Release 3.0.2 moves no layout. Against release 3.0.1 it changes:
 - ``signoff/pending`` and the integration notes give 2.0's placed cells as sign-off counts
   them, 41,550 without the eight SRAMs. Releases up to 3.0.1 gave 41,558, the finish
   stage's count, which includes them.
+
+Release 3.0.2 is commit 9e9b1cc. A fresh clone of it, built with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from an empty ``build/`` beside the locked files with no other
+run on the machine, held both final DEFs at their released digests, passed every own
+check of both parts and gave **SIGNOFF PASS** for ``dpd_est_m4``, ``dpd_est_fast`` and
+``dpd_est`` in that one run, with the lock compared and every figure of run R30 unchanged
+but the bench's simulation time (run R31, 9,116 s). The machine's memory in use peaked at
+15.71 GB and the largest single process at 4.94 GB. The sign-off of ``dpd_est_fast``
+peaked at 15.15 GB, 2.5 GB above R30, so ``scripts/signoff_steps.txt`` now carries the
+largest peak of runs R29 to R31 for each step. On that run's finished build, touching all
+320 committed files and running ``make eco views`` for both parts reran no step and wrote
+no file (about 10 s a part), and in a scratch copy the change of ``place_density`` from
+0.62 to 0.60 reran global placement and every later stage and view step of both parts,
+and no earlier stage. ``.ci/run`` on a clean clone of commit 9e9b1cc with an empty
+``HOME`` passed in 786 s (13 minutes) at eight threads, after run R31. Later commits change only
+documents, run records and the measured peaks.
+
+.. list-table:: Steps of ``make signoff`` at eight threads, run R31
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Peak
+   * - Build of 2.0, of the derivative
+     - 450 s, 418 s
+     - 1.50 GB, 1.56 GB
+   * - Own checks of 2.0, of the derivative
+     - 1,358 s, 1,051 s
+     - 2.68 GB, 0.94 GB
+   * - Sign-off ``dpd_est_m4``
+     - 2,148 s
+     - 13.87 GB
+   * - Sign-off ``dpd_est_fast``
+     - 2,860 s
+     - 15.15 GB
+   * - Sign-off ``dpd_est``
+     - 2,625 s
+     - 14.39 GB
+
+Open in ``signoff/pending`` at release 3.0.2: ``placed_cells`` (41,550 in 2.0, 39,467 in
+the derivative, against about 32,000 planned).
+
+Weak points of release 3.0.2:
+
+- A layout step's stamp holds neither the tool versions nor the thread count. Release
+  2.0's final DEF came out the same at six and eight threads (run R26), and the
+  derivative's was built at eight threads only.
+- A file that a step reads without naming it as an input or through a setting is not in
+  its stamp. The steps name their scripts, hooks, constraints, checkpoints, parasitics,
+  the kit's GDS and the platform's RC files, and a setting that names files adds their
+  digests.
+- The builds took 450 s and 418 s against 343 s and 323 s in R30. Stamping takes about
+  10 s a part, and the rest was not traced.
 
 Release 3.0.1
 -------------

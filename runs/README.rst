@@ -307,3 +307,15 @@ um2 (macros add 637,759 um2, or 560,731 um2 in the four-memory derivative ``dpd_
      - 0
      - 0
      - 39,467 and 41,558 placed
+   * - `R31 <r31-release-3.0.2.rst>`_
+     - 9e9b1cc
+     - release 3.0.2, fresh clone, one make signoff: both final DEFs at their released
+       digests, every own check passed, SIGNOFF PASS for dpd_est_m4, dpd_est_fast and
+       dpd_est in the one run, lock compared; layout steps rerun on content (no step
+       after touching every file, global placement onwards after a placement setting)
+     - dpd_est_m4 +0.056, 2.0 +0.058 (sign-off)
+     - 0.000
+     - +0.016 (derivative, fast), +0.045 (2.0, fast)
+     - 0
+     - 0
+     - 39,467 and 41,550 placed (sign-off's count)

@@ -18,7 +18,7 @@ coloured by unit and the spare clusters in white, as `make layout-picture` draws
 
 ## Targets and results
 
-Every figure below comes from run R30 of release 3.0.1 (commit 482d184), unless its cell
+Every figure below comes from run R31 of release 3.0.2 (commit 9e9b1cc), unless its cell
 names another run. `dpd_est` signs off the 2.0 layout at the specification's own 118 MHz
 grade and `dpd_est_fast` at 125 MHz. Timing figures are worst slack, the port rows give
 setup at slow, and each limit is marked as the specification's, the clock tree plan's
@@ -48,10 +48,11 @@ setup at slow, and each limit is marked as the specification's, the clock tree p
 | DRC, LVS | 0 (sign-off) | 0 markers of 862 rules, LVS passes | 0 markers of 862 rules, LVS passes | 0 markers of 862 rules, LVS passes |
 | Power on the workload at typical | none | 26.55 mW | 28.07 mW | 26.33 mW |
 
-That run rebuilt both layouts bit for bit and reproduced every sign-off figure of runs R26
-and R28, from which the integration notes and the release history give them (with R25 for
-2.0). The worst `hclk` endpoint is the `scan_in` path into the chain head, bounded at
-8.0 ns.
+That run rebuilt both layouts bit for bit and reproduced every sign-off figure of runs R26,
+R28 and R30, from which the integration notes and the release history give them (with R25
+for 2.0, and R30 for the placed cells). The worst `hclk` endpoint is the `scan_in` path
+into the chain head, bounded at 8.0 ns. `.ci/run` on a clean clone of commit 9e9b1cc with
+an empty `HOME` passed in 786 s (13 minutes) at eight threads.
 
 ## Closed and open
 
@@ -75,8 +76,8 @@ Weak points that pass:
 - The lane proof from reset compares RTL with RTL with `scan_en` low, its last identity
   step rests on the solver's ring simplifier, and its cut points on a written argument.
 - The memory budget of `make signoff` counts only the steps' own peaks, sampled once a
-  second at eight threads here, and a sign-off peaked 2.1 GB higher alone than beside
-  other runs.
+  second at eight threads here, and one sign-off alone on the same layout peaked 12.60 GB
+  in run R30 and 15.15 GB in R31.
 - A layout step's stamp holds neither the tool versions nor the thread count. Release
   2.0's final DEF came out the same at six and eight threads (run R26), and the
   derivative's was built at eight threads only.
