@@ -234,9 +234,10 @@ Clocks and resets
      - 0.40 ns
      - 0.05 ns
 
-``clk`` and ``hclk`` are asynchronous in functional mode. Every path between them inside
-the block passes a synchronizer or a held word, and is bounded at 8.0 ns without a hold
-check. In shift mode the tester drives both clocks at 25 MHz in phase.
+``clk`` runs at 118 to 125 MHz and ``hclk`` at 75 MHz; the crossings are specified for
+these clocks only. ``clk`` and ``hclk`` are asynchronous in functional mode. Every path
+between them inside the block passes a synchronizer or a held word, and is bounded at 8.0
+ns without a hold check. In shift mode the tester drives both clocks at 25 MHz in phase.
 
 Both resets are active low and asserted asynchronously. ``rst_n`` is released through a
 two-flop synchronizer in the core domain, which ``test_mode`` bypasses. ``hresetn`` must be

@@ -93,8 +93,9 @@ Ports
      -
      - six scan chains, stitched in layout; ``scan_out`` is 0 in the RTL
 
-Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``. After reset every
-output is 0 except ``hreadyout``, which is 1.
+``clk`` runs at 118 to 125 MHz and ``hclk`` at 75 MHz; the crossings are specified for
+these clocks only. Every output leaves a flop except ``s_fwd_tready`` and ``s_fb_tready``.
+After reset every output is 0 except ``hreadyout``, which is 1.
 
 Capture streams
 ---------------
@@ -163,14 +164,15 @@ AHB-Lite slave
 
 The slave takes word accesses only (``hsize`` = 2, ``haddr[1:0]`` = 0). A transfer is
 taken when ``hsel``, ``hready`` and ``htrans[1]`` are high. An access of another size, an
-unaligned address or an address outside the map ends with a two-cycle ERROR response.
-A write to a read-only register is ignored and ends OKAY. A read that needs the core
-waits, with ``hreadyout`` low, until the core answers, which takes about six ``hclk``
-cycles. A write to ``CTRL``, ``FLOOR`` or ``CMD`` waits while an earlier message to the
-core is still in flight. While ``CORE_RESET`` is 1, a write to ``CTRL`` or ``FLOOR`` only
-updates the register, whose value reaches the core when it is back, and a write to
-``CMD`` ends with ERROR and is lost. Other accesses complete with no wait state. ``hresetn`` is used
-directly, so an access in the first cycle after it rises is taken.
+unaligned address or an address outside the map ends with a two-cycle ERROR response. A
+write to a read-only register is ignored and ends OKAY. A read that needs the core waits,
+with ``hreadyout`` low, until the core answers: 5 to 8 wait states for ``WINDOWS``,
+``DROPS`` and ``ERRPOW`` and 7 to 9 for ``TAP_I``, the most when a synchronizer of the
+round trip resolves late. A write to ``CTRL``, ``FLOOR`` or ``CMD`` waits while an earlier
+message to the core is still in flight. While ``CORE_RESET`` is 1, a write to ``CTRL`` or
+``FLOOR`` only updates the register, whose value reaches the core when it is back, and a
+write to ``CMD`` ends with ERROR and is lost. Other accesses complete with no wait state.
+``hresetn`` is used directly, so an access in the first cycle after it rises is taken.
 
 Registers
 ---------
@@ -212,17 +214,17 @@ Registers
    * - 0x14
      - ``WINDOWS``
      - RO, core
-     - 0
+     - 0 on ``rst_n``
      - number of windows whose taps were streamed, wraps at 2^32
    * - 0x18
      - ``DROPS``
      - RO, core
-     - 0
+     - 0 on ``rst_n``
      - number of pairs discarded while running, wraps at 2^32
    * - 0x1C
      - ``ERRPOW``
      - RO, core
-     - 0
+     - 0 on ``rst_n``
      - tracked error power ``P`` in units of 2^-30
    * - 0x20
      - ``TAP_SEL``
@@ -239,7 +241,8 @@ Registers
      - ``TAP_Q``
      - RO
      - 0
-     - Q part of the word captured by the last ``TAP_I`` read, sign-extended
+     - Q part of the word captured by the last ``TAP_I`` read, sign-extended; an index
+       above 23 captures 0; a ``TAP_I`` read that ends with ERROR captures nothing
 
 ``STATUS`` bits:
 
@@ -270,30 +273,36 @@ Registers
 ``RUNNING`` and ``STOPPED`` come from the core as one coded pair through synchronizers, so
 they follow a command by a few cycles and never read 1 together. ``CORE_RESET`` stays 1
 from a reset of either domain until the core is seen active and the whole configuration
-has been delivered to it, about 14 ``hclk`` cycles after ``hresetn`` rises. While it is 1,
-``BUSY``, ``RUNNING`` and ``STOPPED`` read 0, so after reset ``STATUS`` reads 0x4 and then
-0x2. A core read or a ``CMD`` write in that time ends with ERROR, while every other
-access, including one in the first cycle after ``hresetn`` rises, is taken.
+has been delivered to it. Counting the first ``hclk`` cycle in which an access is taken
+after ``hresetn`` rises as cycle 1, the first ``STATUS`` read to return it as 0 has its
+address phase in cycle 15 to 18 when the core is out of reset, and in cycle 15 to 20 when
+``rst_n`` rises no later than ``hresetn``. While it is 1, ``BUSY``, ``RUNNING`` and
+``STOPPED`` read 0, so after reset ``STATUS`` reads 0x4 and then 0x2. A core read or a
+``CMD`` write in that time ends with ERROR, while every other access, including one in the
+first cycle after ``hresetn`` rises, is taken.
 
 Commands
 --------
 
 ``START`` makes the core capture and estimate. ``STOP`` makes it discard new pairs without
 counting them, finish the window in progress, including its update-only pass and its
-stream, and then stop. A partly filled window and a full window that the estimator has
-not taken yet are not processed. A write of 0 to ``CMD`` still sends a message, which
-carries the configuration only.
-``TAP_INIT`` returns the taps to the identity predistorter. One write to ``CMD`` is one
-message to the core. Commands written together in one word take effect on consecutive
-core cycles in the order ``TAP_INIT``, ``STOP``, ``START``. With ``STOP`` and ``START``
-together, an idle core starts again, and a core in a window finishes the window and
-stops, because ``START`` arrives while it is still running and is ignored.
+stream, and then stop. A partly filled window and a full window that the estimator has not
+taken yet are not processed. A write of 0 to ``CMD`` still sends a message, which carries
+the configuration only. ``TAP_INIT`` returns the taps to the identity predistorter and
+leaves ``ERRPOW`` as it is. One write to ``CMD`` is one message to the core. Commands
+written together in one word take effect on consecutive core cycles in the order
+``TAP_INIT``, ``STOP``, ``START``. With ``STOP`` and ``START`` together, an idle core
+(stopped, or running with no window in the estimator) starts again, and a core in a window
+finishes the window and stops, because ``START`` arrives while it is still running and is
+ignored.
 
 A message reaches the core through three synchronizer stages, one of which can resolve a
 cycle late, and the command order adds up to two more cycles. Count ``clk`` rising edges
-from the ``hclk`` edge that ends the data phase of the ``CMD`` write. After a STOP, a
-pair that arrives while no window is free is still counted in ``DROPS`` if it is taken at
-edge 1 to 3, may be counted at edge 4 to 7, and is not counted later.
+from the ``hclk`` edge that ends the data phase of the ``CMD`` write. After a STOP, a pair
+that arrives while no window is free is still counted in ``DROPS`` if it is taken at edge
+1 to 3, may be counted at edge 4 to 7, and is not counted later. START takes effect at
+edge 6 to 9: the first pair taken from then on begins the new window, and pairs taken
+before it are discarded without counting.
 
 Adaptation hold
 ---------------
@@ -357,6 +366,9 @@ Concurrent requests
      - ignored
    * - ``TAP_INIT`` while running
      - ignored; the taps change only while the core is stopped
+   * - core read while ``BUSY`` is 1
+     - may see the core as it was before the message; read after ``BUSY`` is 0 to see
+       its effect
    * - ``TAP_I`` read during a tap update
      - returns the tap as it stands in the cycle the core takes the request; I and Q
        always come from one 48-bit word that the block held
@@ -367,7 +379,8 @@ Concurrent requests
      - returns the unconverted tap; the stream is not disturbed
    * - capture filling one window while the estimator reads the other
      - never collide: a window is owned by the capture until it is full and by the
-       estimator until its last sample has been read
+       estimator until its update-only pass starts, ``24/LANES + 8`` cycles before the
+       first beat of its stream, when the estimator frees it
    * - both windows busy when a pair arrives
      - the pair is discarded and counted in ``DROPS``
    * - ``rst_n`` during a message or read
@@ -383,6 +396,8 @@ Figures
 -------
 
 The throughput is ``T = 24/LANES + 16`` core cycles a sample, 40 in this build of one
-lane. The window time, from the acceptance of the window's 1,024th pair to its first tap
-beat with the estimator idle, is at most ``1024 T + 328`` cycles (41,288 at one lane,
-29,000 at two). Release 2.0 takes 41,064 cycles, 328.5 us at 125 MHz.
+lane. The window time, from the acceptance of the window's 1,024th pair to the cycle in
+which ``m_tap_tvalid`` of its first beat rises, with the estimator idle, is at most
+``1024 T + 328`` cycles (41,288 at one lane, 29,000 at two). Release 2.0 takes 41,064
+cycles, 328.5 us at 125 MHz. For a window that filled while the estimator was busy, the
+same bound counts from the acceptance of the 24th beat of the stream before.

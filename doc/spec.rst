@@ -446,7 +446,8 @@ comes while its jobs are still running.
 A window takes 1,024 slots, the update-only pass of ``24/LANES`` cycles and the pipeline
 fill, so the window time is ``1024 T`` plus a fixed overhead. The specification allows
 at most 328 cycles of overhead, measured from the acceptance of the window's last pair
-to the first tap beat of that window when the estimator is idle. The stream starts
+to the cycle in which ``m_tap_tvalid`` of that window's first beat rises, when the
+estimator is idle. The stream starts
 ``24/LANES`` cycles into the update-only pass, and its first beat follows 9 cycles later
 because the order-1 values are formed one term a cycle and the port's register slice
 adds one (section 4.5). At ``LANES = 1`` the overhead is therefore 104 cycles, a window
@@ -474,7 +475,8 @@ directly and an access in the first cycle after it rises is taken.
        whole configuration again
    * - ``hresetn`` alone
      - registers return to their defaults and the fabric sends them to the core once
-       it is out of reset; the core keeps running with its last copy until that message
+       it is out of reset; ``WINDOWS``, ``DROPS``, ``ERRPOW`` and the taps are core
+       state and are kept; the core keeps running with its last copy until that message
        arrives, so a window in progress finishes with the old values
    * - both
      - everything returns to reset; the core starts with the register defaults
