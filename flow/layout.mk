@@ -276,18 +276,26 @@ layout-picture: $(LAYOUT_DIR)/6_place.def
 
 # Clock tree targets on the final layout
 # The check reads the layout after the routed ECO and fill, which the GDS and sign-off
-# read. Tree slew runs in each mode and corner, insertion delay, skew and trunk at
-# slow, where the targets stand. Three wrong layouts must fail.
+# read, with each corner's parasitics of the hand-off views: maximum RC at slow,
+# nominal at typical, minimum RC at fast. Tree slew runs in each mode and corner,
+# insertion delay, skew and trunk at slow, where the targets stand. Three wrong
+# layouts and the slow corner fed the nominal parasitics must fail.
 CLOCK_LOG = $(LAYOUT_DIR)/check_clock
+CLOCK_SPEF = $(VIEWS_DIR)/dpd_est_$(call view_name,$(1)).spef
 clock-tree-check: $(CHECK_FINISHED)
 	@failed=0; \
 	for mode in func shift; do for corner in slow typ fast; do \
 	    items="slew"; [ $$corner = slow ] && items="latency slew trunk"; \
-	    $(LAYOUT_ENV) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_STAGE=routed CHECK_MODE=$$mode \
+	    case $$corner in slow) spef=$(call CLOCK_SPEF,slow);; typ) spef=$(call CLOCK_SPEF,typ);; \
+	        *) spef=$(call CLOCK_SPEF,fast);; esac; \
+	    $(LAYOUT_ENV) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_SPEF=$$spef CHECK_STAGE=routed CHECK_MODE=$$mode \
 	        CHECK_CORNER=$$corner CHECK_ITEMS="$$items" $(PNR) scripts/check_clock_tree.tcl \
 	        > $(CLOCK_LOG).$$mode.$$corner.log 2>&1 || failed=1; \
 	    grep -E "^check_clock_tree: " $(CLOCK_LOG).$$mode.$$corner.log; \
 	done; done; exit $$failed
+	! $(LAYOUT_ENV) CHECK_DEF=$(CHECK_ROUTED_DEF) CHECK_SPEF=$(call CLOCK_SPEF,typ) CHECK_STAGE=routed \
+	    CHECK_CORNER=slow CHECK_ITEMS=latency $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).nominal_at_slow.log 2>&1
+	grep -E "FAIL parasitics: .*capacitance x1.0, the slow corner reads x1.12" $(CLOCK_LOG).nominal_at_slow.log
 	sed -f tests/cases/clock_tree_bad_route.sed $(CHECK_ROUTED_DEF) > $(LAYOUT_DIR)/check_clock_bad.def
 	! $(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/check_clock_bad.def CHECK_STAGE=routed CHECK_ITEMS=trunk \
 	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).bad_route.log 2>&1
@@ -300,7 +308,7 @@ clock-tree-check: $(CHECK_FINISHED)
 	! $(LAYOUT_ENV) CHECK_DEF=$(CHECK_NO_TREE_DEF) CHECK_STAGE=placed \
 	    $(PNR) scripts/check_clock_tree.tcl > $(CLOCK_LOG).no_tree.log 2>&1
 	grep -cE "FAIL" $(CLOCK_LOG).no_tree.log
-	@echo "clock-tree-check: the final layout passes, the three wrong inputs fail as expected"
+	@echo "clock-tree-check: the final layout passes, the four wrong inputs fail as expected"
 
 # TopMetal2 spacing on the GDS, and its failing case
 tm2-check: $(CHECK_FINISHED)
@@ -357,6 +365,9 @@ $(VIEWS_DIR)/dpd_est_typ_1p20V_25C.spef: $(LAYOUT_STAMPS)/views_scale.stamp
 	$(PYTHON_EXE) scripts/scale_spef.py $(VIEWS_DIR)/dpd_est_nominal.spef $@ --cap 1.0 --note "nominal extraction"
 $(VIEWS_DIR)/dpd_est_fast_1p32V_m40C.spef: $(LAYOUT_STAMPS)/views_scale.stamp
 	$(PYTHON_EXE) scripts/scale_spef.py $(VIEWS_DIR)/dpd_est_nominal.spef $@ --cap 0.88 --note "nominal extraction, capacitance x0.88 for min RC"
+
+# The clock tree check reads the views' parasitics of each corner
+clock-tree-check: $(foreach corner,$(VIEW_CORNERS),$(call CLOCK_SPEF,$(corner)))
 
 # One session a corner, step and mode
 # arrival measures the clock arrivals with the project's constraints, timing times

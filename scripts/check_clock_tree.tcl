@@ -7,6 +7,7 @@ set mode [setting CHECK_MODE func]
 set corner [setting CHECK_CORNER slow]
 set stage [setting CHECK_STAGE placed]
 set items [setting CHECK_ITEMS "latency slew trunk"]
+set spef_file [setting CHECK_SPEF ""]
 
 # Targets of the plan
 set plan_insertion 2.7
@@ -24,6 +25,10 @@ set plan_pin_access 5.0
 # Corners as sign-off names them
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set corner_roles {slow slow typ typical fast fast}
+# Capacitance of each corner's routed parasitics against the nominal extraction, as
+# the routed timing, the ECO, the hand-off views and sign-off take them: maximum RC at
+# slow, nominal at typical, minimum RC at fast
+set corner_caps {slow 1.12 typ 1.0 fast 0.88}
 
 set passed 0
 set failed 0
@@ -54,16 +59,31 @@ set ::env(SIGNOFF_CORNER) [dict get $corner_names $corner]
 set ::env(SIGNOFF_ROLE) [dict get $corner_roles $corner]
 puts "check_clock_tree: $def_file, $mode mode at [dict get $corner_names $corner], $stage, items $items"
 
+# Capacitance factor of a parasitics file, from the program line that the scaling writes
+# A file that the scaling did not write, or a line that does not parse, gives no factor.
+proc spef_capacitance {path} {
+    if {$path eq "" || ![file readable $path]} {
+        return [list "" "file missing"]
+    }
+    set spef [open $path]
+    set program ""
+    while {[gets $spef line] >= 0} {
+        if {[regexp {^\*PROGRAM\s+"([^"]*)"} $line -> program] || [regexp {^\*D_NET} $line]} break
+    }
+    close $spef
+    if {[regexp {^nominal extraction, capacitance x([0-9]+\.[0-9]+) for m(ax|in) RC$} $program -> factor]} {
+        return [list $factor $program]
+    }
+    if {$program eq "nominal extraction"} {
+        return [list 1.0 $program]
+    }
+    return [list "" [expr {$program eq "" ? "no program line" : "program '$program'"}]]
+}
+
 # Load the layout at one corner and time the built tree
 load_stage "" $corner
 read_def $def_file
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Find routed wires
 set routed 0
@@ -73,16 +93,43 @@ foreach net [$block getNets] {
         break
     }
 }
+
+# A routed layout is timed with its corner's parasitics
+# They are read before the constraints, which ask for clock arrivals, and again
+# after them, which set the port loads, as the routed timing reads them.
+set need_wires [expr {"latency" in $items || "slew" in $items}]
+if {$need_wires && $routed} {
+    lassign [spef_capacitance $spef_file] factor source
+    set want [dict get $corner_caps $corner]
+    set matched [expr {$factor ne "" && abs($factor - $want) < 1e-6}]
+    verdict $matched parasitics [format "%s: %s, capacitance x%s, the %s corner reads x%s" \
+        [expr {$spef_file eq "" ? "CHECK_SPEF not given" : $spef_file}] $source \
+        [expr {$factor eq "" ? "unknown" : $factor}] $corner $want]
+    if {$factor eq ""} {
+        puts "check_clock_tree: $passed passed, $failed failed"
+        exit 1
+    }
+    read_spef $spef_file
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+if {$need_wires && $routed} {
+    read_spef $spef_file
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
 if {$stage eq "routed" && !$routed} {
     verdict 0 layout/routed "no signal net has wires"
 } elseif {$stage eq "placed" && $routed} {
     verdict 0 layout/routed "the layout has wires, so give CHECK_STAGE=routed"
 }
-if {"latency" ni $items && "slew" ni $items} {
+if {!$need_wires} {
     puts "check_clock_tree: note parasitics: none needed for items $items"
-} elseif {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
+} elseif {!$routed} {
+    puts "check_clock_tree: note parasitics: estimated from placement"
     estimate_parasitics -placement
 }
 

@@ -15,10 +15,9 @@ if {$stage in {6_place}} {
 } else {
     set ::clock_tree_built 1
     set_propagated_clock [all_clocks]
+    # A routed stage is timed with its maximum-RC parasitics, never a nominal file
     if {[file exists $layout_dir/${stage}_slow.spef]} {
         read_spef $layout_dir/${stage}_slow.spef
-    } elseif {[file exists $layout_dir/$stage.spef]} {
-        read_spef $layout_dir/$stage.spef
     } else {
         estimate_parasitics -global_routing
     }
