@@ -324,7 +324,8 @@ runs are named by their ``+test`` argument, model tests by their pytest name.
        with its reason and asks for the project's proof (run R28)
 
 The same reading noted that the plan expected less skew in the derivative from fewer far
-sinks. Release 2.0's skew of 0.561 ns is set on purpose by SRAM clock taps that lead the
-registers launching into the macros by about 0.5 ns, for the macro inputs' hold, so the
-derivative keeps that lead and reads about the same skew (0.527 ns in run R27). A smaller
+sinks. Release 2.0's skew (0.531 ns at slow with maximum-RC wires, run R32) is set on purpose
+by SRAM clock taps that lead the registers launching into the macros by about 0.5 ns, for
+the macro inputs' hold, so the derivative keeps that lead and reads about the same skew
+(0.522 ns on its final layout, run R32). A smaller
 lead would cost hold cells in front of the macros.

@@ -251,14 +251,18 @@ Clock latency
 -------------
 
 The block's own clock check reads the final layout, after the routed timing ECO and the
-fill, which the GDS and sign-off read. It measures an insertion delay of 1.869 ns for
-``clk`` at the slow corner, with a skew of 0.561 ns over 6,671 clock pins, the SRAM clock
-pins included (release 2.0, run R30). These equal the figures of the
+fill, which the GDS and sign-off read, with the parasitics of each corner that the views
+give: the nominal extraction with capacitance x1.12 (maximum RC) at slow, x1.0 at typical
+and x0.88 (minimum RC) at fast, under the constraints' derates. It measures an insertion
+delay of 2.273 ns for ``clk`` at the slow corner, with a skew of 0.531 ns over 6,671 clock
+pins, the SRAM clock pins included (release 2.0, run R32). These equal the figures of the
 routed stage before the ECO, because the ECO resizes and adds cells on data nets only and
-changes no clock net. The tree clocks the SRAMs up to 0.5 ns ahead of the registers that launch
-into them to save hold delay at the SRAM inputs, but no more than 0.52 ns ahead of the
-latest tap. The earliest sink is a solver register at 1.309 ns. Sign-off reads a mean
-arrival of 1.985 ns at the port registers of ``clk``.
+changes no clock net. The tree clocks the SRAMs up to 0.5 ns ahead of the registers that
+launch into them to save hold delay at the SRAM inputs, but no more than 0.52 ns ahead of
+the latest tap, so an SRAM clock pin is the earliest sink, at 1.741 ns. The worst tree
+slew is 0.216 ns at slow, 0.135 ns at typical and 0.088 ns at fast. ``hclk`` reaches its
+registers in 0.810 to 0.835 ns at slow. Sign-off reads a mean arrival of 1.985 ns at the
+port registers of ``clk``.
 
 Balance your clock tree against the ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs of the models. They are given with the models' derates, so take the maximum from the
@@ -607,10 +611,11 @@ runs from the four macros' clock pins to the 64 read registers of the two stores
 It lies inside the block, and the timing models hold only arcs from and to the ports,
 so you need it only if you time the block flat. Its reason is given in the file.
 
-The derivative's own clock check, on its final layout (run R30), measures an insertion delay of
-1.820 ns for ``clk`` at the slow corner and a skew of 0.480 ns over 6,225 clock pins, the
-four SRAM clock pins included, which are the earliest sinks at 1.339 ns. These too equal
-the routed stage's before the ECO. Its SRAM taps keep 2.0's lead of up to
+The derivative's own clock check, on its final layout with the same parasitics (run R32),
+measures an insertion delay of 2.170 ns for ``clk`` at the slow corner and a skew of 0.522
+ns over 6,225 clock pins, the four SRAM clock pins included, whose earliest is the first
+sink at 1.648 ns. The worst tree slew is 0.195 ns at slow. These too equal the routed
+stage's before the ECO. Its SRAM taps keep 2.0's lead of up to
 0.5 ns on the registers that launch into the macros, for the macro inputs' hold. Sign-off
 reads a mean arrival of 1.885 ns at the port registers of ``clk``. Balance your tree
 against these model arcs:

@@ -170,8 +170,9 @@ set balance_step 0.1
 set balance_rounds 8
 # SRAM taps aim 0.5 ns ahead of the registers that launch into their macros,
 # which takes hold delay off the SRAM inputs at the fast corner. The macro clock
-# pins are then the earliest sinks, so the reach keeps the skew 0.08 ns under
-# the 0.6 ns limit.
+# pins are then the earliest sinks, and the reach holds the skew at slow with
+# maximum-RC wires to 0.531 ns in release 2.0 and 0.522 ns in the derivative,
+# under the 0.6 ns limit.
 set sram_clock_advance 0.5
 set sram_clock_reach 0.52
 # Repair hold to 65 ps at the fast corner. The repair at global route times

@@ -319,3 +319,15 @@ um2 (macros add 637,759 um2, or 560,731 um2 in the four-memory derivative ``dpd_
      - 0
      - 0
      - 39,467 and 41,550 placed (sign-off's count)
+   * - `R32 <r32-clock-tree-parasitics.rst>`_
+     - 852aa8a
+     - clock tree check with each corner's parasitics on both final layouts (rebuilt at
+       their released digests): clk at slow 2.273 ns insertion, 0.531 ns skew in 2.0,
+       2.170 and 0.522 ns in the derivative (1.869/0.561 and 1.820/0.480 before, timed
+       without wires); own checks of both parts passed
+     - not run (layouts unchanged)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 39,467 and 41,550 placed (unchanged)

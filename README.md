@@ -34,9 +34,9 @@ setup at slow, and each limit is marked as the specification's, the clock tree p
 | Capture streams, 3.4 ns in and out: worst `tvalid` to `tready` arc | slack 0, the arc within 1.42 ns at 118 MHz and 0.95 ns at 125 MHz (specification) | +0.824 ns | +0.350 ns (arc 0.600 ns) | +0.359 ns |
 | Tap stream, 4.2 ns in and out: `m_tap_tready` into the slice, tap outputs | slack 0 (specification) | +1.920, +3.285 ns | +1.446, +2.811 ns | +1.591, +2.700 ns |
 | AHB-Lite, 6.0 ns in and 6.7 ns out: inputs, outputs | slack 0 (specification) | +2.980, +5.002 ns | +2.980, +5.002 ns | +3.435, +5.432 ns |
-| Core insertion delay at slow (own check, final layout) | 2.7 ns (plan) | 1.869 ns | 1.869 ns | 1.820 ns |
-| Core skew at slow, SRAM clock pins included (own check) | 0.6 ns (plan) | 0.561 ns | 0.561 ns | 0.480 ns |
-| Clock tree slew: tree pins in every mode and corner (own check), clock pins at typical | 0.3 ns (plan), 150 ps (sign-off) | 0.127 ns at slow, 82 ps | 0.127 ns at slow, 82 ps | 0.127 ns at slow, 76 ps |
+| Core insertion delay at slow, maximum-RC wires (own check, final layout) | 2.7 ns (plan) | 2.273 ns (R32) | 2.273 ns (R32) | 2.170 ns (R32) |
+| Core skew at slow, maximum-RC wires, SRAM clock pins included (own check) | 0.6 ns (plan) | 0.531 ns (R32) | 0.531 ns (R32) | 0.522 ns (R32) |
+| Clock tree slew: tree pins in every mode and corner with that corner's wires (own check), clock pins at typical | 0.3 ns (plan), 150 ps (sign-off) | 0.216 ns at slow (R32), 82 ps | 0.216 ns at slow (R32), 82 ps | 0.195 ns at slow (R32), 76 ps |
 | Data transition | 0.6 ns (specification) | 0.484 ns at slow | 0.484 ns at slow | 0.430 ns at slow |
 | Trunk on Metal4 and Metal5 at double width (own check) | 100% (plan) | 100.00% of 108,424 um | 100.00% of 108,424 um | 100.00% of 97,760 um |
 | Static IR drop, VDD and VSS | 3% per rail (specification) | 0.051%, 0.055% | 0.054%, 0.059% | 0.061%, 0.045% |
@@ -67,7 +67,7 @@ Weak points that pass:
 
 - Setup at 125 MHz rests on the routed timing ECO, +0.058 ns in 2.0 (0.158 ns short
   before it) and +0.056 ns in the derivative, whose hold at fast keeps +0.016 ns.
-- The skew of 2.0 (0.561 ns) is within 0.04 ns of its limit, and its utilization at the
+- The skew of 2.0 (0.531 ns) is within 0.07 ns of its limit, and its utilization at the
   floorplan (52.38%) so near the 52.5% ceiling that about 45 more scan flops would need
   the band or the outline revisited.
 - The locked bench sees the derivative's repeat-read store only through the store's
