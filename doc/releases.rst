@@ -19,8 +19,35 @@ files in and run the sign-off:
 
 ``<locked files>`` is the folder of locked limits, benches and vectors that the releases
 were signed off against. ``SIGNOFF_FLAGS=--record`` also writes the figures into
-``runs/signoff.csv``, as runs R20, R26, R28, R30 and R31 did. Releases 1.2 and 1.3 build together from
-one commit (section Release 1.3).
+``runs/signoff.csv``, as runs R20, R26, R28, R30, R31 and R33 did. Releases 1.2 and 1.3
+build together from one commit (section Release 1.3).
+
+Release 3.0.3
+-------------
+
+Release 3.0.3 moves no layout. Against release 3.0.2 it changes:
+
+- The clock tree check times each corner with that corner's parasitics of the views
+  (capacitance x1.12 at slow, x1.0 at typical, x0.88 at fast), prints the file it read
+  and fails on a file that is not the corner's; the slow corner fed the typical file is a
+  new wrong input of the check. Up to release 3.0.2 the check timed the tree with no wire
+  parasitics at all, because the layout tool's extraction in the check's own session never
+  reached its timer. On the same layouts ``clk`` at slow now reads 2.273 ns insertion delay
+  and 0.531 ns skew in 2.0 (1.869 and 0.561 ns before) and 2.170 and 0.522 ns in the
+  derivative (1.820 and 0.480 ns before); tree slew at slow 0.216 and 0.195 ns (0.127 ns
+  before). All stay within the plan's 2.7 ns, 0.6 ns and 0.3 ns (run R32). The clock
+  figures of the earlier sections below are the old check's.
+- The interface description states eleven behaviours at the ports that it left open or
+  gave wrong: the end point of the window time and its bound for a window that waited,
+  the ``clk`` edges at which START takes effect, what an idle core is, the counts and
+  taps that ``hresetn`` alone keeps, ``ERRPOW`` across ``TAP_INIT``, ``TAP_Q`` after an
+  unusual ``TAP_I`` read, a core read behind a message, the wait states of a core read
+  (5 to 8, 7 to 9 for ``TAP_I``) and the cycle in which ``CORE_RESET`` is first read as 0,
+  the clock frequencies for which the crossings are specified, and when the estimator
+  frees a window. The specification and the integration notes follow where they give the
+  same figures. The design is unchanged.
+
+Release 3.0.3 is signed off in run R33.
 
 Release 3.0.2
 -------------
