@@ -47,7 +47,16 @@ Release 3.0.3 moves no layout. Against release 3.0.2 it changes:
   frees a window. The specification and the integration notes follow where they give the
   same figures. The design is unchanged.
 
-Release 3.0.3 is signed off in run R33.
+Release 3.0.3 is commit be02d63. A fresh clone of it, built with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` from an empty ``build/`` beside the locked files with no other
+run on the machine, held both final DEFs at their released digests, passed every own
+check of both parts, the clock tree check with its four wrong inputs among them, and gave
+**SIGNOFF PASS** for ``dpd_est_m4``, ``dpd_est_fast`` and ``dpd_est`` in that one run,
+with the lock compared and ``runs/signoff.csv`` unchanged (run R33, 9,775 s, on a machine
+new to the project). The machine's memory in use peaked at 12.71 GB and the largest
+single process at 5.12 GB. ``.ci/run`` on a clean clone of commit be02d63 with an empty
+``HOME`` passed in 824 s (14 minutes) at eight threads, after run R33. Later commits change
+only documents and run records.
 
 Release 3.0.2
 -------------

@@ -331,3 +331,15 @@ um2 (macros add 637,759 um2, or 560,731 um2 in the four-memory derivative ``dpd_
      - not run
      - not run
      - 39,467 and 41,550 placed (unchanged)
+   * - `R33 <r33-release-3.0.3.rst>`_
+     - be02d63
+     - release 3.0.3, fresh clone, one make signoff: both final DEFs at their released
+       digests, every own check passed (the clock tree check with each corner's
+       parasitics among them), SIGNOFF PASS for dpd_est_m4, dpd_est_fast and dpd_est in
+       the one run, lock compared, runs/signoff.csv unchanged
+     - dpd_est_m4 +0.056, 2.0 +0.058 (sign-off)
+     - 0.000
+     - +0.016 (derivative, fast), +0.045 (2.0, fast)
+     - 0
+     - 0
+     - 39,467 and 41,550 placed (sign-off's count)

@@ -18,7 +18,7 @@ coloured by unit and the spare clusters in white, as `make layout-picture` draws
 
 ## Targets and results
 
-Every figure below comes from run R31 of release 3.0.2 (commit 9e9b1cc), unless its cell
+Every figure below comes from run R33 of release 3.0.3 (commit be02d63), unless its cell
 names another run. `dpd_est` signs off the 2.0 layout at the specification's own 118 MHz
 grade and `dpd_est_fast` at 125 MHz. Timing figures are worst slack, the port rows give
 setup at slow, and each limit is marked as the specification's, the clock tree plan's
@@ -34,9 +34,9 @@ setup at slow, and each limit is marked as the specification's, the clock tree p
 | Capture streams, 3.4 ns in and out: worst `tvalid` to `tready` arc | slack 0, the arc within 1.42 ns at 118 MHz and 0.95 ns at 125 MHz (specification) | +0.824 ns | +0.350 ns (arc 0.600 ns) | +0.359 ns |
 | Tap stream, 4.2 ns in and out: `m_tap_tready` into the slice, tap outputs | slack 0 (specification) | +1.920, +3.285 ns | +1.446, +2.811 ns | +1.591, +2.700 ns |
 | AHB-Lite, 6.0 ns in and 6.7 ns out: inputs, outputs | slack 0 (specification) | +2.980, +5.002 ns | +2.980, +5.002 ns | +3.435, +5.432 ns |
-| Core insertion delay at slow, maximum-RC wires (own check, final layout) | 2.7 ns (plan) | 2.273 ns (R32) | 2.273 ns (R32) | 2.170 ns (R32) |
-| Core skew at slow, maximum-RC wires, SRAM clock pins included (own check) | 0.6 ns (plan) | 0.531 ns (R32) | 0.531 ns (R32) | 0.522 ns (R32) |
-| Clock tree slew: tree pins in every mode and corner with that corner's wires (own check), clock pins at typical | 0.3 ns (plan), 150 ps (sign-off) | 0.216 ns at slow (R32), 82 ps | 0.216 ns at slow (R32), 82 ps | 0.195 ns at slow (R32), 76 ps |
+| Core insertion delay at slow, maximum-RC wires (own check, final layout) | 2.7 ns (plan) | 2.273 ns | 2.273 ns | 2.170 ns |
+| Core skew at slow, maximum-RC wires, SRAM clock pins included (own check) | 0.6 ns (plan) | 0.531 ns | 0.531 ns | 0.522 ns |
+| Clock tree slew: tree pins in every mode and corner with that corner's wires (own check), clock pins at typical | 0.3 ns (plan), 150 ps (sign-off) | 0.216 ns at slow, 82 ps | 0.216 ns at slow, 82 ps | 0.195 ns at slow, 76 ps |
 | Data transition | 0.6 ns (specification) | 0.484 ns at slow | 0.484 ns at slow | 0.430 ns at slow |
 | Trunk on Metal4 and Metal5 at double width (own check) | 100% (plan) | 100.00% of 108,424 um | 100.00% of 108,424 um | 100.00% of 97,760 um |
 | Static IR drop, VDD and VSS | 3% per rail (specification) | 0.051%, 0.055% | 0.054%, 0.059% | 0.061%, 0.045% |
@@ -50,9 +50,12 @@ setup at slow, and each limit is marked as the specification's, the clock tree p
 
 That run rebuilt both layouts bit for bit and reproduced every sign-off figure of runs R26,
 R28 and R30, from which the integration notes and the release history give them (with R25
-for 2.0, and R30 for the placed cells). The worst `hclk` endpoint is the `scan_in` path
-into the chain head, bounded at 8.0 ns. `.ci/run` on a clean clone of commit 9e9b1cc with
-an empty `HOME` passed in 786 s (13 minutes) at eight threads.
+for 2.0, and R30 for the placed cells). The clock tree rows are timed with each corner's
+wires, maximum RC at slow, as first measured in run R32; up to release 3.0.2 the check
+timed the tree without wire parasitics and gave 1.869 ns and 0.561 ns for 2.0 (Releases,
+section Release 3.0.3). The worst `hclk` endpoint is the `scan_in` path into the chain
+head, bounded at 8.0 ns. `.ci/run` on a clean clone of commit be02d63 with
+an empty `HOME` passed in 824 s (14 minutes) at eight threads, after run R33.
 
 ## Closed and open
 
@@ -77,7 +80,13 @@ Weak points that pass:
   step rests on the solver's ring simplifier, and its cut points on a written argument.
 - The memory budget of `make signoff` counts only the steps' own peaks, sampled once a
   second at eight threads here, and one sign-off alone on the same layout peaked 12.60 GB
-  in run R30 and 15.15 GB in R31.
+  in run R30, 15.15 GB in R31 and 12.41 GB in R33.
+- The interface description's bounds on core read wait states and on the cycle in which
+  `CORE_RESET` is first read as 0 were simulated with every synchronizer on time and
+  all late; the upper bound with both resets released together counts a late core reset
+  synchronizer, which the late simulation does not model, from a cycle model only. The
+  `clk` edges at which START takes effect and the point at which a window is freed come
+  from the RTL, not from a measurement here.
 - A layout step's stamp holds neither the tool versions nor the thread count. Release
   2.0's final DEF came out the same at six and eight threads (run R26), and the
   derivative's was built at eight threads only.
